@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. A second review of the plan added cases S1 to S6.
+Each row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+Runs are named as ``level:run`` (for example ``top:contexts`` is the top
+testbench's ``+test=contexts`` run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A bank 1 load starts in cycle 0 and a 4x4 TU on bank 1 is accepted in
+       cycle 2. It reaches its lanes while only part of the bank is new. If
+       the load waits for such TUs instead, later TUs keep the bank busy and
+       the load starves.
+     - high
+     - Loading, loaded-since-reset and in-use (with this cycle's accepts) per
+       bank. Beat 0 holds new TUs of its bank at the inputs, the load waits
+       only for TUs already accepted, then runs to beat 12 unstalled.
+     - ``top:contexts`` (TUs before, during and after a load on both inputs,
+       in the cycle of beat 0, and the first TU after a core reset)
+   * - R2
+     - Eight all-zero 8x8 TUs get empty masks. Without a last group nothing
+       is read or released and no result comes back, so the row's buffers
+       fill and ``lvlN_ready`` stays low.
+     - high
+     - An empty mask is released at accept and answered with rate 0 and the
+       tag.
+     - ``top:zero``, ``tile:random``, case set ``zero``
+   * - R3
+     - 8x8 luma, diagonal, one level 1 at (4, 0). Group 0 has no coded flag
+       and codes 16 significance flags. The plan costed a flag and no
+       significance bins.
+     - medium
+     - Group 0, when not the last group, always costs its 16 significance
+       flags, with no SRAM read when its mask bit is clear.
+     - case set ``sparse`` in ``tile:cases`` and ``top:cases``; model test
+   * - R4
+     - A 32x32 TU goes to tile 0 and three 4x4 TUs to tiles 1 to 3. The next
+       4x4 TU goes round robin to tile 0's free buffer and waits about 270
+       cycles.
+     - medium
+     - An idle tile first, else the tile with a free buffer and the fewest
+       groups left.
+     - ``top:latency`` (4x4 latency measured behind a 32x32 TU)
+   * - R5
+     - With registered tile ports, a valid/ready result is still valid the
+       cycle after it was taken, and the arbiter takes it again.
+     - medium
+     - Posts are one-cycle pulses under buffer credits. Results are freed by
+       a one-cycle ``res_taken`` pulse, and the arbiter grants a tile again
+       only after it has seen its ``res_valid`` low (see S5).
+     - ``top:stalls`` (every tag exactly once under long and short
+       ``rate_ready`` stalls)
+   * - R6
+     - 4x4 latency is 14 + ceil(16/LANES), 22 cycles at two lanes. With beats
+       aligned to groups, three lanes take 398 cycles a 32x32 TU and five
+       gain nothing.
+     - medium
+     - Beats may span groups, and ``LANES`` is 3 or 4 (see S6). The goals are
+       stated at four lanes and scaled by the bench's ``lanes`` figure.
+     - ``tile:workload``, ``top:workload``, ``top:latency`` figures against
+       the locked goals
+   * - R7
+     - BIST started while tile 0 drains buffer A and the dispatcher fills B:
+       reads return march data and writes are lost. A core reset mid-BIST
+       leaves the SRAMs selected for ``mbist``.
+     - medium
+     - A start drains the ports at TU boundaries. The grant is a core flop,
+       given when every buffer is released and every tile idle, and cleared
+       by a core reset. All buffers are freed at the end.
+     - ``top:bist`` (start mid-traffic, core and register resets during BIST,
+       traffic in the first cycle after it)
+   * - R8
+     - A tester timed from the capture constraints drops ``scan_en`` 1 ns
+       after the group-0 edge, before groups 1 to 3 have shifted. Case
+       analysis on ``scan_en`` also hides shift hold on gated registers
+       from the flow.
+     - medium
+     - ``scan_en`` is timed against the staggered clocks in shift, the window
+       is in the chain description, and the flow's SDC leaves ``scan_en`` and
+       ``test_mode`` free.
+     - shift-mode timing at sign-off; chain flush simulation (not run yet)
+   * - R9
+     - A three-cycle core reset is missed on the register side while the core
+       half of a toggle handshake restarts, so a write is replayed or a stale
+       acknowledge completes the next access.
+     - medium
+     - Requests from the register domain are levels held until the core's
+       acknowledge is seen, and all status is read as synchronized core
+       levels. With no toggles there is nothing to replay, so the two halves
+       need no shared reset.
+     - ``top:resets`` (each reset alone mid-read, mid-write and mid-traffic,
+       a short core reset, an access in the first cycle after each reset)
+   * - R10
+     - An 84 x 125 L with a 46 x 98 notch holds 3,475 um2 of cells at 58%,
+       less than the 3,658 um2 that 4,000 scan flops and 22,000 cells need.
+     - high
+     - Sizing rule with 16% for taps, tree and repair, a 95 x 125 box with a
+       45 x 98 notch (7,465 um2), a 450 x 300 um die.
+     - trial synthesis cell area and the placed utilization of the L by the
+       floorplan check
+   * - R11
+     - A 46 um notch leaves a 12.75 um channel, over the 12 um limit, and at
+       12 um M5 has about 250 tracks for 265 write nets.
+     - low
+     - A 45 um notch (11.75 um channel), M7 via stacks at the write-pin rows,
+       and the spine stated as a placement region.
+     - floorplan check of channels; global-route overflow at the top
+   * - R12
+     - Levels 4, 7, 13, 25, 49, 100 in one group reach k = 5 with a 48
+       threshold and cost the last escape 3 bits short.
+     - low
+     - Four thresholds (3, 6, 12, 24), saturating at 4.
+     - case set ``rice``; model test
+   * - R13
+     - Tile 6 finishes before tile 1 while ``rate_ready`` is low, and round
+       robin sends tile 1 first, so results are not in completion order.
+     - low
+     - The order between tiles is free and the tag identifies the TU.
+     - ``top:stalls`` (results matched by tag)
+   * - R14
+     - transform_skip_flag is coded in residual coding for 4x4 TUs with two
+       contexts, which a 112-context set lacks.
+     - low
+     - 114 contexts. The header carries transform-skip enable and flag.
+     - case set ``tskip``; model test
+   * - S1
+     - In capture the top's flops run on ``scan_clk0`` and tile 1 on
+       ``scan_clk1``. With 8 ps of hold uncertainty, 50 ps of skew between
+       the ports lets a tile input flop capture the new value.
+     - medium
+     - A 50 ps maximum skew between the scan clock ports in capture, added to
+       the hold uncertainty between different scan clocks in the capture SDC
+       and handed to chip integration.
+     - capture-mode hold at sign-off (not run yet)
+   * - S2
+     - With 14 cycles of overhead not overlapped, a 4x4 TU takes 18 cycles a
+       tile and eight tiles give 7.1 coefficients a cycle, and no goal
+       measures small TUs.
+     - medium
+     - A tile starts a posted TU in the cycle after the last read of the one
+       before, so successive TUs overlap.
+     - ``tile:small`` (interval between 4x4 results) and ``top:small``
+       (coefficients a cycle for 4x4 streams)
+   * - S3
+     - A BIST start written during a core reset is acknowledged and then
+       dropped by the reset bridge, so the run never begins.
+     - medium
+     - The start request is a register-domain level, held until the core
+       acknowledges it, so the access completes and the run starts after the
+       reset.
+     - ``top:resets``
+   * - S4
+     - Nothing fixes when ``scan_in`` may change under the stagger, so group
+       3 can load one position off and group 1 is marginal.
+     - medium
+     - ``scan_in`` changes after the group-3 edge and before the next group-0
+       edge, and ``scan_out`` is sampled at that group-0 edge, in the shift
+       SDC and the chain description.
+     - shift-mode timing at sign-off; chain flush simulation (not run yet)
+   * - S5
+     - One tile has a result. The arbiter grants it in cycle 0, the tile sees
+       ``res_taken`` in cycle 2 and drops ``res_valid`` in cycle 3, so the
+       arbiter grants it again in cycle 2 and may clear the next result.
+     - medium
+     - After a grant the arbiter bars the tile until it has seen its
+       ``res_valid`` low, and a tile holds ``res_valid`` low for a cycle
+       between results.
+     - ``top:stalls``
+   * - S6
+     - At five lanes the inputs cap the block at 32 coefficients a cycle,
+       25.6 after the goal's 4/5 scaling, against 29.
+     - medium
+     - ``LANES`` is 3 or 4.
+     - trial synthesis; ``top:workload``

@@ -1,0 +1,359 @@
+Dividend-CRE specification
+==========================
+
+Dividend-CRE estimates the HEVC residual-coding rate of candidate transform
+units (TUs) for the encoder's mode decision. Quantized levels stream in as 4x4
+groups on two level inputs, and for each TU the block returns its rate in
+units of 1/256 bit, computed with the CABAC context states that were loaded at
+the start of the CTU. The block is hardened on ASAP7 at 850 MHz (1176 ps) in
+two levels: eight identical logic-only tiles (``cre_tile``) and a top
+(``cre_top``) that holds the 16 SRAMs, the dispatchers and the block's ports.
+
+The ports, the register map and the rules that govern requests meeting on one
+resource are given in the note "Dividend-CRE interface". The rate is defined in
+"Rate computation". This document gives the structure, clocking, modes,
+floorplan and budgets, with the derivation of each main size and margin.
+
+Data flow
+---------
+
+- Each level input (``lvl0``, ``lvl1``) accepts one 4x4 group a cycle. Input 0
+  feeds the north row (tiles 0 to 3) and input 1 the south row (tiles 4 to 7).
+- The row's dispatcher picks a tile at the TU's first beat: an idle tile if
+  there is one, else the tile with a free buffer and the fewest groups left.
+  Each group is written into that tile's free buffer SRAM at word y*8+x. A
+  buffer slice next to each tile on the spine keeps that tile's buffer states
+  and builds the coded-group mask from a nonzero bit that travels with the
+  write bus. After the last beat the slice posts the TU to the tile (buffer,
+  header, mask).
+- The tile reads the groups back in reverse scan order, from the last group
+  that holds a nonzero level down to group 0, and releases the buffer after
+  its last read. Groups past the last one are never read. A group strictly
+  between the last group and group 0 whose mask bit is clear costs one cycle
+  for its coded flag. Group 0 always costs its 16 significance flags when it
+  is not the last group, and reads as zeros without an SRAM access when its
+  mask bit is clear.
+- A TU whose mask is empty codes no residual. The tile releases its buffer at
+  accept and returns rate 0 through the normal result path.
+- ``LANES`` lanes take ``LANES`` coefficients a cycle in reverse scan order. A
+  beat may span two groups, so throughput scales with ``LANES``.
+- Each tile returns one 48-bit result per TU. The top arbitrates the eight
+  tiles onto ``rate_*`` round robin. The order of results between tiles is
+  free, and the tag identifies the TU.
+
+Context states arrive as 13 beats of 64 bits a bank. Every tile keeps two banks
+of 114 contexts, and each TU selects one in its header. The context loader
+keeps, for each bank, a loading flag, a loaded-since-reset flag and an in-use
+count, so that a load never changes a bank under a TU that uses it. The rules
+are in the interface note, section "Context load".
+
+Units
+-----
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``level_input`` (2)
+     - skid buffer, header and sideband checks, group nonzero detect
+   * - ``dispatcher`` (2)
+     - tile and buffer choice, write bus, SRAM write control, and a buffer
+       slice a tile for buffer states, coded-group mask and TU post
+   * - ``sram_bank`` (16)
+     - wrapper of ``fakeram7_64x256`` with its owner select (write, tile
+       read, BIST)
+   * - ``context_loader``
+     - ``ctx_*`` port, bank-in-use protection, broadcast to the tiles
+   * - ``rate_output``
+     - round-robin arbiter of the tile results onto ``rate_*``
+   * - ``reg_port``
+     - register file on ``reg_clk``, request/acknowledge protocol
+   * - ``reg_bridge``
+     - synchronizers between ``reg_clk`` and ``core_clk``
+   * - ``mbist``
+     - March C- controller for the 16 SRAMs
+   * - ``reset_ctrl``
+     - reset pipelines of both domains, reset-done flags for port gating
+
+.. list-table:: Tile
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``tile_read_port``
+     - A/B read select, read register, BIST compare of each read word
+   * - ``scan_sequencer``
+     - post queue, last position, reverse group and coefficient order for the
+       three scans, last-position cost, read issue, buffer release
+   * - ``group_context``
+     - coded-group flags, right-and-below pattern, significance contexts,
+       per-group prefix counts
+   * - ``level_lanes``
+     - greater-than-one and greater-than-two flags and contexts, context set,
+       Rice parameter chain, escape length, sign bins
+   * - ``context_store``
+     - two banks of 114 contexts of 7 bits, written from the broadcast
+   * - ``rate_accumulator``
+     - cost lookup, adder tree, per-TU sum, result register
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only
+through the wrappers ``sram_bank``, ``clock_gate``, ``clock_mux`` and
+``synchronizer``.
+
+``LANES`` is a package constant (``cre_pkg::LANES``), never a parameter
+override at an instance, so the tile's netlist, views and RTL agree. It is
+chosen at the trial synthesis between 3 and 4. Five lanes are excluded: two
+inputs of 16 coefficients a cycle bound the block at 32 coefficients a cycle,
+which is 25.6 after the locked goal's scaling by 4/5 against its minimum of
+29.
+
+The Rice parameter chain is the known long path. Each lane compares its level
+with the four thresholds (3, 6, 12, 24) one stage ahead, so the chain through
+the lanes is one step of a five-state saturating select a lane, with a reset
+where a lane starts a new group. The context set, the greater-than-one context
+and the first-eight and first-greater-than-one positions come from per-group
+prefix counts one group ahead, so they are not serial across lanes.
+
+Latency and throughput
+----------------------
+
+A 4x4 TU without contention takes 14 + ceil(16/LANES) cycles from the cycle
+its beat is taken to the cycle its rate is valid, 18 at four lanes, against
+the limit of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - level input register
+     - 1
+   * - dispatch and write-bus register
+     - 1
+   * - SRAM write, TU post register
+     - 1
+   * - tile accept
+     - 1
+   * - read issue
+     - 1
+   * - SRAM read, tile read register
+     - 2
+   * - group analysis
+     - 1
+   * - lanes (ceil(16/LANES) beats and one stage)
+     - 5
+   * - cost sum, TU accumulate
+     - 2
+   * - tile result register, arbiter, output register
+     - 3
+   * - total
+     - 18
+
+At three lanes the sum is 20, with no margin, so at three lanes the buffer
+slice issues the first read with the post.
+
+A dense 32x32 TU takes about 1024/LANES + 14 cycles in a tile, 270 at four
+lanes. Eight tiles then give 8 x 1024 / 270 = 30.3 coefficients a cycle,
+against the goal of 29 at four lanes and the input bound of 32.
+
+A tile overlaps successive TUs: it starts reading a posted TU in the cycle
+after the last read of the one before. Streams of 4x4 TUs therefore come out
+at one result every ceil(16/LANES) + 4 cycles a tile or better, and the output
+bound of one result a cycle limits the block to 16 coefficients a cycle for
+4x4 streams on both inputs.
+
+Memories
+--------
+
+All 16 SRAMs are ``fakeram7_64x256``: 64 words of 256 bits, 33.25 x 46.8 um,
+every pin on one 46.8 um edge on M4, obstructions M1 to M4. A word holds one
+group, so one SRAM holds one 32x32 TU, and each tile has two (A and B) as
+ping-pong buffers. Its Liberty is a typical view only (clock to output 218 ps,
+setup and hold 50 ps), so it takes a 10% derate, and every figure that rests
+on it is an estimate. Its GDS is not shipped, so it is a black box in DRC and
+LVS. The project's behavioural model is ``rtl/macro/fakeram7_64x256.sv``.
+
+Each SRAM has one owner a cycle: the dispatcher (fill), its tile (drain) or
+``mbist``. Ping-pong keeps fill and drain of one tile apart. ``mbist`` owns the
+SRAMs only after a grant in the core domain, given once the inputs have
+drained at TU boundaries, every buffer is released and every tile is idle. The
+grant is a core flop, so a core reset ends BIST.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - modes
+   * - ``core_clk``
+     - ``core_clk``
+     - 1176 ps
+     - func, bist
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - func, bist
+   * - ``scan_clk0`` to ``scan_clk3``
+     - ``scan_clk0`` to ``scan_clk3``
+     - 10 ns
+     - shift, capture
+
+In a tile, ``core_clk`` and ``scan_clk`` meet in a ``clock_mux`` at the clock
+root, selected by ``test_mode``. The top's core and register domains each have
+one ``clock_mux`` and take ``scan_clk0`` in test.
+
+The modes are ``func``, ``shift`` (``test_mode`` 1, staggered scan clocks),
+``capture`` (``test_mode`` 1, scan clocks in phase) and ``bist`` (core clock,
+SRAM owner held by case analysis on the BIST grant flop). The tile has
+``func``, ``shift`` and ``capture``.
+
+Resets are synchronous and active low: ``core_rst_n`` on ``core_clk`` and
+``reg_rst_n`` on ``reg_clk``. Each domain can be reset alone, with the
+outcomes in the interface note, section "Resets". No port completes a
+handshake while logic behind it is in reset, including the cycles in which
+the reset pipeline runs. A register access never waits on the core: every
+register is in the register domain or is a synchronized copy of a core level.
+Requests from the register domain to the core are levels held until the core's
+acknowledge is seen, so a BIST start written during a core reset is taken
+after it, and no request can be replayed or acknowledged twice.
+
+Scan and staggered shift
+------------------------
+
+- Stagger groups of two tiles, chosen so that no two adjacent tiles share a
+  group: group 0 is tiles 0 and 6, group 1 tiles 1 and 7, group 2 tiles 2 and
+  4, group 3 tiles 3 and 5. The top's own flops are in group 0.
+- The shift SDC states the stagger as source latency of 0, 2.5, 5.0 and 7.5 ns
+  on ``scan_clk0`` to ``scan_clk3``, so transfers between groups show as hold
+  paths at every group boundary. In capture the clocks are in phase.
+- The four scan clock ports may differ by at most 50 ps in capture. This skew
+  is added to the 8 ps of hold uncertainty between different scan clocks in
+  the capture SDC, and is a requirement on the chip's scan clock paths.
+- Chains never cross a group: eight in each tile and eight at the top, ordered
+  by placement, at most 700 flops each. A chain or registered test signal that
+  does cross a group gets a lockup latch (``DLLx1``), only between adjacent
+  groups.
+- ``scan_in`` changes after the group-3 shift edge and before the next group-0
+  edge, and ``scan_out`` is sampled at that group-0 edge, so every chain loads
+  the same bit on each shift cycle. The shift SDC constrains both against the
+  staggered clocks, and the chain description states the window.
+- ``scan_en`` changes at the shift-to-capture and capture-to-shift boundaries
+  after the last group's shift edge and before the next group-0 edge. The
+  shift SDC times it against the staggered clocks, with no case analysis on
+  it, and the chain description gives the tester this window. The flow's SDC
+  leaves ``scan_en`` and ``test_mode`` free, so that hold is repaired on every
+  gated register.
+- ASAP7 scan flops (``SDFH*``) have only QN, so chains invert. Flops are
+  swapped after the floorplan and stitched by placement after the first
+  global placement, by the project's own scripts.
+- In test mode each tile's read register holds its scanned value and the SRAM
+  clocks are gated off, so no unknown reaches a chain.
+- Clock gates are ``ICGx1`` with SE on ``scan_en``. ``scan_en`` gets a buffer
+  tree and no flop.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+Cell area is sized at 0.3645 um2 a scan flop (``SDFHx1``) and 0.10 um2 for
+every other cell, plus 16% for taps, clock tree and repair. For 4,000 flops
+and 22,000 other cells that is 1,458 + 2,200 = 3,658 um2, or 4,243 um2 with
+the 16%, which needs 7,316 um2 of core at 58% utilization. The tile is an L: a
+95 x 125 um box with a 45 x 98 um notch at its spine-side west corner, 11,875 -
+4,410 = 7,465 um2, so the planned netlist fills 56.8% of it. The tile is resized
+after each synthesis that moves these figures by more than a few per cent.
+
+The SRAM pair stands in the notch, stacked (2 x 46.8 = 93.6 um of the 98 um),
+mirrored so that the pin edges face the notch wall, which leaves an
+45 - 33.25 = 11.75 um channel. The 265 write nets of a pair run in it as M5
+verticals (244 tracks at 0.048 um pitch), with M7 taking the rest, and the
+read wires cross it straight on M4. The tile's ``rd_data_a`` and ``rd_data_b``
+pins stand on the notch wall on M4, each at the height of its SRAM pin. Logic
+runs from the read port eastward, so results and contexts sit on the spine
+edge of the east arm. The tile routes on M1 to M6 and has its supply pins on
+M6 straps.
+
+Top
+~~~
+
+The die is 450 x 300 um (multiples of 50 um, to match the bumps). The tiles
+stand in two rows of four, 4 x 95 + 3 x 10 = 410 um wide with 10 um channels,
+between a 20 um west strip (level inputs and dispatchers) and a 20 um east
+strip (arbiter and context loader). The south row is mirrored about the spine.
+Two rows of 125 um and a 40 um spine take 290 um of the 300.
+
+The spine is the top's placement region, and its width is set by its wiring:
+two write buses of about 300 nets to the last notch, eight result buses of
+about 50 to the east strip and the context broadcast, about 1,000 nets at the
+busiest point. 40 um gives 833 M4 and 625 M6 tracks, about 1,240 after the
+supply straps. Channels between tiles, and between an SRAM pair and its tile,
+are 12 um at most (the encoder floorplan's limit). The top routes signals on
+M1 to M7.
+
+Level inputs are on the west edge (``lvl0`` north half, ``lvl1`` south half),
+rate output and context load on the east, the register port on the north, and
+clock, reset, test and scan ports on the south with ``core_clk`` near the
+middle.
+
+Power
+-----
+
+Bumps on a 50 um pitch cover the die, VDD and VSS alternating in a
+checkerboard. Each bump feeds M9 (vertical) and M8 (horizontal) straps, M7
+straps reach the tiles' M6 pins and the top's own M5/M6 grid, and the SRAM M4
+pins join through M5. Each rail's M8 and M9 straps cover about 16% of the
+layer or more, with source points across each bump's footprint.
+
+Static IR drop is held to 3% a rail at 1.25 times full-load power, which is
+3 / 1.25 = 2.4% at the workload's own power. The levels' drops add, so the
+2.4% is shared as 1.9% for the top's grid and 0.5% inside a tile. Full load is
+all tiles on random 32x32 TUs, with each SRAM at 3 mW. The shift workload (all
+chains shifting random fill under the stagger) is held to the same shares.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - tile cells
+     - about 26,000 (ceiling 52,000)
+   * - top own cells
+     - about 16,000 (ceiling 32,000)
+   * - flops
+     - at most 5,600 a tile and 5,600 at the top (8 chains of 700)
+   * - setup
+     - SS, 0.63 V, 100 C, 5% OCV, 35 ps (core) and 300 ps (scan) uncertainty
+   * - hold
+     - SS and FF, every mode, 8 ps
+   * - ports
+     - level inputs 530 ps, context load 640 ps, rate output 590 ps,
+       register port 4 ns both ways
+   * - SLVT
+     - at most 35% of cells
+   * - hold buffers
+     - under 8% of cell area
+   * - throughput
+     - a dense 32x32 TU in at most 280 tile cycles at four lanes; at least
+       29 coefficients a cycle at four lanes with both inputs on dense 32x32
+       TUs
+   * - 4x4 latency
+     - 20 cycles
+   * - tile utilization
+     - 58%
+   * - top channels
+     - 12 um at most
+   * - static IR drop
+     - 1.9% top, 0.5% tile, in function and in shift
+
+The port budgets that the limits leave open, and the budgets at the tile
+boundary, are derived in the note "Dividend-CRE timing budgets".
