@@ -1,0 +1,288 @@
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
+
+import pytest
+
+from cost_table import COST_LPS, COST_MPS
+from cre_model import (Header, assemble_tus, context_beats, contexts_from_beats, pack_group,
+                       pack_info, tu_beats, tu_bins, tu_rate, unpack_info)
+
+# State 10 with MPS 0 in every context, so a 0 bin costs 130 and a 1 bin 448.
+FLAT = [10 << 1] * 114
+
+LAST_X = "last_sig_coeff_x_prefix"
+LAST_Y = "last_sig_coeff_y_prefix"
+SUFFIX_X = "last_sig_coeff_x_suffix"
+CSBF = "coded_sub_block_flag"
+SIG = "sig_coeff_flag"
+GT1 = "coeff_abs_level_greater1_flag"
+GT2 = "coeff_abs_level_greater2_flag"
+SIGN = "coeff_sign_flag"
+REMAINING = "coeff_abs_level_remaining"
+TSKIP = "transform_skip_flag"
+
+
+def empty(log2_size):
+    size = 4 << log2_size
+    return [[0] * size for _ in range(size)]
+
+
+def bins_of(levels, log2_size, chroma=0, scan=0, sdh=0, ts_enable=0, ts_flag=0, contexts=FLAT):
+    bins = tu_bins(levels, log2_size, chroma, scan, sdh, ts_enable, ts_flag, contexts)
+    return [(b.element, b.context, b.value) for b in bins]
+
+
+def elements(bins, name):
+    return [b for b in bins if b[0] == name]
+
+
+# COST TABLE
+
+def test_cost_table_ends():
+    assert COST_MPS[0] == 256
+    assert COST_LPS[0] == 256
+    assert COST_MPS[10] == 130
+    assert COST_LPS[10] == 448
+    assert COST_LPS[63] == 1469
+    assert max(COST_LPS + COST_MPS) < 1 << 11
+
+
+def test_cost_table_monotonic():
+    assert all(COST_LPS[s] < COST_LPS[s + 1] for s in range(63))
+    assert all(COST_MPS[s] >= COST_MPS[s + 1] for s in range(63))
+
+
+# SINGLE LEVELS
+
+def test_4x4_one_level_at_origin():
+    levels = empty(0)
+    levels[0][0] = 1
+    assert bins_of(levels, 0) == [
+        (LAST_X, 0, 0),
+        (LAST_Y, 18, 0),
+        (GT1, 83, 0),
+        (SIGN, None, 0),
+    ]
+    assert tu_rate(levels, 0, 0, 0, 0, 0, 0, FLAT) == 3 * 130 + 256
+
+
+def test_4x4_chroma_with_transform_skip():
+    levels = empty(0)
+    levels[0][0] = -1
+    assert bins_of(levels, 0, chroma=1, ts_enable=1, ts_flag=1) == [
+        (TSKIP, 113, 1),
+        (LAST_X, 15, 0),
+        (LAST_Y, 33, 0),
+        (GT1, 99, 0),
+        (SIGN, None, 1),
+    ]
+
+
+def test_transform_skip_off_and_ignored():
+    levels = empty(0)
+    levels[0][0] = 1
+    assert bins_of(levels, 0, ts_enable=0, ts_flag=1)[0] == (LAST_X, 0, 0)
+    assert bins_of(levels, 0, ts_enable=1, ts_flag=0)[0] == (TSKIP, 112, 0)
+    large = empty(1)
+    large[0][0] = 1
+    assert not elements(bins_of(large, 1, ts_enable=1, ts_flag=1), TSKIP)
+
+
+def test_8x8_level_in_group_right_of_origin():
+    levels = empty(1)
+    levels[0][4] = 1
+    group_zero = [49, 49, 49, 50, 49, 49, 51, 50, 49, 49, 51, 50, 49, 51, 50, 40]
+    assert bins_of(levels, 1) == [
+        (LAST_X, 3, 1), (LAST_X, 3, 1), (LAST_X, 4, 1), (LAST_X, 4, 1), (LAST_X, 5, 0),
+        (LAST_Y, 21, 0),
+        (SUFFIX_X, None, 0),
+        (GT1, 91, 0),
+        (SIGN, None, 0),
+        (CSBF, 36, 0),
+    ] + [(SIG, context, 0) for context in group_zero]
+
+
+def test_vertical_scan_swaps_last():
+    levels = empty(0)
+    levels[2][0] = 1
+    vertical = bins_of(levels, 0, scan=2)
+    assert vertical[:4] == [(LAST_X, 0, 1), (LAST_X, 1, 1), (LAST_X, 2, 0), (LAST_Y, 18, 0)]
+    assert elements(vertical, SIG) == [(SIG, 42, 0), (SIG, 40, 0)]
+    horizontal = bins_of(levels, 0, scan=1)
+    assert horizontal[:4] == [(LAST_X, 0, 0), (LAST_Y, 18, 1), (LAST_Y, 19, 1), (LAST_Y, 20, 0)]
+
+
+def test_scan_three_is_diagonal():
+    rng = random.Random(3)
+    levels = [[rng.choice((0, 0, 1, -2, 5)) for _ in range(8)] for _ in range(8)]
+    assert bins_of(levels, 1, scan=3) == bins_of(levels, 1, scan=0)
+
+
+def test_last_prefix_at_32x32_corner():
+    levels = empty(3)
+    levels[31][31] = 1
+    bins = bins_of(levels, 3)
+    contexts = [10, 10, 11, 11, 12, 12, 13, 13, 14]
+    assert elements(bins, LAST_X) == [(LAST_X, c, 1) for c in contexts]
+    assert elements(bins, LAST_Y) == [(LAST_Y, 18 + c, 1) for c in contexts]
+    assert elements(bins, SUFFIX_X) == [(SUFFIX_X, None, 1)] * 3
+
+
+# LEVEL FLAGS AND RICE PARAMETER
+
+def test_rice_parameter_saturates():
+    levels = empty(0)
+    for (x, y), level in zip([(2, 0), (1, 1), (0, 2), (1, 0), (0, 1), (0, 0)], [4, 7, 13, 25, 49, 100]):
+        levels[y][x] = level
+    bins = bins_of(levels, 0)
+    assert bins[:4] == [(LAST_X, 0, 1), (LAST_X, 1, 1), (LAST_X, 2, 0), (LAST_Y, 18, 0)]
+    assert elements(bins, SIG) == [(SIG, 43, 1), (SIG, 46, 1), (SIG, 41, 1), (SIG, 42, 1), (SIG, 40, 1)]
+    assert elements(bins, GT1) == [(GT1, 83, 1)] + [(GT1, 82, 1)] * 5
+    assert elements(bins, GT2) == [(GT2, 106, 1)]
+    assert elements(bins, SIGN) == [(SIGN, None, 0)] * 6
+
+    remaining = [b[2] for b in elements(bins, REMAINING)]
+    expected = [
+        [1, 0],
+        [1, 1, 0, 1],
+        [1, 1, 0, 1, 1],
+        [1, 1, 0, 1, 1, 1],
+        [1, 1, 0, 1, 1, 1, 1],
+        [1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 1, 0],
+    ]
+    assert remaining == [bit for code in expected for bit in code]
+
+
+def test_greater1_counter_stays_at_zero():
+    levels = empty(0)
+    levels[0][1] = 2
+    levels[1][0] = 1
+    levels[0][0] = 1
+    bins = bins_of(levels, 0)
+    assert elements(bins, GT1) == [(GT1, 83, 1), (GT1, 82, 0), (GT1, 82, 0)]
+    assert elements(bins, GT2) == [(GT2, 106, 0)]
+
+
+def test_greater1_set_follows_previous_group():
+    levels = empty(1)
+    levels[0][4] = 2
+    levels[0][0] = 1
+    bins = bins_of(levels, 1)
+    assert elements(bins, GT1) == [(GT1, 91, 1), (GT1, 87, 0)]
+    assert elements(bins, GT2) == [(GT2, 108, 0)]
+
+
+def test_ninth_level_skips_flags():
+    levels = empty(0)
+    for y in range(3):
+        for x in range(3):
+            levels[y][x] = 1
+    bins = bins_of(levels, 0)
+    assert len(elements(bins, GT1)) == 8
+    assert elements(bins, REMAINING) == [(REMAINING, None, 0)]
+
+
+def test_largest_negative_level():
+    levels = empty(0)
+    levels[0][0] = -32768
+    bins = bins_of(levels, 0)
+    assert bins[:5] == [(LAST_X, 0, 0), (LAST_Y, 18, 0), (GT1, 83, 1), (GT2, 106, 1), (SIGN, None, 1)]
+    remaining = elements(bins, REMAINING)
+    assert len(remaining) == 4 + 13 + 1 + 14
+    assert tu_rate(levels, 0, 0, 0, 0, 0, 0, FLAT) == 448 * 2 + 130 * 2 + 256 * 33
+
+
+# SIGN DATA HIDING
+
+@pytest.mark.parametrize("far, signs", [((1, 1), 1), ((0, 2), 2)])
+def test_sign_hiding_distance(far, signs):
+    levels = empty(0)
+    levels[far[1]][far[0]] = -1
+    levels[0][0] = -1
+    assert len(elements(bins_of(levels, 0, sdh=1), SIGN)) == signs
+    assert len(elements(bins_of(levels, 0, sdh=0), SIGN)) == 2
+
+
+# GROUP FLAGS
+
+def test_inferred_dc_in_coded_group():
+    levels = empty(1)
+    levels[4][4] = 1
+    levels[0][4] = 1
+    bins = bins_of(levels, 1)
+    start = bins.index((CSBF, 37, 1))
+    end = bins.index((CSBF, 37, 0))
+    flags = elements(bins[start:end], SIG)
+    assert len(flags) == 15
+    assert all(b[2] == 0 for b in flags)
+
+
+@pytest.mark.parametrize("log2_size", range(4))
+@pytest.mark.parametrize("chroma", (0, 1))
+def test_zero_tu_costs_nothing(log2_size, chroma):
+    levels = empty(log2_size)
+    assert bins_of(levels, log2_size, chroma=chroma, ts_enable=1) == []
+    assert tu_rate(levels, log2_size, chroma, 0, 1, 1, 1, FLAT) == 0
+
+
+# BEAT PACKING
+
+def test_group_packing_positions():
+    levels = empty(0)
+    levels[0][1] = 1
+    levels[1][0] = -1
+    levels[3][3] = -32768
+    assert pack_group(levels, 0, 0) == (1 << 16) | (0xFFFF << 64) | (0x8000 << 240)
+
+
+def test_info_round_trip():
+    header = Header(tag=0xBEEF, log2_size=2, chroma=1, scan=2, bank=1, sdh=1, ts_enable=0, ts_flag=1)
+    info = pack_info(header, 3, 1, 1)
+    assert info == 0xBEEF | 2 << 16 | 1 << 18 | 2 << 19 | 1 << 21 | 1 << 22 | 1 << 24 | 3 << 25 | 1 << 28 | 1 << 31
+    assert unpack_info(info) == (header, 3, 1, 1)
+
+
+def test_beats_round_trip():
+    rng = random.Random(11)
+    for log2_size in range(4):
+        size = 4 << log2_size
+        levels = [[rng.randint(-32768, 32767) if rng.random() < 0.3 else 0 for _ in range(size)]
+                  for _ in range(size)]
+        header = Header(rng.randrange(0xFFFF), log2_size, 0, 1, 0, 1, 0, 0)
+        across = 1 << log2_size
+        groups = [(gx, gy) for gy in range(across) for gx in range(across)]
+        rng.shuffle(groups)
+        beats = tu_beats(levels, header, groups)
+        assert len(beats) == across * across
+        assert [unpack_info(info)[3] for info, _ in beats] == [0] * (len(beats) - 1) + [1]
+        assert assemble_tus(beats) == [(header, levels)]
+
+
+def test_assembly_rules():
+    header = Header(7, 1, 0, 0, 0, 0, 0, 0)
+    first = empty(1)
+    first[0][0] = 5
+    second = empty(1)
+    second[0][0] = 9
+    second[5][5] = 3
+    beats = [
+        (pack_info(header, 0, 0, 0), pack_group(first, 0, 0)),
+        (pack_info(header._replace(tag=8, bank=1), 2, 0, 0), 0x1234),
+        (pack_info(header._replace(tag=9, scan=2), 0, 0, 0), pack_group(second, 0, 0)),
+        (pack_info(header, 1, 1, 1), pack_group(second, 1, 1)),
+    ]
+    assert assemble_tus(beats) == [(header, second)]
+
+
+def test_context_beats_round_trip():
+    rng = random.Random(5)
+    states = [rng.randrange(63) << 1 | rng.randrange(2) for _ in range(114)]
+    beats = context_beats(states)
+    assert len(beats) == 13
+    assert all(0 <= b < 1 << 64 for b in beats)
+    assert beats[0] & 0x7F == states[0]
+    assert (beats[1] >> 6) & 0x7F == states[10]
+    assert contexts_from_beats(beats) == states
