@@ -48,7 +48,7 @@ class Case:
         self.beats += beats
         self.results.append((header.tag, header_rate(levels, header, self.banks)))
 
-    def write(self):
+    def write(self, folder):
         beat_lines = [f"{info:08x}{data:064x}" for info, data in self.beats] + [f"{END_BEAT:072x}"]
         if any(info == 0xFFFFFFFF for info, _ in self.beats):
             raise ValueError(f"{self.name}: a beat looks like the end marker")
@@ -58,7 +58,7 @@ class Case:
         context_lines = [f"{word:016x}" for bank in self.banks for word in context_beats(bank)]
 
         for suffix, lines in (("beats", beat_lines), ("rate", result_lines), ("ctx", context_lines)):
-            path = os.path.join(CASES_DIR, f"{self.name}.{suffix}.hex")
+            path = os.path.join(folder, f"{self.name}.{suffix}.hex")
             with open(path, "w", newline="\n") as handle:
                 handle.write("\n".join([FIRST_LINE] + lines) + "\n")
         return len(self.results)
@@ -355,13 +355,13 @@ CASES = (
 )
 
 
-def main():
-    os.makedirs(CASES_DIR, exist_ok=True)
+def main(folder=CASES_DIR):
+    os.makedirs(folder, exist_ok=True)
     for name, build in CASES:
-        count = build().write()
+        count = build().write(folder)
         print(f"{name}: {count} TUs")
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(main(*sys.argv[1:]))

@@ -2,7 +2,8 @@ import os
 import random
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import pytest
 
@@ -286,3 +287,22 @@ def test_context_beats_round_trip():
     assert beats[0] & 0x7F == states[0]
     assert (beats[1] >> 6) & 0x7F == states[10]
     assert contexts_from_beats(beats) == states
+
+
+# GENERATED FILES
+
+def test_cost_package_is_current():
+    import cost_table
+    with open(os.path.join(ROOT, "rtl", "cre_cost_pkg.sv")) as handle:
+        assert handle.read() == cost_table.package_text()
+
+
+def test_cases_are_current(tmp_path, capsys):
+    import gen_cases
+    gen_cases.main(str(tmp_path))
+    cases = os.path.join(ROOT, "tests", "cases")
+    written = sorted(os.listdir(tmp_path))
+    assert written == sorted(f for f in os.listdir(cases) if f.endswith(".hex"))
+    for name in written:
+        with open(os.path.join(cases, name)) as kept, open(tmp_path / name) as fresh:
+            assert kept.read() == fresh.read(), name
