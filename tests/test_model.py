@@ -9,7 +9,7 @@ import pytest
 
 from cost_table import COST_LPS, COST_MPS
 from cre_model import (Header, assemble_tus, context_beats, contexts_from_beats, pack_group,
-                       pack_info, tu_beats, tu_bins, tu_rate, unpack_info)
+                       pack_info, tu_beats, tu_bins, tu_rate, tu_scan, unpack_info)
 
 # State 10 with MPS 0 in every context, so a 0 bin costs 130 and a 1 bin 448.
 FLAT = [10 << 1] * 114
@@ -157,6 +157,18 @@ def test_rice_parameter_saturates():
     assert remaining == [bit for code in expected for bit in code]
 
 
+@pytest.mark.parametrize("level, code", [
+    (6, [1, 1, 1, 0]),
+    (7, [1, 1, 1, 1, 0, 0]),
+    (8, [1, 1, 1, 1, 0, 1]),
+    (9, [1, 1, 1, 1, 1, 0, 0, 0]),
+])
+def test_escape_starts(level, code):
+    levels = empty(0)
+    levels[0][0] = level
+    assert [b[2] for b in elements(bins_of(levels, 0), REMAINING)] == code
+
+
 def test_greater1_counter_stays_at_zero():
     levels = empty(0)
     levels[0][1] = 2
@@ -227,6 +239,122 @@ def test_zero_tu_costs_nothing(log2_size, chroma):
     levels = empty(log2_size)
     assert bins_of(levels, log2_size, chroma=chroma, ts_enable=1) == []
     assert tu_rate(levels, log2_size, chroma, 0, 1, 1, 1, FLAT) == 0
+
+
+# PARSING THE BINS BACK
+
+def parse_bins(bins, log2_size, scan, sdh, ts_enable):
+    """Levels read back from the bins by the residual-coding syntax; a hidden sign gives ("hidden", magnitude)."""
+    stream = iter(bins)
+
+    def take(element):
+        b = next(stream)
+        assert b.element == element
+        return b.value
+
+    def take_bits(element, count):
+        value = 0
+        for _ in range(count):
+            value = value << 1 | take(element)
+        return value
+
+    log2_n = log2_size + 2
+    if ts_enable and log2_size == 0:
+        take(TSKIP)
+    prefixes = []
+    for element in (LAST_X, LAST_Y):
+        prefix = 0
+        while prefix < 2 * log2_n - 1 and take(element):
+            prefix += 1
+        prefixes.append(prefix)
+    last = []
+    for element, prefix in zip(("last_sig_coeff_x_suffix", "last_sig_coeff_y_suffix"), prefixes):
+        if prefix > 3:
+            count = (prefix >> 1) - 1
+            prefix = ((2 + (prefix & 1)) << count) + take_bits(element, count)
+        last.append(prefix)
+    if scan == 2:
+        last.reverse()
+
+    positions = tu_scan(log2_size, scan)
+    last_index = positions.index(tuple(last))
+    size = 4 << log2_size
+    levels = [[0] * size for _ in range(size)]
+    for i in range(last_index >> 4, -1, -1):
+        infer_dc = False
+        if 0 < i < last_index >> 4:
+            if not take(CSBF):
+                continue
+            infer_dc = True
+        found = [last_index & 15] if i == last_index >> 4 else []
+        start = (last_index & 15) - 1 if found else 15
+        for k in range(start, -1, -1):
+            if (k == 0 and infer_dc) or take(SIG):
+                found.append(k)
+                infer_dc = False
+        if not found:
+            continue
+
+        base = [1 + take(GT1) for _ in found[:8]]
+        greater2 = base.index(2) if 2 in base else None
+        if greater2 is not None:
+            base[greater2] += take(GT2)
+        hidden = sdh and found[0] - found[-1] > 3
+        signs = [take(SIGN) for _ in found[:len(found) - hidden]] + [None] * hidden
+
+        rice = 0
+        for index, k in enumerate(found):
+            level = base[index] if index < 8 else 1
+            threshold = (3 if index == greater2 else 2) if index < 8 else 1
+            if level == threshold:
+                ones = 0
+                while ones < 4 and take(REMAINING):
+                    ones += 1
+                if ones < 4:
+                    value = (ones << rice) + take_bits(REMAINING, rice)
+                else:
+                    order = rice + 1
+                    value = 4 << rice
+                    while take(REMAINING):
+                        value += 1 << order
+                        order += 1
+                    value += take_bits(REMAINING, order)
+                level += value
+                if level > 3 << rice:
+                    rice = min(rice + 1, 4)
+            x, y = positions[16 * i + k]
+            if signs[index] is None:
+                levels[y][x] = ("hidden", level)
+            else:
+                levels[y][x] = -level if signs[index] else level
+    assert next(stream, None) is None
+    return levels
+
+
+def test_bins_parse_back_to_levels():
+    rng = random.Random(17)
+    for trial in range(300):
+        log2_size = trial % 4
+        size = 4 << log2_size
+        density = rng.choice((0.03, 0.2, 0.6, 1.0))
+        levels = [[0] * size for _ in range(size)]
+        for y in range(size):
+            for x in range(size):
+                if rng.random() < density:
+                    magnitude = rng.choice((1, 1, 2, 3, rng.randint(4, 60), rng.randint(1, 32768)))
+                    levels[y][x] = -magnitude if magnitude == 32768 or rng.random() < 0.5 else magnitude
+        chroma, scan, sdh, ts_enable = (rng.randrange(2), rng.randrange(3), rng.randrange(2), rng.randrange(2))
+        bins = tu_bins(levels, log2_size, chroma, scan, sdh, ts_enable, 1, FLAT)
+        if not any(any(row) for row in levels):
+            assert bins == []
+            continue
+        parsed = parse_bins(bins, log2_size, scan, sdh, ts_enable)
+        for y in range(size):
+            for x in range(size):
+                if isinstance(parsed[y][x], tuple):
+                    assert parsed[y][x][1] == abs(levels[y][x])
+                else:
+                    assert parsed[y][x] == levels[y][x]
 
 
 # BEAT PACKING
