@@ -207,7 +207,8 @@ Malformed input has these outcomes. Each sets a sticky flag in ``ERROR``.
      - outcome
      - flag
    * - group outside the TU size (``group_x`` or ``group_y`` at least ``2**log2_size``)
-     - the beat is taken and dropped
+     - the beat is taken and its levels are dropped. Its header still counts
+       when it is the TU's first beat, and its ``last`` bit still ends the TU
      - ``range``
    * - header bits of a later beat differ from the first beat
      - the first beat's header is kept
