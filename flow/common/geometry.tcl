@@ -31,3 +31,10 @@ proc rd_pin_y {sram bit} {
   set base [set ::sram_${sram}_y]
   return [format %.3f [expr {$base + $::rd_pin_offset + $::rd_pin_pitch * $bit}]]
 }
+
+# The L as a polygon for the die and core, counter-clockwise from the notch
+# wall's foot.
+proc tile_outline {} {
+  return [list $::notch_width 0 $::tile_width 0 $::tile_width $::tile_height \
+            0 $::tile_height 0 $::notch_height $::notch_width $::notch_height]
+}

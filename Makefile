@@ -1,0 +1,129 @@
+include tools/tools.mk
+include flow/common/asap7.mk
+-include flow/top/top.mk
+
+BUILD     = build
+TILE      = $(BUILD)/cre_tile
+TILE_WORK = $(BUILD)/tile_flow
+STAMP     = $(PYTHON) scripts/stamp.py
+
+# A stage runs again only when the content of an input changes. Each stage has
+# a key file of input digests, which scripts/stamp.py rewrites only when a
+# digest differs, so touching a file or checking out the same content again
+# redoes nothing.
+.PHONY: FORCE
+FORCE:
+
+# TILE SOURCES
+TILE_DESIGN = designs/cre_tile.json
+ifneq ($(wildcard $(TILE_DESIGN)),)
+TILE_SOURCES ?= $(shell $(PYTHON) scripts/design_files.py $(TILE_DESIGN))
+else
+TILE_UNITS = clock_gate clock_mux tile_read_port scan_sequencer group_context \
+  level_lanes context_store rate_accumulator
+TILE_SOURCES ?= rtl/cre_pkg.sv rtl/cre_cost_pkg.sv \
+  $(wildcard $(TILE_UNITS:%=rtl/%.sv)) rtl/cre_tile.sv
+endif
+TILE_SDC ?= constraints/cre_tile.sdc
+
+# TILE FLOW
+TILE_FLOW_FILES = flow/tile/config.mk flow/tile/timing.tcl flow/common/asap7.mk
+TILE_RESULTS = $(TILE_WORK)/orfs/results/asap7/cre_tile/base
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
+  WORK_HOME=$(CURDIR)/$(TILE_WORK)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  TILE_NETLIST=$(CURDIR)/$(TILE)/synth.v TILE_SDC=$(CURDIR)/$(TILE_SDC)
+export_db = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
+
+.PHONY: synth-tile floorplan-tile place-tile repair-tile equiv-synth-tile equiv-tile \
+  check-tile picture-tile ci-tile
+
+$(TILE) $(TILE_WORK):
+	mkdir -p $@
+
+# SYNTHESIS
+$(TILE)/synth.key: FORCE | $(TILE)
+	@$(STAMP) $@ $(TILE_SOURCES) $(TILE_SDC) tools/synth.tcl tools/tools.mk flow/common/asap7.mk
+
+$(TILE)/synth.v: $(TILE)/synth.key
+	rm -rf $(TILE)/synth $(TILE)/stages
+	mkdir -p $(TILE)/synth
+	$(call synthesize,cre_tile,$(TILE_SOURCES),$(TILE_SDC),$(TILE)/synth,)
+	mv $(TILE)/synth/stages $(TILE)/stages
+	cp $(TILE)/synth/synth.v $@
+
+synth-tile: $(TILE)/synth.v
+
+# FLOORPLAN
+# Outline, notch keep-out, pins, scan swap, taps and power grid.
+$(TILE)/floorplan.key: $(TILE)/synth.v FORCE
+	@$(STAMP) $@ $(TILE)/synth.v $(TILE_SDC) $(TILE_FLOW_FILES) flow/common/geometry.tcl \
+	  flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/tapcell.tcl flow/tile/pdn.tcl
+
+$(TILE)/floorplan.odb: $(TILE)/floorplan.key
+	rm -rf $(TILE_WORK)/orfs
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE)/synth.v $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	cp $(TILE_RESULTS)/2_floorplan.sdc $(TILE)/floorplan.sdc
+	$(call export_db,$(TILE_RESULTS)/2_floorplan.odb,EXPORT_DEF=$(TILE)/floorplan.def)
+	cp $(TILE_RESULTS)/2_floorplan.odb $@
+
+floorplan-tile: $(TILE)/floorplan.odb
+
+# GLOBAL PLACEMENT
+# A first placement orders and stitches the chains, then the timing-driven one.
+$(TILE)/place.key: $(TILE)/floorplan.odb FORCE
+	@$(STAMP) $@ $(TILE)/floorplan.odb $(TILE_FLOW_FILES) flow/tile/scan_stitch.tcl
+
+$(TILE)/placed.odb: $(TILE)/place.key
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE)/floorplan.odb $(TILE_RESULTS)/2_floorplan.odb
+	cp $(TILE)/floorplan.sdc $(TILE_RESULTS)/2_floorplan.sdc
+	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(TILE_RESULTS)/scan_chains.txt $(TILE)/scan_chains.txt
+	$(call export_db,$(TILE_RESULTS)/3_3_place_gp.odb,EXPORT_DEF=$(TILE)/placed.def EXPORT_VERILOG=$(TILE)/placed.v)
+	cp $(TILE_RESULTS)/3_3_place_gp.odb $@
+
+place-tile: $(TILE)/placed.odb
+
+# DETAILED PLACEMENT AND REPAIR
+$(TILE)/repair.key: $(TILE)/placed.odb FORCE
+	@$(STAMP) $@ $(TILE)/placed.odb $(TILE_FLOW_FILES)
+
+$(TILE)/repaired.odb: $(TILE)/repair.key
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE)/placed.odb $(TILE_RESULTS)/3_3_place_gp.odb
+	cp $(TILE)/floorplan.sdc $(TILE_RESULTS)/2_floorplan.sdc
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  do-3_6_place_repair_timing
+	$(call export_db,$(TILE_RESULTS)/3_6_place_repair_timing.odb,EXPORT_DEF=$(TILE)/repaired.def EXPORT_VERILOG=$(TILE)/repaired.v)
+	cp $(TILE_RESULTS)/3_6_place_repair_timing.odb $@
+
+repair-tile: $(TILE)/repaired.odb
+
+# EQUIVALENCE
+# Scan is held off and the scan outputs, which only the netlist drives, are
+# left out on both sides.
+TILE_EQUIV = $(call prove_equal,cre_tile,$(TILE_SOURCES),$(1),$(2),$(TILE)/stages,,scan_out,scan_en=0,core_clk scan_clk)
+
+equiv-synth-tile: $(TILE)/synth.v
+	$(call TILE_EQUIV,$(TILE)/synth.v,$(TILE_WORK)/equiv_synth)
+
+equiv-tile: $(TILE)/placed.odb
+	$(call TILE_EQUIV,$(TILE)/placed.v,$(TILE_WORK)/equiv_placed)
+
+# CHECKS AND PICTURE
+check-tile: $(TILE)/placed.odb
+	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE)/placed.def \
+	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk \
+	  --chains $(TILE)/scan_chains.txt
+
+picture-tile: $(TILE)/repaired.odb
+	PICTURE_LEFS='$(ASAP7_LEFS)' PICTURE_DEF=$(TILE)/repaired.def PICTURE_PNG=$(TILE)/tile.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(TILE)/picture.log 2>&1
+
+ci-tile: synth-tile floorplan-tile place-tile check-tile equiv-tile

@@ -1,0 +1,8 @@
+read_db $::env(EXPORT_DB)
+
+if {[info exists ::env(EXPORT_DEF)]} {
+  write_def $::env(EXPORT_DEF)
+}
+if {[info exists ::env(EXPORT_VERILOG)]} {
+  write_verilog $::env(EXPORT_VERILOG)
+}
