@@ -1,0 +1,119 @@
+// Buffer slice beside a tile: buffer states, coded-group mask and TU post.
+module buffer_slice
+  import cre_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // WRITE BUS
+  input  logic             beat_here,     // the beat belongs to a TU of this tile
+  input  logic             sram_here,     // the bus owns one of this tile's SRAMs
+  input  logic             bus_first,
+  input  logic             bus_last,
+  input  logic             bus_keep,
+  input  logic             bus_nonzero,
+  input  logic [5:0]       bus_addr,
+  input  logic             bus_buf,
+  input  tu_header_t       bus_header,
+
+  // SRAM OWNERSHIP
+  output logic             sram_select_a,
+  output logic             sram_select_b,
+
+  // BUFFER STATES
+  output logic [1:0]       busy,
+  output logic [1:0]       busy_size [2],
+  output logic [1:0]       released,
+
+  // TILE
+  output logic             tu_valid,
+  output logic             tu_buf,
+  output tu_header_t       tu_header,
+  output logic [63:0]      tu_mask,
+  input  logic             buf_release_a,
+  input  logic             buf_release_b
+);
+
+  assign sram_select_a = sram_here & !bus_buf;
+  assign sram_select_b = sram_here & bus_buf;
+
+  // RELEASES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released <= 2'b00;
+    end else begin
+      released <= {buf_release_b, buf_release_a};
+    end
+  end
+
+  // BUFFER STATES
+  logic allocate;
+  assign allocate = beat_here & bus_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (allocate && bus_buf == b[0]) begin
+          busy[b] <= 1'b1;
+        end else if (released[b]) begin
+          busy[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (allocate && bus_buf == b[0]) begin
+        busy_size[b] <= bus_header.log2_size;
+      end
+    end
+  end
+
+  // CODED-GROUP MASK
+  // A later write of the same group replaces the earlier one, so its nonzero
+  // bit both sets and clears.
+  always_ff @(posedge clk) begin
+    if (beat_here) begin
+      if (bus_first) begin
+        tu_mask <= '0;
+        tu_mask[bus_addr] <= bus_keep & bus_nonzero;
+      end else if (bus_keep) begin
+        tu_mask[bus_addr] <= bus_nonzero;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      tu_header <= bus_header;
+    end
+  end
+
+  // TU POST
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tu_valid <= 1'b0;
+    end else begin
+      tu_valid <= beat_here & bus_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_here) begin
+      tu_buf <= bus_buf;
+    end
+  end
+
+  // PROTOCOL CHECKS
+  // A buffer is filled only after the tile has released it, which also keeps
+  // the posts outstanding at a tile to one a buffer.
+  always_ff @(posedge clk) begin
+    if (rst_n && allocate) begin
+      assert (!busy[bus_buf]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+// Context load port, bank-in-use protection and broadcast to the tiles.
+module context_loader
+  import cre_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  core_ready,
+  input  logic                  bist_hold,
+
+  // CONTEXT PORT
+  input  logic                  ctx_valid,
+  output logic                  ctx_ready,
+  input  logic [63:0]           ctx_data,
+  input  logic [CTX_INFO_W-1:0] ctx_info,
+
+  // TUS ENTERING AND LEAVING
+  input  logic [1:0]            accept_valid,  // first beats in the input registers
+  input  logic [1:0]            accept_bank,
+  input  logic                  taken_valid,   // a result left its tile
+  input  logic                  taken_bank,
+
+  output logic [1:0]            bank_hold,
+  output logic                  context_error,
+
+  // BROADCAST
+  output logic                  bc_valid,
+  output logic                  bc_bank,
+  output logic [3:0]            bc_beat,
+  output logic [63:0]           bc_data
+);
+
+  // A bank counts as written in every tile this many cycles after the
+  // broadcast of its last beat.
+  localparam int SETTLE = 4;
+  localparam int LAST_BEAT = CTX_BEATS - 1;
+
+  logic [3:0] expected;
+  logic       waiting;                // beat 0 presented, not yet taken
+  logic       load_bank;
+  logic [1:0] loading;
+  logic [1:0] loaded;
+  logic [5:0] in_use [2];
+  logic [2:0] settle [2];
+
+  // BEAT 0
+  // Beat 0 marks its bank loading in the first cycle it is presented, but it
+  // is taken in a later cycle, so that TUs accepted in that same cycle are
+  // already in the in-use count or still in an input register.
+  logic mark;
+  logic accept_pending;
+  logic take;
+
+  assign mark = ctx_valid & (expected == 4'd0) & !waiting;
+  assign accept_pending = (accept_valid[0] & (accept_bank[0] == load_bank))
+                        | (accept_valid[1] & (accept_bank[1] == load_bank));
+  assign ctx_ready = core_ready
+                   & ((expected != 4'd0)
+                      | (waiting & !bist_hold & (in_use[load_bank] == 6'd0) & !accept_pending));
+  assign take = ctx_valid & ctx_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+    end else if (mark) begin
+      waiting <= 1'b1;
+    end else if (take) begin
+      waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark) begin
+      load_bank <= ctx_info[0];
+    end
+  end
+
+  // BEAT SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expected <= 4'd0;
+    end else if (take) begin
+      expected <= (expected == 4'(LAST_BEAT)) ? 4'd0 : expected + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_error <= 1'b0;
+    end else if (take && ctx_info[4:1] != expected) begin
+      context_error <= 1'b1;
+    end
+  end
+
+  // BANK STATES
+  logic last_take;
+  logic load_active;
+
+  assign last_take = take & (expected == 4'(LAST_BEAT));
+  assign load_active = waiting | (expected != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle[0] <= 3'd0;
+      settle[1] <= 3'd0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (last_take && load_bank == b[0]) begin
+          settle[b] <= 3'(SETTLE);
+        end else if (settle[b] != 3'd0) begin
+          settle[b] <= settle[b] - 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loading <= 2'b00;
+      loaded <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (mark && ctx_info[0] == b[0]) begin
+          loading[b] <= 1'b1;
+        end else if (settle[b] == 3'd1 && !(load_active && load_bank == b[0])) begin
+          loading[b] <= 1'b0;
+          loaded[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign bank_hold = loading | ~loaded;
+
+  // IN-USE COUNTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_use[0] <= 6'd0;
+      in_use[1] <= 6'd0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        in_use[b] <= in_use[b]
+                   + 6'(accept_valid[0] && accept_bank[0] == b[0])
+                   + 6'(accept_valid[1] && accept_bank[1] == b[0])
+                   - 6'(taken_valid && taken_bank == b[0]);
+      end
+    end
+  end
+
+  // BROADCAST
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bc_valid <= 1'b0;
+    end else begin
+      bc_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      bc_bank <= load_bank;
+      bc_beat <= expected;
+      bc_data <= ctx_data;
+    end
+  end
+
+  // PROTOCOL CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(taken_valid && in_use[taken_bank] == 6'd0));
+      assert (!(in_use[0] == 6'd63 || in_use[1] == 6'd63));
+    end
+  end
+
+endmodule

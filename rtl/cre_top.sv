@@ -1,0 +1,472 @@
+// Dividend-CRE top level.
+module cre_top
+  import cre_pkg::*;
+(
+  // CLOCKS AND RESETS
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  input  logic                  reg_clk,
+  input  logic                  reg_rst_n,
+
+  // LEVEL INPUTS
+  input  logic                  lvl0_valid,
+  output logic                  lvl0_ready,
+  input  logic [GROUP_W-1:0]    lvl0_data,
+  input  logic [INFO_W-1:0]     lvl0_info,
+  input  logic                  lvl1_valid,
+  output logic                  lvl1_ready,
+  input  logic [GROUP_W-1:0]    lvl1_data,
+  input  logic [INFO_W-1:0]     lvl1_info,
+
+  // CONTEXT LOAD
+  input  logic                  ctx_valid,
+  output logic                  ctx_ready,
+  input  logic [63:0]           ctx_data,
+  input  logic [CTX_INFO_W-1:0] ctx_info,
+
+  // RATE OUTPUT
+  output logic                  rate_valid,
+  input  logic                  rate_ready,
+  output logic [RESULT_W-1:0]   rate_data,
+
+  // REGISTER PORT
+  input  logic                  reg_req,
+  input  logic                  reg_write,
+  input  logic [REG_ADDR_W-1:0] reg_addr,
+  input  logic [31:0]           reg_wdata,
+  output logic                  reg_ack,
+  output logic [31:0]           reg_rdata,
+
+  // TEST
+  input  logic                  test_mode,
+  input  logic                  scan_en,
+  input  logic                  scan_clk0,
+  input  logic                  scan_clk1,
+  input  logic                  scan_clk2,
+  input  logic                  scan_clk3,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [71:0]           scan_in,   // chains 0 to 7 are stitched by the flow
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [71:0]           scan_out
+);
+
+  // CLOCKS
+  logic clk;
+  logic reg_domain_clk;
+
+  clock_mux u_core_clock_mux (
+    .clk0    (core_clk),
+    .clk1    (scan_clk0),
+    .select  (test_mode),
+    .clk_out (clk)
+  );
+
+  clock_mux u_reg_clock_mux (
+    .clk0    (reg_clk),
+    .clk1    (scan_clk0),
+    .select  (test_mode),
+    .clk_out (reg_domain_clk)
+  );
+
+  // Stagger groups: tiles 0 and 6, 1 and 7, 2 and 4, 3 and 5.
+  logic [TILES-1:0] tile_scan_clk;
+
+  assign tile_scan_clk = {scan_clk1, scan_clk0, scan_clk3, scan_clk2,
+                          scan_clk3, scan_clk2, scan_clk1, scan_clk0};
+
+  // RESETS
+  logic             rst_n;
+  logic [TILES-1:0] tile_rst_n;
+  logic             core_ready;
+  logic             reg_rst_n_q;
+  logic             reg_ready;
+
+  reset_ctrl u_reset_ctrl (
+    .core_clk     (clk),
+    .core_rst_n   (core_rst_n),
+    .reg_clk      (reg_domain_clk),
+    .reg_rst_n    (reg_rst_n),
+    .core_rst_n_q (rst_n),
+    .tile_rst_n   (tile_rst_n),
+    .core_ready   (core_ready),
+    .reg_rst_n_q  (reg_rst_n_q),
+    .reg_ready    (reg_ready)
+  );
+
+  // LEVEL INPUTS
+  logic                 lvl_valid [2];
+  logic                 lvl_ready [2];
+  logic [GROUP_W-1:0]   lvl_data [2];
+  logic [INFO_W-1:0]    lvl_info [2];
+
+  assign lvl_valid[0] = lvl0_valid;
+  assign lvl_valid[1] = lvl1_valid;
+  assign lvl_data[0] = lvl0_data;
+  assign lvl_data[1] = lvl1_data;
+  assign lvl_info[0] = lvl0_info;
+  assign lvl_info[1] = lvl1_info;
+  assign lvl0_ready = lvl_ready[0];
+  assign lvl1_ready = lvl_ready[1];
+
+  logic [1:0]           bank_hold;
+  logic                 bist_hold;
+  logic [1:0]           buffer_free;
+  logic [1:0]           row_idle;
+  logic [1:0]           first_taken;
+  logic [1:0]           in_tu;
+  logic [1:0]           beat_valid;
+  logic [1:0]           beat_first;
+  logic [1:0]           beat_last;
+  logic [1:0]           beat_keep;
+  logic [1:0]           beat_nonzero;
+  logic [5:0]           beat_addr [2];
+  logic [GROUP_W-1:0]   beat_data [2];
+  tu_header_t           beat_header [2];
+  logic [1:0]           range_error;
+  logic [1:0]           header_error;
+
+  // WRITE BUSES AND SLICES
+  logic [3:0]           bus_beat_tile [2];
+  logic [3:0]           bus_sram_tile [2];
+  logic [1:0]           bus_first;
+  logic [1:0]           bus_last;
+  logic [1:0]           bus_keep;
+  logic [1:0]           bus_nonzero;
+  logic [1:0]           bus_write;
+  logic [1:0]           bus_buf;
+  logic [5:0]           bus_addr [2];
+  logic [GROUP_W-1:0]   bus_data [2];
+  tu_header_t           bus_header [2];
+  logic [1:0]           slice_busy [TILES];
+  logic [1:0]           slice_busy_size [TILES][2];
+  logic [1:0]           slice_released [TILES];
+
+  // BIST
+  logic                 bist_grant;
+  logic                 bist_done;
+  logic [15:0]          bist_fail_mask;
+  logic                 bist_op;
+  logic                 bist_op_write;
+  logic                 bist_op_buf;
+  logic [5:0]           bist_op_addr;
+  logic                 bist_op_data;
+  logic                 bist_en;
+  logic                 bist_sel;
+  logic                 bist_cmp;
+  logic                 bist_pattern;
+  logic                 bist_clear;
+  logic [TILES-1:0]     bist_fail;
+  logic                 start_request_core;
+
+  for (genvar r = 0; r < 2; r++) begin : row
+    logic [1:0] busy [4];
+    logic [1:0] busy_size [4][2];
+    logic [1:0] released [4];
+
+    for (genvar k = 0; k < 4; k++) begin : slice_view
+      assign busy[k] = slice_busy[4 * r + k];
+      assign busy_size[k] = slice_busy_size[4 * r + k];
+      assign released[k] = slice_released[4 * r + k];
+    end
+
+    level_input u_level_input (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .core_ready   (core_ready),
+      .lvl_valid    (lvl_valid[r]),
+      .lvl_ready    (lvl_ready[r]),
+      .lvl_data     (lvl_data[r]),
+      .lvl_info     (lvl_info[r]),
+      .buffer_free  (buffer_free[r]),
+      .bank_hold    (bank_hold),
+      .bist_hold    (bist_hold),
+      .first_taken  (first_taken[r]),
+      .in_tu        (in_tu[r]),
+      .beat_valid   (beat_valid[r]),
+      .beat_first   (beat_first[r]),
+      .beat_last    (beat_last[r]),
+      .beat_keep    (beat_keep[r]),
+      .beat_nonzero (beat_nonzero[r]),
+      .beat_addr    (beat_addr[r]),
+      .beat_data    (beat_data[r]),
+      .beat_header  (beat_header[r]),
+      .range_error  (range_error[r]),
+      .header_error (header_error[r])
+    );
+
+    dispatcher u_dispatcher (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .first_taken   (first_taken[r]),
+      .beat_valid    (beat_valid[r]),
+      .beat_first    (beat_first[r]),
+      .beat_last     (beat_last[r]),
+      .beat_keep     (beat_keep[r]),
+      .beat_nonzero  (beat_nonzero[r]),
+      .beat_addr     (beat_addr[r]),
+      .beat_data     (beat_data[r]),
+      .beat_header   (beat_header[r]),
+      .buffer_free   (buffer_free[r]),
+      .row_idle      (row_idle[r]),
+      .busy          (busy),
+      .busy_size     (busy_size),
+      .released      (released),
+      .bist_grant    (bist_grant),
+      .bist_op       (bist_op),
+      .bist_write    (bist_op_write),
+      .bist_buf      (bist_op_buf),
+      .bist_addr     (bist_op_addr),
+      .bist_data     (bist_op_data),
+      .bus_beat_tile (bus_beat_tile[r]),
+      .bus_sram_tile (bus_sram_tile[r]),
+      .bus_first     (bus_first[r]),
+      .bus_last      (bus_last[r]),
+      .bus_keep      (bus_keep[r]),
+      .bus_nonzero   (bus_nonzero[r]),
+      .bus_write     (bus_write[r]),
+      .bus_buf       (bus_buf[r]),
+      .bus_addr      (bus_addr[r]),
+      .bus_data      (bus_data[r]),
+      .bus_header    (bus_header[r])
+    );
+  end
+
+  // CONTEXT LOAD
+  logic                 taken_valid;
+  logic                 taken_bank;
+  logic                 context_error;
+  logic                 bc_valid;
+  logic                 bc_bank;
+  logic [3:0]           bc_beat;
+  logic [63:0]          bc_data;
+
+  context_loader u_context_loader (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .core_ready    (core_ready),
+    .bist_hold     (bist_hold),
+    .ctx_valid     (ctx_valid),
+    .ctx_ready     (ctx_ready),
+    .ctx_data      (ctx_data),
+    .ctx_info      (ctx_info),
+    .accept_valid  (beat_valid & beat_first),
+    .accept_bank   ({beat_header[1].bank, beat_header[0].bank}),
+    .taken_valid   (taken_valid),
+    .taken_bank    (taken_bank),
+    .bank_hold     (bank_hold),
+    .context_error (context_error),
+    .bc_valid      (bc_valid),
+    .bc_bank       (bc_bank),
+    .bc_beat       (bc_beat),
+    .bc_data       (bc_data)
+  );
+
+  // TILES
+  logic [TILES-1:0]     res_valid;
+  logic [RESULT_W-1:0]  res_data [TILES];
+  logic [TILES-1:0]     res_bank;
+  logic [TILES-1:0]     res_taken;
+
+  for (genvar t = 0; t < TILES; t++) begin : tile
+    localparam int R = t / 4;
+    localparam int K = t % 4;
+
+    logic               sram_select_a;
+    logic               sram_select_b;
+    logic               rd_en_a;
+    logic               rd_en_b;
+    logic [5:0]         rd_addr;
+    logic [GROUP_W-1:0] rd_data_a;
+    logic [GROUP_W-1:0] rd_data_b;
+    logic               tu_valid;
+    logic               tu_buf;
+    tu_header_t         tu_header;
+    logic [63:0]        tu_mask;
+    logic               buf_release_a;
+    logic               buf_release_b;
+
+    buffer_slice u_slice (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .beat_here     (bus_beat_tile[R][K]),
+      .sram_here     (bus_sram_tile[R][K]),
+      .bus_first     (bus_first[R]),
+      .bus_last      (bus_last[R]),
+      .bus_keep      (bus_keep[R]),
+      .bus_nonzero   (bus_nonzero[R]),
+      .bus_addr      (bus_addr[R]),
+      .bus_buf       (bus_buf[R]),
+      .bus_header    (bus_header[R]),
+      .sram_select_a (sram_select_a),
+      .sram_select_b (sram_select_b),
+      .busy          (slice_busy[t]),
+      .busy_size     (slice_busy_size[t]),
+      .released      (slice_released[t]),
+      .tu_valid      (tu_valid),
+      .tu_buf        (tu_buf),
+      .tu_header     (tu_header),
+      .tu_mask       (tu_mask),
+      .buf_release_a (buf_release_a),
+      .buf_release_b (buf_release_b)
+    );
+
+    sram_bank u_sram_a (
+      .clk         (clk),
+      .test_mode   (test_mode),
+      .bus_select  (sram_select_a),
+      .bus_write   (bus_write[R]),
+      .bus_addr    (bus_addr[R]),
+      .bus_data    (bus_data[R]),
+      .read_enable (rd_en_a),
+      .read_addr   (rd_addr),
+      .read_data   (rd_data_a)
+    );
+
+    sram_bank u_sram_b (
+      .clk         (clk),
+      .test_mode   (test_mode),
+      .bus_select  (sram_select_b),
+      .bus_write   (bus_write[R]),
+      .bus_addr    (bus_addr[R]),
+      .bus_data    (bus_data[R]),
+      .read_enable (rd_en_b),
+      .read_addr   (rd_addr),
+      .read_data   (rd_data_b)
+    );
+
+    cre_tile u_tile (
+      .core_clk      (core_clk),
+      .scan_clk      (tile_scan_clk[t]),
+      .rst_n         (tile_rst_n[t]),
+      .test_mode     (test_mode),
+      .scan_en       (scan_en),
+      .scan_in       (scan_in[8 + 8 * t +: 8]),
+      .scan_out      (scan_out[8 + 8 * t +: 8]),
+      .rd_data_a     (rd_data_a),
+      .rd_data_b     (rd_data_b),
+      .rd_en_a       (rd_en_a),
+      .rd_en_b       (rd_en_b),
+      .rd_addr       (rd_addr),
+      .tu_valid      (tu_valid),
+      .tu_buf        (tu_buf),
+      .tu_header     (tu_header),
+      .tu_mask       (tu_mask),
+      .buf_release_a (buf_release_a),
+      .buf_release_b (buf_release_b),
+      .ctx_valid     (bc_valid),
+      .ctx_bank      (bc_bank),
+      .ctx_beat      (bc_beat),
+      .ctx_data      (bc_data),
+      .res_valid     (res_valid[t]),
+      .res_data      (res_data[t]),
+      .res_bank      (res_bank[t]),
+      .res_taken     (res_taken[t]),
+      .bist_en       (bist_en),
+      .bist_sel      (bist_sel),
+      .bist_cmp      (bist_cmp),
+      .bist_pattern  (bist_pattern),
+      .bist_clear    (bist_clear),
+      .bist_fail     (bist_fail[t])
+    );
+
+    // One owner a cycle: the write bus or the tile, never both.
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(sram_select_a && rd_en_a));
+        assert (!(sram_select_b && rd_en_b));
+        assert (!(bist_grant && (rd_en_a || rd_en_b)));
+      end
+    end
+  end
+
+  // The flow stitches the top's own chains.
+  assign scan_out[7:0] = 8'd0;
+
+  // RATE OUTPUT
+  rate_output u_rate_output (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .core_ready  (core_ready),
+    .res_valid   (res_valid),
+    .res_data    (res_data),
+    .res_bank    (res_bank),
+    .res_taken   (res_taken),
+    .taken_valid (taken_valid),
+    .taken_bank  (taken_bank),
+    .rate_valid  (rate_valid),
+    .rate_ready  (rate_ready),
+    .rate_data   (rate_data)
+  );
+
+  // BIST
+  mbist u_mbist (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start_request (start_request_core),
+    .drained       ((row_idle == 2'b11) && (in_tu == 2'b00)),
+    .bist_hold     (bist_hold),
+    .grant         (bist_grant),
+    .done          (bist_done),
+    .fail_mask     (bist_fail_mask),
+    .op_valid      (bist_op),
+    .op_write      (bist_op_write),
+    .op_buf        (bist_op_buf),
+    .op_addr       (bist_op_addr),
+    .op_data       (bist_op_data),
+    .bist_en       (bist_en),
+    .bist_sel      (bist_sel),
+    .bist_cmp      (bist_cmp),
+    .bist_pattern  (bist_pattern),
+    .bist_clear    (bist_clear),
+    .bist_fail     (bist_fail)
+  );
+
+  // REGISTER PORT
+  logic        start_request;
+  logic        busy_sync;
+  logic        done_sync;
+  logic        done_held;
+  logic        core_ready_sync;
+  logic [4:0]  error_sync;
+  logic [15:0] mask_held;
+
+  reg_bridge u_reg_bridge (
+    .core_clk           (clk),
+    .core_rst_n         (rst_n),
+    .reg_clk            (reg_domain_clk),
+    .reg_rst_n          (reg_rst_n_q),
+    .start_request      (start_request),
+    .start_request_core (start_request_core),
+    .busy               (bist_grant),
+    .done               (bist_done),
+    .core_ready         (core_ready),
+    .errors             ({context_error, header_error, range_error}),
+    .fail_mask          (bist_fail_mask),
+    .busy_sync          (busy_sync),
+    .done_sync          (done_sync),
+    .done_held          (done_held),
+    .core_ready_sync    (core_ready_sync),
+    .error_sync         (error_sync),
+    .mask_held          (mask_held)
+  );
+
+  reg_port u_reg_port (
+    .clk           (reg_domain_clk),
+    .rst_n         (reg_rst_n_q),
+    .reg_ready     (reg_ready),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .busy          (busy_sync),
+    .done_sync     (done_sync),
+    .done          (done_held),
+    .core_ready    (core_ready_sync),
+    .errors        (error_sync),
+    .fail_mask     (mask_held),
+    .start_request (start_request)
+  );
+
+endmodule

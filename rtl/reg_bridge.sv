@@ -1,0 +1,66 @@
+// Crossings between the register and core domains.
+module reg_bridge (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+
+  // REGISTER TO CORE
+  input  logic        start_request,
+  output logic        start_request_core,
+
+  // CORE TO REGISTER
+  input  logic        busy,
+  input  logic        done,
+  input  logic        core_ready,
+  input  logic [4:0]  errors,
+  input  logic [15:0] fail_mask,
+  output logic        busy_sync,
+  output logic        done_sync,
+  output logic        done_held,
+  output logic        core_ready_sync,
+  output logic [4:0]  error_sync,
+  output logic [15:0] mask_held
+);
+
+  // START REQUEST
+  synchronizer u_start_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (start_request),
+    .sync_out (start_request_core)
+  );
+
+  // STATUS LEVELS
+  synchronizer #(.WIDTH(3)) u_status_sync (
+    .clk      (reg_clk),
+    .rst_n    (reg_rst_n),
+    .async_in ({core_ready, done, busy}),
+    .sync_out ({core_ready_sync, done_sync, busy_sync})
+  );
+
+  synchronizer #(.WIDTH(5)) u_error_sync (
+    .clk      (reg_clk),
+    .rst_n    (reg_rst_n),
+    .async_in (errors),
+    .sync_out (error_sync)
+  );
+
+  // FAIL MASK
+  // The core holds the mask still while done is high, so it is sampled once,
+  // in the first register cycle that sees done, and shown a cycle later.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      done_held <= 1'b0;
+    end else begin
+      done_held <= done_sync;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (done_sync && !done_held) begin
+      mask_held <= fail_mask;
+    end
+  end
+
+endmodule

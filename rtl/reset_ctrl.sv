@@ -1,0 +1,43 @@
+// Reset pipelines and reset-done flags of the core and register domains.
+module reset_ctrl
+  import cre_pkg::*;
+(
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             reg_clk,
+  input  logic             reg_rst_n,
+  output logic             core_rst_n_q,
+  output logic [TILES-1:0] tile_rst_n,
+  output logic             core_ready,
+  output logic             reg_rst_n_q,
+  output logic             reg_ready
+);
+
+  // CORE DOMAIN
+  logic [1:0] core_stage;
+
+  always_ff @(posedge core_clk) begin
+    core_stage <= {core_stage[0], core_rst_n};
+    core_rst_n_q <= core_stage[1];
+    tile_rst_n <= {TILES{core_stage[1]}};
+  end
+
+  // The flag falls on the first edge that samples the port low, because the
+  // pipeline would let the ports run for three more cycles.
+  always_ff @(posedge core_clk) begin
+    core_ready <= core_rst_n & core_stage[0] & core_stage[1] & core_rst_n_q;
+  end
+
+  // REGISTER DOMAIN
+  logic reg_stage;
+
+  always_ff @(posedge reg_clk) begin
+    reg_stage <= reg_rst_n;
+    reg_rst_n_q <= reg_stage;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    reg_ready <= reg_rst_n & reg_stage & reg_rst_n_q;
+  end
+
+endmodule
