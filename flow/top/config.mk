@@ -1,0 +1,49 @@
+# DESIGN
+export DESIGN_NAME     = cre_top
+export DESIGN_NICKNAME = cre_top
+export PLATFORM        = asap7
+export TOP_FLOW_DIR    := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export COMMON_FLOW_DIR := $(abspath $(TOP_FLOW_DIR)/../common)
+
+# Synthesis runs outside the flow, and its netlist is copied in as
+# 1_2_yosys.v before the floorplan.
+export SYNTH_NETLIST_FILES ?= $(TOP_NETLIST)
+export VERILOG_FILES       ?= $(TOP_NETLIST)
+export SDC_FILE            ?= $(TOP_SDC)
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(TILE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_LIB)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/timing.tcl
+
+# FLOORPLAN
+export DIE_AREA  = 0 0 450 300
+export CORE_AREA = 1.08 1.08 448.92 298.92
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export TAP_DISTANCE          = 25
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+export MACRO_PLACE_HALO      = 1 1
+
+# PINS
+export IO_PLACER_H     = M4 M6
+export IO_PLACER_V     = M5 M7
+export PLACE_PINS_ARGS = -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 0.010
+export TNS_END_PERCENT    = 100

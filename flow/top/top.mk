@@ -1,0 +1,127 @@
+# CRE_TOP FLOW
+# Make targets of the top: synth-top, floorplan-top, place-top, check-top,
+# picture-top and ci-top.
+
+TOP_BUILD   := build/cre_top
+TOP_WORK    := build/top_flow
+TOP_RESULTS := $(TOP_WORK)/orfs/results/asap7/cre_top/base
+
+# TOP SOURCES
+# The tile is a black box at the top: its RTL gives the ports only.
+TOP_DESIGN = designs/cre_top.json
+ifneq ($(wildcard $(TOP_DESIGN)),)
+TOP_SOURCES ?= $(shell $(PYTHON) scripts/design_files.py $(TOP_DESIGN))
+else
+TOP_UNITS = synchronizer clock_gate clock_mux reset_ctrl level_input dispatcher buffer_slice \
+  sram_bank context_loader rate_output mbist reg_bridge reg_port
+TOP_TILE_PORTS ?= rtl/cre_tile.sv
+TOP_SOURCES ?= rtl/cre_pkg.sv $(TOP_UNITS:%=rtl/%.sv) $(TOP_TILE_PORTS) rtl/cre_top.sv
+endif
+TOP_SDC ?= constraints/cre_top.sdc
+
+# MACRO VIEWS
+# Until the tile has a Liberty view, it is timed as a box without arcs.
+SRAM_LEF  = $(ASAP7_DIR)/lef/fakeram7_64x256.lef
+SRAM_LIB  = $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib
+TILE_LEF ?= build/cre_tile/cre_tile.lef
+TILE_LIB ?= $(wildcard build/cre_tile/cre_tile_slow.lib)
+
+# RUN-TIME VIEWS
+# The kit's technology LEF has its OVERLAP layer commented out. The flow uses
+# a copy with that layer, and a copy of the tile abstract with its L on it,
+# so that the placement checks see the notch where the SRAMs stand.
+TOP_TECH_LEF = $(TOP_WORK)/views/asap7_tech_1x_201209.lef
+TOP_TILE_LEF = $(TOP_WORK)/views/cre_tile.lef
+
+TOP_FLOW_FILES = flow/top/config.mk flow/top/layout.tcl flow/top/timing.tcl flow/common/asap7.mk \
+  flow/common/geometry.tcl
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_WORK)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  TECH_LEF=$(CURDIR)/$(TOP_TECH_LEF) TILE_LEF=$(CURDIR)/$(TOP_TILE_LEF) \
+  TILE_LIB=$(if $(TILE_LIB),$(CURDIR)/$(TILE_LIB)) \
+  TOP_NETLIST=$(CURDIR)/$(TOP_BUILD)/synth.v TOP_SDC=$(CURDIR)/$(TOP_SDC)
+top_export = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
+
+.PHONY: synth-top floorplan-top place-top check-top picture-top timing-top ci-top
+
+$(TOP_BUILD) $(TOP_WORK)/views:
+	mkdir -p $@
+
+# SYNTHESIS
+$(TOP_BUILD)/synth.key: FORCE | $(TOP_BUILD)
+	@$(STAMP) $@ $(TOP_SOURCES) $(TOP_SDC) $(TILE_LIB) tools/synth.tcl tools/tools.mk flow/common/asap7.mk
+
+$(TOP_BUILD)/synth.v: SYNTH_LIBS += $(TILE_LIB) $(SRAM_LIB)
+$(TOP_BUILD)/synth.v: SYNTH_LEFS += $(SRAM_LEF)
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
+	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/stages
+	mkdir -p $(TOP_BUILD)/synth
+	$(call synthesize,cre_top,$(TOP_SOURCES),$(TOP_SDC),$(TOP_BUILD)/synth,cre_tile)
+	mv $(TOP_BUILD)/synth/stages $(TOP_BUILD)/stages
+	cp $(TOP_BUILD)/synth/synth.v $@
+
+synth-top: $(TOP_BUILD)/synth.v
+
+# RUN-TIME VIEWS
+$(TOP_TECH_LEF): $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef | $(TOP_WORK)/views
+	sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/' \
+	  -e 's/^#END OVERLAP/END OVERLAP/' $< > $@
+	grep -q '^LAYER OVERLAP' $@
+
+$(TOP_TILE_LEF): $(TILE_LEF) flow/common/geometry.tcl flow/top/tile_abstract.py | $(TOP_WORK)/views
+	$(PYTHON) flow/top/tile_abstract.py $(TILE_LEF) flow/common/geometry.tcl $@
+
+# FLOORPLAN
+# Tiles and SRAM pairs, pins, taps and the power grid up to the bump straps.
+$(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOW_FILES) $(TILE_LEF) \
+	  flow/top/macros.tcl flow/top/pins.tcl flow/top/tapcell.tcl flow/top/pdn.tcl
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.key $(TOP_TECH_LEF) $(TOP_TILE_LEF)
+	rm -rf $(TOP_WORK)/orfs
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_BUILD)/floorplan.sdc
+	$(call top_export,$(TOP_RESULTS)/2_floorplan.odb,EXPORT_DEF=$(TOP_BUILD)/floorplan.def)
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+floorplan-top: $(TOP_BUILD)/floorplan.odb
+
+# GLOBAL PLACEMENT
+$(TOP_BUILD)/place.key: $(TOP_BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/floorplan.odb $(TOP_FLOW_FILES)
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.key
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
+	cp $(TOP_BUILD)/floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call top_export,$(TOP_RESULTS)/3_3_place_gp.odb,EXPORT_DEF=$(TOP_BUILD)/placed.def EXPORT_VERILOG=$(TOP_BUILD)/placed.v)
+	cp $(TOP_RESULTS)/3_3_place_gp.odb $@
+
+place-top: $(TOP_BUILD)/placed.odb
+
+# TIMING AT THE SLOW CORNER
+timing-top: $(TOP_BUILD)/placed.odb
+	TIMING_DB=$< TIMING_SDC=$(TOP_BUILD)/floorplan.sdc TIMING_LIBS='$(ASAP7_SLOW_LIBS) $(SRAM_LIB) $(TILE_LIB)' \
+	  TIMING_REPORT=$(TOP_BUILD)/placed_timing.txt PLATFORM_DIR=$(ASAP7_DIR) TOP_FLOW_DIR=flow/top \
+	  $(PNR) flow/top/report_timing.tcl > $(TOP_BUILD)/placed_timing.log 2>&1
+	grep -h 'GPL-1019' $(TOP_WORK)/orfs/logs/asap7/cre_top/base/3_3_place_gp.log | sed 's/.*: */overflow /' \
+	  >> $(TOP_BUILD)/placed_timing.txt
+	grep -E '^(wns|tns|overflow)' $(TOP_BUILD)/placed_timing.txt
+
+# CHECKS AND PICTURE
+check-top: $(TOP_BUILD)/placed.odb
+	$(PYTHON) flow/top/check_floorplan.py $(TOP_BUILD)/placed.def --geometry flow/common/geometry.tcl
+
+picture-top: $(TOP_BUILD)/placed.odb
+	IMAGE_LEFS='$(TOP_TECH_LEF) $(wordlist 2,4,$(ASAP7_LEFS)) $(SRAM_LEF) $(TOP_TILE_LEF)' \
+	  IMAGE_DEF=$(TOP_BUILD)/placed.def IMAGE_PNG=$(TOP_BUILD)/top.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+ci-top: synth-top floorplan-top place-top check-top timing-top
