@@ -23,6 +23,7 @@ export DIE_AREA  = 0 0 450 300
 export CORE_AREA = 1.08 1.08 448.92 298.92
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/../tile/scan_swap.tcl
 export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER     = M2
@@ -39,6 +40,10 @@ export IO_PLACER_V     = M5 M7
 export PLACE_PINS_ARGS = -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # PLACEMENT
+# The top's own flops form chains 0 to 7, all in stagger group 0.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/../tile/scan_stitch.tcl
+export SCAN_CHAINS        = 8
+export SCAN_CHAIN_LIMIT   = 700
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

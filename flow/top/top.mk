@@ -44,7 +44,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_NETLIST=$(CURDIR)/$(TOP_BUILD)/synth.v TOP_SDC=$(CURDIR)/$(TOP_SDC)
 top_export = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
-.PHONY: synth-top floorplan-top place-top check-top picture-top timing-top ci-top
+.PHONY: synth-top floorplan-top place-top repair-top check-top picture-top timing-top \
+  timing-repaired-top ci-top
 
 $(TOP_BUILD) $(TOP_WORK)/views:
 	mkdir -p $@
@@ -77,7 +78,7 @@ $(TOP_TILE_LEF): $(TILE_LEF) flow/common/geometry.tcl flow/top/tile_abstract.py 
 # Tiles and SRAM pairs, pins, taps and the power grid up to the bump straps.
 $(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOW_FILES) $(TILE_LEF) \
-	  flow/top/macros.tcl flow/top/pins.tcl flow/top/tapcell.tcl flow/top/pdn.tcl
+	  flow/top/macros.tcl flow/top/pins.tcl flow/top/tapcell.tcl flow/top/pdn.tcl flow/tile/scan_swap.tcl
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.key $(TOP_TECH_LEF) $(TOP_TILE_LEF)
 	rm -rf $(TOP_WORK)/orfs
@@ -94,26 +95,49 @@ floorplan-top: $(TOP_BUILD)/floorplan.odb
 
 # GLOBAL PLACEMENT
 $(TOP_BUILD)/place.key: $(TOP_BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/floorplan.odb $(TOP_FLOW_FILES)
+	@$(STAMP) $@ $(TOP_BUILD)/floorplan.odb $(TOP_FLOW_FILES) flow/tile/scan_stitch.tcl
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.key
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
 	cp $(TOP_BUILD)/floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_BUILD)/scan_chains.txt
 	$(call top_export,$(TOP_RESULTS)/3_3_place_gp.odb,EXPORT_DEF=$(TOP_BUILD)/placed.def EXPORT_VERILOG=$(TOP_BUILD)/placed.v)
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $@
 
 place-top: $(TOP_BUILD)/placed.odb
 
+# DETAILED PLACEMENT AND REPAIR
+$(TOP_BUILD)/repair.key: $(TOP_BUILD)/placed.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/placed.odb $(TOP_FLOW_FILES)
+
+$(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repair.key
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/placed.odb $(TOP_RESULTS)/3_3_place_gp.odb
+	cp $(TOP_BUILD)/floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  do-3_6_place_repair_timing
+	$(call top_export,$(TOP_RESULTS)/3_6_place_repair_timing.odb,EXPORT_DEF=$(TOP_BUILD)/repaired.def EXPORT_VERILOG=$(TOP_BUILD)/repaired.v)
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $@
+
+repair-top: $(TOP_BUILD)/repaired.odb
+
 # TIMING AT THE SLOW CORNER
+# $(call top_timing,DB,REPORT)
+top_timing = TIMING_DB=$(1) TIMING_SDC=$(TOP_BUILD)/floorplan.sdc \
+  TIMING_LIBS='$(ASAP7_SLOW_LIBS) $(SRAM_LIB) $(TILE_LIB)' TIMING_REPORT=$(2) \
+  PLATFORM_DIR=$(ASAP7_DIR) TOP_FLOW_DIR=flow/top $(PNR) flow/top/report_timing.tcl > $(2:.txt=.log) 2>&1
+
 timing-top: $(TOP_BUILD)/placed.odb
-	TIMING_DB=$< TIMING_SDC=$(TOP_BUILD)/floorplan.sdc TIMING_LIBS='$(ASAP7_SLOW_LIBS) $(SRAM_LIB) $(TILE_LIB)' \
-	  TIMING_REPORT=$(TOP_BUILD)/placed_timing.txt PLATFORM_DIR=$(ASAP7_DIR) TOP_FLOW_DIR=flow/top \
-	  $(PNR) flow/top/report_timing.tcl > $(TOP_BUILD)/placed_timing.log 2>&1
+	$(call top_timing,$<,$(TOP_BUILD)/placed_timing.txt)
 	grep -h 'GPL-1019' $(TOP_WORK)/orfs/logs/asap7/cre_top/base/3_3_place_gp.log | sed 's/.*: */overflow /' \
 	  >> $(TOP_BUILD)/placed_timing.txt
 	grep -E '^(wns|tns|overflow)' $(TOP_BUILD)/placed_timing.txt
+
+timing-repaired-top: $(TOP_BUILD)/repaired.odb
+	$(call top_timing,$<,$(TOP_BUILD)/repaired_timing.txt)
+	grep -E '^(wns|tns)' $(TOP_BUILD)/repaired_timing.txt
 
 # CHECKS AND PICTURE
 check-top: $(TOP_BUILD)/placed.odb
