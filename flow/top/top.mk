@@ -45,7 +45,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 top_export = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
 .PHONY: synth-top floorplan-top place-top repair-top check-top picture-top timing-top \
-  timing-repaired-top ci-top
+  timing-repaired-top equiv-synth-top equiv-top ci-top
 
 $(TOP_BUILD) $(TOP_WORK)/views:
 	mkdir -p $@
@@ -123,6 +123,20 @@ $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repair.key
 
 repair-top: $(TOP_BUILD)/repaired.odb
 
+# EQUIVALENCE
+# Scan is held off, and the scan outputs, which only the netlist drives, are
+# left out on both sides. The tiles and SRAMs are compared at their pins.
+TOP_CLOCKS = core_clk reg_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3
+TOP_EQUIV = $(call prove_equal,cre_top,$(TOP_SOURCES),$(1),$(2),$(TOP_BUILD)/stages,cre_tile fakeram7_64x256,scan_out,scan_en=0,$(TOP_CLOCKS))
+
+equiv-synth-top equiv-top: EQUIV_LIBS += $(SRAM_LIB) $(TILE_LIB)
+
+equiv-synth-top: $(TOP_BUILD)/synth.v
+	$(call TOP_EQUIV,$(TOP_BUILD)/synth.v,$(TOP_WORK)/equiv_synth)
+
+equiv-top: $(TOP_BUILD)/placed.odb
+	$(call TOP_EQUIV,$(TOP_BUILD)/placed.v,$(TOP_WORK)/equiv_placed)
+
 # TIMING AT THE SLOW CORNER
 # $(call top_timing,DB,REPORT)
 top_timing = TIMING_DB=$(1) TIMING_SDC=$(TOP_BUILD)/floorplan.sdc \
@@ -148,4 +162,4 @@ picture-top: $(TOP_BUILD)/placed.odb
 	  IMAGE_DEF=$(TOP_BUILD)/placed.def IMAGE_PNG=$(TOP_BUILD)/top.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-ci-top: synth-top floorplan-top place-top check-top timing-top
+ci-top: synth-top floorplan-top place-top check-top timing-top equiv-top
