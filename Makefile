@@ -27,7 +27,7 @@ endif
 TILE_SDC ?= constraints/cre_tile.sdc
 
 # TILE FLOW
-TILE_FLOW_FILES = flow/tile/config.mk flow/tile/timing.tcl flow/common/asap7.mk
+TILE_FLOW_FILES = flow/tile/config.mk flow/tile/stage_setup.tcl flow/common/asap7.mk
 TILE_RESULTS = $(TILE_WORK)/orfs/results/asap7/cre_tile/base
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
@@ -37,7 +37,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export_db = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
 .PHONY: synth-tile floorplan-tile place-tile repair-tile equiv-synth-tile equiv-tile \
-  check-tile picture-tile ci-tile
+  check-tile check-tile-fault picture-tile ci-tile
 
 $(TILE) $(TILE_WORK):
 	mkdir -p $@
@@ -91,15 +91,19 @@ $(TILE)/placed.odb: $(TILE)/place.key
 place-tile: $(TILE)/placed.odb
 
 # DETAILED PLACEMENT AND REPAIR
+# Hold is left to the clock tree stage. With ideal clocks the placement-stage
+# repair would pad paths whose skew the tree then changes.
 $(TILE)/repair.key: $(TILE)/placed.odb FORCE
-	@$(STAMP) $@ $(TILE)/placed.odb $(TILE_FLOW_FILES)
+	@$(STAMP) $@ $(TILE)/placed.odb $(TILE_FLOW_FILES) flow/tile/place_report.tcl
 
 $(TILE)/repaired.odb: $(TILE)/repair.key
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE)/placed.odb $(TILE_RESULTS)/3_3_place_gp.odb
 	cp $(TILE)/floorplan.sdc $(TILE_RESULTS)/2_floorplan.sdc
-	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
-	  do-3_6_place_repair_timing
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TILE_ORFS) HOLD_SLACK_MARGIN=-10000 do-3_6_place_repair_timing
+	mkdir -p $(TILE)/reports
+	cp $(TILE_WORK)/orfs/reports/asap7/cre_tile/base/place_*.rpt $(TILE)/reports/
 	$(call export_db,$(TILE_RESULTS)/3_6_place_repair_timing.odb,EXPORT_DEF=$(TILE)/repaired.def EXPORT_VERILOG=$(TILE)/repaired.v)
 	cp $(TILE_RESULTS)/3_6_place_repair_timing.odb $@
 
@@ -118,12 +122,18 @@ equiv-tile: $(TILE)/placed.odb
 
 # CHECKS AND PICTURE
 check-tile: $(TILE)/placed.odb
-	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE)/placed.def \
-	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk \
-	  --chains $(TILE)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE)/placed.def --global-placement \
+	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk
 
 picture-tile: $(TILE)/repaired.odb
 	PICTURE_LEFS='$(ASAP7_LEFS)' PICTURE_DEF=$(TILE)/repaired.def PICTURE_PNG=$(TILE)/tile.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(TILE)/picture.log 2>&1
+
+# The check must fail on a layout whose read pin is one track off its SRAM pin.
+check-tile-fault: $(TILE)/placed.odb
+	cp $(TILE)/placed.def $(TILE_WORK)/moved_pin.def
+	$(PYTHON) scripts/move_pin.py $(TILE_WORK)/moved_pin.def 'rd_data_a[7]' 0 0.048
+	! $(PYTHON) scripts/check_floorplan.py tile --def $(TILE_WORK)/moved_pin.def --global-placement \
+	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk
 
 ci-tile: synth-tile floorplan-tile place-tile check-tile equiv-tile
