@@ -52,7 +52,12 @@ foreach source [setting SYNTH_SOURCES] {
 }
 read_rtl {*}$read_options {*}$sources
 link_design $top
-read_sdc [setting SYNTH_SDC]
+# An SDC that sources the sign-off helpers needs their folder opened.
+set sdc_options {}
+foreach folder [setting SYNTH_SDC_DIRS] {
+  lappend sdc_options -read_dir $folder
+}
+read_sdc {*}$sdc_options [setting SYNTH_SDC]
 
 # Instantiated clock gates stay as written, the always-enabled ones too.
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]

@@ -7,10 +7,11 @@ OPENROAD_EXE ?= /usr/local/bin/laypnr
 PNR          = $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit
 
 # SYNTHESIS
+SDC_HELPER_DIRS ?= /opt/signoff
 # $(call synthesize,TOP,SOURCES,SDC,OUT,BLACKBOXES)
 synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
   SYNTH_BLACKBOXES='$(5)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
-  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(THREADS) \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SDC_DIRS='$(SDC_HELPER_DIRS)' SYNTH_THREADS=$(THREADS) \
   gatesyn tools/synth.tcl > $(4)/synth.log 2>&1
 
 # EQUIVALENCE
