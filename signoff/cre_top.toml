@@ -1,0 +1,113 @@
+include = "signoff/cre_top.limits.toml"
+design = "designs/cre_top.json"
+
+# The scan clocks come from one tester at a fixed stagger.
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
+[files]
+synth = "build/cre_top/synth.v"
+def = "build/cre_top/final.def"
+gds = "build/cre_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cre_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cre_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cre_top_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/cre_top_bist.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "cre_tile"
+lef = "build/cre_tile/cre_tile.lef"
+gds = "build/cre_tile/final.gds"
+lib = { slow = "build/cre_tile/cre_tile_ss.lib", typical = "build/cre_tile/cre_tile_tt.lib", fast = "build/cre_tile/cre_tile_ff.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.start_request*"]
+to = ["u_reg_bridge.u_start_sync.first_stage*"]
+reason = "BIST start request, a register-domain level held until the core's busy comes back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.grant*", "u_mbist.done*", "u_reset_ctrl.core_ready*"]
+to = ["u_reg_bridge.u_status_sync.first_stage*"]
+reason = "BIST busy and done and the core's reset-done flag, core levels read by the register port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["row*u_level_input.range_error*", "row*u_level_input.header_error*", "u_context_loader.context_error*"]
+to = ["u_reg_bridge.u_error_sync.first_stage*"]
+reason = "sticky input error flags of the core, read by the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_mask*"]
+to = ["u_reg_bridge.mask_held*"]
+reason = "the failing mask is held still while done is high and is loaded once, on the first register cycle that sees the synchronized done"
+
+# PORT BUDGETS
+# The specification's budgets in the test modes, and the ports that it leaves open,
+# derived in the specification, section "Timing budgets".
+[[timing.port]]
+name = ["lvl0_valid", "lvl0_data*", "lvl0_info*", "lvl1_valid", "lvl1_data*", "lvl1_info*"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["ctx_valid", "ctx_data*", "ctx_info*", "rate_ready"]
+input_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["lvl0_ready", "lvl1_ready", "ctx_ready", "rate_valid", "rate_data*"]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["core_rst_n"]
+input_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["reg_*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift", "capture"]
+input_ns = [8.0, 9.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# POWER
+[power]
+workload = "test=workload"
