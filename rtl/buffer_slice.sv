@@ -107,13 +107,4 @@ module buffer_slice
     end
   end
 
-  // PROTOCOL CHECKS
-  // A buffer is filled only after the tile has released it, which also keeps
-  // the posts outstanding at a tile to one a buffer.
-  always_ff @(posedge clk) begin
-    if (rst_n && allocate) begin
-      assert (!busy[bus_buf]);
-    end
-  end
-
 endmodule

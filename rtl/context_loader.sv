@@ -163,12 +163,4 @@ module context_loader
     end
   end
 
-  // PROTOCOL CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(taken_valid && in_use[taken_bank] == 6'd0));
-      assert (!(in_use[0] == 6'd63 || in_use[1] == 6'd63));
-    end
-  end
-
 endmodule

@@ -194,6 +194,21 @@ module cre_top
       .header_error (header_error[r])
     );
 
+    // A first beat in the input register always finds a free buffer, because
+    // it was reserved at the port.
+    logic [7:0] occupied;
+
+    for (genvar k = 0; k < 4; k++) begin : occupancy
+      assign occupied[2 * k] = busy[k][0] | (bus_beat_tile[r][k] & bus_first[r] & !bus_buf[r]);
+      assign occupied[2 * k + 1] = busy[k][1] | (bus_beat_tile[r][k] & bus_first[r] & bus_buf[r]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_rst_n && rst_n && beat_valid[r] && beat_first[r]) begin
+        assert (occupied != 8'hff);
+      end
+    end
+
     dispatcher u_dispatcher (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -369,12 +384,19 @@ module cre_top
       .bist_fail     (bist_fail[t])
     );
 
-    // One owner a cycle: the write bus or the tile, never both.
+    // PROTOCOL CHECKS
+    // The checks wait for the port reset as well, because the pipelined
+    // reset starts unknown.
+    logic allocate;
+
+    assign allocate = bus_beat_tile[R][K] & bus_first[R];
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (core_rst_n && rst_n) begin
         assert (!(sram_select_a && rd_en_a));
         assert (!(sram_select_b && rd_en_b));
         assert (!(bist_grant && (rd_en_a || rd_en_b)));
+        assert (!(allocate && slice_busy[t][bus_buf[R]]));
       end
     end
   end

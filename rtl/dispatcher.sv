@@ -177,11 +177,4 @@ module dispatcher
     end
   end
 
-  // PROTOCOL CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n && beat_valid && beat_first) begin
-      assert (best_rank != 4'b1111);
-    end
-  end
-
 endmodule

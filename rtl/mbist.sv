@@ -97,10 +97,15 @@ module mbist
           end else if (count == 4'(QUIET)) begin
             state <= CLEAR;
             grant <= 1'b1;
-            done <= 1'b0;
             bist_sel <= 1'b0;
           end else begin
             count <= count + 4'd1;
+          end
+
+          // done falls one cycle before busy rises, so the register domain
+          // never reads both high.
+          if (start_request && drained && count == 4'(QUIET - 1)) begin
+            done <= 1'b0;
           end
         end
 

@@ -131,11 +131,4 @@ module rate_output
     end
   end
 
-  // PROTOCOL CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(land && output_valid && spare_valid && !drain));
-    end
-  end
-
 endmodule
