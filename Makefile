@@ -20,7 +20,7 @@ ifneq ($(wildcard $(TILE_DESIGN)),)
 TILE_SOURCES ?= $(shell $(PYTHON) scripts/design_files.py $(TILE_DESIGN))
 else
 TILE_UNITS = clock_gate clock_mux tile_read_port scan_sequencer group_context \
-  level_lanes context_store rate_accumulator
+  level_lanes side_cost context_store rate_accumulator
 TILE_SOURCES ?= rtl/cre_pkg.sv rtl/cre_cost_pkg.sv \
   $(wildcard $(TILE_UNITS:%=rtl/%.sv)) rtl/cre_tile.sv
 endif
@@ -117,12 +117,12 @@ TILE_EQUIV = $(call prove_equal,cre_tile,$(TILE_SOURCES),$(1),$(2),$(TILE)/stage
 equiv-synth-tile: $(TILE)/synth.v
 	$(call TILE_EQUIV,$(TILE)/synth.v,$(TILE_WORK)/equiv_synth)
 
-equiv-tile: $(TILE)/placed.odb
-	$(call TILE_EQUIV,$(TILE)/placed.v,$(TILE_WORK)/equiv_placed)
+equiv-tile: $(TILE)/repaired.odb
+	$(call TILE_EQUIV,$(TILE)/repaired.v,$(TILE_WORK)/equiv_placed)
 
 # CHECKS AND PICTURE
-check-tile: $(TILE)/placed.odb
-	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE)/placed.def --global-placement \
+check-tile: $(TILE)/repaired.odb
+	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE)/repaired.def \
 	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk
 
 picture-tile: $(TILE)/repaired.odb
@@ -130,10 +130,12 @@ picture-tile: $(TILE)/repaired.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(TILE)/picture.log 2>&1
 
 # The check must fail on a layout whose read pin is one track off its SRAM pin.
-check-tile-fault: $(TILE)/placed.odb
-	cp $(TILE)/placed.def $(TILE_WORK)/moved_pin.def
+check-tile-fault: $(TILE)/repaired.odb
+	cp $(TILE)/repaired.def $(TILE_WORK)/moved_pin.def
 	$(PYTHON) scripts/move_pin.py $(TILE_WORK)/moved_pin.def 'rd_data_a[7]' 0 0.048
-	! $(PYTHON) scripts/check_floorplan.py tile --def $(TILE_WORK)/moved_pin.def --global-placement \
+	! $(PYTHON) scripts/check_floorplan.py tile --def $(TILE_WORK)/moved_pin.def \
 	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk
 
-ci-tile: synth-tile floorplan-tile place-tile check-tile equiv-tile
+# The checks read the legalized placement, because global placement may still
+# leave a few cells over the notch walls.
+ci-tile: synth-tile floorplan-tile place-tile repair-tile check-tile equiv-tile

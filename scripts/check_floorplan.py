@@ -273,15 +273,8 @@ def check_tile(args, findings):
                    % (utilization, cell_area, core_area, UTILIZATION_LIMIT))
 
     # Notch
-    # Global placement is not legal yet and may put a cell a few sites over the
-    # wall, so there only the cell centres are held out of the notch.
     def in_notch_area(component):
-        box = placed_box(component, boxes)
-        if args.global_placement:
-            x = (box[0] + box[2]) / 2
-            y = (box[1] + box[3]) / 2
-            return x < notch[2] and y < notch[3]
-        return overlap(box, notch, tolerance)
+        return overlap(placed_box(component, boxes), notch, tolerance)
     in_notch = [c["name"] for c in design["components"] if c["placed"] and in_notch_area(c)]
     findings.check(not in_notch, "no cell in the notch%s" %
                    ("" if not in_notch else " (%d, first %s)" % (len(in_notch), in_notch[0])))
@@ -376,7 +369,6 @@ def main():
     parser.add_argument("--geometry", required=True)
     parser.add_argument("--config")
     parser.add_argument("--lef", nargs="*")
-    parser.add_argument("--global-placement", action="store_true")
     args = parser.parse_args()
     if args.level == "top" and args.lef:
         args.lef = args.lef + default_lefs()
