@@ -48,6 +48,17 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# CLOCK TREE
+# Each SRAM clock comes through its own clock gate, which the tree builder
+# balances with the registers, so the SRAMs stay on the register tree as they
+# are. Timing is repaired in the hook, once the port budgets follow the tree.
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Without a bound the tree builder trades skew for setup slack, which the
+# hold repair then pays back many times over.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50
+
 # REPAIR
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 0.010

@@ -24,7 +24,7 @@ TOP_SDC ?= constraints/cre_top.sdc
 SRAM_LEF  = $(ASAP7_DIR)/lef/fakeram7_64x256.lef
 SRAM_LIB  = $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib
 TILE_LEF ?= build/cre_tile/cre_tile.lef
-TILE_LIB ?= $(wildcard build/cre_tile/cre_tile_slow.lib)
+TILE_LIB ?= $(wildcard build/cre_tile/cre_tile_ss.lib)
 
 # RUN-TIME VIEWS
 # The kit's technology LEF has its OVERLAP layer commented out. The flow uses
@@ -45,7 +45,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 top_export = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
 .PHONY: synth-top floorplan-top place-top repair-top check-top picture-top timing-top \
-  timing-repaired-top equiv-synth-top equiv-top ci-top
+  timing-repaired-top cts-top timing-cts-top equiv-synth-top equiv-top ci-top
 
 $(TOP_BUILD) $(TOP_WORK)/views:
 	mkdir -p $@
@@ -123,6 +123,24 @@ $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repair.key
 
 repair-top: $(TOP_BUILD)/repaired.odb
 
+# CLOCK TREE
+$(TOP_BUILD)/cts.key: $(TOP_BUILD)/repaired.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/repaired.odb $(TOP_FLOW_FILES) flow/top/cts_post.tcl
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/repaired.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_BUILD)/floorplan.sdc $(TOP_RESULTS)/3_place.sdc
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+	$(call top_export,$(TOP_RESULTS)/4_cts.odb,EXPORT_DEF=$(TOP_BUILD)/cts.def)
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+cts-top: $(TOP_BUILD)/cts.odb
+
+timing-cts-top: $(TOP_BUILD)/cts.odb
+	TIMING_PROPAGATED=1 $(call top_timing,$<,$(TOP_BUILD)/cts_timing.txt)
+	grep -E '^(wns|tns|hold)' $(TOP_BUILD)/cts_timing.txt
+
 # EQUIVALENCE
 # Scan is held off, and the scan outputs, which only the netlist drives, are
 # left out on both sides. The tiles and SRAMs are compared at their pins.
@@ -139,7 +157,7 @@ equiv-top: $(TOP_BUILD)/placed.odb
 
 # TIMING AT THE SLOW CORNER
 # $(call top_timing,DB,REPORT)
-top_timing = TIMING_DB=$(1) TIMING_SDC=$(TOP_BUILD)/floorplan.sdc \
+top_timing = TIMING_DB=$(1) TIMING_SDC=$(TOP_SDC) \
   TIMING_LIBS='$(ASAP7_SLOW_LIBS) $(SRAM_LIB) $(TILE_LIB)' TIMING_REPORT=$(2) \
   PLATFORM_DIR=$(ASAP7_DIR) TOP_FLOW_DIR=flow/top $(PNR) flow/top/report_timing.tcl > $(2:.txt=.log) 2>&1
 

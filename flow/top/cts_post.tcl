@@ -1,0 +1,9 @@
+# PORT BUDGETS
+# The SDC times the ports against the mean register arrival once the tree
+# exists, so it is read again and timing repaired against the new budgets.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
