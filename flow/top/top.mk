@@ -1,7 +1,3 @@
-# CRE_TOP FLOW
-# Make targets of the top: synth-top, floorplan-top, place-top, check-top,
-# picture-top and ci-top.
-
 TOP_BUILD   := build/cre_top
 TOP_WORK    := build/top_flow
 TOP_RESULTS := $(TOP_WORK)/orfs/results/asap7/cre_top/base
