@@ -46,10 +46,11 @@ def main():
     notch_width, notch_height = geometry["notch_width"], geometry["notch_height"]
 
     # The top routes its write bus and the read wires in the notch, so no
-    # routing obstruction of the tile may reach into it.
+    # metal or via obstruction of the tile may reach into it.
     errors = 0
     for layer, x0, y0, x1, y1 in obstruction_rects(text):
-        if layer != "OVERLAP" and x0 < notch_width - 1e-3 and y0 < notch_height - 1e-3:
+        routing = re.match(r"[MV]\d+$", layer or "")
+        if routing and x0 < notch_width - 1e-3 and y0 < notch_height - 1e-3:
             print("tile abstract: %s obstruction (%.3f %.3f %.3f %.3f) covers the notch"
                   % (layer, x0, y0, x1, y1), file=sys.stderr)
             errors += 1
