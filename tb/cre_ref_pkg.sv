@@ -288,7 +288,7 @@ package cre_ref_pkg;
 
       // Signs, one hidden
       signs = count;
-      if (header.sdh && position[0] - position[count - 1] > 3)
+      if (header.sdh && count > 1 && position[0] - position[count - 1] > 3)
         signs--;
       rate += BYPASS_COST * signs;
 

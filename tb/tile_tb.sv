@@ -30,6 +30,21 @@ module tile_tb;
   initial cycle = 0;
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // The tile registers rst_n like every other input, so its outputs in the cycle after rst_n was low still come
+  // from before the reset and are not checked.
+  logic rst_n_before;
+  int reset_cycles;
+
+  initial begin
+    rst_n_before = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge core_clk) begin
+    rst_n_before <= rst_n;
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+  end
+
   // DUT
 
   logic test_mode;
@@ -200,7 +215,7 @@ module tile_tb;
         post_empty[b] = 1'b0;
         bank_users[b] = 0;
       end
-    end else if (!bist_en) begin
+    end else if (rst_n_before && !bist_en) begin
       if (rd_en_a && (!owned[0] || post_empty[0]))
         fail($sformatf("read of buffer A (address %0d) while the tile does not hold a TU in it", rd_addr));
       if (rd_en_b && (!owned[1] || post_empty[1]))
@@ -255,7 +270,7 @@ module tile_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_n_before) begin
       take_state = WAIT_VALID;
       take_next = 1'b0;
     end else begin
@@ -726,7 +741,7 @@ module tile_tb;
       join
       wait_driver();
       idle_inputs();
-      if (res_valid || buf_release_a || buf_release_b || rd_en_a || rd_en_b)
+      if (reset_cycles >= 2 && (res_valid || buf_release_a || buf_release_b || rd_en_a || rd_en_b))
         fail("tile outputs active during reset");
       start_checked = checked;
       take_stall_percent = 0;
