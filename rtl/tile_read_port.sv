@@ -28,6 +28,8 @@ module tile_read_port
   logic [GROUP_W-1:0] read_word;
   logic               load;
   logic               read_clk;
+  logic               test_owned;
+  logic               test_select;
   logic               compare;
   logic               expected;
   logic               clear;
@@ -52,10 +54,10 @@ module tile_read_port
     end
   end
 
-  assign select_word = bist_en ? (bist_sel ? rd_data_b : rd_data_a) : scan_word;
+  assign select_word = test_owned ? (test_select ? rd_data_b : rd_data_a) : scan_word;
 
   // READ REGISTER
-  assign load = !test_mode && (read_valid || bist_en);
+  assign load = !test_mode && (read_valid || test_owned);
 
   clock_gate u_read_gate (
     .clk       (clk),
@@ -85,12 +87,16 @@ module tile_read_port
   end
 
   // MEMORY TEST COMPARE
+  // The memory test owns the read port from the cycle after bist_en rises,
+  // since the select drives every bit of the read register.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      test_owned <= 1'b0;
       compare <= 1'b0;
       clear <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
+      test_owned <= bist_en;
       compare <= bist_cmp;
       clear <= bist_clear;
       bist_fail <= (bist_fail && !clear) || (compare && mismatch);
@@ -98,6 +104,7 @@ module tile_read_port
   end
 
   always_ff @(posedge clk) begin
+    test_select <= bist_sel;
     expected <= bist_pattern;
   end
 
