@@ -3,7 +3,7 @@ module context_store
   import cre_pkg::*;
 (
   input  logic                                 clk,
-  input  logic                                 reset_n,
+  input  logic                                 port_reset_n,   // reset pin
   input  logic                                 scan_en,
   input  logic                                 ctx_valid,
   input  logic                                 ctx_bank,
@@ -21,8 +21,10 @@ module context_store
   logic [1:0][CTX_BEATS*64-1:0] image;
 
   // BROADCAST REGISTER
+  // Reset from the pin, so that a beat in the first cycle after the reset
+  // is written.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!port_reset_n) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= ctx_valid;

@@ -90,20 +90,21 @@ module cre_tile
 
   // CONTEXTS
   context_store u_context_store (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .scan_en   (scan_en),
-    .ctx_valid (ctx_valid),
-    .ctx_bank  (ctx_bank),
-    .ctx_beat  (ctx_beat),
-    .ctx_data  (ctx_data),
-    .states    (contexts)
+    .clk          (clk),
+    .port_reset_n (rst_n),
+    .scan_en      (scan_en),
+    .ctx_valid    (ctx_valid),
+    .ctx_bank     (ctx_bank),
+    .ctx_beat     (ctx_beat),
+    .ctx_data     (ctx_data),
+    .states       (contexts)
   );
 
   // SEQUENCE AND READ
   scan_sequencer u_scan_sequencer (
     .clk           (clk),
     .reset_n       (reset_n),
+    .port_reset_n  (rst_n),
     .tu_valid      (tu_valid),
     .tu_buf        (tu_buf),
     .tu_header     (tu_header),

@@ -4,6 +4,7 @@ module scan_sequencer
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  port_reset_n,    // reset pin, ahead of reset_n by a cycle
   input  logic                  tu_valid,
   input  logic                  tu_buf,
   input  logic [HEADER_W-1:0]   tu_header,
@@ -63,16 +64,21 @@ module scan_sequencer
   logic [5:0]  near_count;
 
   // POST QUEUE
-  // Plain load enables here, not a clock gate, so that the post is taken
-  // from the pins on the same edge in every simulator.
+  // The free entry at the write pointer follows the pins in every cycle,
+  // so that tu_valid only steers the pointers and never the entry loads.
   always_ff @(posedge clk) begin
-    if (tu_valid) begin
-      posts[write_pointer] <= '{buffer: tu_buf, header: tu_header, mask: tu_mask};
+    for (int entry = 0; entry < 2; entry++) begin
+      if (write_pointer == 1'(entry) && !post_valid[entry]) begin
+        posts[entry] <= '{buffer: tu_buf, header: tu_header, mask: tu_mask};
+      end
     end
   end
 
+  // The queue leaves reset with the pin, a cycle before the rest of the
+  // tile, so that a post in the first cycle after the reset is kept. No
+  // entry can start before the rest of the tile is out of reset.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!port_reset_n) begin
       post_valid <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
