@@ -26,7 +26,6 @@ module group_context
   token_t        token;
   logic [15:0]   nonzero;
   logic [15:0]   negative;
-  logic [15:0][LEVEL_W-1:0] magnitude;
   logic [15:0]   big;
   logic [15:0]   first_eight;
   logic [15:0]   none_above;
@@ -53,12 +52,17 @@ module group_context
   assign unused_token = token.from_sram ^ token.buffer;
 
   // LEVELS
+  // Magnitudes are compared and reduced straight from the two's complement
+  // level: for a negative level, |level| > c is ~level >= c.
+  function automatic logic above(input logic [LEVEL_W-1:0] level, input logic [LEVEL_W-1:0] threshold);
+    return level[LEVEL_W-1] ? ~level >= threshold : level > threshold;
+  endfunction
+
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       nonzero[k] = read_levels[k] != '0;
       negative[k] = read_levels[k][LEVEL_W-1];
-      magnitude[k] = negative[k] ? LEVEL_W'(-read_levels[k]) : read_levels[k];
-      big[k] = magnitude[k] > 16'd1;
+      big[k] = above(read_levels[k], 16'd1);
     end
   end
 
@@ -79,27 +83,38 @@ module group_context
   end
 
   // PREFIX COUNTS IN CODING ORDER
-  // Only three facts about the count of nonzero levels coded earlier are
-  // needed: none, exactly one, and fewer than eight.
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      logic [4:0] count;
-      count = '0;
-      for (int m = k + 1; m < 16; m++) begin
-        count = count + 5'(nonzero[m]);
-      end
-      none_above[k] = count == 5'd0;
-      one_above[k] = count == 5'd1;
-      first_eight[k] = nonzero[k] && count < 5'd8;
+  // Only three facts about the nonzero levels coded earlier in the group are
+  // needed: none, exactly one, and fewer than eight. Where fewer than eight
+  // came earlier, all of them had greater1 flags, so a plain OR of the
+  // earlier levels above 1 tells whether a flag of value 1 came first.
+  function automatic logic [4:0] ones(input logic [15:0] bits);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = 2'(bits[2 * i]) + 2'(bits[2 * i + 1]);
     end
-  end
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = 3'(pairs[2 * i]) + 3'(pairs[2 * i + 1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      octets[i] = 4'(quads[2 * i]) + 4'(quads[2 * i + 1]);
+    end
+    return 5'(octets[0]) + 5'(octets[1]);
+  endfunction
 
   always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int k = 15; k >= 0; k--) begin
-      big_above[k] = seen;
-      seen = seen || (first_eight[k] && big[k]);
+    for (int k = 0; k < 16; k++) begin
+      logic [15:0] earlier;
+      logic [15:0] twice;
+      earlier = nonzero & ~((16'd2 << k) - 16'd1);
+      for (int m = 0; m < 16; m++) begin
+        twice[m] = earlier[m] && (earlier & ~((16'd2 << m) - 16'd1)) != '0;
+      end
+      none_above[k] = earlier == '0;
+      one_above[k] = earlier != '0 && twice == '0;
+      first_eight[k] = nonzero[k] && ones(earlier) < 5'd8;
+      big_above[k] = (big & ~((16'd2 << k) - 16'd1)) != '0;
     end
   end
 
@@ -143,14 +158,19 @@ module group_context
       coeff[k].gt1_bin = big[k];
       coeff[k].gt1_entry = big_above[k] ? 2'd0 : none_above[k] ? 2'd1 : one_above[k] ? 2'd2 : 2'd3;
       coeff[k].gt2_coded = gt2;
-      coeff[k].gt2_bin = magnitude[k] > 16'd2;
+      coeff[k].gt2_bin = above(read_levels[k], 16'd2);
       coeff[k].sign_coded = nonzero[k] && !(hide && 4'(k) == first_k);
-      coeff[k].rem_coded = tail || (gt2 ? magnitude[k] > 16'd2 : first_eight[k] && big[k]);
-      coeff[k].rice_step = {magnitude[k] > 16'd24, magnitude[k] > 16'd12,
-                            magnitude[k] > 16'd6, magnitude[k] > 16'd3};
+      coeff[k].rem_coded = tail || (gt2 ? above(read_levels[k], 16'd2) : first_eight[k] && big[k]);
+      coeff[k].rice_step = {above(read_levels[k], 16'd24), above(read_levels[k], 16'd12),
+                            above(read_levels[k], 16'd6), above(read_levels[k], 16'd3)};
 
+      // |level| - base, as ~level - (base - 1) for a negative level
       base = tail ? 2'd1 : gt2 ? 2'd3 : 2'd2;
-      coeff[k].remaining = REMAINING_W'(magnitude[k] - 16'(base));
+      if (negative[k]) begin
+        coeff[k].remaining = REMAINING_W'(~read_levels[k] - 16'(base - 2'd1));
+      end else begin
+        coeff[k].remaining = REMAINING_W'(read_levels[k] - 16'(base));
+      end
     end
   end
 
