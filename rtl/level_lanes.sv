@@ -42,22 +42,15 @@ module level_lanes
   logic [5:0]                 wait_beats;
 
   typedef struct packed {
-    logic                   sig_coded;
-    logic                   sig_bin;
-    logic [CTX_W-1:0]       sig_state;
-    logic                   gt1_coded;
-    logic                   gt1_bin;
-    logic [CTX_W-1:0]       gt1_state;
-    logic                   gt2_coded;
-    logic                   gt2_bin;
-    logic [CTX_W-1:0]       gt2_state;
+    logic [COST_W-1:0]      sig_cost;
+    logic [COST_W-1:0]      gt1_cost;
+    logic [COST_W-1:0]      gt2_cost;
     logic                   sign_coded;
     logic                   rem_coded;
     logic [REMAINING_W-1:0] remaining;
     logic [4:0]             rice;
   } chain_t;
 
-  logic [LANES-1:0]           chain_valid;
   chain_t [LANES-1:0]         chain_coeff;
   logic                       chain_beat;
   logic                       chain_tu_start;
@@ -181,9 +174,9 @@ module level_lanes
     always_ff @(posedge clk) begin
       if (group_done) begin
         for (int j = 0; j < CARRY; j++) begin
-          logic [4:0] index;
-          index = after + 5'(j);
-          carry[j] <= resolve(group_coeff[index[3:0]], group_states);
+          logic [3:0] index;
+          index = after[3:0] + 4'(j);
+          carry[j] <= resolve(group_coeff[index], group_states);
         end
       end
     end
@@ -214,30 +207,26 @@ module level_lanes
   end
 
   // CHAIN REGISTER
+  // Context bins are costed here, beside the chain, and the lanes that take
+  // no coefficient carry zero costs and no bypass bins.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       chain_beat <= 1'b0;
-      chain_valid <= '0;
     end else begin
       chain_beat <= beat;
-      chain_valid <= beat ? take_valid : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
+      logic lane;
+      lane = beat && take_valid[j];
       chain_coeff[j] <= '{
-        sig_coded:  take[j].coeff.sig_coded,
-        sig_bin:    take[j].coeff.sig_bin,
-        sig_state:  take[j].sig_state,
-        gt1_coded:  take[j].coeff.gt1_coded,
-        gt1_bin:    take[j].coeff.gt1_bin,
-        gt1_state:  take[j].gt1_state,
-        gt2_coded:  take[j].coeff.gt2_coded,
-        gt2_bin:    take[j].coeff.gt2_bin,
-        gt2_state:  take[j].gt2_state,
-        sign_coded: take[j].coeff.sign_coded,
-        rem_coded:  take[j].coeff.rem_coded,
+        sig_cost:   (lane && take[j].coeff.sig_coded) ? bin_cost(take[j].sig_state, take[j].coeff.sig_bin) : '0,
+        gt1_cost:   (lane && take[j].coeff.gt1_coded) ? bin_cost(take[j].gt1_state, take[j].coeff.gt1_bin) : '0,
+        gt2_cost:   (lane && take[j].coeff.gt2_coded) ? bin_cost(take[j].gt2_state, take[j].coeff.gt2_bin) : '0,
+        sign_coded: lane && take[j].coeff.sign_coded,
+        rem_coded:  lane && take[j].coeff.rem_coded,
         remaining:  take[j].coeff.remaining,
         rice:       rice_in[j]
       };
@@ -259,18 +248,12 @@ module level_lanes
     beat_tu_start <= chain_tu_start;
     beat_tu_end <= chain_tu_end;
     for (int j = 0; j < LANES; j++) begin
-      logic [COST_W-1:0] sig_cost;
-      logic [COST_W-1:0] gt1_cost;
-      logic [COST_W-1:0] gt2_cost;
-      logic [5:0]        escape;
-      chain_t            coeff;
+      logic [5:0] escape;
+      chain_t     coeff;
       coeff = chain_coeff[j];
-      sig_cost = (chain_valid[j] && coeff.sig_coded) ? bin_cost(coeff.sig_state, coeff.sig_bin) : '0;
-      gt1_cost = (chain_valid[j] && coeff.gt1_coded) ? bin_cost(coeff.gt1_state, coeff.gt1_bin) : '0;
-      gt2_cost = (chain_valid[j] && coeff.gt2_coded) ? bin_cost(coeff.gt2_state, coeff.gt2_bin) : '0;
-      escape = (chain_valid[j] && coeff.rem_coded) ? escape_length(coeff.remaining, coeff.rice) : '0;
-      lane_cost[j] <= LANE_COST_W'(sig_cost) + LANE_COST_W'(gt1_cost) + LANE_COST_W'(gt2_cost);
-      lane_bypass[j] <= escape + 6'(chain_valid[j] && coeff.sign_coded);
+      escape = coeff.rem_coded ? escape_length(coeff.remaining, coeff.rice) : '0;
+      lane_cost[j] <= LANE_COST_W'(coeff.sig_cost) + LANE_COST_W'(coeff.gt1_cost) + LANE_COST_W'(coeff.gt2_cost);
+      lane_bypass[j] <= escape + 6'(coeff.sign_coded);
     end
   end
 

@@ -11,32 +11,32 @@ module side_cost
   output logic [SIDE_COST_W-1:0]               side_sum
 );
 
+  // Prefix bins of one last-position axis. Bin j uses context
+  // base + offset + (j >> shift), so the bins of value 1 fall into at most
+  // five runs of equal context.
   typedef struct packed {
-    logic [3:0]            prefix;
-    logic [1:0]            shift;
-    logic                  zero_coded;    // the prefix ends in a bin of value 0
-    logic [4:0][CTX_W-1:0] states;
+    logic [3:0]             prefix;
+    logic [1:0]             shift;
+    logic [4:0][COST_W-1:0] one_cost;     // a bin of value 1 in each run
+    logic [COST_W-1:0]      zero_cost;    // the closing bin of value 0, if coded
   } axis_t;
 
-  logic                   ts_coded;
-  logic                   ts_flag;
-  logic [CTX_W-1:0]       ts_state;
-  logic                   csbf_coded;
-  logic [CTX_W-1:0]       csbf_state;
-  logic [CTX_W-1:0]       far_state;
-  logic [CTX_W-1:0]       near_state;
-  logic [5:0]             far_count;
-  logic [5:0]             near_count;
-  logic                   last_coded;
-  axis_t                  axis_x;
-  axis_t                  axis_y;
+  logic [COST_W-1:0] ts_cost;
+  logic [COST_W-1:0] csbf_cost;
+  logic [COST_W-1:0] far_cost;
+  logic [COST_W-1:0] near_cost;
+  logic [5:0]        far_count;
+  logic [5:0]        near_count;
+  logic              last_coded;
+  axis_t             axis_x;
+  axis_t             axis_y;
 
-  logic [12:0]            flag_cost;
-  logic [16:0]            far_cost;
-  logic [16:0]            near_cost;
-  logic [14:0]            prefix_x_cost;
-  logic [14:0]            prefix_y_cost;
-  logic [2:0]             suffix_bins;
+  logic [12:0]       flag_sum;
+  logic [16:0]       far_sum;
+  logic [16:0]       near_sum;
+  logic [14:0]       prefix_x_sum;
+  logic [14:0]       prefix_y_sum;
+  logic [2:0]        suffix_bins;
 
   function automatic logic [CTX_W-1:0] state_at(input logic [1:0][CTX_COUNT-1:0][CTX_W-1:0] table_in,
                                                 input logic bank,
@@ -64,105 +64,106 @@ module side_cost
     return prefix;
   endfunction
 
-  // Prefix bins of one last-position axis. Bin j uses context
-  // base + offset + (j >> shift), with offset and shift from the TU size.
-  function automatic axis_t axis_states(input logic [1:0][CTX_COUNT-1:0][CTX_W-1:0] table_in,
-                                        input logic bank,
-                                        input int base,
-                                        input logic [1:0] log2_size,
-                                        input logic chroma,
-                                        input logic [4:0] value);
-    axis_t axis;
+  function automatic axis_t axis_costs(input logic [1:0][CTX_COUNT-1:0][CTX_W-1:0] table_in,
+                                       input logic bank,
+                                       input int base,
+                                       input logic [1:0] log2_size,
+                                       input logic chroma,
+                                       input logic [4:0] value);
+    axis_t                 axis;
+    logic [4:0][CTX_W-1:0] states;
+    logic [2:0]            zero_run;
     axis.prefix = last_prefix(value);
     axis.shift = chroma ? log2_size : (log2_size == 2'd0 ? 2'd0 : 2'd1);
-    axis.zero_coded = axis.prefix < 4'(2 * int'(log2_size) + 3);
-    axis.states = '0;
-    for (int group = 0; group < 5; group++) begin
+    states = '0;
+    for (int run = 0; run < 5; run++) begin
       if (chroma) begin
-        if (group < 3) begin
-          axis.states[group] = state_at(table_in, bank, base + 15 + group);
+        if (run < 3) begin
+          states[run] = state_at(table_in, bank, base + 15 + run);
         end
       end else begin
         case (log2_size)
-          2'd0:    axis.states[group] = (group < 3) ? state_at(table_in, bank, base + group) : '0;
-          2'd1:    axis.states[group] = (group < 3) ? state_at(table_in, bank, base + 3 + group) : '0;
-          2'd2:    axis.states[group] = (group < 4) ? state_at(table_in, bank, base + 6 + group) : '0;
-          default: axis.states[group] = state_at(table_in, bank, base + 10 + group);
+          2'd0:    states[run] = (run < 3) ? state_at(table_in, bank, base + run) : '0;
+          2'd1:    states[run] = (run < 3) ? state_at(table_in, bank, base + 3 + run) : '0;
+          2'd2:    states[run] = (run < 4) ? state_at(table_in, bank, base + 6 + run) : '0;
+          default: states[run] = state_at(table_in, bank, base + 10 + run);
         endcase
+      end
+      axis.one_cost[run] = bin_cost(states[run], 1'b1);
+    end
+    zero_run = 3'(axis.prefix >> axis.shift);
+    axis.zero_cost = '0;
+    if (axis.prefix < 4'(2 * int'(log2_size) + 3)) begin
+      for (int run = 0; run < 5; run++) begin
+        if (zero_run == 3'(run)) begin
+          axis.zero_cost = bin_cost(states[run], 1'b0);
+        end
       end
     end
     return axis;
   endfunction
 
-  function automatic logic [14:0] prefix_cost(input axis_t axis);
+  function automatic logic [14:0] prefix_sum(input axis_t axis);
     logic [14:0] sum;
-    logic [2:0]  zero_group;
-    sum = '0;
-    for (int group = 0; group < 5; group++) begin
-      int first;
-      int count;
-      first = group << axis.shift;
-      count = int'(axis.prefix) - first;
-      if (count < 0) begin
-        count = 0;
+    sum = 15'(axis.zero_cost);
+    for (int run = 0; run < 5; run++) begin
+      logic [3:0] count;
+      logic [6:0] first;
+      logic [6:0] width;
+      first = 7'(run) << axis.shift;
+      width = 7'd1 << axis.shift;
+      if (7'(axis.prefix) <= first) begin
+        count = '0;
+      end else if (7'(axis.prefix) - first >= width) begin
+        count = 4'(width);
+      end else begin
+        count = 4'(7'(axis.prefix) - first);
       end
-      if (count > (1 << axis.shift)) begin
-        count = 1 << axis.shift;
-      end
-      sum = sum + 15'(count) * 15'(bin_cost(axis.states[group], 1'b1));
-    end
-    zero_group = 3'(axis.prefix >> axis.shift);
-    for (int group = 0; group < 5; group++) begin
-      if (axis.zero_coded && zero_group == 3'(group)) begin
-        sum = sum + 15'(bin_cost(axis.states[group], 1'b0));
-      end
+      sum = sum + 15'(count) * 15'(axis.one_cost[run]);
     end
     return sum;
   endfunction
 
-  // STATES
+  // STATES AND LOOKUPS
   always_ff @(posedge clk) begin
     logic start;
-    start = side.tu_start && !side.empty_tu;
-    ts_coded <= sample && side.ts_coded;
-    ts_flag <= side.ts_flag;
-    ts_state <= side.chroma ? state_at(contexts, side.bank, CTX_TSKIP + 1)
-                            : state_at(contexts, side.bank, CTX_TSKIP);
-    csbf_coded <= sample && side.csbf_coded;
+    logic [CTX_W-1:0] csbf_state;
+    start = sample && side.tu_start && !side.empty_tu;
+    ts_cost <= (sample && side.ts_coded)
+             ? bin_cost(side.chroma ? state_at(contexts, side.bank, CTX_TSKIP + 1)
+                                    : state_at(contexts, side.bank, CTX_TSKIP), side.ts_flag)
+             : '0;
     case ({side.chroma, side.csbf_near})
-      2'b00:   csbf_state <= state_at(contexts, side.bank, CTX_CSBF);
-      2'b01:   csbf_state <= state_at(contexts, side.bank, CTX_CSBF + 1);
-      2'b10:   csbf_state <= state_at(contexts, side.bank, CTX_CSBF + 2);
-      default: csbf_state <= state_at(contexts, side.bank, CTX_CSBF + 3);
+      2'b00:   csbf_state = state_at(contexts, side.bank, CTX_CSBF);
+      2'b01:   csbf_state = state_at(contexts, side.bank, CTX_CSBF + 1);
+      2'b10:   csbf_state = state_at(contexts, side.bank, CTX_CSBF + 2);
+      default: csbf_state = state_at(contexts, side.bank, CTX_CSBF + 3);
     endcase
-    far_state <= side.chroma ? state_at(contexts, side.bank, CTX_CSBF + 2)
-                             : state_at(contexts, side.bank, CTX_CSBF);
-    near_state <= side.chroma ? state_at(contexts, side.bank, CTX_CSBF + 3)
-                              : state_at(contexts, side.bank, CTX_CSBF + 1);
-    far_count <= (sample && start) ? side.empty_far : '0;
-    near_count <= (sample && start) ? side.empty_near : '0;
-    last_coded <= sample && start;
-    axis_x <= axis_states(contexts, side.bank, CTX_LAST_X, side.log2_size, side.chroma, side.last_x);
-    axis_y <= axis_states(contexts, side.bank, CTX_LAST_Y, side.log2_size, side.chroma, side.last_y);
+    csbf_cost <= (sample && side.csbf_coded) ? bin_cost(csbf_state, 1'b1) : '0;
+    far_cost <= bin_cost(side.chroma ? state_at(contexts, side.bank, CTX_CSBF + 2)
+                                     : state_at(contexts, side.bank, CTX_CSBF), 1'b0);
+    near_cost <= bin_cost(side.chroma ? state_at(contexts, side.bank, CTX_CSBF + 3)
+                                      : state_at(contexts, side.bank, CTX_CSBF + 1), 1'b0);
+    far_count <= start ? side.empty_far : '0;
+    near_count <= start ? side.empty_near : '0;
+    last_coded <= start;
+    axis_x <= axis_costs(contexts, side.bank, CTX_LAST_X, side.log2_size, side.chroma, side.last_x);
+    axis_y <= axis_costs(contexts, side.bank, CTX_LAST_Y, side.log2_size, side.chroma, side.last_y);
   end
 
-  // LOOKUPS
+  // PRODUCTS
   always_ff @(posedge clk) begin
-    logic [COST_W-1:0] ts;
-    logic [COST_W-1:0] csbf;
-    ts = ts_coded ? bin_cost(ts_state, ts_flag) : '0;
-    csbf = csbf_coded ? bin_cost(csbf_state, 1'b1) : '0;
-    flag_cost <= 13'(ts) + 13'(csbf);
-    far_cost <= 17'(far_count) * 17'(bin_cost(far_state, 1'b0));
-    near_cost <= 17'(near_count) * 17'(bin_cost(near_state, 1'b0));
+    flag_sum <= 13'(ts_cost) + 13'(csbf_cost);
+    far_sum <= 17'(far_count) * 17'(far_cost);
+    near_sum <= 17'(near_count) * 17'(near_cost);
     if (last_coded) begin
-      prefix_x_cost <= prefix_cost(axis_x);
-      prefix_y_cost <= prefix_cost(axis_y);
+      prefix_x_sum <= prefix_sum(axis_x);
+      prefix_y_sum <= prefix_sum(axis_y);
       suffix_bins <= 3'((axis_x.prefix > 4'd3) ? (axis_x.prefix >> 1) - 4'd1 : 4'd0)
                    + 3'((axis_y.prefix > 4'd3) ? (axis_y.prefix >> 1) - 4'd1 : 4'd0);
     end else begin
-      prefix_x_cost <= '0;
-      prefix_y_cost <= '0;
+      prefix_x_sum <= '0;
+      prefix_y_sum <= '0;
       suffix_bins <= '0;
     end
   end
@@ -172,8 +173,8 @@ module side_cost
     if (!reset_n) begin
       side_sum <= '0;
     end else begin
-      side_sum <= SIDE_COST_W'(flag_cost) + SIDE_COST_W'(far_cost) + SIDE_COST_W'(near_cost)
-                + SIDE_COST_W'(prefix_x_cost) + SIDE_COST_W'(prefix_y_cost)
+      side_sum <= SIDE_COST_W'(flag_sum) + SIDE_COST_W'(far_sum) + SIDE_COST_W'(near_sum)
+                + SIDE_COST_W'(prefix_x_sum) + SIDE_COST_W'(prefix_y_sum)
                 + SIDE_COST_W'({suffix_bins, 8'd0});
     end
   end
