@@ -8,6 +8,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # The chip holds core_clk low while the tester drives the scan clocks.
 set_case_analysis 0 [get_ports core_clk]
+# test_mode holds ENA of the read register's clock gate low, and the shift clock passes through SE.
+# The timer ignores SE once ENA is constant and would stop that clock, so ENA is left unknown.
+set_logic_dc [get_pins u_tile_read_port.u_read_gate.u_icg/ENA]
 
 # VARIATION
 set_timing_derate -early 0.95

@@ -20,7 +20,7 @@ name = "capture"
 sdc = ["constraints/cre_tile_capture.sdc"]
 
 # PORT BUDGETS
-# Derived in the specification, section "Timing budgets".
+# Derived in the note "Dividend-CRE timing budgets".
 [[timing.port]]
 name = ["rst_n", "tu_*", "ctx_*", "res_*", "bist_*", "rd_en_*", "rd_addr*", "buf_release_*"]
 input_ns = [0.020, 0.700]

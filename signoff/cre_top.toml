@@ -64,7 +64,7 @@ reason = "the failing mask is held still while done is high and is loaded once, 
 
 # PORT BUDGETS
 # The specification's budgets in the test modes, and the ports that it leaves open,
-# derived in the specification, section "Timing budgets".
+# derived in the note "Dividend-CRE timing budgets".
 [[timing.port]]
 name = ["lvl0_valid", "lvl0_data*", "lvl0_info*", "lvl1_valid", "lvl1_data*", "lvl1_info*"]
 input_ns = [0.0, 0.530]
