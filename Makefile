@@ -36,7 +36,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_NETLIST=$(CURDIR)/$(TILE)/synth.v TILE_SDC=$(CURDIR)/$(TILE_SDC)
 export_db = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
-.PHONY: synth-tile floorplan-tile place-tile repair-tile equiv-synth-tile equiv-tile \
+.PHONY: synth-tile floorplan-tile place-tile repair-tile abstract-tile equiv-synth-tile equiv-tile \
   check-tile check-tile-fault picture-tile ci-tile
 
 $(TILE) $(TILE_WORK):
@@ -46,10 +46,15 @@ $(TILE) $(TILE_WORK):
 $(TILE)/synth.key: FORCE | $(TILE)
 	@$(STAMP) $@ $(TILE_SOURCES) $(TILE_SDC) tools/synth.tcl tools/tools.mk flow/common/asap7.mk
 
+# Synthesis reads a copy of the sources, and the equivalence proof reads the
+# same copy, so an edit during a run cannot pair a netlist with other RTL.
+TILE_RTL_COPY = $(addprefix $(TILE)/rtl/,$(notdir $(TILE_SOURCES)))
+
 $(TILE)/synth.v: $(TILE)/synth.key
-	rm -rf $(TILE)/synth $(TILE)/stages
-	mkdir -p $(TILE)/synth
-	$(call synthesize,cre_tile,$(TILE_SOURCES),$(TILE_SDC),$(TILE)/synth,)
+	rm -rf $(TILE)/synth $(TILE)/stages $(TILE)/rtl
+	mkdir -p $(TILE)/synth $(TILE)/rtl
+	cp $(TILE_SOURCES) $(TILE)/rtl/
+	$(call synthesize,cre_tile,$(TILE_RTL_COPY),$(TILE_SDC),$(TILE)/synth,)
 	mv $(TILE)/synth/stages $(TILE)/stages
 	cp $(TILE)/synth/synth.v $@
 
@@ -109,10 +114,18 @@ $(TILE)/repaired.odb: $(TILE)/repair.key
 
 repair-tile: $(TILE)/repaired.odb
 
+# ABSTRACT
+# From the floorplan for now, so that the top can place the tile early.
+$(TILE)/cre_tile.lef: $(TILE)/floorplan.odb scripts/tile_abstract.py flow/common/geometry.tcl
+	$(call export_db,$(TILE)/floorplan.odb,EXPORT_LEF=$(TILE_WORK)/cre_tile_raw.lef)
+	$(PYTHON) scripts/tile_abstract.py $(TILE_WORK)/cre_tile_raw.lef $@ --geometry flow/common/geometry.tcl
+
+abstract-tile: $(TILE)/cre_tile.lef
+
 # EQUIVALENCE
 # Scan is held off and the scan outputs, which only the netlist drives, are
 # left out on both sides.
-TILE_EQUIV = $(call prove_equal,cre_tile,$(TILE_SOURCES),$(1),$(2),$(TILE)/stages,,scan_out,scan_en=0,core_clk scan_clk)
+TILE_EQUIV = $(call prove_equal,cre_tile,$(TILE_RTL_COPY),$(1),$(2),$(TILE)/stages,,scan_out,scan_en=0,core_clk scan_clk)
 
 equiv-synth-tile: $(TILE)/synth.v
 	$(call TILE_EQUIV,$(TILE)/synth.v,$(TILE_WORK)/equiv_synth)

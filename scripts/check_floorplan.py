@@ -10,6 +10,8 @@ NOTCH_LAYERS = SIGNAL_LAYERS
 UTILIZATION_LIMIT = 58.0
 CHAIN_LIMIT = 700
 CHANNEL_LIMIT = 12.0
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
 SRAM_MASTER = "fakeram7_64x256"
 TILE_MASTER = "cre_tile"
 
@@ -143,14 +145,6 @@ def read_def(path):
     return design
 
 
-def polygon_area(points):
-    total = 0.0
-    for index, (x0, y0) in enumerate(points):
-        x1, y1 = points[(index + 1) % len(points)]
-        total += x0 * y1 - x1 * y0
-    return abs(total) / 2
-
-
 def overlap(first, second, margin=0.0):
     return (first[0] < second[2] - margin and second[0] < first[2] - margin and
             first[1] < second[3] - margin and second[1] < first[3] - margin)
@@ -266,10 +260,10 @@ def check_tile(args, findings):
     missing = {c["master"] for c in design["components"] if c["master"] not in boxes}
     findings.check(not missing, "every master has a LEF size%s" %
                    ("" if not missing else " (missing %s)" % ", ".join(sorted(missing))))
-    core_area = polygon_area(design["die"])
+    core_area = sum(count * SITE_WIDTH * ROW_HEIGHT for _, _, count in design["rows"])
     utilization = 100.0 * cell_area / core_area
     findings.check(utilization <= UTILIZATION_LIMIT,
-                   "utilization of the L %.1f%% (%.0f of %.0f um2, limit %.0f%%)"
+                   "utilization of the L's rows %.1f%% (%.0f of %.0f um2, limit %.0f%%)"
                    % (utilization, cell_area, core_area, UTILIZATION_LIMIT))
 
     # Notch

@@ -7,6 +7,10 @@ set tile_height  125.01
 set notch_width  45.036
 set notch_height 98.01
 
+# The rows stand 0.54 um (ten sites, two rows) inside the outline, so that the
+# supply rails at the outer rows and their vias stay inside the die.
+set core_margin  0.54
+
 # SRAM PAIR
 # The pair stands in the notch, mirrored (MY) so that the pin edge faces the
 # notch wall. The lower edges are multiples of 2.16 um, which lies on both the
@@ -32,9 +36,18 @@ proc rd_pin_y {sram bit} {
   return [format %.3f [expr {$base + $::rd_pin_offset + $::rd_pin_pitch * $bit}]]
 }
 
-# The L as a polygon for the die and core, counter-clockwise from the notch
-# wall's foot.
-proc tile_outline {} {
-  return [list $::notch_width 0 $::tile_width 0 $::tile_width $::tile_height \
-            0 $::tile_height 0 $::notch_height $::notch_width $::notch_height]
+# The L as a polygon, counter-clockwise from the foot of the notch wall. The
+# core is the same L shrunk by the margin.
+proc tile_outline {{margin 0}} {
+  set left   [format %.3f $margin]
+  set bottom [format %.3f $margin]
+  set right  [format %.3f [expr {$::tile_width - $margin}]]
+  set top    [format %.3f [expr {$::tile_height - $margin}]]
+  set wall   [format %.3f [expr {$::notch_width + $margin}]]
+  set ledge  [format %.3f [expr {$::notch_height + $margin}]]
+  return [list $wall $bottom $right $bottom $right $top $left $top $left $ledge $wall $ledge]
+}
+
+proc core_outline {} {
+  return [tile_outline $::core_margin]
 }

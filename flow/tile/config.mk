@@ -20,9 +20,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/stage_setup.tcl
 
 # FLOORPLAN
-TILE_OUTLINE := $(shell echo 'source $(COMMON_FLOW_DIR)/geometry.tcl; puts [tile_outline]' | tclsh)
-export DIE_AREA  = $(TILE_OUTLINE)
-export CORE_AREA = $(TILE_OUTLINE)
+export DIE_AREA  := $(shell echo 'source $(COMMON_FLOW_DIR)/geometry.tcl; puts [tile_outline]' | tclsh)
+export CORE_AREA := $(shell echo 'source $(COMMON_FLOW_DIR)/geometry.tcl; puts [core_outline]' | tclsh)
 export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
 export TAPCELL_TCL        = $(TILE_FLOW_DIR)/tapcell.tcl
