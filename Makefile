@@ -31,9 +31,9 @@ TILE_FLOW_FILES = flow/tile/config.mk flow/tile/stage_setup.tcl flow/common/asap
 TILE_RESULTS = $(TILE_WORK)/orfs/results/asap7/cre_tile/base
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
-  WORK_HOME=$(CURDIR)/$(TILE_WORK)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+  WORK_HOME=$(abspath $(TILE_WORK))/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  TILE_NETLIST=$(CURDIR)/$(TILE)/synth.v TILE_SDC=$(CURDIR)/$(TILE_SDC)
+  TILE_NETLIST=$(abspath $(TILE))/synth.v TILE_SDC=$(abspath $(TILE_SDC))
 export_db = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
 .PHONY: synth-tile floorplan-tile place-tile repair-tile abstract-tile equiv-synth-tile equiv-tile \
