@@ -45,6 +45,7 @@ module cre_tile
   logic                                 register_valid;
   token_t                               register_token;
   logic [15:0][LEVEL_W-1:0]             register_levels;
+  logic [15:0]                          register_nonzero;
   logic                                 register_take;
 
   logic                                 group_valid;
@@ -52,7 +53,7 @@ module cre_tile
   logic                                 group_done;
   logic                                 group_first_beat;
   logic                                 group_tu_end;
-  logic [3:0]                           group_skip;
+  logic [3:0]                           load_skip;
   coeff_t [15:0]                        group_coeff;
   group_states_t                        group_states;
   group_side_t                          group_side;
@@ -135,7 +136,8 @@ module cre_tile
     .read_token   (read_token),
     .group_valid  (register_valid),
     .group_token  (register_token),
-    .group_levels (register_levels),
+    .group_levels  (register_levels),
+    .group_nonzero (register_nonzero),
     .group_take   (register_take),
     .bist_en      (bist_en),
     .bist_sel     (bist_sel),
@@ -153,13 +155,14 @@ module cre_tile
     .read_valid   (register_valid),
     .read_token   (register_token),
     .read_levels  (register_levels),
+    .read_nonzero (register_nonzero),
     .read_take    (register_take),
     .contexts     (contexts),
     .group_done   (group_done),
     .group_load   (group_load),
     .group_valid  (group_valid),
     .group_tu_end (group_tu_end),
-    .group_skip   (group_skip),
+    .load_skip    (load_skip),
     .group_coeff  (group_coeff),
     .group_states (group_states),
     .group_side   (group_side)
@@ -173,7 +176,7 @@ module cre_tile
     .group_load       (group_load),
     .group_tu_start   (group_side.tu_start),
     .group_tu_end     (group_tu_end),
-    .group_skip       (group_skip),
+    .load_skip        (load_skip),
     .group_coeff      (group_coeff),
     .group_states     (group_states),
     .group_done       (group_done),

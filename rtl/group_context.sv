@@ -8,13 +8,14 @@ module group_context
   input  logic                                 read_valid,
   input  token_t                               read_token,
   input  logic [15:0][LEVEL_W-1:0]             read_levels,
+  input  logic [15:0]                          read_nonzero,
   output logic                                 read_take,
   input  logic [1:0][CTX_COUNT-1:0][CTX_W-1:0] contexts,
   input  logic                                 group_done,
   output logic                                 group_load,
   output logic                                 group_valid,
   output logic                                 group_tu_end,
-  output logic [3:0]                           group_skip,
+  output logic [3:0]                           load_skip,
   output coeff_t [15:0]                        group_coeff,
   output group_states_t                        group_states,
   output group_side_t                          group_side
@@ -58,9 +59,10 @@ module group_context
     return level[LEVEL_W-1] ? ~level >= threshold : level > threshold;
   endfunction
 
+  assign nonzero = read_nonzero;
+
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      nonzero[k] = read_levels[k] != '0;
       negative[k] = read_levels[k][LEVEL_W-1];
       big[k] = above(read_levels[k], 16'd1);
     end
@@ -257,6 +259,7 @@ module group_context
 
   // Positions above the last one are skipped in whole beats.
   assign skip = token.tu_start ? 4'((15 - int'(last_k)) / LANES * LANES) : 4'd0;
+  assign load_skip = skip;
 
   assign next_previous_big = (nonzero != '0) ? |(first_eight & big) : (!token.tu_start && previous_big);
 
@@ -291,7 +294,6 @@ module group_context
     end
     group_states <= states;
     group_side <= side;
-    group_skip <= skip;
     group_tu_end <= token.tu_end;
   end
 

@@ -13,6 +13,7 @@ module tile_read_port
   output logic                         group_valid,
   output token_t                       group_token,
   output logic [15:0][LEVEL_W-1:0]     group_levels,
+  output logic [15:0]                  group_nonzero,
   input  logic                         group_take,
   input  logic                         bist_en,
   input  logic                         bist_sel,
@@ -26,6 +27,7 @@ module tile_read_port
   logic [GROUP_W-1:0] scan_word;
   logic [GROUP_W-1:0] select_word;
   logic [GROUP_W-1:0] read_word;
+  logic [15:0]        scan_nonzero;
   logic               load;
   logic               read_clk;
   logic               test_owned;
@@ -54,6 +56,14 @@ module tile_read_port
     end
   end
 
+  // The nonzero flags are found ahead of the register, since they start the
+  // longest path of the group analysis.
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      scan_nonzero[k] = scan_word[LEVEL_W*k +: LEVEL_W] != '0;
+    end
+  end
+
   assign select_word = test_owned ? (test_select ? rd_data_b : rd_data_a) : scan_word;
 
   // READ REGISTER
@@ -68,6 +78,7 @@ module tile_read_port
 
   always_ff @(posedge read_clk) begin
     read_word <= select_word;
+    group_nonzero <= scan_nonzero;
   end
 
   assign group_levels = read_word;
