@@ -9,7 +9,7 @@ module level_lanes
   input  logic                                  group_load,
   input  logic                                  group_tu_start,
   input  logic                                  group_tu_end,
-  input  logic [3:0]                            group_skip,
+  input  logic [3:0]                            load_skip,
   input  coeff_t [15:0]                         group_coeff,
   input  group_states_t                         group_states,
   output logic                                  group_done,
@@ -28,8 +28,7 @@ module level_lanes
   localparam bit ALIGNED = (16 % LANES) == 0;
   localparam int CARRY = ALIGNED ? 1 : LANES - 1;
 
-  logic [4:0]                 consumed;
-  logic [4:0]                 base;
+  logic [4:0]                 base;       // next record of the group register
   logic [4:0]                 after;
   logic [2:0]                 carry_count;
   lane_coeff_t [CARRY-1:0]    carry;
@@ -107,9 +106,7 @@ module level_lanes
   endfunction
 
   // BEAT SELECT
-  assign base = 5'(group_skip) + consumed;
   assign beat = group_valid || carry_count != '0;
-  assign group_first_beat = group_valid && consumed == '0;
   assign after = base + 5'(LANES) - 5'(carry_count);
 
   always_comb begin
@@ -147,13 +144,18 @@ module level_lanes
 
   assign lanes_soon = wait_beats <= 6'd3;
 
+  // The first beat of a group is marked at the load, since the group may
+  // start past its first record.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      consumed <= '0;
+      base <= '0;
+      group_first_beat <= 1'b0;
     end else if (group_load) begin
-      consumed <= '0;
+      base <= 5'(load_skip);
+      group_first_beat <= 1'b1;
     end else if (group_valid) begin
-      consumed <= consumed + 5'(LANES) - 5'(carry_count);
+      base <= after;
+      group_first_beat <= 1'b0;
     end
   end
 
