@@ -40,7 +40,6 @@ module scan_sequencer
   logic [1:0]  log2_size;
   logic [63:0] scan_mask;
   logic [63:0] near_raster;
-  logic [63:0] near_scan;
   logic        busy;
   logic [63:0] remaining;
   logic [63:0] candidates;
@@ -58,8 +57,10 @@ module scan_sequencer
   logic        issue_entry;
   logic        stage_valid;
   token_t      stage_token;
-  logic [7:0][3:0] far_part;
+  logic [7:0][3:0] coded_part;
   logic [7:0][3:0] near_part;
+  logic [5:0]  last_index;
+  logic        dc_coded;
   logic [5:0]  far_count;
   logic [5:0]  near_count;
 
@@ -103,12 +104,10 @@ module scan_sequencer
   always_comb begin
     logic [5:0] at;
     scan_mask = '0;
-    near_scan = '0;
     for (int i = 0; i < 64; i++) begin
       at = SCAN_TABLE[log2_size][scan][i];
       if (i < (1 << (2 * int'(log2_size)))) begin
         scan_mask[i] = head.mask[8 * int'(at[5:3]) + int'(at[2:0])];
-        near_scan[i] = near_raster[8 * int'(at[5:3]) + int'(at[2:0])];
       end
     end
   end
@@ -237,6 +236,11 @@ module scan_sequencer
   end
 
   // UNCODED MIDDLE GROUPS
+  // Counted over two cycles from the first token, as the groups between 0
+  // and the last one less the coded ones among them. A group has a coded
+  // right or lower neighbour only below the last group in every scan, so
+  // the uncoded groups with one need no scan order at all. The counts join
+  // the token as it enters the read register.
   function automatic logic [3:0] ones(input logic [7:0] bits);
     logic [3:0] count;
     count = '0;
@@ -246,39 +250,38 @@ module scan_sequencer
     return count;
   endfunction
 
-  // Counted over two cycles from the first token. The counts join the
-  // token as it enters the read register.
   always_ff @(posedge clk) begin
-    logic [63:0] above;
-    logic [63:0] middle;
-    logic [63:0] far_groups;
-    logic [63:0] near_groups;
+    logic [63:0] in_tu;
+    logic [63:0] coded;
+    logic [63:0] near_uncoded;
     if (start) begin
-      above[63] = 1'b0;
-      for (int i = 62; i >= 0; i--) begin
-        above[i] = above[i + 1] || scan_mask[i + 1];
+      for (int y = 0; y < 8; y++) begin
+        for (int x = 0; x < 8; x++) begin
+          in_tu[8 * y + x] = x < (1 << int'(log2_size)) && y < (1 << int'(log2_size));
+        end
       end
-      middle = ~scan_mask & above & ~64'd1;
-      far_groups = middle & ~near_scan;
-      near_groups = middle & near_scan;
+      coded = head.mask & in_tu;
+      near_uncoded = near_raster & ~head.mask & in_tu & ~64'd1;
       for (int part = 0; part < 8; part++) begin
-        far_part[part] <= ones(far_groups[8 * part +: 8]);
-        near_part[part] <= ones(near_groups[8 * part +: 8]);
+        coded_part[part] <= ones(coded[8 * part +: 8]);
+        near_part[part] <= ones(near_uncoded[8 * part +: 8]);
       end
+      last_index <= index;
+      dc_coded <= head.mask[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [5:0] far_sum;
-    logic [5:0] near_sum;
-    far_sum = '0;
+    logic [6:0] coded_sum;
+    logic [6:0] near_sum;
+    coded_sum = '0;
     near_sum = '0;
     for (int part = 0; part < 8; part++) begin
-      far_sum = far_sum + 6'(far_part[part]);
-      near_sum = near_sum + 6'(near_part[part]);
+      coded_sum = coded_sum + 7'(coded_part[part]);
+      near_sum = near_sum + 7'(near_part[part]);
     end
-    far_count <= far_sum;
-    near_count <= near_sum;
+    near_count <= 6'(near_sum);
+    far_count <= 6'(7'(last_index) + 7'(dc_coded) - coded_sum - near_sum);
   end
 
   assign read_valid = stage_valid;
