@@ -16,9 +16,10 @@ module side_cost
   // five runs of equal context.
   typedef struct packed {
     logic [3:0]             prefix;
-    logic [1:0]             shift;
-    logic [4:0][COST_W-1:0] one_cost;     // a bin of value 1 in each run
-    logic [COST_W-1:0]      zero_cost;    // the closing bin of value 0, if coded
+    logic [4:0][3:0]        ones;         // bins of value 1 in each run
+    logic [4:0][COST_W-1:0] one_cost;     // cost of one of them
+    logic                   zero_coded;   // the prefix closes with a bin of value 0
+    logic [CTX_W-1:0]       zero_state;
   } axis_t;
 
   logic [COST_W-1:0] ts_cost;
@@ -71,12 +72,15 @@ module side_cost
                                        input logic chroma,
                                        input logic [4:0] value);
     axis_t                 axis;
+    logic [1:0]            shift;
     logic [4:0][CTX_W-1:0] states;
     logic [2:0]            zero_run;
     axis.prefix = last_prefix(value);
-    axis.shift = chroma ? log2_size : (log2_size == 2'd0 ? 2'd0 : 2'd1);
+    shift = chroma ? log2_size : (log2_size == 2'd0 ? 2'd0 : 2'd1);
     states = '0;
     for (int run = 0; run < 5; run++) begin
+      logic [6:0] first;
+      logic [6:0] width;
       if (chroma) begin
         if (run < 3) begin
           states[run] = state_at(table_in, bank, base + 15 + run);
@@ -90,36 +94,35 @@ module side_cost
         endcase
       end
       axis.one_cost[run] = bin_cost(states[run], 1'b1);
+      first = 7'(run) << shift;
+      width = 7'd1 << shift;
+      if (7'(axis.prefix) <= first) begin
+        axis.ones[run] = '0;
+      end else if (7'(axis.prefix) - first >= width) begin
+        axis.ones[run] = 4'(width);
+      end else begin
+        axis.ones[run] = 4'(7'(axis.prefix) - first);
+      end
     end
-    zero_run = 3'(axis.prefix >> axis.shift);
-    axis.zero_cost = '0;
-    if (axis.prefix < 4'(2 * int'(log2_size) + 3)) begin
-      for (int run = 0; run < 5; run++) begin
-        if (zero_run == 3'(run)) begin
-          axis.zero_cost = bin_cost(states[run], 1'b0);
-        end
+    zero_run = 3'(axis.prefix >> shift);
+    axis.zero_coded = axis.prefix < 4'(2 * int'(log2_size) + 3);
+    axis.zero_state = '0;
+    for (int run = 0; run < 5; run++) begin
+      if (zero_run == 3'(run)) begin
+        axis.zero_state = states[run];
       end
     end
     return axis;
   endfunction
 
-  function automatic logic [14:0] prefix_sum(input axis_t axis);
+  function automatic logic [14:0] prefix_sum(input logic [4:0][3:0] ones,
+                                             input logic [4:0][COST_W-1:0] one_cost,
+                                             input logic zero_coded,
+                                             input logic [CTX_W-1:0] zero_state);
     logic [14:0] sum;
-    sum = 15'(axis.zero_cost);
+    sum = zero_coded ? 15'(bin_cost(zero_state, 1'b0)) : '0;
     for (int run = 0; run < 5; run++) begin
-      logic [3:0] count;
-      logic [6:0] first;
-      logic [6:0] width;
-      first = 7'(run) << axis.shift;
-      width = 7'd1 << axis.shift;
-      if (7'(axis.prefix) <= first) begin
-        count = '0;
-      end else if (7'(axis.prefix) - first >= width) begin
-        count = 4'(width);
-      end else begin
-        count = 4'(7'(axis.prefix) - first);
-      end
-      sum = sum + 15'(count) * 15'(axis.one_cost[run]);
+      sum = sum + 15'(ones[run]) * 15'(one_cost[run]);
     end
     return sum;
   endfunction
@@ -157,8 +160,8 @@ module side_cost
     far_sum <= 17'(far_count) * 17'(far_cost);
     near_sum <= 17'(near_count) * 17'(near_cost);
     if (last_coded) begin
-      prefix_x_sum <= prefix_sum(axis_x);
-      prefix_y_sum <= prefix_sum(axis_y);
+      prefix_x_sum <= prefix_sum(axis_x.ones, axis_x.one_cost, axis_x.zero_coded, axis_x.zero_state);
+      prefix_y_sum <= prefix_sum(axis_y.ones, axis_y.one_cost, axis_y.zero_coded, axis_y.zero_state);
       suffix_bins <= 3'((axis_x.prefix > 4'd3) ? (axis_x.prefix >> 1) - 4'd1 : 4'd0)
                    + 3'((axis_y.prefix > 4'd3) ? (axis_y.prefix >> 1) - 4'd1 : 4'd0);
     end else begin
