@@ -1,4 +1,4 @@
-include = "signoff/cre_top.limits.toml"
+include = ["signoff/cre_top.limits.toml", "flow/top/power_sources.toml"]
 design = "designs/cre_top.json"
 
 # The scan clocks come from one tester at a fixed stagger.
@@ -61,6 +61,28 @@ scheme = "qualified"
 from = ["u_mbist.fail_mask*"]
 to = ["u_reg_bridge.mask_held*"]
 reason = "the failing mask is held still while done is high and is loaded once, on the first register cycle that sees the synchronized done"
+
+# Scan data moves only in shift, so in the functional modes the scan inputs reach no register
+# that takes them and nothing samples the scan outputs.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["tile*u_tile.scan_in"]
+modes = ["func", "bist"]
+reason = "the tiles' scan inputs are read only while scan_en is high, which the functional modes never have"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "the top's chains end on registers of both domains, and the scan outputs are strobed only in shift"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "only bit 0 of BIST_CTRL is writable, so the other write-data bits reach no register"
 
 # PORT BUDGETS
 # The specification's budgets in the test modes, and the ports that it leaves open,
