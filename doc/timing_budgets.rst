@@ -234,6 +234,12 @@ so a transfer from an earlier group into a later one is a hold path of up to
   and every test signal.
 - In capture the clocks are in phase and ``scan_en`` is held at 0, so the
   same functional paths are timed with the full hold check.
+- In test mode the tile's read register is clocked only through the SE pin of
+  its clock gate, because ``test_mode`` holds ENA low. The timer takes a gate
+  with a constant ENA as stopped whatever SE does, so the tile's shift file
+  sets that ENA (``u_tile_read_port.u_read_gate.u_icg``) to an unknown value.
+  Without it the chain through the read register and its scan output go
+  untimed in shift.
 
 Register and core crossings
 ---------------------------
@@ -270,6 +276,12 @@ both domains run on ``scan_clk0`` and nothing crosses.
 
 Each reset enters its own domain's pipeline and reaches the other domain only
 through these synchronized levels, so no reset crosses.
+
+In the functional modes two more paths show as crossings, and are listed
+with their reasons and not verified. The scan inputs are cut there and so
+count as asynchronous, yet they reach only the tiles' chain inputs, which
+take them while ``scan_en`` is high. The top's own chains end on registers of
+both domains, and nothing samples the scan outputs outside shift.
 
 BIST mode
 ---------
