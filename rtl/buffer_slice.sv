@@ -1,4 +1,4 @@
-// Buffer slice beside a tile: buffer states, coded-group mask and TU post.
+// Buffer slice beside a tile: coded-group mask, TU post and buffer releases.
 module buffer_slice
   import cre_pkg::*;
 (
@@ -20,9 +20,7 @@ module buffer_slice
   output logic             sram_select_a,
   output logic             sram_select_b,
 
-  // BUFFER STATES
-  output logic [1:0]       busy,
-  output logic [1:0]       busy_size [2],
+  // RELEASES TO THE DISPATCHER
   output logic [1:0]       released,
 
   // TILE
@@ -46,32 +44,6 @@ module buffer_slice
     end
   end
 
-  // BUFFER STATES
-  logic allocate;
-  assign allocate = beat_here & bus_first;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= 2'b00;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (allocate && bus_buf == b[0]) begin
-          busy[b] <= 1'b1;
-        end else if (released[b]) begin
-          busy[b] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (allocate && bus_buf == b[0]) begin
-        busy_size[b] <= bus_header.log2_size;
-      end
-    end
-  end
-
   // CODED-GROUP MASK
   // A later write of the same group replaces the earlier one, so its nonzero
   // bit both sets and clears.
@@ -87,7 +59,7 @@ module buffer_slice
   end
 
   always_ff @(posedge clk) begin
-    if (allocate) begin
+    if (beat_here && bus_first) begin
       tu_header <= bus_header;
     end
   end

@@ -4,8 +4,8 @@ module context_loader
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  core_ready,
-  input  logic                  bist_hold,
+  input  logic                  core_ready_next,
+  input  logic                  bist_hold_next,
 
   // CONTEXT PORT
   input  logic                  ctx_valid,
@@ -19,7 +19,7 @@ module context_loader
   input  logic                  taken_valid,   // a result left its tile
   input  logic                  taken_bank,
 
-  output logic [1:0]            bank_hold,
+  output logic [1:0]            bank_hold_next,
   output logic                  context_error,
 
   // BROADCAST
@@ -43,20 +43,34 @@ module context_loader
   logic [2:0] settle [2];
 
   // BEAT 0
-  // Beat 0 marks its bank loading in the first cycle it is presented, but it
-  // is taken in a later cycle, so that TUs accepted in that same cycle are
-  // already in the in-use count or still in an input register.
+  // Beat 0 marks its bank loading in the first cycle it is presented. It is
+  // taken no earlier than two cycles later, from a flop, once no TU of that
+  // bank is counted or still in an input register, so that ctx_ready never
+  // waits on the far level inputs.
   logic mark;
   logic accept_pending;
+  logic beat0_ok;
   logic take;
 
   assign mark = ctx_valid & (expected == 4'd0) & !waiting;
   assign accept_pending = (accept_valid[0] & (accept_bank[0] == load_bank))
                         | (accept_valid[1] & (accept_bank[1] == load_bank));
-  assign ctx_ready = core_ready
-                   & ((expected != 4'd0)
-                      | (waiting & !bist_hold & (in_use[load_bank] == 6'd0) & !accept_pending));
+  logic core_ready;
+
+  always_ff @(posedge clk) begin
+    core_ready <= core_ready_next;
+  end
+
+  assign ctx_ready = core_ready & ((expected != 4'd0) | beat0_ok);
   assign take = ctx_valid & ctx_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat0_ok <= 1'b0;
+    end else begin
+      beat0_ok <= waiting & !take & !bist_hold_next & (in_use[load_bank] == 6'd0) & !accept_pending;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,23 +127,35 @@ module context_loader
     end
   end
 
+  logic [1:0] loading_next;
+  logic [1:0] loaded_next;
+
+  always_comb begin
+    loading_next = loading;
+    loaded_next = loaded;
+    for (int b = 0; b < 2; b++) begin
+      if (mark && ctx_info[0] == b[0]) begin
+        loading_next[b] = 1'b1;
+      end else if (settle[b] == 3'd1 && !(load_active && load_bank == b[0])) begin
+        loading_next[b] = 1'b0;
+        loaded_next[b] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loading <= 2'b00;
       loaded <= 2'b00;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (mark && ctx_info[0] == b[0]) begin
-          loading[b] <= 1'b1;
-        end else if (settle[b] == 3'd1 && !(load_active && load_bank == b[0])) begin
-          loading[b] <= 1'b0;
-          loaded[b] <= 1'b1;
-        end
-      end
+      loading <= loading_next;
+      loaded <= loaded_next;
     end
   end
 
-  assign bank_hold = loading | ~loaded;
+  // The level inputs keep their own copies of the hold flags, loaded from
+  // this next state across the die.
+  assign bank_hold_next = loading_next | ~loaded_next;
 
   // IN-USE COUNTS
   always_ff @(posedge clk) begin
@@ -155,12 +181,12 @@ module context_loader
     end
   end
 
+  // The beat is copied every cycle, because bc_valid alone qualifies it and
+  // an enable would put ctx_valid in front of 69 flops.
   always_ff @(posedge clk) begin
-    if (take) begin
-      bc_bank <= load_bank;
-      bc_beat <= expected;
-      bc_data <= ctx_data;
-    end
+    bc_bank <= load_bank;
+    bc_beat <= expected;
+    bc_data <= ctx_data;
   end
 
 endmodule

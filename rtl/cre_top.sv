@@ -55,17 +55,17 @@ module cre_top
   logic reg_domain_clk;
 
   clock_mux u_core_clock_mux (
-    .clk0    (core_clk),
-    .clk1    (scan_clk0),
-    .select  (test_mode),
-    .clk_out (clk)
+    .func_clk  (core_clk),
+    .test_clk  (scan_clk0),
+    .test_mode (test_mode),
+    .clk       (clk)
   );
 
   clock_mux u_reg_clock_mux (
-    .clk0    (reg_clk),
-    .clk1    (scan_clk0),
-    .select  (test_mode),
-    .clk_out (reg_domain_clk)
+    .func_clk  (reg_clk),
+    .test_clk  (scan_clk0),
+    .test_mode (test_mode),
+    .clk       (reg_domain_clk)
   );
 
   // Stagger groups: tiles 0 and 6, 1 and 7, 2 and 4, 3 and 5.
@@ -78,19 +78,21 @@ module cre_top
   logic             rst_n;
   logic [TILES-1:0] tile_rst_n;
   logic             core_ready;
+  logic             core_ready_next;
   logic             reg_rst_n_q;
   logic             reg_ready;
 
   reset_ctrl u_reset_ctrl (
-    .core_clk     (clk),
-    .core_rst_n   (core_rst_n),
-    .reg_clk      (reg_domain_clk),
-    .reg_rst_n    (reg_rst_n),
-    .core_rst_n_q (rst_n),
-    .tile_rst_n   (tile_rst_n),
-    .core_ready   (core_ready),
-    .reg_rst_n_q  (reg_rst_n_q),
-    .reg_ready    (reg_ready)
+    .core_clk        (clk),
+    .core_rst_n      (core_rst_n),
+    .reg_clk         (reg_domain_clk),
+    .reg_rst_n       (reg_rst_n),
+    .core_rst_n_q    (rst_n),
+    .tile_rst_n      (tile_rst_n),
+    .core_ready      (core_ready),
+    .core_ready_next (core_ready_next),
+    .reg_rst_n_q     (reg_rst_n_q),
+    .reg_ready       (reg_ready)
   );
 
   // LEVEL INPUTS
@@ -108,9 +110,9 @@ module cre_top
   assign lvl0_ready = lvl_ready[0];
   assign lvl1_ready = lvl_ready[1];
 
-  logic [1:0]           bank_hold;
-  logic                 bist_hold;
-  logic [1:0]           buffer_free;
+  logic [1:0]           bank_hold_next;
+  logic                 bist_hold_next;
+  logic [1:0]           buffer_free_next;
   logic [1:0]           row_idle;
   logic [1:0]           first_taken;
   logic [1:0]           in_tu;
@@ -137,8 +139,6 @@ module cre_top
   logic [5:0]           bus_addr [2];
   logic [GROUP_W-1:0]   bus_data [2];
   tu_header_t           bus_header [2];
-  logic [1:0]           slice_busy [TILES];
-  logic [1:0]           slice_busy_size [TILES][2];
   logic [1:0]           slice_released [TILES];
 
   // BIST
@@ -159,90 +159,69 @@ module cre_top
   logic                 start_request_core;
 
   for (genvar r = 0; r < 2; r++) begin : row
-    logic [1:0] busy [4];
-    logic [1:0] busy_size [4][2];
     logic [1:0] released [4];
 
     for (genvar k = 0; k < 4; k++) begin : slice_view
-      assign busy[k] = slice_busy[4 * r + k];
-      assign busy_size[k] = slice_busy_size[4 * r + k];
       assign released[k] = slice_released[4 * r + k];
     end
 
     level_input u_level_input (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .core_ready   (core_ready),
-      .lvl_valid    (lvl_valid[r]),
-      .lvl_ready    (lvl_ready[r]),
-      .lvl_data     (lvl_data[r]),
-      .lvl_info     (lvl_info[r]),
-      .buffer_free  (buffer_free[r]),
-      .bank_hold    (bank_hold),
-      .bist_hold    (bist_hold),
-      .first_taken  (first_taken[r]),
-      .in_tu        (in_tu[r]),
-      .beat_valid   (beat_valid[r]),
-      .beat_first   (beat_first[r]),
-      .beat_last    (beat_last[r]),
-      .beat_keep    (beat_keep[r]),
-      .beat_nonzero (beat_nonzero[r]),
-      .beat_addr    (beat_addr[r]),
-      .beat_data    (beat_data[r]),
-      .beat_header  (beat_header[r]),
-      .range_error  (range_error[r]),
-      .header_error (header_error[r])
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .core_ready_next  (core_ready_next),
+      .lvl_valid        (lvl_valid[r]),
+      .lvl_ready        (lvl_ready[r]),
+      .lvl_data         (lvl_data[r]),
+      .lvl_info         (lvl_info[r]),
+      .buffer_free_next (buffer_free_next[r]),
+      .bank_hold_next   (bank_hold_next),
+      .bist_hold_next   (bist_hold_next),
+      .first_taken      (first_taken[r]),
+      .in_tu            (in_tu[r]),
+      .beat_valid       (beat_valid[r]),
+      .beat_first       (beat_first[r]),
+      .beat_last        (beat_last[r]),
+      .beat_keep        (beat_keep[r]),
+      .beat_nonzero     (beat_nonzero[r]),
+      .beat_addr        (beat_addr[r]),
+      .beat_data        (beat_data[r]),
+      .beat_header      (beat_header[r]),
+      .range_error      (range_error[r]),
+      .header_error     (header_error[r])
     );
 
-    // A first beat in the input register always finds a free buffer, because
-    // it was reserved at the port.
-    logic [7:0] occupied;
-
-    for (genvar k = 0; k < 4; k++) begin : occupancy
-      assign occupied[2 * k] = busy[k][0] | (bus_beat_tile[r][k] & bus_first[r] & !bus_buf[r]);
-      assign occupied[2 * k + 1] = busy[k][1] | (bus_beat_tile[r][k] & bus_first[r] & bus_buf[r]);
-    end
-
-    always_ff @(posedge clk) begin
-      if (core_rst_n && rst_n && beat_valid[r] && beat_first[r]) begin
-        assert (occupied != 8'hff);
-      end
-    end
-
     dispatcher u_dispatcher (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .first_taken   (first_taken[r]),
-      .beat_valid    (beat_valid[r]),
-      .beat_first    (beat_first[r]),
-      .beat_last     (beat_last[r]),
-      .beat_keep     (beat_keep[r]),
-      .beat_nonzero  (beat_nonzero[r]),
-      .beat_addr     (beat_addr[r]),
-      .beat_data     (beat_data[r]),
-      .beat_header   (beat_header[r]),
-      .buffer_free   (buffer_free[r]),
-      .row_idle      (row_idle[r]),
-      .busy          (busy),
-      .busy_size     (busy_size),
-      .released      (released),
-      .bist_grant    (bist_grant),
-      .bist_op       (bist_op),
-      .bist_write    (bist_op_write),
-      .bist_buf      (bist_op_buf),
-      .bist_addr     (bist_op_addr),
-      .bist_data     (bist_op_data),
-      .bus_beat_tile (bus_beat_tile[r]),
-      .bus_sram_tile (bus_sram_tile[r]),
-      .bus_first     (bus_first[r]),
-      .bus_last      (bus_last[r]),
-      .bus_keep      (bus_keep[r]),
-      .bus_nonzero   (bus_nonzero[r]),
-      .bus_write     (bus_write[r]),
-      .bus_buf       (bus_buf[r]),
-      .bus_addr      (bus_addr[r]),
-      .bus_data      (bus_data[r]),
-      .bus_header    (bus_header[r])
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .first_taken      (first_taken[r]),
+      .beat_valid       (beat_valid[r]),
+      .beat_first       (beat_first[r]),
+      .beat_last        (beat_last[r]),
+      .beat_keep        (beat_keep[r]),
+      .beat_nonzero     (beat_nonzero[r]),
+      .beat_addr        (beat_addr[r]),
+      .beat_data        (beat_data[r]),
+      .beat_header      (beat_header[r]),
+      .buffer_free_next (buffer_free_next[r]),
+      .row_idle         (row_idle[r]),
+      .released         (released),
+      .bist_grant       (bist_grant),
+      .bist_op          (bist_op),
+      .bist_write       (bist_op_write),
+      .bist_buf         (bist_op_buf),
+      .bist_addr        (bist_op_addr),
+      .bist_data        (bist_op_data),
+      .bus_beat_tile    (bus_beat_tile[r]),
+      .bus_sram_tile    (bus_sram_tile[r]),
+      .bus_first        (bus_first[r]),
+      .bus_last         (bus_last[r]),
+      .bus_keep         (bus_keep[r]),
+      .bus_nonzero      (bus_nonzero[r]),
+      .bus_write        (bus_write[r]),
+      .bus_buf          (bus_buf[r]),
+      .bus_addr         (bus_addr[r]),
+      .bus_data         (bus_data[r]),
+      .bus_header       (bus_header[r])
     );
   end
 
@@ -256,24 +235,24 @@ module cre_top
   logic [63:0]          bc_data;
 
   context_loader u_context_loader (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .core_ready    (core_ready),
-    .bist_hold     (bist_hold),
-    .ctx_valid     (ctx_valid),
-    .ctx_ready     (ctx_ready),
-    .ctx_data      (ctx_data),
-    .ctx_info      (ctx_info),
-    .accept_valid  (beat_valid & beat_first),
-    .accept_bank   ({beat_header[1].bank, beat_header[0].bank}),
-    .taken_valid   (taken_valid),
-    .taken_bank    (taken_bank),
-    .bank_hold     (bank_hold),
-    .context_error (context_error),
-    .bc_valid      (bc_valid),
-    .bc_bank       (bc_bank),
-    .bc_beat       (bc_beat),
-    .bc_data       (bc_data)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .core_ready_next (core_ready_next),
+    .bist_hold_next  (bist_hold_next),
+    .ctx_valid       (ctx_valid),
+    .ctx_ready       (ctx_ready),
+    .ctx_data        (ctx_data),
+    .ctx_info        (ctx_info),
+    .accept_valid    (beat_valid & beat_first),
+    .accept_bank     ({beat_header[1].bank, beat_header[0].bank}),
+    .taken_valid     (taken_valid),
+    .taken_bank      (taken_bank),
+    .bank_hold_next  (bank_hold_next),
+    .context_error   (context_error),
+    .bc_valid        (bc_valid),
+    .bc_bank         (bc_bank),
+    .bc_beat         (bc_beat),
+    .bc_data         (bc_data)
   );
 
   // TILES
@@ -314,8 +293,6 @@ module cre_top
       .bus_header    (bus_header[R]),
       .sram_select_a (sram_select_a),
       .sram_select_b (sram_select_b),
-      .busy          (slice_busy[t]),
-      .busy_size     (slice_busy_size[t]),
       .released      (slice_released[t]),
       .tu_valid      (tu_valid),
       .tu_buf        (tu_buf),
@@ -385,18 +362,37 @@ module cre_top
     );
 
     // PROTOCOL CHECKS
-    // The checks wait for the port reset as well, because the pipelined
-    // reset starts unknown.
-    logic allocate;
+    // A buffer is filled only after the tile has released it, which also
+    // keeps the posts outstanding at a tile to one a buffer. The checks wait
+    // for the port reset too, because the pipelined reset starts unknown.
+    logic       allocate;
+    logic [1:0] held;
 
     assign allocate = bus_beat_tile[R][K] & bus_first[R];
 
     always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held <= 2'b00;
+      end else begin
+        for (int b = 0; b < 2; b++) begin
+          if (allocate && bus_buf[R] == b[0]) begin
+            held[b] <= 1'b1;
+          end else if (b == 0 ? buf_release_a : buf_release_b) begin
+            held[b] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (core_rst_n && rst_n) begin
+        assert (!(allocate && held[bus_buf[R]]));
+        assert (!(tu_valid && !held[tu_buf]));
+        assert (!(buf_release_a && !held[0]));
+        assert (!(buf_release_b && !held[1]));
         assert (!(sram_select_a && rd_en_a));
         assert (!(sram_select_b && rd_en_b));
         assert (!(bist_grant && (rd_en_a || rd_en_b)));
-        assert (!(allocate && slice_busy[t][bus_buf[R]]));
       end
     end
   end
@@ -406,41 +402,41 @@ module cre_top
 
   // RATE OUTPUT
   rate_output u_rate_output (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .core_ready  (core_ready),
-    .res_valid   (res_valid),
-    .res_data    (res_data),
-    .res_bank    (res_bank),
-    .res_taken   (res_taken),
-    .taken_valid (taken_valid),
-    .taken_bank  (taken_bank),
-    .rate_valid  (rate_valid),
-    .rate_ready  (rate_ready),
-    .rate_data   (rate_data)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .core_ready_next (core_ready_next),
+    .res_valid       (res_valid),
+    .res_data        (res_data),
+    .res_bank        (res_bank),
+    .res_taken       (res_taken),
+    .taken_valid     (taken_valid),
+    .taken_bank      (taken_bank),
+    .rate_valid      (rate_valid),
+    .rate_ready      (rate_ready),
+    .rate_data       (rate_data)
   );
 
   // BIST
   mbist u_mbist (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .start_request (start_request_core),
-    .drained       ((row_idle == 2'b11) && (in_tu == 2'b00)),
-    .bist_hold     (bist_hold),
-    .grant         (bist_grant),
-    .done          (bist_done),
-    .fail_mask     (bist_fail_mask),
-    .op_valid      (bist_op),
-    .op_write      (bist_op_write),
-    .op_buf        (bist_op_buf),
-    .op_addr       (bist_op_addr),
-    .op_data       (bist_op_data),
-    .bist_en       (bist_en),
-    .bist_sel      (bist_sel),
-    .bist_cmp      (bist_cmp),
-    .bist_pattern  (bist_pattern),
-    .bist_clear    (bist_clear),
-    .bist_fail     (bist_fail)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start_request  (start_request_core),
+    .drained        ((row_idle == 2'b11) && (in_tu == 2'b00)),
+    .bist_hold_next (bist_hold_next),
+    .grant          (bist_grant),
+    .done           (bist_done),
+    .fail_mask      (bist_fail_mask),
+    .op_valid       (bist_op),
+    .op_write       (bist_op_write),
+    .op_buf         (bist_op_buf),
+    .op_addr        (bist_op_addr),
+    .op_data        (bist_op_data),
+    .bist_en        (bist_en),
+    .bist_sel       (bist_sel),
+    .bist_cmp       (bist_cmp),
+    .bist_pattern   (bist_pattern),
+    .bist_clear     (bist_clear),
+    .bist_fail      (bist_fail)
   );
 
   // REGISTER PORT

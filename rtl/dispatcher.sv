@@ -6,7 +6,7 @@ module dispatcher
   input  logic                rst_n,
 
   // LEVEL INPUT
-  input  logic                first_taken,
+  input  logic                first_taken,   // a first beat is taken at the port now
   input  logic                beat_valid,
   input  logic                beat_first,
   input  logic                beat_last,
@@ -15,12 +15,10 @@ module dispatcher
   input  logic [5:0]          beat_addr,
   input  logic [GROUP_W-1:0]  beat_data,
   input  tu_header_t          beat_header,
-  output logic                buffer_free,
+  output logic                buffer_free_next,   // a first beat taken next cycle finds a buffer
   output logic                row_idle,      // every buffer released, none reserved
 
   // BUFFER SLICES
-  input  logic [1:0]          busy [4],
-  input  logic [1:0]          busy_size [4][2],
   input  logic [1:0]          released [4],
 
   // BIST
@@ -46,10 +44,15 @@ module dispatcher
 );
 
   // RESERVATION
-  // A buffer is reserved when a first beat is taken at the port, so every TU
-  // that gets past the input register finds a buffer.
+  // A first beat reserves a buffer from the cycle it is taken at the port.
+  // The count subtracts it one cycle later, from the input register, so that
+  // it never waits on the port's valid, which only picks between two flags.
+  logic       reserve;
   logic [3:0] free_count;
+  logic [3:0] free_next;
   logic [3:0] release_count;
+
+  assign reserve = beat_valid & beat_first;
 
   always_comb begin
     release_count = 4'd0;
@@ -58,84 +61,99 @@ module dispatcher
     end
   end
 
+  assign free_next = free_count - 4'(reserve) + release_count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= 4'd8;
     end else begin
-      free_count <= free_count - 4'(first_taken) + release_count;
+      free_count <= free_next;
     end
   end
 
-  assign buffer_free = free_count != 4'd0;
-  assign row_idle = free_count == 4'd8;
+  assign buffer_free_next = first_taken ? (free_next > 4'd1) : (free_next != 4'd0);
 
-  // TILE CHOICE
-  // An idle tile wins, then the tile whose one filled buffer holds the
-  // smallest TU. The write bus still holds last cycle's allocation, which the
-  // slices have not seen yet.
+  assign row_idle = (free_count == 4'd8) & !reserve;
+
+  // BUFFER STATES
   logic [1:0] occupied [4];
   logic [1:0] occupied_size [4][2];
-  logic [3:0] rank [4];
-  logic [1:0] chosen_tile;
-  logic       chosen_buf;
-  logic [3:0] best_rank;
+  logic [3:0] chosen;                   // one-hot tile
+  logic [3:0] chosen_buf;               // per tile: B when A is occupied
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
+  for (genvar k = 0; k < 4; k++) begin : buffer_state
+    assign chosen_buf[k] = occupied[k][0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        occupied[k] <= 2'b00;
+      end else begin
+        for (int b = 0; b < 2; b++) begin
+          if (reserve && chosen[k] && chosen_buf[k] == b[0]) begin
+            occupied[k][b] <= 1'b1;
+          end else if (released[k][b]) begin
+            occupied[k][b] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
       for (int b = 0; b < 2; b++) begin
-        if (bus_beat_tile[k] && bus_first && bus_buf == b[0]) begin
-          occupied[k][b] = 1'b1;
-          occupied_size[k][b] = bus_header.log2_size;
-        end else begin
-          occupied[k][b] = busy[k][b];
-          occupied_size[k][b] = busy_size[k][b];
+        if (reserve && chosen[k] && chosen_buf[k] == b[0]) begin
+          occupied_size[k][b] <= beat_header.log2_size;
         end
       end
     end
   end
 
+  // TILE CHOICE
+  // An idle tile wins, then a tile whose one filled buffer holds the smallest
+  // TU, then the lower index. Tiles are sorted into these classes in parallel
+  // and the first nonempty class gives a one-hot pick, to keep the path short.
+  logic [3:0] idle;
+  logic [3:0] single [4];               // one buffer filled, by its TU size
+  logic [3:0] candidates;
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (occupied[k] == 2'b11) begin
-        rank[k] = 4'b1111;
-      end else if (occupied[k][0]) begin
-        rank[k] = {2'b01, occupied_size[k][0]};
-      end else if (occupied[k][1]) begin
-        rank[k] = {2'b01, occupied_size[k][1]};
-      end else begin
-        rank[k] = 4'b0000;
+      idle[k] = occupied[k] == 2'b00;
+      for (int size = 0; size < 4; size++) begin
+        single[size][k] = (occupied[k][0] & !occupied[k][1] & (occupied_size[k][0] == 2'(size)))
+                        | (occupied[k][1] & !occupied[k][0] & (occupied_size[k][1] == 2'(size)));
       end
     end
   end
 
   always_comb begin
-    chosen_tile = 2'd0;
-    best_rank = rank[0];
-    for (int k = 1; k < 4; k++) begin
-      if (rank[k] < best_rank) begin
-        chosen_tile = 2'(k);
-        best_rank = rank[k];
+    candidates = single[3];
+    for (int size = 2; size >= 0; size--) begin
+      if (single[size] != 4'b0000) begin
+        candidates = single[size];
       end
+    end
+    if (idle != 4'b0000) begin
+      candidates = idle;
     end
   end
 
-  assign chosen_buf = occupied[chosen_tile][0];
+  assign chosen = candidates & ~(candidates - 4'd1);
 
   // CURRENT TU
-  logic [1:0] tu_tile;
+  logic [3:0] tu_tile;
   logic       tu_buf;
-  logic [1:0] beat_tile;
+  logic [3:0] beat_tile;
   logic       beat_buf;
 
   always_ff @(posedge clk) begin
-    if (beat_valid && beat_first) begin
-      tu_tile <= chosen_tile;
-      tu_buf <= chosen_buf;
+    if (reserve) begin
+      tu_tile <= chosen;
+      tu_buf <= |(chosen & chosen_buf);
     end
   end
 
-  assign beat_tile = beat_first ? chosen_tile : tu_tile;
-  assign beat_buf = beat_first ? chosen_buf : tu_buf;
+  assign beat_tile = beat_first ? chosen : tu_tile;
+  assign beat_buf = beat_first ? |(chosen & chosen_buf) : tu_buf;
 
   // WRITE BUS
   // Under the BIST grant the bus carries the march to every SRAM of one set
@@ -148,18 +166,20 @@ module dispatcher
       bus_beat_tile <= 4'b0000;
       bus_sram_tile <= {4{bist_op}};
     end else begin
-      bus_beat_tile <= beat_valid ? 4'(1 << beat_tile) : 4'b0000;
-      bus_sram_tile <= (beat_valid & beat_keep) ? 4'(1 << beat_tile) : 4'b0000;
+      bus_beat_tile <= beat_valid ? beat_tile : 4'b0000;
+      bus_sram_tile <= (beat_valid & beat_keep) ? beat_tile : 4'b0000;
     end
   end
 
+  // The rest of the bus is copied every cycle, because the tile selects
+  // above qualify it.
   always_ff @(posedge clk) begin
     if (bist_grant) begin
       bus_write <= bist_write;
       bus_buf <= bist_buf;
       bus_addr <= bist_addr;
       bus_data <= {GROUP_W{bist_data}};
-    end else if (beat_valid) begin
+    end else begin
       bus_write <= 1'b1;
       bus_buf <= beat_buf;
       bus_addr <= beat_addr;
@@ -168,13 +188,11 @@ module dispatcher
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      bus_first <= beat_first;
-      bus_last <= beat_last;
-      bus_keep <= beat_keep;
-      bus_nonzero <= beat_nonzero;
-      bus_header <= beat_header;
-    end
+    bus_first <= beat_first;
+    bus_last <= beat_last;
+    bus_keep <= beat_keep;
+    bus_nonzero <= beat_nonzero;
+    bus_header <= beat_header;
   end
 
 endmodule

@@ -4,7 +4,7 @@ module level_input
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                core_ready,
+  input  logic                core_ready_next,
 
   // LEVEL PORT
   input  logic                lvl_valid,
@@ -13,10 +13,10 @@ module level_input
   input  logic [INFO_W-1:0]   lvl_info,
 
   // ADMISSION
-  input  logic                buffer_free,   // the row has an unreserved buffer
-  input  logic [1:0]          bank_hold,     // bank loading or not loaded
-  input  logic                bist_hold,
-  output logic                first_taken,   // first beat of a TU taken this cycle
+  input  logic                buffer_free_next,
+  input  logic [1:0]          bank_hold_next,    // bank loading or not loaded
+  input  logic                bist_hold_next,
+  output logic                first_taken,
   output logic                in_tu,
 
   // BEAT TO THE DISPATCHER
@@ -38,29 +38,33 @@ module level_input
   assign info = level_info_t'(lvl_info);
 
   // ADMISSION
-  // A first beat is taken at once when no bank is held. Otherwise it waits
-  // one cycle, so that its bank bit comes from a flop and never reaches the
-  // ready output through logic.
-  logic presented;
-  logic presented_bank;
-  logic bank_clear;
+  // Whether a first beat may be taken is decided a cycle ahead into one flop,
+  // from the next state of the far context loader, BIST controller and
+  // reservation count, so that the ready output sees local flops only. With a
+  // bank held, a first beat waits one cycle, so that its bank bit comes from
+  // the cycle before and never from the port through the ready.
+  logic core_ready;
   logic first_ok;
   logic taken;
+  logic presented_next;
+  logic bank_clear_next;
+
+  always_ff @(posedge clk) begin
+    core_ready <= core_ready_next;
+  end
+
+  assign presented_next = lvl_valid & !lvl_ready;
+  assign bank_clear_next = (bank_hold_next == 2'b00)
+                         | (presented_next & !bank_hold_next[info.header.bank]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      presented <= 1'b0;
+      first_ok <= 1'b0;
     end else begin
-      presented <= lvl_valid & !lvl_ready;
+      first_ok <= buffer_free_next & !bist_hold_next & bank_clear_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    presented_bank <= info.header.bank;
-  end
-
-  assign bank_clear = (bank_hold == 2'b00) | (presented & !bank_hold[presented_bank]);
-  assign first_ok = buffer_free & !bist_hold & bank_clear;
   assign lvl_ready = core_ready & (in_tu | first_ok);
   assign taken = lvl_valid & lvl_ready;
   assign first_taken = taken & !in_tu;
@@ -92,15 +96,15 @@ module level_input
     end
   end
 
+  // The beat is copied every cycle, because beat_valid alone qualifies it
+  // and an enable would put lvl_valid in front of 270 flops.
   always_ff @(posedge clk) begin
-    if (taken) begin
-      beat_first <= !in_tu;
-      beat_last <= info.last;
-      beat_keep <= !out_of_range;
-      beat_nonzero <= |lvl_data;
-      beat_addr <= {info.group_y, info.group_x};
-      beat_data <= lvl_data;
-    end
+    beat_first <= !in_tu;
+    beat_last <= info.last;
+    beat_keep <= !out_of_range;
+    beat_nonzero <= |lvl_data;
+    beat_addr <= {info.group_y, info.group_x};
+    beat_data <= lvl_data;
   end
 
   always_ff @(posedge clk) begin

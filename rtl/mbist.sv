@@ -8,7 +8,7 @@ module mbist
   // REQUEST AND STATUS
   input  logic             start_request,
   input  logic             drained,        // both rows idle, no TU open at an input
-  output logic             bist_hold,
+  output logic             bist_hold_next,   // inputs hold at their next boundary
   output logic             grant,
   output logic             done,
   output logic [15:0]      fail_mask,
@@ -160,7 +160,9 @@ module mbist
     end
   end
 
-  assign bist_hold = start_request | (state != IDLE);
+  // The users register this, so it already reads low in FINISH and the inputs
+  // open in the cycle after busy falls.
+  assign bist_hold_next = start_request | ((state != IDLE) & (state != FINISH));
   assign bist_en = grant;
 
   // FAIL MASK

@@ -4,7 +4,7 @@ module rate_output
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                core_ready,
+  input  logic                core_ready_next,
 
   // TILES
   input  logic [TILES-1:0]    res_valid,
@@ -31,6 +31,12 @@ module rate_output
   logic                drain;
   logic                land;
   logic [RESULT_W-1:0] land_data;
+
+  logic core_ready;
+
+  always_ff @(posedge clk) begin
+    core_ready <= core_ready_next;
+  end
 
   assign rate_valid = output_valid & core_ready;
   assign drain = rate_valid & rate_ready;
@@ -73,34 +79,38 @@ module rate_output
 
   // GRANT
   // A tile is granted again only after its valid has been seen low, because
-  // it drops valid one cycle after the taken pulse.
+  // it drops valid one cycle after the taken pulse. The priority moves a cycle
+  // after the grant, which costs nothing, since the tile just granted cannot
+  // ask again in that cycle.
   logic [TILES-1:0] waiting_low;
   logic [TILES-1:0] request;
-  logic [TILES-1:0] grant;
-  logic [TILES-1:0] priority_mask;
   logic [TILES-1:0] masked_request;
+  logic [TILES-1:0] candidate;
+  logic [TILES-1:0] priority_mask;
+  logic [TILES-1:0] grant;
   logic             room;
 
   assign request = res_valid & ~waiting_low;
   assign masked_request = request & priority_mask;
-  assign room = (32'(output_valid) + 32'(spare_valid) + 32'(land) - 32'(drain)) <= 1;
 
   always_comb begin
-    grant = '0;
+    candidate = '0;
     for (int k = TILES - 1; k >= 0; k--) begin
       if (request[k]) begin
-        grant = TILES'(1) << k;
+        candidate = TILES'(1) << k;
       end
     end
     for (int k = TILES - 1; k >= 0; k--) begin
       if (masked_request[k]) begin
-        grant = TILES'(1) << k;
+        candidate = TILES'(1) << k;
       end
     end
-    if (!room) begin
-      grant = '0;
-    end
   end
+
+  // The queue must hold this grant when it lands, with no drain until then.
+  // rate_ready enters only here, at the end of the path.
+  assign room = !(spare_valid & land) & (drain | !(output_valid & (spare_valid | land)));
+  assign grant = room ? candidate : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,8 +120,8 @@ module rate_output
     end else begin
       res_taken <= grant;
       waiting_low <= (waiting_low & res_valid) | grant;
-      if (grant != '0) begin
-        priority_mask <= ~((grant << 1) - TILES'(1));
+      if (res_taken != '0) begin
+        priority_mask <= ~((res_taken << 1) - TILES'(1));
       end
     end
   end
@@ -121,14 +131,12 @@ module rate_output
     if (!rst_n) begin
       taken_valid <= 1'b0;
     end else begin
-      taken_valid <= grant != '0;
+      taken_valid <= land;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grant != '0) begin
-      taken_bank <= |(res_bank & grant);
-    end
+    taken_bank <= |(res_bank & res_taken);
   end
 
 endmodule

@@ -9,6 +9,7 @@ module reset_ctrl
   output logic             core_rst_n_q,
   output logic [TILES-1:0] tile_rst_n,
   output logic             core_ready,
+  output logic             core_ready_next,   // for the copies at the ports
   output logic             reg_rst_n_q,
   output logic             reg_ready
 );
@@ -24,8 +25,10 @@ module reset_ctrl
 
   // The flag falls on the first edge that samples the port low, because the
   // pipeline would let the ports run for three more cycles.
+  assign core_ready_next = core_rst_n & core_stage[0] & core_stage[1] & core_rst_n_q;
+
   always_ff @(posedge core_clk) begin
-    core_ready <= core_rst_n & core_stage[0] & core_stage[1] & core_rst_n_q;
+    core_ready <= core_ready_next;
   end
 
   // REGISTER DOMAIN
