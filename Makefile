@@ -42,6 +42,10 @@ export_db = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 
 $(TILE) $(TILE_WORK):
 	mkdir -p $@
 
+# Each stage runs under a lock, because a build of the top can ask for the
+# tile's abstract while the tile's own flow is running in the same folders.
+TILE_LOCK = mkdir -p $(TILE_WORK) && flock $(TILE_WORK)/lock
+
 # SYNTHESIS
 $(TILE)/synth.key: FORCE | $(TILE)
 	@$(STAMP) $@ $(TILE_SOURCES) $(TILE_SDC) tools/synth.tcl tools/tools.mk flow/common/asap7.mk
@@ -51,12 +55,16 @@ $(TILE)/synth.key: FORCE | $(TILE)
 TILE_RTL_COPY = $(addprefix $(TILE)/rtl/,$(notdir $(TILE_SOURCES)))
 
 $(TILE)/synth.v: $(TILE)/synth.key
+	$(TILE_LOCK) $(MAKE) --no-print-directory do-synth-tile
+
+.PHONY: do-synth-tile
+do-synth-tile:
 	rm -rf $(TILE)/synth $(TILE)/stages $(TILE)/rtl
 	mkdir -p $(TILE)/synth $(TILE)/rtl
 	cp $(TILE_SOURCES) $(TILE)/rtl/
 	$(call synthesize,cre_tile,$(TILE_RTL_COPY),$(TILE_SDC),$(TILE)/synth,)
 	mv $(TILE)/synth/stages $(TILE)/stages
-	cp $(TILE)/synth/synth.v $@
+	cp $(TILE)/synth/synth.v $(TILE)/synth.v
 
 synth-tile: $(TILE)/synth.v
 
@@ -67,6 +75,10 @@ $(TILE)/floorplan.key: $(TILE)/synth.v FORCE
 	  flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/tapcell.tcl flow/tile/pdn.tcl
 
 $(TILE)/floorplan.odb: $(TILE)/floorplan.key
+	$(TILE_LOCK) $(MAKE) --no-print-directory do-floorplan-tile
+
+.PHONY: do-floorplan-tile
+do-floorplan-tile:
 	rm -rf $(TILE_WORK)/orfs
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE)/synth.v $(TILE_RESULTS)/1_2_yosys.v
@@ -75,7 +87,7 @@ $(TILE)/floorplan.odb: $(TILE)/floorplan.key
 	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	cp $(TILE_RESULTS)/2_floorplan.sdc $(TILE)/floorplan.sdc
 	$(call export_db,$(TILE_RESULTS)/2_floorplan.odb,EXPORT_DEF=$(TILE)/floorplan.def)
-	cp $(TILE_RESULTS)/2_floorplan.odb $@
+	cp $(TILE_RESULTS)/2_floorplan.odb $(TILE)/floorplan.odb
 
 floorplan-tile: $(TILE)/floorplan.odb
 
@@ -85,13 +97,17 @@ $(TILE)/place.key: $(TILE)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TILE)/floorplan.odb $(TILE_FLOW_FILES) flow/tile/scan_stitch.tcl
 
 $(TILE)/placed.odb: $(TILE)/place.key
+	$(TILE_LOCK) $(MAKE) --no-print-directory do-place-tile
+
+.PHONY: do-place-tile
+do-place-tile:
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE)/floorplan.odb $(TILE_RESULTS)/2_floorplan.odb
 	cp $(TILE)/floorplan.sdc $(TILE_RESULTS)/2_floorplan.sdc
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(TILE_RESULTS)/scan_chains.txt $(TILE)/scan_chains.txt
 	$(call export_db,$(TILE_RESULTS)/3_3_place_gp.odb,EXPORT_DEF=$(TILE)/placed.def EXPORT_VERILOG=$(TILE)/placed.v)
-	cp $(TILE_RESULTS)/3_3_place_gp.odb $@
+	cp $(TILE_RESULTS)/3_3_place_gp.odb $(TILE)/placed.odb
 
 place-tile: $(TILE)/placed.odb
 
@@ -102,6 +118,10 @@ $(TILE)/repair.key: $(TILE)/placed.odb FORCE
 	@$(STAMP) $@ $(TILE)/placed.odb $(TILE_FLOW_FILES) flow/tile/place_report.tcl
 
 $(TILE)/repaired.odb: $(TILE)/repair.key
+	$(TILE_LOCK) $(MAKE) --no-print-directory do-repair-tile
+
+.PHONY: do-repair-tile
+do-repair-tile:
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE)/placed.odb $(TILE_RESULTS)/3_3_place_gp.odb
 	cp $(TILE)/floorplan.sdc $(TILE_RESULTS)/2_floorplan.sdc
@@ -110,7 +130,7 @@ $(TILE)/repaired.odb: $(TILE)/repair.key
 	mkdir -p $(TILE)/reports
 	cp $(TILE_WORK)/orfs/reports/asap7/cre_tile/base/place_*.rpt $(TILE)/reports/
 	$(call export_db,$(TILE_RESULTS)/3_6_place_repair_timing.odb,EXPORT_DEF=$(TILE)/repaired.def EXPORT_VERILOG=$(TILE)/repaired.v)
-	cp $(TILE_RESULTS)/3_6_place_repair_timing.odb $@
+	cp $(TILE_RESULTS)/3_6_place_repair_timing.odb $(TILE)/repaired.odb
 
 repair-tile: $(TILE)/repaired.odb
 
