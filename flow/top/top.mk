@@ -50,12 +50,17 @@ $(TOP_BUILD) $(TOP_WORK)/views:
 $(TOP_BUILD)/synth.key: FORCE | $(TOP_BUILD)
 	@$(STAMP) $@ $(TOP_SOURCES) $(TOP_SDC) $(TILE_LIB) tools/synth.tcl tools/tools.mk flow/common/asap7.mk
 
+# Synthesis and the equivalence proofs read one copy of the sources, so that
+# an edit during a run cannot pair a netlist with other RTL.
+TOP_RTL_COPY = $(addprefix $(TOP_BUILD)/rtl/,$(notdir $(TOP_SOURCES)))
+
 $(TOP_BUILD)/synth.v: SYNTH_LIBS += $(TILE_LIB) $(SRAM_LIB)
 $(TOP_BUILD)/synth.v: SYNTH_LEFS += $(SRAM_LEF)
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
-	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/stages
-	mkdir -p $(TOP_BUILD)/synth
-	$(call synthesize,cre_top,$(TOP_SOURCES),$(TOP_SDC),$(TOP_BUILD)/synth,cre_tile)
+	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/stages $(TOP_BUILD)/rtl
+	mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/rtl
+	cp $(TOP_SOURCES) $(TOP_BUILD)/rtl/
+	$(call synthesize,cre_top,$(TOP_RTL_COPY),$(TOP_SDC),$(TOP_BUILD)/synth,cre_tile)
 	mv $(TOP_BUILD)/synth/stages $(TOP_BUILD)/stages
 	cp $(TOP_BUILD)/synth/synth.v $@
 
@@ -141,7 +146,7 @@ timing-cts-top: $(TOP_BUILD)/cts.odb
 # Scan is held off, and the scan outputs, which only the netlist drives, are
 # left out on both sides. The tiles and SRAMs are compared at their pins.
 TOP_CLOCKS = core_clk reg_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3
-TOP_EQUIV = $(call prove_equal,cre_top,$(TOP_SOURCES),$(1),$(2),$(TOP_BUILD)/stages,cre_tile fakeram7_64x256,scan_out,scan_en=0,$(TOP_CLOCKS))
+TOP_EQUIV = $(call prove_equal,cre_top,$(TOP_RTL_COPY),$(1),$(2),$(TOP_BUILD)/stages,cre_tile fakeram7_64x256,scan_out,scan_en=0,$(TOP_CLOCKS))
 
 equiv-synth-top equiv-top: EQUIV_LIBS += $(SRAM_LIB) $(TILE_LIB)
 
