@@ -24,7 +24,7 @@ Results
 
 Synthesis gave 10,087 cells (2,352 registers) and 1,334 um2 of cells without
 the SRAMs. After placement repair the top has 17,778 cells in 2,112 um2, of
-which about 6,600 are buffers from timing-driven placement and 812 are port
+which 6,730 are buffers from timing-driven placement and 779 are port
 buffers.
 
 .. list-table:: Slow corner
