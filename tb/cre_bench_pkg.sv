@@ -53,8 +53,10 @@ package cre_bench_pkg;
     int unsigned rate;                        // from the model, once the bank is known
     int unsigned expected;                    // from a vector file, where there is one
     bit from_file;
-    longint accepted_cycle;
-    int version;
+    ctx_bank_t states;                        // the bank's states when the TU was accepted
+    longint start_cycle;                      // earliest cycle to present the first beat
+    longint done_cycle;                       // cycle in which the last beat was taken
+    longint latency;
 
     // The header is assigned after new(): the simulator passes a constructor argument without cutting it to width.
     function new();
@@ -62,7 +64,9 @@ package cre_bench_pkg;
       for (int n = 0; n < 1024; n++)
         levels[n] = 0;
       from_file = 1'b0;
-      version = 0;
+      start_cycle = 0;
+      done_cycle = 0;
+      latency = 0;
     endfunction
 
     function int size();
