@@ -41,8 +41,10 @@ module scan_sequencer
   logic [63:0] scan_mask;
   logic [63:0] near_raster;
   logic        busy;
-  logic [63:0] remaining;
+  logic [63:0] remaining;      // groups still to read, in scan order
+  logic        prepared;       // remaining holds the groups of the head TU
   logic [63:0] candidates;
+  logic        group_coded;
   logic [63:0] pick;
   logic [5:0]  index;
   logic [5:0]  position;
@@ -120,17 +122,20 @@ module scan_sequencer
     end
   end
 
-  assign empty = scan_mask == '0;
+  // The scan order of the head TU is found in an idle cycle and kept in
+  // remaining, off the issue path. A 4x4 TU has only group 0 and starts
+  // at once, which keeps the 4x4 latency.
+  assign empty = !head.mask[0] && (log2_size == 2'd0 || remaining[63:1] == '0);
 
   // ISSUE
   // A token may go when nothing is ahead of it, or when the one token
   // ahead leaves the read register by the time this one reaches it.
   assign ahead = 2'(issue_valid) + 2'(stage_valid) + 2'(register_busy);
   assign room = ahead == 2'd0 || (ahead == 2'd1 && lanes_soon);
-  assign start = !busy && head_valid && result_room && room;
+  assign start = !busy && head_valid && (prepared || log2_size == 2'd0) && result_room && room;
   assign issue = start || (busy && room);
 
-  assign candidates = busy ? remaining : (scan_mask | 64'd1);
+  assign candidates = (!busy && log2_size == 2'd0) ? 64'd1 : remaining;
 
   always_comb begin
     pick = '0;
@@ -145,18 +150,25 @@ module scan_sequencer
 
   assign position = SCAN_TABLE[log2_size][scan][index];
   assign done = (start && empty) || (issue && index == '0);
+  assign group_coded = index != '0 || head.mask[0];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       busy <= 1'b0;
+      prepared <= 1'b0;
     end else if (issue) begin
       busy <= !done;
+      prepared <= 1'b0;
+    end else if (!busy) begin
+      prepared <= head_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
       remaining <= candidates & ~pick;
+    end else if (!busy) begin
+      remaining <= scan_mask | 64'd1;
     end
   end
 
@@ -170,8 +182,8 @@ module scan_sequencer
       buf_release_b <= 1'b0;
     end else begin
       issue_valid <= issue;
-      rd_en_a <= issue && !empty && scan_mask[index] && !head.buffer;
-      rd_en_b <= issue && !empty && scan_mask[index] && head.buffer;
+      rd_en_a <= issue && !empty && group_coded && !head.buffer;
+      rd_en_b <= issue && !empty && group_coded && head.buffer;
       buf_release_a <= done && !head.buffer;
       buf_release_b <= done && head.buffer;
     end
@@ -185,7 +197,7 @@ module scan_sequencer
         tu_start:   start,
         tu_end:     done,
         empty_tu:   start && empty,
-        from_sram:  !empty && scan_mask[index],
+        from_sram:  !empty && group_coded,
         buffer:     head.buffer,
         index:      index,
         group_x:    position[2:0],
