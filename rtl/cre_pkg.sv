@@ -138,7 +138,8 @@ package cre_pkg;
     logic                   sign_coded;
     logic                   rem_coded;
     logic [3:0]             rice_step;   // level above 3, 6, 12 and 24
-    logic [REMAINING_W-1:0] remaining;
+    logic [REMAINING_W-1:0] magnitude;   // |level| - 1
+    logic [1:0]             base_step;   // base level - 1
   } coeff_t;
 
   // Context states that one group needs in the lanes.

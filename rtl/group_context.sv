@@ -132,7 +132,6 @@ module group_context
       logic [1:0] near;
       logic       gt2;
       logic       tail;
-      logic [1:0] base;
 
       x = SCAN_TABLE[2][token.scan][k][1:0];
       y = SCAN_TABLE[2][token.scan][k][4:3];
@@ -166,13 +165,9 @@ module group_context
       coeff[k].rice_step = {above(read_levels[k], 16'd24), above(read_levels[k], 16'd12),
                             above(read_levels[k], 16'd6), above(read_levels[k], 16'd3)};
 
-      // |level| - base, as ~level - (base - 1) for a negative level
-      base = tail ? 2'd1 : gt2 ? 2'd3 : 2'd2;
-      if (negative[k]) begin
-        coeff[k].remaining = REMAINING_W'(~read_levels[k] - 16'(base - 2'd1));
-      end else begin
-        coeff[k].remaining = REMAINING_W'(read_levels[k] - 16'(base));
-      end
+      // The base is taken off in the lanes, off this path.
+      coeff[k].magnitude = negative[k] ? REMAINING_W'(~read_levels[k]) : REMAINING_W'(read_levels[k] - 16'd1);
+      coeff[k].base_step = tail ? 2'd0 : gt2 ? 2'd2 : 2'd1;
     end
   end
 

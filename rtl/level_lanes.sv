@@ -229,7 +229,7 @@ module level_lanes
         gt2_cost:   (lane && take[j].coeff.gt2_coded) ? bin_cost(take[j].gt2_state, take[j].coeff.gt2_bin) : '0,
         sign_coded: lane && take[j].coeff.sign_coded,
         rem_coded:  lane && take[j].coeff.rem_coded,
-        remaining:  take[j].coeff.remaining,
+        remaining:  take[j].coeff.magnitude - REMAINING_W'(take[j].coeff.base_step),
         rice:       rice_in[j]
       };
     end
