@@ -16,8 +16,7 @@ module side_cost
   // five runs of equal context.
   typedef struct packed {
     logic [3:0]             prefix;
-    logic [4:0][3:0]        ones;         // bins of value 1 in each run
-    logic [4:0][COST_W-1:0] one_cost;     // cost of one of them
+    logic [4:0][14:0]       run_cost;     // cost of the bins of value 1 in each run
     logic                   zero_coded;   // the prefix closes with a bin of value 0
     logic [CTX_W-1:0]       zero_state;
   } axis_t;
@@ -81,6 +80,7 @@ module side_cost
     for (int run = 0; run < 5; run++) begin
       logic [6:0] first;
       logic [6:0] width;
+      logic [3:0] ones;
       if (chroma) begin
         if (run < 3) begin
           states[run] = state_at(table_in, bank, base + 15 + run);
@@ -93,16 +93,16 @@ module side_cost
           default: states[run] = state_at(table_in, bank, base + 10 + run);
         endcase
       end
-      axis.one_cost[run] = bin_cost(states[run], 1'b1);
       first = 7'(run) << shift;
       width = 7'd1 << shift;
       if (7'(axis.prefix) <= first) begin
-        axis.ones[run] = '0;
+        ones = '0;
       end else if (7'(axis.prefix) - first >= width) begin
-        axis.ones[run] = 4'(width);
+        ones = 4'(width);
       end else begin
-        axis.ones[run] = 4'(7'(axis.prefix) - first);
+        ones = 4'(7'(axis.prefix) - first);
       end
+      axis.run_cost[run] = 15'(ones) * 15'(bin_cost(states[run], 1'b1));
     end
     zero_run = 3'(axis.prefix >> shift);
     axis.zero_coded = axis.prefix < 4'(2 * int'(log2_size) + 3);
@@ -115,16 +115,21 @@ module side_cost
     return axis;
   endfunction
 
-  function automatic logic [14:0] prefix_sum(input logic [4:0][3:0] ones,
-                                             input logic [4:0][COST_W-1:0] one_cost,
+  function automatic logic [14:0] prefix_sum(input logic [4:0][14:0] run_cost,
                                              input logic zero_coded,
                                              input logic [CTX_W-1:0] zero_state);
-    logic [14:0] sum;
-    sum = zero_coded ? 15'(bin_cost(zero_state, 1'b0)) : '0;
-    for (int run = 0; run < 5; run++) begin
-      sum = sum + 15'(ones[run]) * 15'(one_cost[run]);
+    logic [14:0] zero;
+    zero = zero_coded ? 15'(bin_cost(zero_state, 1'b0)) : '0;
+    return zero + run_cost[0] + run_cost[1] + run_cost[2] + run_cost[3] + run_cost[4];
+  endfunction
+
+  // Count times cost as one sum of shifted costs.
+  function automatic logic [16:0] times(input logic [5:0] count, input logic [COST_W-1:0] cost);
+    logic [5:0][16:0] part;
+    for (int i = 0; i < 6; i++) begin
+      part[i] = count[i] ? 17'(cost) << i : '0;
     end
-    return sum;
+    return part[0] + part[1] + part[2] + part[3] + part[4] + part[5];
   endfunction
 
   // STATES AND LOOKUPS
@@ -157,11 +162,11 @@ module side_cost
   // PRODUCTS
   always_ff @(posedge clk) begin
     flag_sum <= 13'(ts_cost) + 13'(csbf_cost);
-    far_sum <= 17'(far_count) * 17'(far_cost);
-    near_sum <= 17'(near_count) * 17'(near_cost);
+    far_sum <= times(far_count, far_cost);
+    near_sum <= times(near_count, near_cost);
     if (last_coded) begin
-      prefix_x_sum <= prefix_sum(axis_x.ones, axis_x.one_cost, axis_x.zero_coded, axis_x.zero_state);
-      prefix_y_sum <= prefix_sum(axis_y.ones, axis_y.one_cost, axis_y.zero_coded, axis_y.zero_state);
+      prefix_x_sum <= prefix_sum(axis_x.run_cost, axis_x.zero_coded, axis_x.zero_state);
+      prefix_y_sum <= prefix_sum(axis_y.run_cost, axis_y.zero_coded, axis_y.zero_state);
       suffix_bins <= 3'((axis_x.prefix > 4'd3) ? (axis_x.prefix >> 1) - 4'd1 : 4'd0)
                    + 3'((axis_y.prefix > 4'd3) ? (axis_y.prefix >> 1) - 4'd1 : 4'd0);
     end else begin
