@@ -159,7 +159,7 @@ check-tile: $(TILE)/repaired.odb
 	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk
 
 picture-tile: $(TILE)/repaired.odb
-	PICTURE_LEFS='$(ASAP7_LEFS)' PICTURE_DEF=$(TILE)/repaired.def PICTURE_PNG=$(TILE)/tile.png \
+	PICTURE_LEFS='$(ASAP7_LEFS)' PICTURE_DEF=$(TILE)/repaired.def PICTURE_PNG=$(TILE)/tile.png PICTURE_WIDTH=400 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(TILE)/picture.log 2>&1
 
 # The check must fail on a layout whose read pin is one track off its SRAM pin.

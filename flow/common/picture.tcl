@@ -7,4 +7,4 @@ set hidden {}
 foreach option {Nets/Power Nets/Ground Blockages/Routing Tracks/Pref Tracks/Non\ Pref} {
   lappend hidden -display_option [list $option false]
 }
-save_image -width 800 {*}$hidden $::env(PICTURE_PNG)
+save_image -width $::env(PICTURE_WIDTH) {*}$hidden $::env(PICTURE_PNG)

@@ -1,0 +1,96 @@
+Runs
+====
+
+Every run that we kept is one row below, the tile's and the top's. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty on
+``core_clk``. Until the clock tree is built the clocks are ideal, and hold is
+not repaired, so the hold column is only a first look. Overflow and DRC counts
+come with routing. Cell area includes the scan flops, taps and repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - tile-trial-1
+     - uncommitted
+     - global placement, floorplan check failed
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - ``tile-trial-notch.rst``
+   * - tile-trial-2
+     - uncommitted
+     - placement repair, equivalence failed
+     - +33.3
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 3,582
+     - ``tile-trial-equivalence.rst``
+   * - tile-place-0
+     - 89d3f01
+     - placement repair
+     - +47.6
+     - 0
+     - +11.3
+     - not routed
+     - not routed
+     - 3,557
+     -
+   * - tile-place-1
+     - 21c3a45
+     - placement repair
+     - +56.6
+     - 0
+     - +7.4
+     - not routed
+     - not routed
+     - 3,428
+     - ``tile-place-1.rst``
+
+   * - top-notch-overlap
+     - first top synthesis
+     - floorplan and placement trial
+     - in record
+     - in record
+     - in record
+     - not routed
+     - not routed
+     - in record
+     - ``top-notch-overlap.rst``
+   * - top-cts-sram-clock
+     - trial
+     - clock tree trial
+     - in record
+     - in record
+     - in record
+     - not routed
+     - not routed
+     - in record
+     - ``top-cts-sram-clock.rst``
+   * - top-place
+     - 9a1e22d
+     - clock tree and repair
+     - +0.7
+     - 0
+     - +0.3
+     - not routed
+     - not routed
+     - 2,112 before the tree
+     - ``top-place.rst``
+
+A tile run is repeated from a clean export of its commit with
+``make ci-tile check-tile-fault picture-tile``.
