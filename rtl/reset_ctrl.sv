@@ -20,7 +20,13 @@ module reset_ctrl
   always_ff @(posedge core_clk) begin
     core_stage <= {core_stage[0], core_rst_n};
     core_rst_n_q <= core_stage[1];
-    tile_rst_n <= {TILES{core_stage[1]}};
+  end
+
+  // The tiles get their reset one cycle ahead of the top's own logic,
+  // because a tile registers it once more inside and its outputs can still
+  // change in that cycle. The top is in reset by then and drops them.
+  always_ff @(posedge core_clk) begin
+    tile_rst_n <= {TILES{core_stage[0]}};
   end
 
   // The flag falls on the first edge that samples the port low, because the
