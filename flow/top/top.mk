@@ -169,8 +169,9 @@ timing-top: $(TOP_BUILD)/placed.odb
 	grep -E '^(wns|tns|overflow)' $(TOP_BUILD)/placed_timing.txt
 
 timing-repaired-top: $(TOP_BUILD)/repaired.odb
+	$(call top_timing,$(TOP_RESULTS)/3_5_place_dp.odb,$(TOP_BUILD)/legalized_timing.txt)
 	$(call top_timing,$<,$(TOP_BUILD)/repaired_timing.txt)
-	grep -E '^(wns|tns)' $(TOP_BUILD)/repaired_timing.txt
+	grep -E '^(wns|tns|hold)' $(TOP_BUILD)/legalized_timing.txt $(TOP_BUILD)/repaired_timing.txt
 
 # CHECKS AND PICTURE
 check-top: $(TOP_BUILD)/placed.odb
