@@ -50,10 +50,10 @@ are port buffers.
      - +102.8 / 0 / +35.0
      - +101.5 / 0 / +32.8
    * - after clock tree and repair
-     - +0.7 / 0 / +0.3
+     - not run
      - +2.9 / 0 / -0.5
    * - hold buffers at the clock tree
-     - 2,355
+     - not run
      - 2,393
 
 In both runs the floorplan check passed on the placed DEF (8 tiles, 16
