@@ -23,7 +23,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # SPINE INPUTS
-set spine_inputs [get_ports {rst_n tu_* ctx_* res_taken bist_en bist_sel bist_cmp bist_pattern bist_clear}]
+set spine_inputs [get_ports {rst_n tu_* ctx_* res_taken bist_en bist_sel bist_cmp bist_pattern bist_clear scan_in*}]
 set_input_delay {*}$core -max 700 $spine_inputs
 set_input_delay {*}$core -min 20 $spine_inputs
 
@@ -32,15 +32,6 @@ set_input_delay {*}$core -max 450 [get_ports {rd_data_a* rd_data_b*}]
 set_input_delay {*}$core -min 140 [get_ports {rd_data_a* rd_data_b*}]
 
 # SPINE OUTPUTS
-set spine_outputs [get_ports {rd_en_a rd_en_b rd_addr* buf_release_a buf_release_b res_valid res_data* res_bank bist_fail}]
+set spine_outputs [get_ports {rd_en_a rd_en_b rd_addr* buf_release_a buf_release_b res_valid res_data* res_bank bist_fail scan_out*}]
 set_output_delay {*}$core -max 700 $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs
-
-# SCAN PORTS
-set_input_delay {*}$core -max 700 [get_ports scan_in*]
-set_input_delay {*}$core -min 20 [get_ports scan_in*]
-set_output_delay {*}$core -max 700 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
-# Chain data moves only under the scan clock, so the chain ends are not timed in this mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]

@@ -91,7 +91,9 @@ Scan ports of the tile
 ~~~~~~~~~~~~~~~~~~~~~~
 
 One tile view serves all four stagger groups, so its scan budgets cover the
-earliest and the latest group. At the top, ``scan_en`` and ``scan_in`` change
+earliest and the latest group. In func the tile's scan ports keep the spine
+budgets against ``core_clk``, which the chain ends meet easily, and the top
+cuts its own scan ports in the functional modes. At the top, ``scan_en`` and ``scan_in`` change
 8.0 to 9.0 ns after a group-0 edge (see below), which a tile of group g sees
 2.5g ns later against its own edge.
 
@@ -189,7 +191,8 @@ Top ports
 
 In shift and capture the functional and register ports keep these budgets
 against ``scan_clk0``, which clocks the top's own core and register domains in
-test. The minimum of every specified budget is 0, which the specification's
+test. In func and bist the scan ports carry no data, so paths from
+``scan_in`` and to ``scan_out`` are cut there. The minimum of every specified budget is 0, which the specification's
 limits require.
 
 - ``lvlN_ready`` and ``ctx_ready``: the upstream block uses ready to hold or

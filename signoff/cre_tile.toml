@@ -22,15 +22,6 @@ sdc = ["constraints/cre_tile_capture.sdc"]
 # PORT BUDGETS
 # Derived in the note "Dividend-CRE timing budgets".
 [[timing.port]]
-name = ["rst_n", "tu_*", "ctx_*", "res_*", "bist_*", "rd_en_*", "rd_addr*", "buf_release_*"]
-input_ns = [0.020, 0.700]
-output_ns = [0.0, 0.700]
-
-[[timing.port]]
-name = ["rd_data_a*", "rd_data_b*"]
-input_ns = [0.140, 0.450]
-
-[[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["shift", "capture"]
 input_ns = [0.500, 9.300]
@@ -39,6 +30,15 @@ input_ns = [0.500, 9.300]
 name = ["scan_out*"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 8.300]
+
+[[timing.port]]
+name = ["rst_n", "tu_*", "ctx_*", "res_*", "bist_*", "rd_en_*", "rd_addr*", "buf_release_*", "scan_in*", "scan_out*"]
+input_ns = [0.020, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["rd_data_a*", "rd_data_b*"]
+input_ns = [0.140, 0.450]
 
 [[timing.port]]
 name = "*"
