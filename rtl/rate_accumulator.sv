@@ -107,6 +107,8 @@ module rate_accumulator
   end
 
   // RESULT REGISTER
+  // A result is loaded only while res_valid is low, so res_valid falls for
+  // at least one cycle between two results.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       taken <= 1'b0;

@@ -223,8 +223,8 @@ module scan_sequencer
   assign result_bank = head.header.bank;
 
   // NEIGHBOURS OF THE GROUP IN FLIGHT
-  // The entry of a token is read one cycle after its issue. A released
-  // buffer cannot be posted again before the cycle after that.
+  // The entry of a token is read in the cycle after its issue. A freed
+  // entry takes the pins only at the end of that cycle.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stage_valid <= 1'b0;
