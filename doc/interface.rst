@@ -474,17 +474,20 @@ through at most the read select.
    * - ``bist_fail``
      - out
      - 1
-     - sticky: a compare has failed; follows a failing compare within 3 cycles
+     - sticky: a compare has failed; set 2 cycles after a failing ``bist_cmp``
 
 Tile handshakes:
 
 - A post is a one-cycle ``tu_valid`` pulse. The top never has more than two
   posts outstanding at a tile (one per buffer), and never posts a buffer that
-  the tile has not released. The tile handles posted TUs in order, and starts
-  reading a posted TU in the cycle after it issues the last read of the
-  previous one.
-- A TU whose mask is empty is released at accept (``buf_release`` pulse) and
+  the tile has not released. The tile handles posted TUs in order. Reads are
+  paced to the lanes (one group every 16/LANES cycles), and the first read of
+  a posted TU takes the next free read slot after the last read of the TU
+  before, without waiting for that TU to leave the pipeline.
+- A TU whose mask is empty is released when the tile takes it in order (the
+  cycle after its post on an idle tile), with a ``buf_release`` pulse, and
   returns rate 0.
+- ``bist_en`` and ``bist_sel`` take effect one cycle after they change.
 - ``res_valid`` stays high until the tile has seen a ``res_taken`` pulse, and is
   then low for at least one cycle before the next result. The top pulses
   ``res_taken`` once for each result, and grants a tile again only after it

@@ -157,11 +157,18 @@ A dense 32x32 TU takes about 1024/LANES + 14 cycles in a tile, 270 at four
 lanes. Eight tiles then give 8 x 1024 / 270 = 30.3 coefficients a cycle,
 against the goal of 29 at four lanes and the input bound of 32.
 
-A tile overlaps successive TUs: it starts reading a posted TU in the cycle
-after the last read of the one before. Streams of 4x4 TUs therefore come out
-at one result every ceil(16/LANES) + 4 cycles a tile or better, and the output
-bound of one result a cycle limits the block to 16 coefficients a cycle for
-4x4 streams on both inputs.
+A tile overlaps successive TUs: the first read of a posted TU takes the next
+free read slot after the last read of the one before, without waiting for
+that TU to leave the pipeline. A tile therefore returns a stream of 4x4 TUs at
+one result every ceil(16/LANES) cycles, and the output bound of one result a
+cycle limits the block to 16 coefficients a cycle for 4x4 streams on both
+inputs.
+
+``LANES`` is 4. At the trial synthesis (1176 ps, slow corner) the tile came to
+20,925 cells and 3,988 registers at four lanes and 20,913 cells and 4,017
+registers at three, with the same area, because the three-lane carry and wider
+selects use up the saving. Three lanes would lose a quarter of the throughput
+and the 4x4 latency margin for no area, so four are used.
 
 Memories
 --------
