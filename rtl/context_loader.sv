@@ -47,20 +47,19 @@ module context_loader
   // taken no earlier than two cycles later, from a flop, once no TU of that
   // bank is counted or still in an input register, so that ctx_ready never
   // waits on the far level inputs.
+  logic core_ready;
   logic mark;
   logic accept_pending;
   logic beat0_ok;
   logic take;
 
-  assign mark = ctx_valid & (expected == 4'd0) & !waiting;
-  assign accept_pending = (accept_valid[0] & (accept_bank[0] == load_bank))
-                        | (accept_valid[1] & (accept_bank[1] == load_bank));
-  logic core_ready;
-
   always_ff @(posedge clk) begin
     core_ready <= core_ready_next;
   end
 
+  assign mark = ctx_valid & (expected == 4'd0) & !waiting;
+  assign accept_pending = (accept_valid[0] & (accept_bank[0] == load_bank))
+                        | (accept_valid[1] & (accept_bank[1] == load_bank));
   assign ctx_ready = core_ready & ((expected != 4'd0) | beat0_ok);
   assign take = ctx_valid & ctx_ready;
 
@@ -153,8 +152,8 @@ module context_loader
     end
   end
 
-  // The level inputs keep their own copies of the hold flags, loaded from
-  // this next state across the die.
+  // The level inputs fold this next state into their admission flop, so the
+  // hold crosses the die before a flop and not before lvl_ready.
   assign bank_hold_next = loading_next | ~loaded_next;
 
   // IN-USE COUNTS

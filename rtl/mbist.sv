@@ -7,7 +7,7 @@ module mbist
 
   // REQUEST AND STATUS
   input  logic             start_request,
-  input  logic             drained,        // both rows idle, no TU open at an input
+  input  logic             drained,          // both rows idle, no TU open at an input
   output logic             bist_hold_next,   // inputs hold at their next boundary
   output logic             grant,
   output logic             done,

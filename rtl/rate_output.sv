@@ -25,14 +25,13 @@ module rate_output
   // OUTPUT QUEUE
   // A result lands one cycle after its grant, so a second register catches
   // it when the port stalls in between.
+  logic                core_ready;
   logic                output_valid;
   logic                spare_valid;
   logic [RESULT_W-1:0] spare_data;
   logic                drain;
   logic                land;
   logic [RESULT_W-1:0] land_data;
-
-  logic core_ready;
 
   always_ff @(posedge clk) begin
     core_ready <= core_ready_next;
