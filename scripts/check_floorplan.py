@@ -13,6 +13,7 @@ CHANNEL_LIMIT = 12.0
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 SRAM_MASTER = "fakeram7_64x256"
+REPEATERS = ("BUF", "HB", "INV", "CKINV")
 TILE_MASTER = "cre_tile"
 
 # DEF orientations that turn the SRAM's west pin edge to the east
@@ -189,11 +190,11 @@ def trace_chains(design, findings):
         for owner, pin in connections:
             if owner == "PIN":
                 pin_nets[pin] = net
-            elif pin in ("SI", "A") and masters.get(owner, "").startswith(("SDF", "BUF", "INV")):
+            elif pin in ("SI", "A") and masters.get(owner, "").startswith(("SDF",) + REPEATERS):
                 loads.setdefault(net, []).append(owner)
                 if pin == "SI":
                     scan_inputs[owner] = net
-            elif pin in ("QN", "Y") and masters.get(owner, "").startswith(("SDF", "BUF", "INV")):
+            elif pin in ("QN", "Y") and masters.get(owner, "").startswith(("SDF",) + REPEATERS):
                 outputs[owner] = net
 
     # Buffers and inverters from port buffering and repair are passed through.
@@ -206,7 +207,7 @@ def trace_chains(design, findings):
                 continue
             found.append(current)
             for owner in loads.get(current, []):
-                if masters[owner].startswith(("BUF", "INV")):
+                if masters[owner].startswith(REPEATERS):
                     todo.append(outputs.get(owner))
         return found
 
@@ -239,6 +240,39 @@ def trace_chains(design, findings):
     findings.check(chain > 0, "%d scan chains found" % chain)
     findings.check(seen == scan_flops,
                    "every scan flop is on a chain (%d of %d)" % (len(seen), len(scan_flops)))
+
+
+def trace_scan_enable(design, findings):
+    masters = {component["name"]: component["master"] for component in design["components"]}
+    outputs = {}
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            if pin == "Y" and masters.get(owner, "").startswith(REPEATERS):
+                outputs[owner] = net
+    enable_pins = {owner for connections in design["nets"].values()
+                   for owner, pin in connections if pin == "SE"}
+    reached = set()
+    depth = 0
+    level = [net for net, connections in design["nets"].items() if ("PIN", "scan_en") in connections]
+    others = []
+    while level:
+        depth += 1
+        next_level = []
+        for net in level:
+            for owner, pin in design["nets"][net]:
+                if owner == "PIN":
+                    continue
+                if masters.get(owner, "").startswith(REPEATERS) and pin == "A":
+                    next_level.append(outputs.get(owner))
+                elif pin == "SE":
+                    reached.add(owner)
+                elif pin != "Y":
+                    others.append(owner)
+        level = [net for net in next_level if net]
+    findings.check(reached == enable_pins and not others,
+                   "scan_en reaches all %d SE pins through repeaters alone (%d of them, %d levels%s)"
+                   % (len(enable_pins), len(reached), depth,
+                      "" if not others else ", also %d other pins" % len(others)))
 
 
 def check_tile(args, findings):
@@ -319,6 +353,7 @@ def check_tile(args, findings):
 
     # Scan chains
     trace_chains(design, findings)
+    trace_scan_enable(design, findings)
 
 
 # TOP CHECKS
