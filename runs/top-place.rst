@@ -86,6 +86,38 @@ for a repeater. The owner select in ``sram_bank`` is placed at the spine and
 drives the whole channel wire. Placement timing repair sized these drivers
 and closed the path in both runs, so nothing in the floorplan was changed.
 
+Power grid estimate
+-------------------
+
+The grid of the second run was analysed for static drop with the bumps as
+16 um sources at their centres and each tile drawing an assumed power at its
+supply pins, since the tile has no power figure yet. Each SRAM drew 3.75 mW
+(3 mW times 1.25), and the top's cells their own estimate at an input
+activity of 0.2. The drop grows with the tiles' power by about 0.73% per
+100 mW of the eight together, so the top's 1.9% share holds up to about
+24 mW a tile at full load (30 mW with the factor of 1.25). These figures are
+estimates that rest on the assumed tile power.
+
+.. list-table:: Worst static drop, slow corner (0.63 V)
+   :header-rows: 1
+
+   * - tile power with the factor
+     - total
+     - VDD
+     - VSS
+   * - 25 mW
+     - 265 mW
+     - 1.45%
+     - 1.57%
+   * - 37.5 mW
+     - 365 mW
+     - 2.11%
+     - 2.30%
+   * - 50 mW
+     - 465 mW
+     - 2.76%
+     - 3.03%
+
 Open
 ----
 
@@ -100,5 +132,5 @@ Open
 - Hold was repaired at the slow corner only, and the second run ends 0.5 ps
   short. The fast corner, the test modes and routing were not run, and
   global-route overflow in the notch channels is unchecked.
-- The power grid passed the connectivity check. Static IR drop was not
-  analysed.
+- The power grid passed the connectivity check. Its drop was estimated on
+  assumed tile powers only, and the shift workload was not analysed.
