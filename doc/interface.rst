@@ -266,8 +266,8 @@ From then on the load is never stalled by the block: ``ctx_ready`` is high for
 beats 1 to 12. A TU accepted before the load's beat 0 was presented uses the
 old states, and one accepted after the load uses the new ones. A TU accepted in
 the same cycle as beat 0 is first presented counts as earlier. The bank is
-usable again a fixed number of cycles after beat 12, once every tile has
-written it. A beat whose number is not the next one expected is written as
+usable again 4 cycles after beat 12 is taken, once every tile has written
+it. While one bank loads, a beat 0 on the other bank takes one extra cycle. A beat whose number is not the next one expected is written as
 the next expected one and sets the ``context`` error flag. Beat 0 is the
 expected one after beat 12 and after reset.
 
@@ -319,10 +319,13 @@ access to an unused address reads 0 and its write does nothing.
        3 ``header`` on input 1, 4 ``context``
 
 ``busy``, ``done``, ``fail``, the failing mask, ``ERROR`` and ``core_ready``
-are core flops read through synchronizers. ``done`` and the mask hold from the
+are core flops read through synchronizers, so a register read shows a core
+change up to 3 ``reg_clk`` cycles late. ``done`` and the mask hold from the
 end of a run until the next run starts or the core is reset. ``aborted`` is a
 register-domain flag, set when ``busy`` falls without ``done`` and cleared by
-the next ``start`` write. ``ERROR`` is cleared only by a core reset.
+the next ``start`` write. A ``start`` written while ``busy`` reads 1 is
+ignored. A ``start`` that the core has not yet acknowledged with ``busy``
+stays pending through a core reset and is taken after it. ``ERROR`` is cleared only by a core reset.
 
 BIST
 ----
@@ -356,6 +359,10 @@ Resets
        register domain's reset pipeline has finished, and a pending ``start``
        and ``aborted`` are cleared. The core is not affected: traffic goes
        on, and a running BIST completes and can be read after the reset.
+
+A reset acts at the first clock edge that samples it low. Ready, valid and
+ack are low from the next cycle on, and a beat that was transferred at that
+edge is dropped with everything else in flight.
 
 Tile ports
 ----------

@@ -56,10 +56,10 @@ Units
    * - unit
      - function
    * - ``level_input`` (2)
-     - skid buffer, header and sideband checks, group nonzero detect
+     - input register, header and sideband checks, group nonzero detect
    * - ``dispatcher`` (2)
-     - tile and buffer choice, write bus, SRAM write control, and a buffer
-       slice a tile for buffer states, coded-group mask and TU post
+     - tile and buffer choice, buffer states, write bus, SRAM write control,
+       and a buffer slice a tile for the coded-group mask and TU post
    * - ``sram_bank`` (16)
      - wrapper of ``fakeram7_64x256`` with its owner select (write, tile
        read, BIST)
