@@ -61,7 +61,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/cre_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": ["fakeram7_64x256", "cre_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/cre_top.sdc"]},
   "goal": {"figure": "coefficients_per_cycle_at_four_lanes", "claimed": null},

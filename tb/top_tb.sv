@@ -244,14 +244,14 @@ module top_tb;
     if (rate_valid && rate_ready) begin
       tag = int'(rate_data[47:32]);
       if (!outstanding.exists(tag)) begin
-        fail($sformatf("result for tag %h, which is not outstanding (rate %0d)", tag, rate_data[31:0]));
+        fail($sformatf("result for tag %h, which is not outstanding (rate %0d)", rate_data[47:32], rate_data[31:0]));
       end else begin
         tu = outstanding[tag];
         outstanding.delete(tag);
         tag_in_use.delete(tag);
         checked++;
         if (rate_data[31:0] != tu.rate)
-          fail($sformatf("tag %h size %0d: rate %0d, expected %0d", tag, tu.size(), rate_data[31:0], tu.rate));
+          fail($sformatf("tag %h size %0d: rate %0d, expected %0d", rate_data[47:32], tu.size(), rate_data[31:0], tu.rate));
         tu.latency = rate_valid_since - tu.done_cycle;
         if (tu.coefficients() == 16)
           latencies.push_back(int'(tu.latency));
