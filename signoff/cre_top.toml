@@ -4,6 +4,10 @@ design = "designs/cre_top.json"
 # The scan clocks come from one tester at a fixed stagger.
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
+# The tile's timing views, which an early run can take from a placed tile.
+[vars]
+tile_views = "build/cre_tile"
+
 [files]
 synth = "build/cre_top/synth.v"
 def = "build/cre_top/final.def"
@@ -35,7 +39,7 @@ model = ["rtl/macro/fakeram7_64x256.sv"]
 name = "cre_tile"
 lef = "build/cre_tile/cre_tile.lef"
 gds = "build/cre_tile/final.gds"
-lib = { slow = "build/cre_tile/cre_tile_ss.lib", typical = "build/cre_tile/cre_tile_tt.lib", fast = "build/cre_tile/cre_tile_ff.lib" }
+lib = { slow = "$tile_views/cre_tile_ss.lib", typical = "$tile_views/cre_tile_tt.lib", fast = "$tile_views/cre_tile_ff.lib" }
 
 # CROSSINGS
 [[crossing]]
