@@ -8,6 +8,7 @@ set_clock_uncertainty -setup 35 [get_clocks {core_clk reg_clk}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk*]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# SCAN CLOCK SKEW
 # The four scan clock ports may be up to 50 ps apart at the block's pins, so that skew is added
 # to the uncertainty between different groups. The clocks stand in phase here, as in capture.
 foreach from {0 1 2 3} {

@@ -5,6 +5,7 @@ foreach group {0 1 2 3} {
 set_clock_uncertainty -setup 300 [get_clocks scan_clk*]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk*]
 
+# SCAN CLOCK SKEW
 # The four scan clock ports may be up to 50 ps apart at the block's pins, so that skew is added
 # to the uncertainty between different groups.
 foreach from {0 1 2 3} {
