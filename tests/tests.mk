@@ -1,0 +1,125 @@
+DFT       = build/dft
+DFT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SRAM_MODEL = rtl/macro/fakeram7_64x256.sv
+
+# The newest netlist of each level is used. Chain order is fixed at
+# stitching, and the description checks the netlist against it.
+DFT_STAGES = final routed cts repaired placed
+DFT_TILE_NETLIST ?= $(firstword $(wildcard $(DFT_STAGES:%=build/cre_tile/%.v)) build/cre_tile/placed.v)
+DFT_TOP_NETLIST  ?= $(firstword $(wildcard $(DFT_STAGES:%=build/cre_top/%.v)) build/cre_top/placed.v)
+DFT_TILE_CHAINS  ?= build/cre_tile/scan_chains.txt
+DFT_TOP_CHAINS   ?= build/cre_top/scan_chains.txt
+
+CHAIN_DESCRIPTION = $(PYTHON) scripts/chain_description.py
+FLUSH_SETUP       = $(PYTHON) tests/scan/flush_setup.py --options tools/scan_netlist.f --cells $(DFT_CELLS)
+
+# A simulation passes only on exit 0 with its closing count in the log.
+# $(call dft_run,FILELIST,TOP,LOG,EXTRA)
+dft_run = $(call simulate,$(1),$(2),1) $(4) > $(3) 2>&1 && grep -q ' 0 failed$$' $(3) \
+  || { tail -n 20 $(3); exit 1; }
+
+.PHONY: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top scan-flush-tile-fault \
+  scan-flush-top-fault xprop-tile xprop-top xprop-tile-fault xprop-top-fault dft-checks
+
+# CHAIN DESCRIPTIONS
+# The netlists are made by the layout flow, which these targets never start.
+$(DFT)/cre_tile/chains.txt: $(DFT_TILE_NETLIST) $(DFT_TILE_CHAINS) scripts/chain_description.py
+	mkdir -p $(@D)
+	$(CHAIN_DESCRIPTION) --top cre_tile --netlist $(DFT_TILE_NETLIST) --chains $(DFT_TILE_CHAINS) \
+	  --cells $(DFT_CELLS) --output $@
+
+$(DFT)/cre_top/chains.txt: $(DFT_TOP_NETLIST) $(DFT_TOP_CHAINS) $(DFT)/cre_tile/chains.txt \
+  scripts/chain_description.py
+	mkdir -p $(@D)
+	$(CHAIN_DESCRIPTION) --top cre_top --netlist $(DFT_TOP_NETLIST) --chains $(DFT_TOP_CHAINS) \
+	  --partition $(DFT)/cre_tile/chains.txt --cells $(DFT_CELLS) --output $@
+
+chains-tile: $(DFT)/cre_tile/chains.txt
+chains-top: $(DFT)/cre_top/chains.txt
+
+# The lockup case must pass, and the crossing case must fail on its
+# unlatched crossing and its loose flop, as must a limit of one flop.
+chains-fault:
+	mkdir -p $(DFT)/fixtures
+	$(CHAIN_DESCRIPTION) --top lockup --netlist tests/scan/lockup.v --chains tests/scan/lockup.chains \
+	  --cells $(DFT_CELLS) --output $(DFT)/fixtures/lockup.txt
+	! $(CHAIN_DESCRIPTION) --top crossing --netlist tests/scan/crossing.v --chains tests/scan/crossing.chains \
+	  --cells $(DFT_CELLS) --output $(DFT)/fixtures/crossing.txt > $(DFT)/fixtures/crossing.log 2>&1
+	grep -q 'without a lockup latch' $(DFT)/fixtures/crossing.log
+	grep -q 'in no chain, first fourth' $(DFT)/fixtures/crossing.log
+	! $(CHAIN_DESCRIPTION) --top lockup --netlist tests/scan/lockup.v --chains tests/scan/lockup.chains \
+	  --cells $(DFT_CELLS) --limit 1 --output $(DFT)/fixtures/limit.txt > $(DFT)/fixtures/limit.log 2>&1
+	grep -q 'over the limit of 1' $(DFT)/fixtures/limit.log
+
+# SCAN FLUSH
+scan-flush-tile: $(DFT)/cre_tile/chains.txt
+	$(FLUSH_SETUP) --description $< --harness tests/scan/cre_tile_harness.sv \
+	  --netlist $(DFT_TILE_NETLIST) --out $(DFT)/cre_tile/flush
+	$(call dft_run,$(DFT)/cre_tile/flush/files.f,scan_flush_tb,$(DFT)/cre_tile/flush/sim.log)
+
+scan-flush-top: $(DFT)/cre_top/chains.txt
+	$(FLUSH_SETUP) --description $< --harness tests/scan/cre_top_harness.sv \
+	  --netlist $(DFT_TOP_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(SRAM_MODEL) \
+	  --out $(DFT)/cre_top/flush
+	$(call dft_run,$(DFT)/cre_top/flush/files.f,scan_flush_tb,$(DFT)/cre_top/flush/sim.log)
+
+# With one chain's parity flipped, exactly that chain must fail.
+scan-flush-tile-fault: $(DFT)/cre_tile/chains.txt
+	$(FLUSH_SETUP) --description $< --harness tests/scan/cre_tile_harness.sv \
+	  --netlist $(DFT_TILE_NETLIST) --flip-parity 3 --out $(DFT)/cre_tile/flush_fault
+	! $(call simulate,$(DFT)/cre_tile/flush_fault/files.f,scan_flush_tb,1) > $(DFT)/cre_tile/flush_fault/sim.log 2>&1
+	grep -q '^7 passed, 1 failed$$' $(DFT)/cre_tile/flush_fault/sim.log
+	grep -q 'chain 3 (scan_out\[3\]' $(DFT)/cre_tile/flush_fault/sim.log
+
+scan-flush-top-fault: $(DFT)/cre_top/chains.txt
+	$(FLUSH_SETUP) --description $< --harness tests/scan/cre_top_harness.sv \
+	  --netlist $(DFT_TOP_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(SRAM_MODEL) \
+	  --flip-parity 40 --out $(DFT)/cre_top/flush_fault
+	! $(call simulate,$(DFT)/cre_top/flush_fault/files.f,scan_flush_tb,1) > $(DFT)/cre_top/flush_fault/sim.log 2>&1
+	grep -q '^71 passed, 1 failed$$' $(DFT)/cre_top/flush_fault/sim.log
+	grep -q 'chain 40 (scan_out\[40\]' $(DFT)/cre_top/flush_fault/sim.log
+
+# FOUR-STATE RESET
+# The RTL instantiates the kit's clock gate, whose model comes from the kit.
+XPROP_CELLS = $(DFT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XPROP_TILE_SOURCES = $(shell $(PYTHON) scripts/design_files.py designs/cre_tile.json)
+XPROP_TOP_SOURCES  = $(shell $(PYTHON) scripts/design_files.py designs/cre_top.json) $(SRAM_MODEL)
+
+# $(call xprop_list,LIST,SOURCES,BENCH)
+xprop_list = mkdir -p $(dir $(1)) && printf '%s\n' '-f $(abspath tools/xprop_cells.f)' $(XPROP_CELLS) \
+  $(abspath $(2) $(3)) > $(1)
+
+# Each bench runs with the shortest reset and with a long one.
+xprop-tile:
+	$(call xprop_list,$(DFT)/xprop_tile/files.f,$(XPROP_TILE_SOURCES),tests/xprop/xprop_tile_tb.sv)
+	$(call dft_run,$(DFT)/xprop_tile/files.f,xprop_tile_tb,$(DFT)/xprop_tile/short.log,+reset=1)
+	$(call dft_run,$(DFT)/xprop_tile/files.f,xprop_tile_tb,$(DFT)/xprop_tile/long.log,+reset=16)
+
+xprop-top:
+	$(call xprop_list,$(DFT)/xprop_top/files.f,$(XPROP_TOP_SOURCES),tests/xprop/xprop_top_tb.sv)
+	$(call dft_run,$(DFT)/xprop_top/files.f,xprop_top_tb,$(DFT)/xprop_top/short.log,+core_reset=1 +reg_reset=1)
+	$(call dft_run,$(DFT)/xprop_top/files.f,xprop_top_tb,$(DFT)/xprop_top/long.log,+core_reset=16 +reg_reset=4)
+
+# A copy of the RTL with one output valid left out of its reset must fail
+# on that output. The copy is checked to differ, so that an RTL edit cannot
+# turn this into a run of the unchanged design.
+xprop-tile-fault:
+	rm -rf $(DFT)/xprop_tile_fault && mkdir -p $(DFT)/xprop_tile_fault/rtl
+	cp $(XPROP_TILE_SOURCES) $(DFT)/xprop_tile_fault/rtl/
+	sed -i "0,/res_valid <= 1'b0;/s//res_valid <= res_valid;/" $(DFT)/xprop_tile_fault/rtl/rate_accumulator.sv
+	! cmp -s rtl/rate_accumulator.sv $(DFT)/xprop_tile_fault/rtl/rate_accumulator.sv
+	$(call xprop_list,$(DFT)/xprop_tile_fault/files.f,$(addprefix $(DFT)/xprop_tile_fault/rtl/,$(notdir $(XPROP_TILE_SOURCES))),tests/xprop/xprop_tile_tb.sv)
+	! $(call simulate,$(DFT)/xprop_tile_fault/files.f,xprop_tile_tb,1) > $(DFT)/xprop_tile_fault/sim.log 2>&1
+	grep -q '^xprop: res_valid unknown' $(DFT)/xprop_tile_fault/sim.log
+
+xprop-top-fault:
+	rm -rf $(DFT)/xprop_top_fault && mkdir -p $(DFT)/xprop_top_fault/rtl
+	cp $(XPROP_TOP_SOURCES) $(DFT)/xprop_top_fault/rtl/
+	sed -i "s/output_valid <= 1'b0;/output_valid <= output_valid;/" $(DFT)/xprop_top_fault/rtl/rate_output.sv
+	! cmp -s rtl/rate_output.sv $(DFT)/xprop_top_fault/rtl/rate_output.sv
+	$(call xprop_list,$(DFT)/xprop_top_fault/files.f,$(addprefix $(DFT)/xprop_top_fault/rtl/,$(notdir $(XPROP_TOP_SOURCES))),tests/xprop/xprop_top_tb.sv)
+	! $(call simulate,$(DFT)/xprop_top_fault/files.f,xprop_top_tb,1) > $(DFT)/xprop_top_fault/sim.log 2>&1
+	grep -q '^xprop: rate_valid unknown' $(DFT)/xprop_top_fault/sim.log
+
+dft-checks: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top scan-flush-tile-fault \
+  scan-flush-top-fault xprop-tile xprop-top xprop-tile-fault xprop-top-fault

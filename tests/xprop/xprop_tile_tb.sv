@@ -1,0 +1,130 @@
+`timescale 1ns/1ps
+
+// Four-state reset check of the tile's control outputs, with idle inputs.
+module xprop_tile_tb;
+
+  import cre_pkg::*;
+
+  localparam realtime PERIOD_NS = 1.176;
+
+  int reset_cycles = 8;
+  int run_cycles = 600;
+
+  logic clk = 1'b0;
+  logic rst_n;
+
+  logic buf_release_a;
+  logic buf_release_b;
+  logic rd_en_a;
+  logic rd_en_b;
+  logic res_valid;
+  logic bist_fail;
+
+  always #(PERIOD_NS / 2) clk = ~clk;
+
+  // The SRAMs are not written after power-up, so their read data is unknown.
+  cre_tile u_tile (
+    .core_clk      (clk),
+    .scan_clk      (1'b0),
+    .rst_n         (rst_n),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .scan_out      (),
+    .rd_data_a     ({GROUP_W{1'bx}}),
+    .rd_data_b     ({GROUP_W{1'bx}}),
+    .rd_en_a       (rd_en_a),
+    .rd_en_b       (rd_en_b),
+    .rd_addr       (),
+    .tu_valid      (1'b0),
+    .tu_buf        (1'b0),
+    .tu_header     ('0),
+    .tu_mask       ('0),
+    .buf_release_a (buf_release_a),
+    .buf_release_b (buf_release_b),
+    .ctx_valid     (1'b0),
+    .ctx_bank      (1'b0),
+    .ctx_beat      ('0),
+    .ctx_data      ('0),
+    .res_valid     (res_valid),
+    .res_data      (),
+    .res_bank      (),
+    .res_taken     (1'b0),
+    .bist_en       (1'b0),
+    .bist_sel      (1'b0),
+    .bist_cmp      (1'b0),
+    .bist_pattern  (1'b0),
+    .bist_clear    (1'b0),
+    .bist_fail     (bist_fail)
+  );
+
+  // RESET
+  initial begin
+    void'($value$plusargs("reset=%d", reset_cycles));
+    void'($value$plusargs("run=%d", run_cycles));
+    rst_n = 1'b0;
+    repeat (reset_cycles) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (run_cycles) @(posedge clk);
+    report();
+    $finish;
+  end
+
+  // CHECKS
+  // The tile registers rst_n once more inside, so its reset takes effect
+  // at the second rising edge after the first one that samples it low.
+  localparam int SIGNALS = 6;
+  localparam string NAMES [SIGNALS] = '{"res_valid", "buf_release_a", "buf_release_b",
+                                        "rd_en_a", "rd_en_b", "bist_fail"};
+
+  int      edges = 0;
+  int      checked [SIGNALS];
+  int      unknown [SIGNALS];
+  realtime first_unknown [SIGNALS];
+
+  always @(posedge clk) if (edges > 0 || rst_n === 1'b0) edges <= edges + 1;
+
+  always @(negedge clk) begin
+    if (edges >= 2) begin
+      sample(0, res_valid);
+      sample(1, buf_release_a);
+      sample(2, buf_release_b);
+      sample(3, rd_en_a);
+      sample(4, rd_en_b);
+      sample(5, bist_fail);
+    end
+  end
+
+  function automatic void sample(int signal, logic value);
+    checked[signal]++;
+    if ($isunknown(value)) begin
+      if (unknown[signal] == 0) begin
+        first_unknown[signal] = $realtime;
+      end
+      unknown[signal]++;
+    end
+  endfunction
+
+  task automatic report();
+    int passed;
+    int failed;
+
+    passed = 0;
+    failed = 0;
+    for (int signal = 0; signal < SIGNALS; signal++) begin
+      if (unknown[signal] == 0 && checked[signal] > 0) begin
+        passed++;
+      end else begin
+        failed++;
+        $display("xprop: %s unknown in %0d of %0d cycles, first at %0.3f ns",
+                 NAMES[signal], unknown[signal], checked[signal], first_unknown[signal]);
+      end
+    end
+    $display("xprop: reset %0d cycles, %0d cycles after", reset_cycles, run_cycles);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed > 0) begin
+      $error("xprop: %0d of %0d control outputs unknown after reset", failed, SIGNALS);
+    end
+  endtask
+
+endmodule
