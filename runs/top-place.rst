@@ -156,9 +156,11 @@ Open
 - The spread between runs 1 and 2 comes from a rebuilt tile abstract alone,
   so figures before repair are not yet stable enough to steer the floorplan.
 - Run 3 took 4,373 hold buffers at the clock tree, against 2,393 in run 2.
-  Only 303 of them drive an SRAM pin directly, and where the rest sit was not
-  analysed. At this rate the hold-buffer budget (under 8% of cell area) is
-  at risk.
+  Most of them stand on the input registers of the level and context ports
+  (``beat_data`` and ``bc_data``), whose minimum input delay of 0 counts from
+  the mean register arrival, so every bit needs a few buffers of delay. Only
+  303 drive an SRAM pin. At this rate the hold-buffer budget (under 8% of
+  cell area) is at risk.
 - The tiles were timed as boxes without arcs. The SRAM read path into each
   tile, the posts, the result buses and the context broadcast were not timed,
   and the clock tree did not allow for the tiles' insertion delay.
