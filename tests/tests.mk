@@ -11,7 +11,9 @@ DFT_TILE_CHAINS  ?= build/cre_tile/scan_chains.txt
 DFT_TOP_CHAINS   ?= build/cre_top/scan_chains.txt
 
 CHAIN_DESCRIPTION = $(PYTHON) scripts/chain_description.py
-FLUSH_SETUP       = $(PYTHON) tests/scan/flush_setup.py --options tools/scan_netlist.f --cells $(DFT_CELLS)
+NETLIST_SETUP     = $(PYTHON) tests/scan/netlist_setup.py --cells $(DFT_CELLS)
+FLUSH_SETUP       = $(NETLIST_SETUP) --options tools/scan_netlist.f
+XPROP_SETUP       = $(NETLIST_SETUP) --options tools/xprop_cells.f
 
 # A simulation passes only on exit 0 with its closing count in the log.
 # $(call dft_run,FILELIST,TOP,LOG,EXTRA)
@@ -19,7 +21,8 @@ dft_run = $(call simulate,$(1),$(2),1) $(4) > $(3) 2>&1 && grep -q ' 0 failed$$'
   || { tail -n 20 $(3); exit 1; }
 
 .PHONY: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top scan-flush-tile-fault \
-  scan-flush-top-fault xprop-tile xprop-top xprop-tile-fault xprop-top-fault dft-checks
+  scan-flush-top-fault xprop-tile xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist \
+  xprop-top-netlist xprop-tile-netlist-fault dft-checks
 
 # CHAIN DESCRIPTIONS
 # The netlists are made by the layout flow, which these targets never start.
@@ -121,5 +124,29 @@ xprop-top-fault:
 	! $(call simulate,$(DFT)/xprop_top_fault/files.f,xprop_top_tb,1) > $(DFT)/xprop_top_fault/sim.log 2>&1
 	grep -q '^xprop: rate_valid unknown' $(DFT)/xprop_top_fault/sim.log
 
+# The same benches on the netlists, which start unknown in every flop.
+xprop-tile-netlist:
+	$(XPROP_SETUP) --netlist $(DFT_TILE_NETLIST) --bench tests/xprop/xprop_tile_tb.sv --out $(DFT)/xprop_tile_netlist
+	$(call dft_run,$(DFT)/xprop_tile_netlist/files.f,xprop_tile_tb,$(DFT)/xprop_tile_netlist/short.log,+reset=1)
+	$(call dft_run,$(DFT)/xprop_tile_netlist/files.f,xprop_tile_tb,$(DFT)/xprop_tile_netlist/long.log,+reset=16)
+
+xprop-top-netlist:
+	$(XPROP_SETUP) --netlist $(DFT_TOP_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(SRAM_MODEL) \
+	  --bench tests/xprop/xprop_top_tb.sv --out $(DFT)/xprop_top_netlist
+	$(call dft_run,$(DFT)/xprop_top_netlist/files.f,xprop_top_tb,$(DFT)/xprop_top_netlist/short.log,+core_reset=1 +reg_reset=1)
+	$(call dft_run,$(DFT)/xprop_top_netlist/files.f,xprop_top_tb,$(DFT)/xprop_top_netlist/long.log,+core_reset=16 +reg_reset=4)
+
+# With the tile's reset input tied off inside the netlist, every output
+# must stay unknown.
+xprop-tile-netlist-fault:
+	mkdir -p $(DFT)/xprop_tile_netlist_fault
+	sed "s/(rst_n)/(1'b1)/" $(DFT_TILE_NETLIST) > $(DFT)/xprop_tile_netlist_fault/cre_tile.v
+	! cmp -s $(DFT_TILE_NETLIST) $(DFT)/xprop_tile_netlist_fault/cre_tile.v
+	$(XPROP_SETUP) --netlist $(DFT)/xprop_tile_netlist_fault/cre_tile.v --bench tests/xprop/xprop_tile_tb.sv \
+	  --out $(DFT)/xprop_tile_netlist_fault
+	! $(call simulate,$(DFT)/xprop_tile_netlist_fault/files.f,xprop_tile_tb,1) > $(DFT)/xprop_tile_netlist_fault/sim.log 2>&1
+	grep -q '^0 passed, 6 failed$$' $(DFT)/xprop_tile_netlist_fault/sim.log
+
 dft-checks: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top scan-flush-tile-fault \
-  scan-flush-top-fault xprop-tile xprop-top xprop-tile-fault xprop-top-fault
+  scan-flush-top-fault xprop-tile xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist \
+  xprop-top-netlist xprop-tile-netlist-fault

@@ -3,8 +3,6 @@
 // Four-state reset check of the tile's control outputs, with idle inputs.
 module xprop_tile_tb;
 
-  import cre_pkg::*;
-
   localparam realtime PERIOD_NS = 1.176;
 
   int reset_cycles = 8;
@@ -31,8 +29,8 @@ module xprop_tile_tb;
     .scan_en       (1'b0),
     .scan_in       ('0),
     .scan_out      (),
-    .rd_data_a     ({GROUP_W{1'bx}}),
-    .rd_data_b     ({GROUP_W{1'bx}}),
+    .rd_data_a     ('x),
+    .rd_data_b     ('x),
     .rd_en_a       (rd_en_a),
     .rd_en_b       (rd_en_b),
     .rd_addr       (),
