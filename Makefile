@@ -29,6 +29,7 @@ TILE_SDC ?= constraints/cre_tile.sdc
 # TILE FLOW
 TILE_FLOW_FILES = flow/tile/config.mk flow/tile/stage_setup.tcl flow/common/asap7.mk
 TILE_RESULTS = $(TILE_WORK)/orfs/results/asap7/cre_tile/base
+TILE_REPORTS = $(TILE_WORK)/orfs/reports/asap7/cre_tile/base
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
   WORK_HOME=$(abspath $(TILE_WORK))/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
@@ -36,7 +37,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_NETLIST=$(abspath $(TILE))/synth.v TILE_SDC=$(abspath $(TILE_SDC))
 export_db = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
-.PHONY: synth-tile floorplan-tile place-tile repair-tile abstract-tile equiv-synth-tile equiv-tile \
+.PHONY: equiv-final-tile check-final-tile synth-tile floorplan-tile place-tile repair-tile cts-tile route-tile final-tile views-tile abstract-tile equiv-synth-tile equiv-tile \
   check-tile check-tile-fault picture-tile ci-tile
 
 $(TILE) $(TILE_WORK):
@@ -115,7 +116,7 @@ place-tile: $(TILE)/placed.odb
 # Hold is left to the clock tree stage. With ideal clocks the placement-stage
 # repair would pad paths whose skew the tree then changes.
 $(TILE)/repair.key: $(TILE)/placed.odb FORCE
-	@$(STAMP) $@ $(TILE)/placed.odb $(TILE_FLOW_FILES) flow/tile/place_report.tcl
+	@$(STAMP) $@ $(TILE)/placed.odb $(TILE_FLOW_FILES) flow/tile/report.tcl
 
 $(TILE)/repaired.odb: $(TILE)/repair.key
 	$(TILE_LOCK) $(MAKE) --no-print-directory do-repair-tile
@@ -126,21 +127,108 @@ do-repair-tile:
 	cp $(TILE)/placed.odb $(TILE_RESULTS)/3_3_place_gp.odb
 	cp $(TILE)/floorplan.sdc $(TILE_RESULTS)/2_floorplan.sdc
 	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(TILE_ORFS) HOLD_SLACK_MARGIN=-10000 do-3_6_place_repair_timing
+	$(TILE_ORFS) HOLD_SLACK_MARGIN=-10000 REPORT_STAGE=place do-3_6_place_repair_timing
 	mkdir -p $(TILE)/reports
-	cp $(TILE_WORK)/orfs/reports/asap7/cre_tile/base/place_*.rpt $(TILE)/reports/
+	cp $(TILE_REPORTS)/place_*.rpt $(TILE)/reports/
 	$(call export_db,$(TILE_RESULTS)/3_6_place_repair_timing.odb,EXPORT_DEF=$(TILE)/repaired.def EXPORT_VERILOG=$(TILE)/repaired.v)
 	cp $(TILE_RESULTS)/3_6_place_repair_timing.odb $(TILE)/repaired.odb
 
 repair-tile: $(TILE)/repaired.odb
 
+# CLOCK TREE
+# The flow's tree step reads 3_place.odb, so the repaired placement stands in
+# for it.
+$(TILE)/cts.key: $(TILE)/repaired.odb FORCE
+	@$(STAMP) $@ $(TILE)/repaired.odb $(TILE_SDC) $(TILE_FLOW_FILES) flow/tile/cts_repair.tcl \
+	  flow/tile/report.tcl
+
+$(TILE)/cts.odb: $(TILE)/cts.key
+	$(TILE_LOCK) $(MAKE) --no-print-directory do-cts-tile
+
+.PHONY: do-cts-tile
+do-cts-tile:
+	mkdir -p $(TILE_RESULTS) $(TILE)/reports
+	cp $(TILE)/repaired.odb $(TILE_RESULTS)/3_place.odb
+	cp $(TILE)/floorplan.sdc $(TILE_RESULTS)/3_place.sdc
+	$(TILE_ORFS) REPORT_STAGE=cts do-4_1_cts do-4_cts
+	cp $(TILE_REPORTS)/cts_*.rpt $(TILE)/reports/
+	cp $(TILE_RESULTS)/4_cts.sdc $(TILE)/cts.sdc
+	$(call export_db,$(TILE_RESULTS)/4_cts.odb,EXPORT_DEF=$(TILE)/cts.def)
+	cp $(TILE_RESULTS)/4_cts.odb $(TILE)/cts.odb
+
+cts-tile: $(TILE)/cts.odb
+
+# ROUTING
+$(TILE)/route.key: $(TILE)/cts.odb FORCE
+	@$(STAMP) $@ $(TILE)/cts.odb $(TILE_FLOW_FILES) flow/tile/report.tcl
+
+$(TILE)/routed.odb: $(TILE)/route.key
+	$(TILE_LOCK) $(MAKE) --no-print-directory do-route-tile
+
+.PHONY: do-route-tile
+do-route-tile:
+	mkdir -p $(TILE_RESULTS) $(TILE)/reports
+	cp $(TILE)/cts.odb $(TILE_RESULTS)/4_cts.odb
+	cp $(TILE)/cts.sdc $(TILE_RESULTS)/4_cts.sdc
+	$(TILE_ORFS) REPORT_STAGE=grt do-5_1_grt
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TILE_REPORTS)/grt_*.rpt $(TILE)/reports/
+	cp $(TILE_RESULTS)/5_route.sdc $(TILE)/routed.sdc
+	cp $(TILE_RESULTS)/5_route.odb $(TILE)/routed.odb
+
+route-tile: $(TILE)/routed.odb
+
+# FINAL DATABASE AND GDS
+$(TILE)/final.key: $(TILE)/routed.odb FORCE
+	@$(STAMP) $@ $(TILE)/routed.odb $(TILE_FLOW_FILES) flow/tile/report.tcl
+
+$(TILE)/final.def: $(TILE)/final.key
+	$(TILE_LOCK) $(MAKE) --no-print-directory do-final-tile
+
+.PHONY: do-final-tile
+do-final-tile:
+	mkdir -p $(TILE_RESULTS) $(TILE)/reports
+	cp $(TILE)/routed.odb $(TILE_RESULTS)/5_route.odb
+	cp $(TILE)/routed.sdc $(TILE_RESULTS)/5_route.sdc
+	$(TILE_ORFS) REPORT_STAGE=final do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TILE_ORFS) do-gds
+	cp $(TILE_REPORTS)/final_*.rpt $(TILE)/reports/
+	cp $(TILE_RESULTS)/6_final.v $(TILE)/final.v
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE)/final.sdc
+	cp $(TILE_RESULTS)/6_final.spef $(TILE)/final.spef
+	cp $(TILE_RESULTS)/6_final.gds $(TILE)/final.gds
+	cp $(TILE_RESULTS)/6_final.odb $(TILE)/final.odb
+	cp $(TILE_RESULTS)/6_final.def $(TILE)/final.def
+
+final-tile: $(TILE)/final.def
+
 # ABSTRACT
-# From the floorplan for now, so that the top can place the tile early.
-$(TILE)/cre_tile.lef: $(TILE)/floorplan.odb scripts/tile_abstract.py flow/common/geometry.tcl
-	$(call export_db,$(TILE)/floorplan.odb,EXPORT_LEF=$(TILE_WORK)/cre_tile_raw.lef)
+# From the floorplan by default, so that the top can place the tile without
+# waiting for the tile's routing; TILE_ABSTRACT_STAGE=final takes the routed
+# tile.
+TILE_ABSTRACT_STAGE ?= floorplan
+TILE_ABSTRACT_DB = $(if $(filter final,$(TILE_ABSTRACT_STAGE)),$(TILE)/final.odb,$(TILE)/floorplan.odb)
+
+$(TILE)/cre_tile.lef: $(TILE_ABSTRACT_DB) scripts/tile_abstract.py flow/common/geometry.tcl
+	$(call export_db,$(TILE_ABSTRACT_DB),EXPORT_LEF=$(TILE_WORK)/cre_tile_raw.lef)
 	$(PYTHON) scripts/tile_abstract.py $(TILE_WORK)/cre_tile_raw.lef $@ --geometry flow/common/geometry.tcl
 
 abstract-tile: $(TILE)/cre_tile.lef
+
+# TIMING VIEWS
+# One view a corner, each from a session of its own, against the extracted
+# parasitics of the final database.
+TILE_VIEW_LIBS_ss = $(ASAP7_SLOW_LIBS)
+TILE_VIEW_LIBS_tt = $(ASAP7_TYPICAL_LIBS)
+TILE_VIEW_LIBS_ff = $(ASAP7_FAST_LIBS)
+
+$(TILE)/cre_tile_%.lib: $(TILE)/final.def flow/tile/views.tcl
+	grep -v set_driving_cell $(TILE_SDC) > $(TILE_WORK)/views.sdc
+	VIEW_LIBS='$(TILE_VIEW_LIBS_$*)' VIEW_DB=$(TILE)/final.odb VIEW_SDC=$(TILE_WORK)/views.sdc \
+	  VIEW_SPEF=$(TILE)/final.spef VIEW_LIB=$@ \
+	  $(PNR) flow/tile/views.tcl > $(TILE_WORK)/views_$*.log 2>&1
+
+views-tile: $(TILE)/cre_tile_ss.lib $(TILE)/cre_tile_tt.lib $(TILE)/cre_tile_ff.lib
 
 # EQUIVALENCE
 # Scan is held off and the scan outputs, which only the netlist drives, are
@@ -153,6 +241,9 @@ equiv-synth-tile: $(TILE)/synth.v
 equiv-tile: $(TILE)/repaired.odb
 	$(call TILE_EQUIV,$(TILE)/repaired.v,$(TILE_WORK)/equiv_placed)
 
+equiv-final-tile: $(TILE)/final.def
+	$(call TILE_EQUIV,$(TILE)/final.v,$(TILE_WORK)/equiv_final)
+
 # CHECKS AND PICTURE
 check-tile: $(TILE)/repaired.odb
 	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE)/repaired.def \
@@ -161,6 +252,10 @@ check-tile: $(TILE)/repaired.odb
 picture-tile: $(TILE)/repaired.odb
 	PICTURE_LEFS='$(ASAP7_LEFS)' PICTURE_DEF=$(TILE)/repaired.def PICTURE_PNG=$(TILE)/tile.png PICTURE_WIDTH=400 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(TILE)/picture.log 2>&1
+
+check-final-tile: $(TILE)/final.def
+	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE)/final.def \
+	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk
 
 # The check must fail on a layout whose read pin is one track off its SRAM pin.
 check-tile-fault: $(TILE)/repaired.odb

@@ -14,6 +14,7 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 SRAM_MASTER = "fakeram7_64x256"
 REPEATERS = ("BUF", "HB", "INV", "CKINV")
+FILL_CELLS = ("FILLER", "DECAP")
 TILE_MASTER = "cre_tile"
 
 # DEF orientations that turn the SRAM's west pin edge to the east
@@ -124,10 +125,18 @@ def read_def(path):
 
     design["nets"] = {}
     design["wire_layers"] = set()
+    design["wires"] = []
     for item in def_items(sections["NETS"]):
         name = item.split()[1]
         design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0])
-        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", item))
+        for layer, points in re.findall(r"(?:ROUTED|NEW) (\w+)((?: \( [-\d*]+ [-\d*]+(?: -?\d+)? \))+)", item):
+            design["wire_layers"].add(layer)
+            xs, ys = [], []
+            for x, y in re.findall(r"\( ([-\d*]+) ([-\d*]+)", points):
+                xs.append(xs[-1] if x == "*" else float(x))
+                ys.append(ys[-1] if y == "*" else float(y))
+            design["wires"].append((layer, (min(xs) / scale, min(ys) / scale,
+                                            max(xs) / scale, max(ys) / scale)))
 
     design["special_shapes"] = []
     for layer, width, x0, y0, x1, y1 in re.findall(
@@ -290,7 +299,8 @@ def check_tile(args, findings):
                    "die is the L of the geometry file (%d corners)" % len(design["die"]))
     boxes = read_lef_boxes(args.lef or default_lefs())
     cell_area = sum(boxes[c["master"]][0] * boxes[c["master"]][1]
-                    for c in design["components"] if c["master"] in boxes)
+                    for c in design["components"]
+                    if c["master"] in boxes and not c["master"].startswith(FILL_CELLS))
     missing = {c["master"] for c in design["components"] if c["master"] not in boxes}
     findings.check(not missing, "every master has a LEF size%s" %
                    ("" if not missing else " (missing %s)" % ", ".join(sorted(missing))))
@@ -309,11 +319,19 @@ def check_tile(args, findings):
     rows_in_notch = [row for row in design["rows"]
                      if row[0] < notch[2] - tolerance and row[1] < notch[3] - tolerance]
     findings.check(not rows_in_notch, "no row in the notch")
+    gap = geometry["notch_keepout_gap"]
     covered = {layer for layer, box in design["blockages"]
                if box[0] <= notch[0] + tolerance and box[1] <= notch[1] + tolerance
-               and box[2] >= notch[2] - tolerance and box[3] >= notch[3] - tolerance}
-    findings.check(all(layer in covered for layer in NOTCH_LAYERS),
-                   "routing keep-out over the notch on %s" % " ".join(NOTCH_LAYERS))
+               and box[2] >= notch[2] - gap - tolerance and box[3] >= notch[3] - gap - tolerance}
+    # The flow drops the routing obstructions after detailed routing, so a
+    # routed layout is judged by its wires instead.
+    if design["wires"]:
+        wires = [layer for layer, box in design["wires"] if overlap(box, notch, tolerance)]
+        findings.check(not wires, "no signal wire in the notch%s" %
+                       ("" if not wires else " (%d segments)" % len(wires)))
+    else:
+        findings.check(all(layer in covered for layer in NOTCH_LAYERS),
+                       "routing keep-out over the notch on %s" % " ".join(NOTCH_LAYERS))
     metal = [layer for layer, box in design["special_shapes"] if overlap(box, notch, tolerance)]
     findings.check(not metal, "no supply metal in the notch%s" %
                    ("" if not metal else " (%d shapes)" % len(metal)))

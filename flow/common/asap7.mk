@@ -2,8 +2,9 @@ ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
 ASAP7_FLAVORS = RVT LVT SLVT
 
-# SLOW CORNER LIBRARIES
-# The SS views of every threshold flavour, so that synthesis can mix them.
+# LIBRARIES
+# The views of every threshold flavour at one corner, so that synthesis and
+# repair can mix them.
 asap7_libs = $(foreach vt,$(ASAP7_FLAVORS), \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -11,6 +12,7 @@ asap7_libs = $(foreach vt,$(ASAP7_FLAVORS), \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 ASAP7_SLOW_LIBS = $(call asap7_libs,SS)
+ASAP7_TYPICAL_LIBS = $(call asap7_libs,TT)
 ASAP7_FAST_LIBS = $(call asap7_libs,FF)
 
 ASAP7_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \

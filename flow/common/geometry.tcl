@@ -11,6 +11,10 @@ set notch_height 98.01
 # supply rails at the outer rows and their vias stay inside the die.
 set core_margin  0.54
 
+# The routing keep-out over the notch stops this far short of its walls. An
+# obstruction on the wall broke the M4 end-of-line rule at every read pin.
+set notch_keepout_gap 0.2
+
 # SRAM PAIR
 # The pair stands in the notch, mirrored (MY) so that the pin edge faces the
 # notch wall. The lower edges are multiples of 2.16 um, which lies on both the

@@ -40,7 +40,17 @@ export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # REPAIR
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW_DIR)/place_report.tcl
+# Hold is repaired to 10 ps, to leave room for the few picoseconds by which
+# flat timing of the top can read a block's hold worse than the block alone.
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW_DIR)/report.tcl
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 0.010
+export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/report.tcl
+export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/report.tcl

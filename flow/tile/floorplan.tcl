@@ -1,5 +1,5 @@
 uplevel #0 [list source $::env(COMMON_FLOW_DIR)/geometry.tcl]
-global tile_width notch_width notch_height
+global tile_width notch_width notch_height notch_keepout_gap
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -33,8 +33,8 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # keep the router out of the notch, where the top places the SRAM pair and
 # runs its write bus.
 create_blockage -region [list 0 0 $notch_width $notch_height]
-set notch_x [expr {round($notch_width * $dbu)}]
-set notch_y [expr {round($notch_height * $dbu)}]
+set notch_x [expr {round(($notch_width - $notch_keepout_gap) * $dbu)}]
+set notch_y [expr {round(($notch_height - $notch_keepout_gap) * $dbu)}]
 foreach name {M1 M2 M3 M4 M5 M6} {
   odb::dbObstruction_create $block [$tech findLayer $name] 0 0 $notch_x $notch_y
 }
