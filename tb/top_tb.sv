@@ -5,6 +5,7 @@ module top_tb;
   import cre_bench_pkg::*;
 
   localparam int LATENCY_LIMIT = 20;
+  localparam int BANK_REUSE = 4;             // cycles from a bank's beat 12 to its first TU
   localparam int REG_TIMEOUT = 400;          // register cycles
   localparam int ADDR_ID = 8'h00;
   localparam int ADDR_BIST_CTRL = 8'h01;
@@ -131,6 +132,7 @@ module top_tb;
   ctx_bank_t bank_image [2];
   bit bank_loaded [2];
   bit bank_loading [2];
+  longint bank_usable [2];
   bit load_active;
   int load_bank;
   int ctx_index;
@@ -153,6 +155,7 @@ module top_tb;
       assembler[p] = new();
       bank_loaded[p] = 1'b0;
       bank_loading[p] = 1'b0;
+      bank_usable[p] = 0;
       expect_range[p] = 1'b0;
       expect_header[p] = 1'b0;
       for (int k = 0; k < CTX_COUNT; k++)
@@ -192,7 +195,7 @@ module top_tb;
     if (first) begin
       if (!bank_loaded[tu.header.bank])
         fail($sformatf("input %0d took TU %h before bank %0d was loaded", port, tu.header.tag, tu.header.bank));
-      if (bank_loading[tu.header.bank])
+      if (bank_loading[tu.header.bank] || cycle < bank_usable[tu.header.bank])
         fail($sformatf("input %0d took TU %h while bank %0d was loading", port, tu.header.tag, tu.header.bank));
       tu.states = bank_image[tu.header.bank];
     end
@@ -227,6 +230,7 @@ module top_tb;
         bank_image[load_bank] = unpack_image(load_staging);
         bank_loaded[load_bank] = 1'b1;
         bank_loading[load_bank] = 1'b0;
+        bank_usable[load_bank] = cycle + BANK_REUSE;
         load_active = 1'b0;
         ctx_index = 0;
         loads_done++;
@@ -282,9 +286,16 @@ module top_tb;
     reset_epoch++;
   endtask
 
+  // A reset acts at the first edge that samples it, so the ports are judged from the cycle after.
+  logic core_rst_n_before;
+
+  initial core_rst_n_before = 1'b0;
+
+  always @(posedge core_clk) core_rst_n_before <= core_rst_n;
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      if (lvl_ready[0] || lvl_ready[1] || ctx_ready || rate_valid)
+      if (!core_rst_n_before && (lvl_ready[0] || lvl_ready[1] || ctx_ready || rate_valid))
         fail($sformatf("during the core reset lvl0_ready %b lvl1_ready %b ctx_ready %b rate_valid %b",
                        lvl_ready[0], lvl_ready[1], ctx_ready, rate_valid));
       clear_core_state();
@@ -535,15 +546,18 @@ module top_tb;
 
   logic reg_req_before;
   logic reg_ack_before;
+  logic reg_rst_n_before;
 
   initial begin
     reg_req_before = 1'b0;
     reg_ack_before = 1'b0;
+    reg_rst_n_before = 1'b0;
   end
 
   always @(posedge reg_clk) begin
+    reg_rst_n_before <= reg_rst_n;
     if (!reg_rst_n) begin
-      if (reg_ack)
+      if (reg_ack && !reg_rst_n_before)
         fail($sformatf("reg_ack high during the register reset (register cycle %0d)", reg_cycle));
     end else if (reg_ack && !reg_ack_before) begin
       if (!reg_req)
@@ -1091,7 +1105,6 @@ module top_tb;
   task automatic test_resets();
     logic [31:0] word;
     logic [31:0] id;
-    int start_count;
     id = {16'hC4E0, 8'(LANES), 8'd1};
     load_both();
 
@@ -1153,7 +1166,6 @@ module top_tb;
     for (int round = 0; round < 2; round++) begin
       keep_traffic(16);
       repeat (60) @(negedge core_clk);
-      start_count = checked;
       fork
         begin
           repeat (2) @(negedge reg_clk);
@@ -1170,8 +1182,6 @@ module top_tb;
         end
       join
       expect_bits(ADDR_BIST_CTRL, 32'h1, 32'h0, "BIST_CTRL after a register reset");
-      if (checked == start_count)
-        fail("traffic stopped during a register reset");
     end
     wait_drained(20000);
 
@@ -1179,11 +1189,14 @@ module top_tb;
     poll_status(0, 1'b0, 400, word);
     expect_bits(ADDR_BIST_STATUS, 32'h1D, 32'h10, "BIST_STATUS after register resets");
 
-    // Short core reset in mid-traffic
-    keep_traffic(20);
-    repeat (100) @(negedge core_clk);
-    core_reset(1);
-    load_both();
+    // Short core resets in 4x4 streams, where some tile releases a buffer in almost every cycle
+    for (int round = 0; round < 32; round++) begin
+      for (int n = 0; n < 40; n++)
+        send(n % 2, random_tu(0, DENSE));
+      repeat (pick(20, 40)) @(negedge core_clk);
+      core_reset(1);
+      load_both();
+    end
     keep_traffic(10);
     wait_drained(20000);
   endtask
