@@ -558,15 +558,20 @@ def main():
             errors.append("chain %d: %d flops, over the limit of %d" % (index, length, args.limit))
         check_groups(index, chain, errors)
 
-    # STAGGER GROUPS AT THE TOP
+    # STAGGER GROUPS AND PORTS AT THE TOP
+    # Tile t's chain k must run from scan_in[8+8t+k] to scan_out[8+8t+k].
     if partitions:
         for index, chain in sorted(chains.items()):
             for element in chain["elements"]:
                 match = re.match(r"^tile\[(\d+)\]", element["name"])
-                expected = TILE_GROUPS.get(int(match.group(1))) if match and element["kind"] == "partition" else 0
-                if expected is not None and group_of(element["clock"]) != str(expected):
+                tile = int(match.group(1)) if match and element["kind"] == "partition" else None
+                if tile is not None and index != 8 + 8 * tile + element["chain"]:
+                    errors.append("chain %d: holds chain %d of %s, which belongs on port %d" % (
+                        index, element["chain"], element["name"], 8 + 8 * tile + element["chain"]))
+                group = TILE_GROUPS.get(tile, 0) if tile is not None else 0
+                if group_of(element["clock"]) != str(group):
                     errors.append("chain %d: %s is on %s, not on group %d" % (
-                        index, element["name"], element["clock"], expected))
+                        index, element["name"], element["clock"], group))
                     break
 
     # AGREEMENT WITH THE CHAIN FILE
@@ -597,6 +602,8 @@ def main():
             kind = "clock gate"
         elif cell in partitions and pin == "scan_en":
             kind = "block"
+        elif SEQUENTIAL.match(base):
+            errors.append("scan_en reaches %s of %s, a register" % (pin, name))
         kinds[kind] += 1
         if kind != "other" and inverted:
             errors.append("scan_en reaches %s of %s inverted" % (pin, name))
