@@ -5,7 +5,7 @@ module tile_tb;
   import cre_bench_pkg::*;
 
   localparam int CONTEXT_GUARD = 3;          // idle cycles between a bank's last beat and a post that uses it
-  localparam int BIST_FAIL_CYCLES = 3;
+  localparam int BIST_FAIL_CYCLES = 2;      // from a failing compare to bist_fail
 
   // CLOCKS AND RESET
 
@@ -807,6 +807,8 @@ module tile_tb;
         compare_cycle(sel, 1'(pattern), 1'b1, -1, 0);
         expect_fail(1'b0, $sformatf("good compares of SRAM %0d, pattern %0d", sel, pattern));
         compare_cycle(sel, 1'(pattern), 1'b1, sel, bit_index);
+        if (bist_fail !== 1'b0)
+          fail("bist_fail set one cycle after a failing compare");
         expect_fail(1'b1, $sformatf("a bad bit %0d in SRAM %0d, pattern %0d", bit_index, sel, pattern));
         wait_cycles(pick(1, 5));
         if (bist_fail !== 1'b1)
