@@ -289,7 +289,7 @@ module top_tb;
   // A reset acts at the first edge that samples it, so the ports are judged from the cycle after.
   logic core_rst_n_before;
 
-  initial core_rst_n_before = 1'b0;
+  initial core_rst_n_before = 1'b1;
 
   always @(posedge core_clk) core_rst_n_before <= core_rst_n;
 
@@ -551,7 +551,7 @@ module top_tb;
   initial begin
     reg_req_before = 1'b0;
     reg_ack_before = 1'b0;
-    reg_rst_n_before = 1'b0;
+    reg_rst_n_before = 1'b1;
   end
 
   always @(posedge reg_clk) begin
