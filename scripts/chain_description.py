@@ -11,6 +11,7 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 LATCH = re.compile(r"^(DLL|DHL)")
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SYNCHRONIZER_FIRST = re.compile(r"\.first_stage(\[\d+\])?\$")
 
 PERIOD_NS = 10.0
 GROUP_EDGES_NS = [0.0, 2.5, 5.0, 7.5]
@@ -553,6 +554,9 @@ def main():
         expected_out = scan_in.replace("scan_in", "scan_out")
         if chain["scan_out"] != expected_out:
             errors.append("chain %d: starts at %s and ends at %s" % (index, scan_in, chain["scan_out"]))
+        last = chain["elements"][-1] if chain["elements"] else None
+        if last and last["kind"] == "flop" and SYNCHRONIZER_FIRST.search(last["name"]):
+            errors.append("chain %d: ends on %s, the first stage of a synchronizer" % (index, last["name"]))
         length = chain_length(chain)
         if length > args.limit:
             errors.append("chain %d: %d flops, over the limit of %d" % (index, length, args.limit))

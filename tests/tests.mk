@@ -41,7 +41,8 @@ chains-tile: $(DFT)/cre_tile/chains.txt
 chains-top: $(DFT)/cre_top/chains.txt
 
 # The lockup case must pass, and the crossing case must fail on its
-# unlatched crossing and its loose flop, as must a limit of one flop.
+# unlatched crossing, its loose flop and its chain that ends on a
+# synchronizer, as must a limit of one flop.
 chains-fault:
 	mkdir -p $(DFT)/fixtures
 	$(CHAIN_DESCRIPTION) --top lockup --netlist tests/scan/lockup.v --chains tests/scan/lockup.chains \
@@ -50,6 +51,7 @@ chains-fault:
 	  --cells $(DFT_CELLS) --output $(DFT)/fixtures/crossing.txt > $(DFT)/fixtures/crossing.log 2>&1
 	grep -q 'without a lockup latch' $(DFT)/fixtures/crossing.log
 	grep -q 'in no chain, first fourth' $(DFT)/fixtures/crossing.log
+	grep -q 'ends on u_sync.first_stage' $(DFT)/fixtures/crossing.log
 	! $(CHAIN_DESCRIPTION) --top lockup --netlist tests/scan/lockup.v --chains tests/scan/lockup.chains \
 	  --cells $(DFT_CELLS) --limit 1 --output $(DFT)/fixtures/limit.txt > $(DFT)/fixtures/limit.log 2>&1
 	grep -q 'over the limit of 1' $(DFT)/fixtures/limit.log

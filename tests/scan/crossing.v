@@ -26,7 +26,7 @@ module crossing (scan_clk0,
     .SI(q0));
  BUFx2_ASAP7_75t_R out0 (.A(q1),
     .Y(scan_out[0]));
- SDFHx1_ASAP7_75t_R third (.CLK(scan_clk1),
+ SDFHx1_ASAP7_75t_R \u_sync.first_stage$_DFF_P_  (.CLK(scan_clk1),
     .QN(q2),
     .D(q1),
     .SE(scan_en),
