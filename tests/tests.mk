@@ -21,7 +21,7 @@ dft_run = $(call simulate,$(1),$(2),1) $(4) > $(3) 2>&1 && grep -q ' 0 failed$$'
   || { tail -n 20 $(3); exit 1; }
 
 .PHONY: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top scan-flush-tile-fault \
-  scan-flush-top-fault xprop-tile xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist \
+  scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault xprop-tile xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist \
   xprop-top-netlist xprop-tile-netlist-fault dft-checks
 
 # CHAIN DESCRIPTIONS
@@ -83,6 +83,27 @@ scan-flush-top-fault: $(DFT)/cre_top/chains.txt
 	! $(call simulate,$(DFT)/cre_top/flush_fault/files.f,scan_flush_tb,1) > $(DFT)/cre_top/flush_fault/sim.log 2>&1
 	grep -q '^71 passed, 1 failed$$' $(DFT)/cre_top/flush_fault/sim.log
 	grep -q 'chain 40 (scan_out\[40\]' $(DFT)/cre_top/flush_fault/sim.log
+
+# CAPTURE
+# After the flush, one capture with the clocks in phase and the unload. No
+# captured value may be unknown, although the tile's SRAM read data is.
+scan-capture-tile: scan-flush-tile
+	$(call dft_run,$(DFT)/cre_tile/flush/files.f,scan_flush_tb,$(DFT)/cre_tile/flush/capture.log,+capture)
+
+scan-capture-top: scan-flush-top
+	$(call dft_run,$(DFT)/cre_top/flush/files.f,scan_flush_tb,$(DFT)/cre_top/flush/capture.log,+capture)
+
+# With an unknown tu_valid at the tile's port, unknowns must reach a chain.
+scan-capture-tile-fault: $(DFT)/cre_tile/chains.txt
+	mkdir -p $(DFT)/cre_tile/capture_fault
+	sed "s/\.tu_valid      (1'b0)/.tu_valid      (1'bx)/" tests/scan/cre_tile_harness.sv \
+	  > $(DFT)/cre_tile/capture_fault/harness.sv
+	! cmp -s tests/scan/cre_tile_harness.sv $(DFT)/cre_tile/capture_fault/harness.sv
+	$(FLUSH_SETUP) --description $< --harness $(DFT)/cre_tile/capture_fault/harness.sv \
+	  --netlist $(DFT_TILE_NETLIST) --out $(DFT)/cre_tile/capture_fault
+	! $(call simulate,$(DFT)/cre_tile/capture_fault/files.f,scan_flush_tb,1) +capture \
+	  > $(DFT)/cre_tile/capture_fault/sim.log 2>&1
+	grep -q '^scan capture: chain .* unloaded [1-9][0-9]* unknown' $(DFT)/cre_tile/capture_fault/sim.log
 
 # FOUR-STATE RESET
 # The RTL instantiates the kit's clock gate, whose model comes from the kit.
@@ -150,5 +171,5 @@ xprop-tile-netlist-fault:
 	grep -q '^0 passed, 6 failed$$' $(DFT)/xprop_tile_netlist_fault/sim.log
 
 dft-checks: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top scan-flush-tile-fault \
-  scan-flush-top-fault xprop-tile xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist \
+  scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault xprop-tile xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist \
   xprop-top-netlist xprop-tile-netlist-fault

@@ -1,4 +1,4 @@
-// Tile netlist in shift, with every functional input held low.
+// Tile netlist in test mode, out of reset, with idle inputs and unknown SRAM read data.
 module scan_harness (
   input  logic [3:0] scan_clk,
   input  logic       scan_en,
@@ -10,13 +10,13 @@ module scan_harness (
   cre_tile u_tile (
     .core_clk      (1'b0),
     .scan_clk      (scan_clk[0]),
-    .rst_n         (1'b0),
+    .rst_n         (1'b1),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
-    .rd_data_a     ('0),
-    .rd_data_b     ('0),
+    .rd_data_a     ('x),
+    .rd_data_b     ('x),
     .rd_en_a       (),
     .rd_en_b       (),
     .rd_addr       (),

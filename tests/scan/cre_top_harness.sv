@@ -1,4 +1,4 @@
-// Top netlist in shift, with every functional input held low.
+// Top netlist in test mode, with idle inputs and both resets released.
 module scan_harness (
   input  logic [3:0]  scan_clk,
   input  logic        scan_en,
@@ -9,9 +9,9 @@ module scan_harness (
 
   cre_top u_top (
     .core_clk   (1'b0),
-    .core_rst_n (1'b0),
+    .core_rst_n (1'b1),
     .reg_clk    (1'b0),
-    .reg_rst_n  (1'b0),
+    .reg_rst_n  (1'b1),
     .lvl0_valid (1'b0),
     .lvl0_ready (),
     .lvl0_data  ('0),

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Flush of every scan chain of a netlist under the staggered shift clocks.
+// Flush and capture of every scan chain of a netlist under the scan clocks.
 module scan_flush_tb;
 
   `include "flush_params.svh"
@@ -8,7 +8,9 @@ module scan_flush_tb;
   localparam int PULSES = MAX_LENGTH + PATTERN;
   localparam int PAUSE_AFTER = MAX_LENGTH / 2;
   localparam int PAUSE_PERIODS = 2;
-  localparam int PERIODS = PULSES + PAUSE_PERIODS + 2;
+  localparam int PERIODS = PULSES + PAUSE_PERIODS + 2 + MAX_LENGTH + 2;
+
+  typedef enum {IDLE, SHIFT, CAPTURE, UNLOAD} step_t;
 
   logic [3:0]       scan_clk;
   logic             scan_en;
@@ -25,24 +27,31 @@ module scan_flush_tb;
   );
 
   // SCHEDULE
-  // Period k has clock pulses when pulse[k] is set. scan_en and scan_in
+  // Each period is idle, a staggered shift, a capture with the clocks in
+  // phase, or a shift that unloads the captured values. scan_en and scan_in
   // change inside the window after the last group's edge, at its early or
   // late end, and scan_out is strobed before the next group-0 edge.
-  bit               pulse [PERIODS];
+  bit               with_capture = 1'b0;
+  step_t            step [PERIODS];
   logic             enable_next [PERIODS];
   realtime          enable_at [PERIODS];
   logic [PORTS-1:0] data_next [PERIODS];
   realtime          data_at [PERIODS];
   bit               scheduled = 1'b0;
 
+  task automatic set_enable(int period, logic value, realtime at);
+    enable_next[period] = value;
+    enable_at[period] = at;
+  endtask
+
   initial begin
     int pulses;
     int k;
 
+    with_capture = $test$plusargs("capture");
     for (int period = 0; period < PERIODS; period++) begin
-      pulse[period] = 1'b0;
-      enable_next[period] = 1'b1;
-      enable_at[period] = WINDOW_EARLY_NS;
+      step[period] = IDLE;
+      set_enable(period, 1'b1, WINDOW_EARLY_NS);
       for (int port = 0; port < PORTS; port++) begin
         data_next[period][port] = $urandom_range(0, 1);
       end
@@ -50,45 +59,61 @@ module scan_flush_tb;
     end
 
     // scan_en rises at the early end of period 0, falls at the late end
-    // before a pause without clocks, rises again at the early end of the
-    // pause's last period and falls at the late end after the last pulse.
+    // before a pause without clocks and rises again at the early end of the
+    // pause's last period.
     pulses = 0;
     k = 1;
     while (pulses < PULSES) begin
-      pulse[k] = 1'b1;
+      step[k] = SHIFT;
       pulses++;
       if (pulses == PAUSE_AFTER) begin
-        enable_next[k] = 1'b0;
-        enable_at[k] = WINDOW_LATE_NS;
-        for (int pause = 1; pause <= PAUSE_PERIODS; pause++) begin
-          enable_next[k + pause] = pause == PAUSE_PERIODS;
-          enable_at[k + pause] = pause == PAUSE_PERIODS ? WINDOW_EARLY_NS : WINDOW_LATE_NS;
-        end
+        set_enable(k, 1'b0, WINDOW_LATE_NS);
+        set_enable(k + 1, 1'b0, WINDOW_LATE_NS);
+        set_enable(k + 2, 1'b1, WINDOW_EARLY_NS);
         k += PAUSE_PERIODS;
       end
       k++;
     end
-    for (int period = k - 1; period < PERIODS; period++) begin
-      enable_next[period] = 1'b0;
-      enable_at[period] = WINDOW_LATE_NS;
+
+    // For a capture, scan_en falls at the late end after the last shift and
+    // rises at the early end after the capture edge, and the unload follows.
+    // An idle period lets the last group's shift pulse end before the
+    // clocks pulse in phase.
+    set_enable(k - 1, 1'b0, WINDOW_LATE_NS);
+    if (with_capture) begin
+      set_enable(k, 1'b0, WINDOW_LATE_NS);
+      k++;
+      step[k] = CAPTURE;
+      set_enable(k, 1'b1, WINDOW_EARLY_NS);
+      k++;
+      for (int pulse = 0; pulse < MAX_LENGTH; pulse++) begin
+        step[k] = UNLOAD;
+        k++;
+      end
+      set_enable(k - 1, 1'b0, WINDOW_LATE_NS);
+    end
+    for (int period = k; period < PERIODS; period++) begin
+      set_enable(period, 1'b0, WINDOW_LATE_NS);
     end
     scheduled = 1'b1;
   end
 
   // CLOCKS
+  // Edges are placed at absolute times, because a group-3 pulse of a shift
+  // period ends 2.5 ns into the next period.
   for (genvar group = 0; group < 4; group++) begin : g_clock
     initial begin
+      realtime rise;
+
       scan_clk[group] = 1'b0;
       wait (scheduled);
-      #(GROUP_EDGE_NS[group]);
       for (int k = 0; k < PERIODS; k++) begin
-        if (pulse[k]) begin
+        if (step[k] != IDLE) begin
+          rise = k * PERIOD_NS + (step[k] == CAPTURE ? 0.0 : GROUP_EDGE_NS[group]);
+          #(rise - $realtime);
           scan_clk[group] = 1'b1;
           #(PERIOD_NS / 2);
           scan_clk[group] = 1'b0;
-          #(PERIOD_NS / 2);
-        end else begin
-          #(PERIOD_NS);
         end
       end
     end
@@ -99,15 +124,21 @@ module scan_flush_tb;
   int               checked [CHAINS];
   int               missed [CHAINS];
   int               first_miss [CHAINS];
+  int               unloaded [CHAINS];
+  int               unknown [CHAINS];
+  int               unloads;
 
   initial begin
     test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
+    unloads = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       checked[chain] = 0;
       missed[chain] = 0;
       first_miss[chain] = -1;
+      unloaded[chain] = 0;
+      unknown[chain] = 0;
     end
     wait (scheduled);
 
@@ -115,7 +146,7 @@ module scan_flush_tb;
       fork
         begin
           #(1.0);
-          if (pulse[k]) begin
+          if (step[k] == SHIFT) begin
             shifted.push_back(scan_in);
           end
         end
@@ -129,9 +160,11 @@ module scan_flush_tb;
         end
         begin
           #(STROBE_NS);
-          if (pulse[k]) begin
-            strobe();
-          end
+          case (step[k])
+            SHIFT: strobe();
+            CAPTURE, UNLOAD: strobe_unload();
+            default: ;
+          endcase
         end
         #(PERIOD_NS);
       join
@@ -166,6 +199,19 @@ module scan_flush_tb;
     end
   endtask
 
+  // The captured values are unknown to the bench, but none may be X or Z.
+  task automatic strobe_unload();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (unloads < LENGTH[chain]) begin
+        unloaded[chain]++;
+        if ($isunknown(scan_out[PORT[chain]])) begin
+          unknown[chain]++;
+        end
+      end
+    end
+    unloads++;
+  endtask
+
   task automatic report();
     int passed;
     int failed;
@@ -173,16 +219,28 @@ module scan_flush_tb;
     passed = 0;
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (missed[chain] == 0 && checked[chain] >= PATTERN) begin
-        passed++;
-      end else begin
-        failed++;
+      bit flushed;
+      bit captured;
+
+      flushed = missed[chain] == 0 && checked[chain] >= PATTERN;
+      captured = !with_capture || (unknown[chain] == 0 && unloaded[chain] == LENGTH[chain]);
+      if (!flushed) begin
         $display("scan flush: chain %0d (scan_out[%0d], length %0d, parity %0d) missed %0d of %0d bits, first at pulse %0d",
                  chain, PORT[chain], LENGTH[chain], PARITY[chain], missed[chain], checked[chain],
                  first_miss[chain]);
       end
+      if (!captured) begin
+        $display("scan capture: chain %0d (scan_out[%0d]) unloaded %0d unknown values of %0d",
+                 chain, PORT[chain], unknown[chain], unloaded[chain]);
+      end
+      if (flushed && captured) begin
+        passed++;
+      end else begin
+        failed++;
+      end
     end
-    $display("scan flush: %0d pulses, %0d bits a chain or more", shifted.size(), PATTERN);
+    $display("scan flush: %0d pulses, %0d bits a chain or more%s", shifted.size(), PATTERN,
+             with_capture ? ", then one capture and the unload" : "");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
       $error("scan flush: %0d of %0d chains failed", failed, CHAINS);
