@@ -68,3 +68,34 @@ foreach sram $srams {
   }
   place_macro -macro_name [$sram getName] -location [list $sx $sy] -orientation $orient -exact -allow_overlap
 }
+
+# WRITE BUS REGISTERS
+# The write bus of a row enters four notch channels spread over 315 um. Its
+# registers are held in a 50 um wide box at the middle of that span, so that
+# no SRAM is more than about 180 um of wire from them.
+set dbu [$block getDbUnitsPerMicron]
+set spine_bottom [expr {$::south_row_y + $::tile_height}]
+set middle [expr {$::tile_x0 + 1.5 * $::tile_pitch_x + ($::sram_width + $::notch_width) / 2}]
+foreach row {0 1} {
+  if {$row == 0} {
+    set y0 $::spine_y
+    set y1 $::north_row_y
+  } else {
+    set y0 $spine_bottom
+    set y1 $::spine_y
+  }
+  set region [odb::dbRegion_create $block "write_bus_$row"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(($middle - 25) * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round(($middle + 25) * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region "write_bus_$row"]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "row\\\[$row\\\].u_dispatcher.bus_*" $name]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "write bus $row: $count registers held in x [format %.1f [expr {$middle - 25}]] to [format %.1f [expr {$middle + 25}]]"
+}

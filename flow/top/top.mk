@@ -148,7 +148,9 @@ timing-cts-top: $(TOP_BUILD)/cts.odb
 TOP_CLOCKS = core_clk reg_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3
 TOP_EQUIV = $(call prove_equal,cre_top,$(TOP_RTL_COPY),$(1),$(2),$(TOP_BUILD)/stages,cre_tile fakeram7_64x256,scan_out,scan_en=0,$(TOP_CLOCKS))
 
-equiv-synth-top equiv-top: EQUIV_LIBS += $(SRAM_LIB) $(TILE_LIB)
+# The proof runs in a folder of its own and takes no path through a link, so
+# the tile view is named by its real path.
+equiv-synth-top equiv-top: EQUIV_LIBS += $(SRAM_LIB) $(realpath $(TILE_LIB))
 
 equiv-synth-top: $(TOP_BUILD)/synth.v
 	$(call TOP_EQUIV,$(TOP_BUILD)/synth.v,$(TOP_WORK)/equiv_synth)
