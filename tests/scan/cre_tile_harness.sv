@@ -1,4 +1,3 @@
-// Tile netlist in test mode, out of reset, with idle inputs and unknown SRAM read data.
 module scan_harness (
   input  logic [3:0] scan_clk,
   input  logic       scan_en,
@@ -7,6 +6,7 @@ module scan_harness (
   output logic [7:0] scan_out
 );
 
+  // The SRAM read data is unknown in test, as it is at the top.
   cre_tile u_tile (
     .core_clk      (1'b0),
     .scan_clk      (scan_clk[0]),

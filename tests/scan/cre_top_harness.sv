@@ -1,4 +1,3 @@
-// Top netlist in test mode, with idle inputs and both resets released.
 module scan_harness (
   input  logic [3:0]  scan_clk,
   input  logic        scan_en,

@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// Flush and capture of every scan chain of a netlist under the scan clocks.
 module scan_flush_tb;
 
   `include "flush_params.svh"
@@ -27,10 +26,8 @@ module scan_flush_tb;
   );
 
   // SCHEDULE
-  // Each period is idle, a staggered shift, a capture with the clocks in
-  // phase, or a shift that unloads the captured values. scan_en and scan_in
-  // change inside the window after the last group's edge, at its early or
-  // late end, and scan_out is strobed before the next group-0 edge.
+  // scan_en and scan_in change at the early or late end of the window after
+  // the last group's edge, and scan_out is strobed before the next group-0 edge.
   bit               with_capture = 1'b0;
   step_t            step [PERIODS];
   logic             enable_next [PERIODS];

@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// Four-state reset check of the tile's control outputs, with idle inputs.
 module xprop_tile_tb;
 
   localparam realtime PERIOD_NS = 1.176;

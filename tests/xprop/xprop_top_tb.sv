@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// Four-state reset check of the top's control outputs, with idle inputs.
 module xprop_top_tb;
 
   localparam realtime CORE_PERIOD_NS = 1.176;
