@@ -55,11 +55,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Without a bound the tree builder trades skew for setup slack, which the
-# hold repair then pays back many times over.
+# Skew is bounded, because the tree builder otherwise spends it on setup
+# slack and leaves the cost to hold repair.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50
 
 # REPAIR
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 0.010
+export HOLD_SLACK_MARGIN  = 0
 export TNS_END_PERCENT    = 100
