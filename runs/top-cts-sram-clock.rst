@@ -61,12 +61,19 @@ repairs timing against them. The tree's skew is bounded at 50 ps.
      - -205.9 ps
      - +6.4 ps
 
+With the tile's views
+---------------------
+
+In run 5 of the write-bus record the tiles' timing views were read. Their
+clock pins carry an insertion delay of 284 to 344 ps (``max_clock_tree_path``
+at the slow corner), and the tree builder allowed for it: the tiles' clock
+pins are reached at 320 to 322 ps, and the top's registers at 599 to 634 ps
+(median 609 ps), so the tiles' own flops and the top's registers are clocked
+within a few tens of picoseconds of each other.
+
 Open
 ----
 
-- The tiles had no timing views, so their clock pins were no sinks and their
-  insertion delay was not allowed for. Both must be repeated with the tile's
-  views.
 - Hold was repaired and reported at the slow corner only. The fast corner
   and the other modes were not run.
 - 1,978 hold buffers on a trial placement is high. Most of them sit on SRAM
