@@ -1,6 +1,6 @@
-DFT       = build/dft
-DFT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SRAM_MODEL = rtl/macro/fakeram7_64x256.sv
+DFT            = build/dft
+DFT_CELLS      = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+DFT_SRAM_MODEL = rtl/macro/fakeram7_64x256.sv
 
 # The newest netlist of each level is used. Chain order is fixed at
 # stitching, and the description checks the netlist against it.
@@ -21,8 +21,9 @@ dft_run = $(call simulate,$(1),$(2),1) $(4) > $(3) 2>&1 && grep -q ' 0 failed$$'
   || { tail -n 20 $(3); exit 1; }
 
 .PHONY: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top scan-flush-tile-fault \
-  scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault xprop-tile xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist \
-  xprop-top-netlist xprop-tile-netlist-fault dft-checks
+  scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault xprop-tile \
+  xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist xprop-top-netlist \
+  xprop-tile-netlist-fault dft-checks
 
 # CHAIN DESCRIPTIONS
 # The netlists are made by the layout flow, which these targets never start.
@@ -64,7 +65,7 @@ scan-flush-tile: $(DFT)/cre_tile/chains.txt
 
 scan-flush-top: $(DFT)/cre_top/chains.txt
 	$(FLUSH_SETUP) --description $< --harness tests/scan/cre_top_harness.sv \
-	  --netlist $(DFT_TOP_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(SRAM_MODEL) \
+	  --netlist $(DFT_TOP_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(DFT_SRAM_MODEL) \
 	  --out $(DFT)/cre_top/flush
 	$(call dft_run,$(DFT)/cre_top/flush/files.f,scan_flush_tb,$(DFT)/cre_top/flush/sim.log)
 
@@ -78,7 +79,7 @@ scan-flush-tile-fault: $(DFT)/cre_tile/chains.txt
 
 scan-flush-top-fault: $(DFT)/cre_top/chains.txt
 	$(FLUSH_SETUP) --description $< --harness tests/scan/cre_top_harness.sv \
-	  --netlist $(DFT_TOP_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(SRAM_MODEL) \
+	  --netlist $(DFT_TOP_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(DFT_SRAM_MODEL) \
 	  --flip-parity 40 --out $(DFT)/cre_top/flush_fault
 	! $(call simulate,$(DFT)/cre_top/flush_fault/files.f,scan_flush_tb,1) > $(DFT)/cre_top/flush_fault/sim.log 2>&1
 	grep -q '^71 passed, 1 failed$$' $(DFT)/cre_top/flush_fault/sim.log
@@ -109,7 +110,7 @@ scan-capture-tile-fault: $(DFT)/cre_tile/chains.txt
 # The RTL instantiates the kit's clock gate, whose model comes from the kit.
 XPROP_CELLS = $(DFT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XPROP_TILE_SOURCES = $(shell $(PYTHON) scripts/design_files.py designs/cre_tile.json)
-XPROP_TOP_SOURCES  = $(shell $(PYTHON) scripts/design_files.py designs/cre_top.json) $(SRAM_MODEL)
+XPROP_TOP_SOURCES  = $(shell $(PYTHON) scripts/design_files.py designs/cre_top.json) $(DFT_SRAM_MODEL)
 
 # $(call xprop_list,LIST,SOURCES,BENCH)
 xprop_list = mkdir -p $(dir $(1)) && printf '%s\n' '-f $(abspath tools/xprop_cells.f)' $(XPROP_CELLS) \
@@ -154,7 +155,7 @@ xprop-tile-netlist:
 	$(call dft_run,$(DFT)/xprop_tile_netlist/files.f,xprop_tile_tb,$(DFT)/xprop_tile_netlist/long.log,+reset=16)
 
 xprop-top-netlist:
-	$(XPROP_SETUP) --netlist $(DFT_TOP_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(SRAM_MODEL) \
+	$(XPROP_SETUP) --netlist $(DFT_TOP_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(DFT_SRAM_MODEL) \
 	  --bench tests/xprop/xprop_top_tb.sv --out $(DFT)/xprop_top_netlist
 	$(call dft_run,$(DFT)/xprop_top_netlist/files.f,xprop_top_tb,$(DFT)/xprop_top_netlist/short.log,+core_reset=1 +reg_reset=1)
 	$(call dft_run,$(DFT)/xprop_top_netlist/files.f,xprop_top_tb,$(DFT)/xprop_top_netlist/long.log,+core_reset=16 +reg_reset=4)
