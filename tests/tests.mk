@@ -172,5 +172,6 @@ xprop-tile-netlist-fault:
 	grep -q '^0 passed, 6 failed$$' $(DFT)/xprop_tile_netlist_fault/sim.log
 
 dft-checks: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top scan-flush-tile-fault \
-  scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault xprop-tile xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist \
-  xprop-top-netlist xprop-tile-netlist-fault
+  scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault xprop-tile \
+  xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist xprop-top-netlist \
+  xprop-tile-netlist-fault
