@@ -267,3 +267,31 @@ check-tile-fault: $(TILE)/repaired.odb
 # The checks read the legalized placement, because global placement may still
 # leave a few cells over the notch walls.
 ci-tile: synth-tile floorplan-tile place-tile repair-tile check-tile equiv-tile
+
+-include tests/tests.mk
+
+# CONTINUOUS INTEGRATION
+# The tile is the main partition, so it is taken through placement. The top
+# is judged on its synthesized netlist. Each sign-off run has its own folder,
+# because a run empties the folder it writes.
+CI     = $(BUILD)/ci
+CI_JOBS ?= 12
+
+.PHONY: ci ci-model ci-function ci-early ci-dft
+
+ci-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+ci-function:
+	signoff run signoff/cre_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI)/tile-function
+	signoff run signoff/cre_top.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI)/top-function
+
+ci-early: repair-tile synth-top
+	signoff run signoff/cre_tile.toml --early $(TILE)/repaired.def --out $(CI)/tile-early
+	signoff run signoff/cre_top.toml --early build/cre_top/synth.v --out $(CI)/top-early
+
+ci-dft: repair-tile
+	$(MAKE) --no-print-directory chains-tile chains-fault scan-flush-tile scan-flush-tile-fault \
+	  xprop-tile xprop-top xprop-tile-fault xprop-top-fault
+
+ci: ci-model ci-function ci-tile check-tile-fault ci-early ci-dft
