@@ -1,5 +1,5 @@
 uplevel #0 [list source $::env(COMMON_FLOW_DIR)/geometry.tcl]
-global tile_width notch_width notch_height notch_keepout_gap
+global tile_width notch_width notch_height notch_keepout_gap core_margin
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -26,6 +26,18 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $spine_pins -region "bottom:[expr {$notch_width + 1.0}]-[expr {$tile_width - 1.0}]"
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# CLOCK PORT BUFFERS
+# Sign-off wants a buffer at every port, and port buffering leaves clock ports
+# out, so each clock port gets one beside its pin. They are kept from the
+# buffer removal ahead of timing-driven placement.
+foreach port {core_clk scan_clk} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name ${port}_port -net_name ${port}_port -location [list $x [expr {$core_margin + 0.5}]]]
+  set_dont_touch $buffer
+}
 
 # NOTCH KEEP-OUT
 # The rows already follow the L. The placement blockage keeps global placement
