@@ -25,7 +25,7 @@
     "files": ["tb/cre_ref_pkg.sv", "tb/cre_bench_pkg.sv", "tb/tile_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 10,
+    "seconds": 1,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
