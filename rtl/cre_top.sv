@@ -279,9 +279,16 @@ module cre_top
     logic               buf_release_a;
     logic               buf_release_b;
 
+    // The slice is held in reset while either reset is low. Its tile's post
+    // queue leaves reset one cycle before the top's own logic, and a post
+    // made before the reset must not reach it in that cycle.
+    logic slice_rst_n;
+
+    assign slice_rst_n = rst_n & tile_rst_n[t];
+
     buffer_slice u_slice (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (slice_rst_n),
       .beat_here     (bus_beat_tile[R][K]),
       .sram_here     (bus_sram_tile[R][K]),
       .bus_first     (bus_first[R]),
