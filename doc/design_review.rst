@@ -36,7 +36,7 @@ testbench's ``+test=contexts`` run).
      - high
      - An empty mask is released at accept and answered with rate 0 and the
        tag.
-     - ``top:zero``, ``tile:random``, case set ``zero``
+     - ``top:zero``, ``tile:zero``, ``tile:random``, case set ``zero``
    * - R3
      - 8x8 luma, diagonal, one level 1 at (4, 0). Group 0 has no coded flag
        and codes 16 significance flags. The plan costed a flag and no
@@ -61,7 +61,7 @@ testbench's ``+test=contexts`` run).
        a one-cycle ``res_taken`` pulse, and the arbiter grants a tile again
        only after it has seen its ``res_valid`` low (see S5).
      - ``top:stalls`` (every tag exactly once under long and short
-       ``rate_ready`` stalls)
+       ``rate_ready`` stalls), ``tile:stalls`` (``res_taken`` side)
    * - R6
      - 4x4 latency is 14 + ceil(16/LANES), 22 cycles at two lanes. With beats
        aligned to groups, three lanes take 398 cycles a 32x32 TU and five
@@ -80,7 +80,7 @@ testbench's ``+test=contexts`` run).
        given when every buffer is released and every tile idle, and cleared
        by a core reset. All buffers are freed at the end.
      - ``top:bist`` (start mid-traffic, core and register resets during BIST,
-       traffic in the first cycle after it)
+       traffic in the first cycle after it), ``tile:bist`` (compare path)
    * - R8
      - A tester timed from the capture constraints drops ``scan_en`` 1 ns
        after the group-0 edge, before groups 1 to 3 have shifted. Case
