@@ -93,8 +93,10 @@ Open
 - With the tile's views the top grew to 23,242 cells after placement repair,
   against the estimate of 16,000 and the ceiling of 32,000. Where the
   repairs went was not analysed.
-- After the clock tree of run 4, 22 pins broke the 320 ps slew limit, because
-  the hook repairs timing but not design rules. Run 5 had none, and the next
-  stage's repair must still cover them.
+- After the clock tree, 22 pins broke the 320 ps slew limit in run 4 and 13
+  in run 6, all of the latter on the enable pins of the SRAM clock gates,
+  because the clock tree hook repaired timing but not design rules. It now
+  repairs design rules first. On run 6 that left no slew violation, one path
+  at -3.9 ps and 751 hold buffers.
 - Hold was repaired at the slow corner only. The fast corner, the test modes
   and routing were not run.
