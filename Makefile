@@ -286,12 +286,12 @@ ci-function:
 	signoff run signoff/cre_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI)/tile-function
 	signoff run signoff/cre_top.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI)/top-function
 
-ci-early: repair-tile synth-top
+ci-early: repair-tile place-top
 	signoff run signoff/cre_tile.toml --early $(TILE)/repaired.def --out $(CI)/tile-early
-	signoff run signoff/cre_top.toml --early build/cre_top/synth.v --out $(CI)/top-early
+	signoff run signoff/cre_top.toml --early build/cre_top/placed.def --out $(CI)/top-early
 
 ci-dft: repair-tile
 	$(MAKE) --no-print-directory chains-tile chains-fault scan-flush-tile scan-flush-tile-fault \
 	  xprop-tile xprop-top xprop-tile-fault xprop-top-fault
 
-ci: ci-model ci-function ci-tile check-tile-fault ci-early ci-dft
+ci: ci-model ci-function ci-tile check-tile-fault ci-top ci-early ci-dft
