@@ -10,6 +10,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # The tester holds scan_clk low outside the test modes.
 set_case_analysis 0 [get_ports scan_clk]
+# The chip holds scan_in low outside the test modes, so the chains' first registers see no change.
+set_case_analysis 0 [get_ports scan_in*]
 
 # VARIATION
 set_timing_derate -early 0.95
@@ -23,7 +25,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # SPINE INPUTS
-set spine_inputs [get_ports {rst_n tu_* ctx_* res_taken bist_en bist_sel bist_cmp bist_pattern bist_clear scan_in*}]
+set spine_inputs [get_ports {rst_n tu_* ctx_* res_taken bist_en bist_sel bist_cmp bist_pattern bist_clear}]
 set_input_delay {*}$core -max 700 $spine_inputs
 set_input_delay {*}$core -min 20 $spine_inputs
 

@@ -11,6 +11,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # The tester holds the scan clocks low outside the test modes.
 set_case_analysis 0 [get_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
+# The chip holds scan_in low outside the test modes, so the chains' first registers see no change.
+set_case_analysis 0 [get_ports scan_in*]
 
 # VARIATION
 set_timing_derate -early 0.95
@@ -68,11 +70,8 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
-# SCAN PORTS
-set_input_delay {*}$core -max 530 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# SCAN OUTPUTS
 set_output_delay {*}$core -max 590 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-# Chain data moves only under the scan clocks, so the chain ends are not timed in this mode.
-set_false_path -from [get_ports scan_in*]
+# Nothing samples the scan outputs outside shift, and the top's chains end on registers of both domains.
 set_false_path -to [get_ports scan_out*]

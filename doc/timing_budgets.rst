@@ -91,9 +91,10 @@ Scan ports of the tile
 ~~~~~~~~~~~~~~~~~~~~~~
 
 One tile view serves all four stagger groups, so its scan budgets cover the
-earliest and the latest group. In func the tile's scan ports keep the spine
-budgets against ``core_clk``, which the chain ends meet easily, and the top
-cuts its own scan ports in the functional modes. At the top, ``scan_en`` and ``scan_in`` change
+earliest and the latest group. In func ``scan_in`` is held low by case
+analysis, like the other test controls, and ``scan_out`` keeps the spine
+output budget against ``core_clk``, which the last register of a chain meets
+easily. At the top, ``scan_en`` and ``scan_in`` change
 8.0 to 9.0 ns after a group-0 edge (see below), which a tile of group g sees
 2.5g ns later against its own edge.
 
@@ -191,8 +192,8 @@ Top ports
 
 In shift and capture the functional and register ports keep these budgets
 against ``scan_clk0``, which clocks the top's own core and register domains in
-test. In func and bist the scan ports carry no data, so paths from
-``scan_in`` and to ``scan_out`` are cut there. The minimum of every specified budget is 0, which the specification's
+test. In func and bist ``scan_in`` is held low by case analysis, and paths
+to ``scan_out`` are cut, because nothing samples it outside shift. The minimum of every specified budget is 0, which the specification's
 limits require.
 
 - ``lvlN_ready`` and ``ctx_ready``: the upstream block uses ready to hold or
@@ -206,6 +207,8 @@ limits require.
   need only the port buffer, up to 200 um of wire from the south edge and
   setup. The chip's reset source gets 700 ps, as a spine input does.
 - ``test_mode`` is held by case analysis in every mode.
+- The chip must hold ``scan_in`` low (or at least static) outside the test
+  modes, as the functional files assume.
 
 Scan timing
 -----------
@@ -280,11 +283,10 @@ both domains run on ``scan_clk0`` and nothing crosses.
 Each reset enters its own domain's pipeline and reaches the other domain only
 through these synchronized levels, so no reset crosses.
 
-In the functional modes two more paths show as crossings, and are listed
-with their reasons and not verified. The scan inputs are cut there and so
-count as asynchronous, yet they reach only the tiles' chain inputs, which
-take them while ``scan_en`` is high. The top's own chains end on registers of
-both domains, and nothing samples the scan outputs outside shift.
+In the functional modes one more path shows as a crossing, and is listed
+with its reason and not verified: the top's own chains end on registers of
+both domains, while the scan outputs are timed against ``core_clk``. Nothing
+samples the scan outputs outside shift.
 
 BIST mode
 ---------

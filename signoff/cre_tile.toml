@@ -32,7 +32,7 @@ modes = ["shift", "capture"]
 output_ns = [0.0, 8.300]
 
 [[timing.port]]
-name = ["rst_n", "tu_*", "ctx_*", "res_*", "bist_*", "rd_en_*", "rd_addr*", "buf_release_*", "scan_in*", "scan_out*"]
+name = ["rst_n", "tu_*", "ctx_*", "res_*", "bist_*", "rd_en_*", "rd_addr*", "buf_release_*", "scan_out*"]
 input_ns = [0.020, 0.700]
 output_ns = [0.0, 0.700]
 

@@ -66,15 +66,7 @@ from = ["u_mbist.fail_mask*"]
 to = ["u_reg_bridge.mask_held*"]
 reason = "the failing mask is held still while done is high and is loaded once, on the first register cycle that sees the synchronized done"
 
-# Scan data moves only in shift, so in the functional modes the scan inputs reach no register
-# that takes them and nothing samples the scan outputs.
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["tile*u_tile.scan_in"]
-modes = ["func", "bist"]
-reason = "the tiles' scan inputs are read only while scan_en is high, which the functional modes never have"
-
+# Nothing samples the scan outputs outside shift.
 [[crossing]]
 scheme = "other"
 from = ["*"]
