@@ -4,8 +4,10 @@ Runs
 Every run that we kept is one row below, the tile's and the top's. Timing is at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty on
 ``core_clk``. Until the clock tree is built the clocks are ideal, and hold is
-not repaired, so the hold column is only a first look. Overflow and DRC counts
-come with routing. Cell area includes the scan flops, taps and repair buffers.
+not repaired, so the hold column is only a first look there. Overflow is that
+of global routing, in tracks. DRC counts are the router's own markers and
+those of sign-off's routing check. Cell area includes the scan flops, taps
+and repair buffers.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +63,36 @@ come with routing. Cell area includes the scan flops, taps and repair buffers.
      - 3,428
      - ``tile-place-1.rst``
 
+   * - tile-route-trial
+     - 21c3a45
+     - final database, router markers at the read pins
+     - +44.9
+     - 0
+     - +6.6
+     - 6
+     - 2,048 (router)
+     - 3,531
+     - ``tile-route-1.rst``
+   * - tile-route-0
+     - d39c7f3
+     - final database and views, sign-off hold and port buffer misses
+     - +31.8
+     - 0
+     - +10.6
+     - 6
+     - 1,024 (router), 0 (sign-off)
+     - 3,556
+     - ``tile-route-1.rst``
+   * - tile-route-1
+     - e4ef94c
+     - final database, views and abstract
+     - +45.2
+     - 0
+     - +10.5
+     - 3
+     - 1,024 (router), 0 (sign-off)
+     - 3,562
+     - ``tile-route-1.rst``
    * - top-notch-overlap
      - first top synthesis
      - floorplan and placement trial
