@@ -174,6 +174,7 @@ do-route-tile:
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TILE_REPORTS)/grt_*.rpt $(TILE)/reports/
 	cp $(TILE_RESULTS)/5_route.sdc $(TILE)/routed.sdc
+	$(call export_db,$(TILE_RESULTS)/5_route.odb,EXPORT_DEF=$(TILE)/routed.def)
 	cp $(TILE_RESULTS)/5_route.odb $(TILE)/routed.odb
 
 route-tile: $(TILE)/routed.odb

@@ -387,7 +387,8 @@ def check_top(args, findings):
 
     for sram in srams:
         findings.check(sram["orient"] in SRAM_ORIENTS,
-                       "%s orientation %s turns its pins east" % (sram["name"], sram["orient"]))
+                       "%s orientation %s, pins to face the notch wall (FN or S)"
+                       % (sram["name"], sram["orient"]))
         box = placed_box(sram, boxes)
         gaps = []
         for tile in tiles:
@@ -406,7 +407,7 @@ def check_top(args, findings):
         if same_row:
             gap = min(second[0] for second in same_row) - first[2]
             findings.check(0 <= gap <= CHANNEL_LIMIT,
-                           "channel east of the tile at x %.2f is %.2f um" % (first[0], gap))
+                           "channel east of the tile at (%.2f, %.2f) is %.2f um" % (first[0], first[1], gap))
 
 
 def main():
