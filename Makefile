@@ -15,15 +15,7 @@ STAMP     = $(PYTHON) scripts/stamp.py
 FORCE:
 
 # TILE SOURCES
-TILE_DESIGN = designs/cre_tile.json
-ifneq ($(wildcard $(TILE_DESIGN)),)
-TILE_SOURCES ?= $(shell $(PYTHON) scripts/design_files.py $(TILE_DESIGN))
-else
-TILE_UNITS = clock_gate clock_mux tile_read_port scan_sequencer group_context \
-  level_lanes side_cost context_store rate_accumulator
-TILE_SOURCES ?= rtl/cre_pkg.sv rtl/cre_cost_pkg.sv \
-  $(wildcard $(TILE_UNITS:%=rtl/%.sv)) rtl/cre_tile.sv
-endif
+TILE_SOURCES ?= $(shell $(PYTHON) scripts/design_files.py designs/cre_tile.json)
 TILE_SDC ?= constraints/cre_tile.sdc
 
 # TILE FLOW
@@ -37,8 +29,9 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_NETLIST=$(abspath $(TILE))/synth.v TILE_SDC=$(abspath $(TILE_SDC))
 export_db = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
-.PHONY: equiv-final-tile check-final-tile synth-tile floorplan-tile place-tile repair-tile cts-tile route-tile final-tile views-tile abstract-tile equiv-synth-tile equiv-tile \
-  check-tile check-tile-fault picture-tile ci-tile
+.PHONY: synth-tile floorplan-tile place-tile repair-tile cts-tile route-tile final-tile \
+  views-tile abstract-tile equiv-synth-tile equiv-tile equiv-final-tile check-tile \
+  check-final-tile check-tile-fault picture-tile ci-tile
 
 $(TILE) $(TILE_WORK):
 	mkdir -p $@

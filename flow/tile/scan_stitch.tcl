@@ -43,7 +43,6 @@ if {$length > $limit} {
 }
 
 # STITCH
-set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members {}
