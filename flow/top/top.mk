@@ -77,7 +77,7 @@ $(TOP_TILE_LEF): $(TILE_LEF) flow/common/geometry.tcl flow/top/tile_abstract.py 
 
 # FLOORPLAN
 # Tiles and SRAM pairs, pins, taps and the power grid up to the bump straps.
-$(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v FORCE
+$(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v $(TILE_LEF) FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOW_FILES) $(TILE_LEF) \
 	  flow/top/macros.tcl flow/top/pins.tcl flow/top/tapcell.tcl flow/top/pdn.tcl flow/tile/scan_swap.tcl
 
