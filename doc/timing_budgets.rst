@@ -308,3 +308,17 @@ static and changes only while the clocks are stopped, so paths from it are
 not timed. Timing views of the tile must be written from the flow file
 without its driving cells, which would otherwise be counted into every arc of
 the view.
+
+What has been checked
+---------------------
+
+- The early sign-off check (constraints, exceptions and completeness in every
+  mode and corner, with ideal clocks) passes on the synthesized, placed and
+  routed tile, and on the synthesized and placed top. On the placed top it
+  was run with the routed tile's timing views, so the paths through the tiles
+  and the shift cut at their inputs were judged too.
+- The whole-run timing of the routed tile passes in all three modes at SS, TT
+  and FF, with extracted parasitics and the mean-arrival references.
+- The top has not been through a whole timing run. Its scan window, the
+  stagger cut and the crossing bounds are therefore judged only as
+  constraints, not as slack.
