@@ -288,4 +288,38 @@ ci-dft: repair-tile
 	$(MAKE) --no-print-directory chains-tile chains-fault scan-flush-tile scan-flush-tile-fault \
 	  xprop-tile xprop-top xprop-tile-fault xprop-top-fault
 
-ci: ci-model ci-function ci-tile check-tile-fault ci-top ci-early ci-dft
+# PLACED DESIGN CHECKS
+# Both levels stop on a constraint that matches nothing, an unconstrained
+# endpoint, a macro off the die or a supply pin on no net. The tile is also
+# held to a legal placement after detailed placement.
+SRAM_LIB_VIEW = $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib
+CHECK_TILE_LIBS = $(ASAP7_SLOW_LIBS)
+CHECK_TOP_LIBS  = $(ASAP7_SLOW_LIBS) $(SRAM_LIB_VIEW) $(wildcard $(TILE)/cre_tile_ss.lib)
+check_placed = CHECK_LIBS='$(1)' CHECK_DB=$(2) CHECK_SDC=$(3) $(4) $(PNR) flow/common/check_placed.tcl
+damage_db = DAMAGE=$(1) DAMAGE_DB=$(2) DAMAGE_OUT=$(3) $(PNR) flow/common/damage_db.tcl
+
+.PHONY: check-placed-tile check-placed-top check-placed-fault
+
+check-placed-tile: $(TILE)/repaired.odb
+	$(call check_placed,$(CHECK_TILE_LIBS),$(TILE)/repaired.odb,$(TILE_SDC),CHECK_LEGAL=1)
+
+check-placed-top: $(TOP_BUILD)/placed.odb
+	$(call check_placed,$(CHECK_TOP_LIBS),$(TOP_BUILD)/placed.odb,$(TOP_SDC),)
+
+# The checks must fail on an open supply pin, a macro off the die and a
+# constraint on a pin that does not exist.
+check-placed-fault: $(TILE)/repaired.odb $(TOP_BUILD)/placed.odb
+	mkdir -p $(CI)/damaged
+	$(call damage_db,open_supply,$(TILE)/repaired.odb,$(CI)/damaged/open_supply.odb) > $(CI)/damaged/open_supply.log 2>&1
+	! $(call check_placed,$(CHECK_TILE_LIBS),$(CI)/damaged/open_supply.odb,$(TILE_SDC),) > $(CI)/damaged/open_supply.check 2>&1
+	grep -q 'is on no net' $(CI)/damaged/open_supply.check
+	$(call damage_db,macro_outside,$(TOP_BUILD)/placed.odb,$(CI)/damaged/macro_outside.odb) > $(CI)/damaged/macro_outside.log 2>&1
+	! $(call check_placed,$(CHECK_TOP_LIBS),$(CI)/damaged/macro_outside.odb,$(TOP_SDC),) > $(CI)/damaged/macro_outside.check 2>&1
+	grep -q 'lies outside the die' $(CI)/damaged/macro_outside.check
+	cp $(TILE_SDC) $(CI)/damaged/unmatched.sdc
+	echo 'set_false_path -from [get_pins no_such_cell/CLK]' >> $(CI)/damaged/unmatched.sdc
+	! $(call check_placed,$(CHECK_TILE_LIBS),$(TILE)/repaired.odb,$(CI)/damaged/unmatched.sdc,) > $(CI)/damaged/unmatched.check 2>&1
+	grep -q 'matches nothing' $(CI)/damaged/unmatched.check
+
+ci: ci-model ci-function ci-tile check-tile-fault ci-top check-placed-tile check-placed-top \
+  check-placed-fault ci-early ci-dft
