@@ -71,9 +71,11 @@ Results
 - The floorplan check passed on ``final.def`` (23 checks), and the final
   netlist was proved equal to the RTL with scan held off.
 - Every item of sign-off's placement, macros, grid, routing, antenna, slack,
-  corners, parasitics, clocks, electrical, sdc, constrained and exceptions
-  checks passed. Their only misses are pending rows that no longer cover a
-  failure.
+  corners, parasitics, clocks, electrical, sdc, constrained, exceptions, drc,
+  lvs, equiv, rtl, structure, power and ir checks passed. Their only misses
+  are pending rows that no longer cover a failure.
+- Sign-off power on the workload is 4.54 mW, of which 0.83 mW is clock, and
+  the static drop is 0.24% (1.67 mV) against the tile's share of 0.5%.
 - Sign-off takes the core as a box (11,638 um2), so its utilization figure
   does not measure the L. The L's own figure comes from the floorplan check.
 
@@ -110,6 +112,12 @@ margin that the flow holds, and the flow's SDC should carry the same budget.
 Not checked
 -----------
 
-- DRC and LVS of the GDS, power, IR drop and the function group of sign-off
-  were not run on this layout.
+- The function group of sign-off (testbench, gate simulation, coverage,
+  mutants) and its crossings, frozen, lock and project checks were not run
+  on this layout.
+- Sign-off's DRC ran on 36 of the die's 130 windows, as it draws them, and
+  ASAP7 has no LVS deck: the GDS's wiring was traced to the cells' pins.
+- The equivalence and RTL checks compare with ``scan_en`` at 0 and leave the
+  scan outputs out. The RTL check rests on random cycles for 35 of 12,025
+  points, in ``rate_accumulator``.
 - The router's own count stays at 1,024 markers, all at the read pins.
