@@ -72,12 +72,19 @@ $(TOP_TECH_LEF): $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef | $(TOP_WORK)/views
 	  -e 's/^#END OVERLAP/END OVERLAP/' $< > $@
 	grep -q '^LAYER OVERLAP' $@
 
-$(TOP_TILE_LEF): $(TILE_LEF) flow/common/geometry.tcl flow/top/tile_abstract.py | $(TOP_WORK)/views
+# The top only reads the tile abstract. Make would still walk an order-only
+# prerequisite down to the tile's synthesis and rebuild it from the working
+# tree, so the abstract is named only while it is missing (a clean clone).
+# Its content is in the floorplan key, and the copy follows that key.
+TILE_LEF_MISSING = $(if $(wildcard $(TILE_LEF)),,$(TILE_LEF))
+
+$(TOP_TILE_LEF): $(TOP_BUILD)/floorplan.key flow/common/geometry.tcl flow/top/tile_abstract.py \
+  | $(TOP_WORK)/views $(TILE_LEF_MISSING)
 	$(PYTHON) flow/top/tile_abstract.py $(TILE_LEF) flow/common/geometry.tcl $@
 
 # FLOORPLAN
 # Tiles and SRAM pairs, pins, taps and the power grid up to the bump straps.
-$(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v $(TILE_LEF) FORCE
+$(TOP_BUILD)/floorplan.key: $(TOP_BUILD)/synth.v FORCE | $(TILE_LEF_MISSING)
 	@$(STAMP) $@ $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOW_FILES) $(TILE_LEF) \
 	  flow/top/macros.tcl flow/top/pins.tcl flow/top/tapcell.tcl flow/top/pdn.tcl flow/tile/scan_swap.tcl
 
