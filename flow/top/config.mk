@@ -19,8 +19,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_LIB
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/timing.tcl
 
 # FLOORPLAN
-export DIE_AREA  = 0 0 450 300
-export CORE_AREA = 1.08 1.08 448.92 298.92
+export DIE_AREA  = 0 0 400 300
+export CORE_AREA = 1.08 1.08 398.92 298.92
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/../tile/scan_swap.tcl

@@ -2,16 +2,18 @@ uplevel #0 [list source $::env(COMMON_FLOW_DIR)/geometry.tcl]
 
 # DIE
 # Whole 50 um bump pitches.
-set ::die_width  450.0
+set ::die_width  400.0
 set ::die_height 300.0
 
 # TILE GRID
 # Tile origins sit on a 0.432 um grid, the least common multiple of the site
-# and the M3 and M5 pitches, so tile pins land on the top's tracks. The south
+# and the M3 and M5 pitches, so tile pins land on the top's tracks. A pitch of
+# 222 grid steps leaves 9.882 um channels, and the 373.734 um row stands
+# 12.960 um from the west edge and 13.306 um from the east edge. The south
 # row is mirrored, and its origin is 0.006 um off the 0.048 um M4 grid so that
 # the flipped SRAM pins are on M4 tracks too.
-set ::tile_x0      19.872
-set ::tile_pitch_x 104.976
+set ::tile_x0      12.96
+set ::tile_pitch_x 95.904
 set ::south_row_y  4.998
 set ::north_row_y  170.64
 set ::spine_y      [expr {($::south_row_y + $::tile_height + $::north_row_y) / 2.0}]

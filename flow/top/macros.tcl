@@ -70,9 +70,9 @@ foreach sram $srams {
 }
 
 # WRITE BUS REGISTERS
-# The write bus of a row enters four notch channels spread over 315 um. Its
+# The write bus of a row enters four notch channels spread over 288 um. Its
 # registers are held in a 50 um wide box at the middle of that span, so that
-# no SRAM is more than about 180 um of wire from them.
+# no notch channel is more than 144 um along the spine from them.
 set dbu [$block getDbUnitsPerMicron]
 set spine_bottom [expr {$::south_row_y + $::tile_height}]
 set middle [expr {$::tile_x0 + 1.5 * $::tile_pitch_x + ($::sram_width + $::notch_width) / 2}]
