@@ -43,13 +43,13 @@ set scan [at_mean_arrival scan_clk0]
 
 # SCAN CONTROL AND CHAINS
 # test_mode and scan_en stay free in this file, so that hold is repaired on gated registers in every mode.
+# test_mode keeps the scan_en window rather than a false path, because the SRAM clock gates' enables
+# have no other driver and would be left unconstrained.
 set scan_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$scan -max 9000 $scan_inputs
 set_input_delay {*}$scan -min 8000 $scan_inputs
 set_output_delay {*}$scan -max 500 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
-# test_mode is static and changes only while the clocks are stopped.
-set_false_path -from [get_ports test_mode]
 
 # LEVEL INPUTS
 set level_inputs [get_ports {lvl0_valid lvl0_data* lvl0_info* lvl1_valid lvl1_data* lvl1_info*}]
