@@ -238,9 +238,12 @@ Scan and staggered shift
 - The shift SDC states the stagger as source latency of 0, 2.5, 5.0 and 7.5 ns
   on ``scan_clk0`` to ``scan_clk3``, so transfers between groups show as hold
   paths at every group boundary. In capture the clocks are in phase.
-- The four scan clock ports may differ by at most 50 ps in capture. This skew
-  is added to the 8 ps of hold uncertainty between different scan clocks in
-  the capture SDC, and is a requirement on the chip's scan clock paths.
+- The four scan clock ports may differ by at most 50 ps, apart from the
+  stagger. This skew is added to the 8 ps of hold uncertainty (and to the
+  300 ps of setup uncertainty) between different scan clocks in the shift,
+  capture and flow SDC, and is a requirement on the chip's scan clock paths.
+- ``scan_in`` is held low in function and BIST, so that it is no crossing
+  into the core domain.
 - Chains never cross a group: eight in each tile and eight at the top, ordered
   by placement, at most 700 flops each. A chain or registered test signal that
   does cross a group gets a lockup latch (``DLLx1``), only between adjacent
