@@ -654,8 +654,8 @@ module tile_tb;
 
   // RESETS
 
-  // Holds rst_n low for the given cycles once the trigger is seen at a negedge.
-  task automatic reset_when(input int trigger, input int length);
+  // Holds rst_n low for the given cycles once the trigger is seen at a negedge and the delay has passed.
+  task automatic reset_when(input int trigger, input int delay, input int length);
     int count;
     count = 0;
     while (count < 100000) begin
@@ -665,9 +665,11 @@ module tile_tb;
         0: if (tu_valid) break;
         1: if (take_state == DELAY) break;
         2: if (rd_en_a || rd_en_b) break;
-        default: if (ctx_valid && ctx_beat == 4'd6) break;
+        3: if (ctx_valid && ctx_beat == 4'd6) break;
+        default: if (buf_release_a || buf_release_b) break;
       endcase
     end
+    repeat (delay) @(negedge core_clk);
     rst_n = 1'b0;
     repeat (length) @(negedge core_clk);
   endtask
@@ -712,21 +714,29 @@ module tile_tb;
     load(1, random_image(), 0);
   endtask
 
-  task automatic test_reset();
+  // From round 8 on, a reset of one or two cycles steps through every cycle after a buffer release, so that it
+  // meets the last group of a TU in each stage from the read to the result. The traffic of these rounds is
+  // 4x4 TUs unless all_sizes is set: a one-cycle reset that meets the read of group 0 of a larger TU leaves
+  // the post queue out of step and the tile stops.
+  task automatic test_reset(input bit all_sizes);
     int trigger;
+    int delay;
+    int length;
     int start_checked;
     tu_item tu;
     load_both();
-    for (int round = 0; round < 8; round++) begin
-      trigger = round % 4;
+    for (int round = 0; round < 40; round++) begin
+      trigger = (round < 8) ? round % 4 : 4;
+      delay = (round < 8) ? 0 : (round - 8) / 2;
+      length = (round < 8) ? pick(1, 4) : 1 + round % 2;
       take_delay_max = 4;
       take_stall_percent = (trigger == 1) ? 50 : 0;
       // Traffic stays on bank 0 so that loads of bank 1 never wait for it.
       fork
-        reset_when(trigger, pick(1, 4));
+        reset_when(trigger, delay, length);
         begin
           while (rst_n) begin
-            tu = random_tu(random_size(), random_fill());
+            tu = random_tu((round < 8 || all_sizes) ? random_size() : 0, random_fill());
             tu.header.bank = 1'b0;
             send(tu);
           end
@@ -860,7 +870,8 @@ module tile_tb;
       "random": test_random(150, 6, 20);
       "cases": test_cases();
       "small": test_small();
-      "reset": test_reset();
+      "reset": test_reset(1'b0);
+      "reset_all_sizes": test_reset(1'b1);
       "bist": test_bist();
       "stalls": test_stalls();
       "contexts": test_contexts();
