@@ -132,8 +132,9 @@ $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repair.key
 repair-top: $(TOP_BUILD)/repaired.odb
 
 # CLOCK TREE
+# The hook reads the SDC again after the tree, so the SDC is in the key.
 $(TOP_BUILD)/cts.key: $(TOP_BUILD)/repaired.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/repaired.odb $(TOP_FLOW_FILES) flow/top/cts_post.tcl
+	@$(STAMP) $@ $(TOP_BUILD)/repaired.odb $(TOP_SDC) $(TOP_FLOW_FILES) flow/top/cts_post.tcl
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
 	mkdir -p $(TOP_RESULTS)
