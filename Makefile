@@ -31,7 +31,7 @@ export_db = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 
 
 .PHONY: synth-tile floorplan-tile place-tile repair-tile cts-tile route-tile final-tile \
   views-tile abstract-tile equiv-synth-tile equiv-tile equiv-final-tile check-tile \
-  check-final-tile check-tile-fault picture-tile ci-tile
+  check-final-tile check-tile-fault picture-tile picture-final-tile ci-tile
 
 $(TILE) $(TILE_WORK):
 	mkdir -p $@
@@ -246,6 +246,12 @@ check-tile: $(TILE)/repaired.odb
 picture-tile: $(TILE)/repaired.odb
 	PICTURE_LEFS='$(ASAP7_LEFS)' PICTURE_DEF=$(TILE)/repaired.def PICTURE_PNG=$(TILE)/tile.png PICTURE_WIDTH=400 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(TILE)/picture.log 2>&1
+
+# The routed picture is cut to 64 colours, to keep the copy in runs/ small.
+picture-final-tile: $(TILE)/final.def
+	PICTURE_LEFS='$(ASAP7_LEFS)' PICTURE_DEF=$(TILE)/final.def PICTURE_PNG=$(TILE)/tile_final.png PICTURE_WIDTH=400 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(TILE)/picture_final.log 2>&1
+	convert $(TILE)/tile_final.png -colors 64 PNG8:$(TILE)/tile_final.png
 
 check-final-tile: $(TILE)/final.def
 	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE)/final.def \
