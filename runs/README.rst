@@ -123,6 +123,16 @@ and repair buffers.
      - not routed
      - 2,112 before the tree
      - ``top-place.rst``
+   * - top-resize
+     - 679f15f
+     - clock tree and repair, 400 x 300 um die
+     - +5.0
+     - 0
+     - +0.3
+     - not routed
+     - not routed
+     - 3,269 after the tree
+     - ``top-resize.rst``
 
 A tile run is repeated from a clean export of its commit with
 ``make ci-tile check-tile-fault picture-tile``.

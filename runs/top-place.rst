@@ -29,13 +29,12 @@ At commit 9a1e22d ``cre_top`` and ``rtl/clock_mux.sv`` disagreed on the
 mux's port names, so a mux with the ports that ``cre_top`` used stood in for
 runs 1 and 2. Run 3 used the committed sources alone.
 
-.. image:: top-place.png
-
-Run 3 after placement repair. The level inputs and dispatchers sit in the
+After placement repair in run 3 the level inputs and dispatchers sat in the
 west strip by the ``lvl0`` and ``lvl1`` pins, the buffer slices along the
 spine by each tile's spine pins, and the arbiter and context loader at the
 east end of the spine by the ``rate`` and ``ctx`` pins. The east strip stayed
-nearly empty, and the notch channels hold no cells.
+nearly empty, and the notch channels held no cells. The picture of this run
+was replaced by that of the 400 um die in the resize record.
 
 Results
 -------
