@@ -21,11 +21,15 @@ module top_tb;
   longint cycle;
   longint reg_cycle;
 
+  // The core clock is held low while core_clock_stopped is set, as in scan test.
+  bit core_clock_stopped;
+
   initial begin
     period_ns = 1.176;
     void'($value$plusargs("period_ns=%f", period_ns));
+    core_clock_stopped = 1'b0;
     core_clk = 1'b0;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever #(period_ns / 2.0) core_clk = ~core_clk & !core_clock_stopped;
   end
 
   // The register clock starts off the core's edges, since the two are asynchronous.
@@ -143,6 +147,7 @@ module top_tb;
   bit expect_context;
   int reset_epoch;
   int file_expected [int];                   // by tag, for the vector files
+  longint result_cycle [int];                // by tag, the cycle in which its result became valid
   longint result_cycles [$];
   int result_coefficients [$];
   int latencies [$];
@@ -257,6 +262,7 @@ module top_tb;
         if (rate_data[31:0] != tu.rate)
           fail($sformatf("tag %h size %0d: rate %0d, expected %0d", rate_data[47:32], tu.size(), rate_data[31:0], tu.rate));
         tu.latency = rate_valid_since - tu.done_cycle;
+        result_cycle[tag] = rate_valid_since;
         if (tu.coefficients() == 16)
           latencies.push_back(int'(tu.latency));
         result_cycles.push_back(cycle);
@@ -752,6 +758,26 @@ module top_tb;
         if (latencies[n] > LATENCY_LIMIT)
           fail($sformatf("input %0d: 4x4 TU behind a 32x32 TU took %0d cycles", port, latencies[n]));
     end
+
+    // With no tile idle, a 4x4 TU goes to the tile with the fewest groups left. Three 32x32 TUs and a 16x16 TU
+    // fill the four tiles of a row, so the 4x4 TU waits only for the 16x16 one and returns before the second
+    // and third 32x32 TUs, which need at least 1024/LANES cycles each.
+    for (int port = 0; port < 2; port++) begin
+      tu_item row [$];
+      for (int n = 0; n < 4; n++) begin
+        tu = random_tu((n < 3) ? 3 : 2, DENSE);
+        tu.make_beats(1'b1, 1'b0);
+        row.push_back(tu);
+        send(port, tu);
+      end
+      tu = random_tu(0, DENSE);
+      send(port, tu);
+      wait_drained(4000);
+      for (int n = 1; n < 3; n++)
+        if (result_cycle[int'(tu.header.tag)] > result_cycle[int'(row[n].header.tag)])
+          fail($sformatf("input %0d: 4x4 TU %h returned after the 32x32 TU %h, not from the tile with the fewest groups left",
+                         port, tu.header.tag, row[n].header.tag));
+    end
   endtask
 
   task automatic test_small();
@@ -929,6 +955,34 @@ module top_tb;
       $display("case %s: %0d TUs, %0d results", case_names[c], case_tus.size(), checked - start_checked);
     end
     check_error_register("after the vector files");
+    last_position_sweep();
+  endtask
+
+  // Every place in the group for the last position, in 4x4 and 8x8 TUs. Each place goes eight times in a row
+  // to each input, so that it reaches every tile of the row.
+  task automatic last_position_sweep();
+    tu_item tu;
+    int x;
+    int y;
+    int last;
+    load_both();
+    for (int log2_size = 0; log2_size < 2; log2_size++)
+      for (int place = 0; place < 16; place++)
+        for (int repeat_count = 0; repeat_count < 8; repeat_count++)
+          for (int port = 0; port < 2; port++) begin
+            tu = random_tu(log2_size, ZERO);
+            last = 16 * pick(0, (1 << (2 * log2_size)) - 1) + place;
+            for (int n = 0; n <= last; n++) begin
+              cre_ref_pkg::scan_position(log2_size, effective_scan(tu.header), n, x, y);
+              if (n == last || chance(40))
+                tu.levels[32 * y + x] = random_level(chance(80) ? MIXED : LARGE);
+              if (n == last && tu.levels[32 * y + x] == 0)
+                tu.levels[32 * y + x] = 1;
+            end
+            tu.make_beats(chance(30), chance(50));
+            send(port, tu);
+          end
+    wait_drained(20000);
   endtask
 
   task automatic test_malformed();
@@ -1188,6 +1242,37 @@ module top_tb;
     // The start write cut by a reset may or may not have taken effect, so any run it began is let finish
     poll_status(0, 1'b0, 400, word);
     expect_bits(ADDR_BIST_STATUS, 32'h1D, 32'h10, "BIST_STATUS after register resets");
+
+    // A core reset in test mode, with the core clock stopped, must still clear every tile, because the scan
+    // clocks run the top and the tiles then. No result from before it may appear afterwards.
+    for (int n = 0; n < 8; n++)
+      send(n % 2, random_tu(n < 4 ? 3 : 1, DENSE));
+    wait_inputs(0);
+    while (sending[0] || sending[1])
+      @(negedge core_clk);
+    repeat (40) @(negedge core_clk);
+    if (outstanding.size() == 0)
+      fail("no TU in flight when test mode starts");
+    core_clock_stopped = 1'b1;
+    @(negedge scan_clk[0]);
+    test_mode = 1'b1;
+    @(negedge scan_clk[0]);
+    core_rst_n = 1'b0;
+    repeat (2) @(negedge scan_clk[0]);
+    if (lvl_ready[0] || lvl_ready[1] || ctx_ready || rate_valid)
+      fail($sformatf("during a core reset in test mode lvl0_ready %b lvl1_ready %b ctx_ready %b rate_valid %b",
+                     lvl_ready[0], lvl_ready[1], ctx_ready, rate_valid));
+    repeat (6) @(negedge scan_clk[0]);
+    core_rst_n = 1'b1;
+    repeat (8) @(negedge scan_clk[0]);
+    test_mode = 1'b0;
+    clear_core_state();
+    @(negedge scan_clk[0]);
+    core_clock_stopped = 1'b0;
+    repeat (20) @(negedge core_clk);
+    load_both();
+    keep_traffic(16);
+    wait_drained(20000);
 
     // Short core resets in 4x4 streams, where some tile releases a buffer in almost every cycle
     for (int round = 0; round < 32; round++) begin
