@@ -133,6 +133,16 @@ and repair buffers.
      - not routed
      - 3,269 after the tree
      - ``top-resize.rst``
+   * - top-resize-views
+     - 679f15f
+     - clock tree and repair, 400 x 300 um die, narrow tile views
+     - -33.3
+     - -105.9
+     - +0.8
+     - not routed
+     - not routed
+     - 3,421 after the tree
+     - ``top-resize.rst``
 
 A tile run is repeated from a clean export of its commit with
 ``make ci-tile check-tile-fault picture-tile``.

@@ -114,17 +114,63 @@ against 585 ps), which more than pays for 8 ps more of buffering on
 path of the first 450 um runs, is the worst ``core_clk`` path when
 legalized, at +51.8 ps.
 
+With the narrow tile's views
+----------------------------
+
+While these runs went on, the tile got its own abstract and timing views
+from its routed 86 um database. We repeated the 400 um run on copies of both,
+with the same constraints. Synthesis then gave 8,794 cells.
+
+.. list-table:: Slow corner, WNS / TNS / worst hold in ps, narrow tile views
+   :header-rows: 1
+
+   * - step
+     - all paths
+     - ``core_clk`` only
+   * - global placement (overflow 0.0975)
+     - +51.7 / 0 / +21.7
+     - +67.0
+   * - legalized
+     - +54.2 / 0 / +21.0
+     - +71.6
+   * - after placement repair (23,951 cells)
+     - +87.6 / 0 / +27.0
+     - +123.9
+   * - after clock tree and repair (26,157 cells)
+     - -33.3 / -105.9 / +0.8
+     - +8.1
+
+The -59 ps target at global placement holds, and ``core_clk`` stays
+positive through the clock tree. Four ``scan_en`` paths to the tiles of
+stagger groups 1 to 3 miss after the tree, the worst by 33.3 ps::
+
+  611.49 ^ row[1].u_dispatcher.bus_data[113]$_DFF_P_/CLK  (budget reference)
+  9829.87 ^ tile[3].u_tile/scan_en                        (218 ps of buffers)
+  10164.86 ^ tile[3].u_tile/scan_clk
+  -33.33   slack (VIOLATED)
+
+The buffers run straight from the pin at x 190 um up the clock channel and
+along the spine to the tile pin, about 350 um, so the wire has little left
+to gain. The cost is in the budget. The 9,000 ps input delay counts from the
+top's mean register arrival (611 ps, balanced with the tiles' own insertion
+delay on ``core_clk``), while the tiles' ``scan_clk`` pins are reached at 165
+to 233 ps. The clock tree stage inserted 1,934 hold
+buffers (155.7 um2, 5.0% of the top's cell area), 504 of their endpoints on
+``beat_data``.
+
 Open
 ----
 
-- Hold buffers doubled to 1,566 (124.8 um2, 4.2% of the top's cell area,
-  against the budget of 8%). They sit on 551 endpoints, 480 of them
+- Hold buffers grew from 751 to 1,566 on the same views (124.8 um2, 4.2% of
+  the top's cell area, against the budget of 8%) and to 1,934 with the
+  narrow tile's views. The 1,566 sit on 551 endpoints, 480 of them
   ``beat_data`` registers and 63 ``bc_data`` registers. In the path we read,
   a level input register is clocked 107 ps after the register that sets the
   port budget, and the minimum input delay of 0 counts from that register.
   We did not find why the spread grew.
-- SLVT cells were 36.0% of the top's cells after placement repair and 32.9%
-  after the clock tree, against the limit of 35%.
+- On the old views, SLVT cells were 36.0% of the top's cells after
+  placement repair and 32.9% after the clock tree, against the limit of 35%.
+  With the narrow tile's views they were 6.0% and 3.5%.
 - The flow constraints of commit 7e3710d time ``test_mode`` instead of
   cutting it. On this floorplan that adds two clock gating checks at the
   top's clock muxes (``_14900_`` and ``_14918_``), which fail by 4,383 ps at
@@ -133,9 +179,14 @@ Open
   hold of -0.2 ps. The figures above use the constraints before that change.
   With it the placed-design check no longer reports the 16 SRAM clock-gate
   enables as unconstrained.
-- Both runs read the same tile timing views, so the paths into and out of
-  the tiles are estimates for the narrow tile until it has views of its own.
-  SRAM figures rest on a typical-only view and are estimates too.
+- The ``scan_en`` budget into the tiles misses by 33.3 ps with the narrow
+  tile's views. Counting it from the tiles' ``scan_clk`` pins, or balancing
+  the scan clock branches to the tiles with the top's registers, would close
+  it. Neither was tried, because the first is a constraint change and the
+  second changes the clock structure.
+- The narrow tile's views were taken from its build folder rather than
+  from a committed release of the tile, and SRAM figures rest on a
+  typical-only view, so every figure here is an estimate.
 - Hold was repaired at the slow corner only. Routing, the fast corner, the
   test modes, the power grid drop on the new bump array and global-route
   overflow were not run.
