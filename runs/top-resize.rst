@@ -152,9 +152,11 @@ stagger groups 1 to 3 miss after the tree, the worst by 33.3 ps::
 The buffers run straight from the pin at x 190 um up the clock channel and
 along the spine to the tile pin, about 350 um, so the wire has little left
 to gain. The cost is in the budget. The 9,000 ps input delay counts from the
-top's mean register arrival (611 ps, balanced with the tiles' own insertion
-delay on ``core_clk``), while the tiles' ``scan_clk`` pins are reached at 165
-to 233 ps. The clock tree stage inserted 1,934 hold
+mean arrival of the top's registers on ``scan_clk0`` (611 ps, behind the
+clock mux and the core tree), while the tiles' ``scan_clk`` pins are reached
+at 165 to 233 ps. ``scan_clk1`` to ``scan_clk3`` drive only two tile pins
+each, so their trees are short, and nothing balances them with the top's
+registers. The clock tree stage inserted 1,934 hold
 buffers (155.7 um2, 5.0% of the top's cell area), 504 of their endpoints on
 ``beat_data``.
 
