@@ -43,13 +43,21 @@ set scan [at_mean_arrival scan_clk0]
 
 # SCAN CONTROL AND CHAINS
 # test_mode and scan_en stay free in this file, so that hold is repaired on gated registers in every mode.
-# test_mode keeps the scan_en window rather than a false path, because the SRAM clock gates' enables
-# have no other driver and would be left unconstrained.
-set scan_inputs [get_ports {test_mode scan_en scan_in*}]
+set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$scan -max 9000 $scan_inputs
 set_input_delay {*}$scan -min 8000 $scan_inputs
 set_output_delay {*}$scan -max 500 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
+
+# TEST MODE
+# test_mode is static and changes only with the clocks stopped. It is timed against the scan clocks
+# with a short budget, so that the SRAM clock gates' enables, which it alone drives, have a bound
+# and the gating checks at the clock muxes see it settle within the high phase.
+set_input_delay {*}$scan -max 2000 [get_ports test_mode]
+set_input_delay {*}$scan -min 0 [get_ports test_mode]
+# Against the functional clocks the same gating checks would fail by several periods, although the
+# signal never changes while they run.
+set_false_path -from [get_ports test_mode] -to [get_clocks {core_clk reg_clk}]
 
 # LEVEL INPUTS
 set level_inputs [get_ports {lvl0_valid lvl0_data* lvl0_info* lvl1_valid lvl1_data* lvl1_info*}]
