@@ -15,11 +15,15 @@ module tile_tb;
   logic rst_n;
   longint cycle;
 
+  // The core clock is held low while core_clock_stopped is set, as in scan test.
+  bit core_clock_stopped;
+
   initial begin
     period_ns = 1.176;
     void'($value$plusargs("period_ns=%f", period_ns));
+    core_clock_stopped = 1'b0;
     core_clk = 1'b0;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever #(period_ns / 2.0) core_clk = ~core_clk & !core_clock_stopped;
   end
 
   initial begin
@@ -203,18 +207,22 @@ module tile_tb;
 
   // PORT MONITOR
 
+  function automatic void forget_posts();
+    reset_epoch++;
+    actions.delete();
+    posts = 0;
+    releases = 0;
+    expected.delete();
+    for (int b = 0; b < 2; b++) begin
+      owned[b] = 1'b0;
+      post_empty[b] = 1'b0;
+      bank_users[b] = 0;
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      reset_epoch++;
-      actions.delete();
-      posts = 0;
-      releases = 0;
-      expected.delete();
-      for (int b = 0; b < 2; b++) begin
-        owned[b] = 1'b0;
-        post_empty[b] = 1'b0;
-        bank_users[b] = 0;
-      end
+      forget_posts();
     end else if (rst_n_before && !bist_en) begin
       if (rd_en_a && (!owned[0] || post_empty[0]))
         fail($sformatf("read of buffer A (address %0d) while the tile does not hold a TU in it", rd_addr));
@@ -762,6 +770,34 @@ module tile_tb;
       if (checked < start_checked + 7)
         fail("traffic after the reset did not complete");
     end
+
+    // A reset in test mode, with the core clock stopped, must still clear the tile, because scan_clk runs it
+    // then. No result or release from before it may appear afterwards.
+    send(random_tu(3, DENSE));
+    send(random_tu(2, DENSE));
+    wait_driver();
+    repeat (60) @(negedge core_clk);
+    core_clock_stopped = 1'b1;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    @(negedge scan_clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge scan_clk);
+    if (res_valid || buf_release_a || buf_release_b || rd_en_a || rd_en_b)
+      fail("tile outputs active during a reset in test mode");
+    rst_n = 1'b1;
+    repeat (2) @(negedge scan_clk);
+    test_mode = 1'b0;
+    forget_posts();
+    take_state = WAIT_VALID;
+    take_next = 1'b0;
+    @(negedge scan_clk);
+    core_clock_stopped = 1'b0;
+    repeat (4) @(negedge core_clk);
+    load_both();
+    for (int n = 0; n < 6; n++)
+      send(random_tu(random_size(), random_fill()));
+    wait_drained(20000);
   endtask
 
   // BIST COMPARE
