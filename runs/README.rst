@@ -93,6 +93,26 @@ and repair buffers.
      - 1,024 (router), 0 (sign-off)
      - 3,562
      - ``tile-route-1.rst``
+   * - tile-resize-trial
+     - 27bc360, 86.400 um wide
+     - final database, routed area 58.2% of the rows
+     - +29.4
+     - 0
+     - +9.5
+     - 1
+     - 1,024 (router)
+     - 3,583
+     - ``tile-resize.rst``
+   * - tile-resize
+     - 27bc360
+     - final database, views and abstract, 86.022 um wide
+     - +33.4
+     - 0
+     - +9.5
+     - 3
+     - 1,024 (router), 0 (sign-off)
+     - 3,549
+     - ``tile-resize.rst``
    * - top-notch-overlap
      - first top synthesis
      - floorplan and placement trial
