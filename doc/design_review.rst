@@ -4,6 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. A second review of the plan added cases S1 to S6.
+When the trial synthesis narrowed the tile and the die, the change was
+reviewed the same way (F1 to F4).
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Runs are named as ``level:run`` (for example ``top:contexts`` is the top
@@ -184,3 +186,35 @@ testbench's ``+test=contexts`` run).
      - medium
      - ``LANES`` is 3 or 4.
      - trial synthesis; ``top:workload``
+   * - F1
+     - The narrowed tile was sized from 49.3% of the old L's rows, but on the
+       L's outline the stated areas give 45.9% and 47.7%, and 54.1% and 56.2%
+       on the new L. The measure behind the 58% was not stated.
+     - medium
+     - Utilization is cells and taps over the area of the L's rows (0.54 um
+       inside the outline), in the specification and in the floorplan check.
+       By that measure the routed tile is at 58.1%.
+     - floorplan check on the placed and routed tile (run tile-resize)
+   * - F2
+     - With 13 um strips and the top's logic left free, the level inputs can
+       land at the west end of the spine and the dispatchers in its middle.
+       A cut between them then carries about 1,350 nets against about 1,240
+       free tracks.
+     - medium
+     - The strips are stated as placement regions. Global-route overflow of
+       the spine is judged at the top's first routing.
+     - top global routing (not run yet)
+   * - F3
+     - A tile pitch of 96.022 um puts tiles 1 to 3 off the M5 track and site
+       grids, so their spine pins miss the top's tracks, and a mirrored row
+       shifts its M4 read pins by 0.018 um.
+     - low
+     - Tile origins on the 0.432 um grid (pitch 95.904 um, 9.882 um
+       channels), and the mirrored row's origin chosen for the M4 grid.
+     - top floorplan check; top routing (not run yet)
+   * - F4
+     - The specification still gave the 95 um tile, the 450 um die and the
+       20 um strips.
+     - low
+     - The floorplan section is rewritten from the figures in use.
+     - this document

@@ -273,12 +273,19 @@ Tile
 ~~~~
 
 Cell area is sized at 0.3645 um2 a scan flop (``SDFHx1``) and 0.10 um2 for
-every other cell, plus 16% for taps, clock tree and repair. For 4,000 flops
-and 22,000 other cells that is 1,458 + 2,200 = 3,658 um2, or 4,243 um2 with
-the 16%, which needs 7,316 um2 of core at 58% utilization. The tile is an L: a
-95 x 125 um box with a 45 x 98 um notch at its spine-side west corner, 11,875 -
-4,410 = 7,465 um2, so the planned netlist fills 56.8% of it. The tile is resized
-after each synthesis that moves these figures by more than a few per cent.
+every other cell, plus 16% for taps, clock tree and repair. The plan's 4,000
+flops and 22,000 other cells give 1,458 + 2,200 = 3,658 um2, or 4,243 um2 with
+the 16%, which a 95 x 125 um L with a 45 x 98 um notch (7,465 um2) held at
+56.8%.
+
+The trial netlist came out smaller: 20,925 cells with 3,988 flops, and
+3,562 um2 of cells once routed with its clock tree and hold buffers, which
+filled only 49.3% of that L's rows. The tile was therefore narrowed after the
+trial synthesis. It is now an L of 86.022 x 125.01 um (1,593 sites by 463
+rows) with a 45.036 x 98.01 um notch at its spine-side west corner. Its rows,
+0.54 um inside the outline, cover 84.942 x 123.93 - 45.036 x 98.01 =
+6,113 um2, and the routed tile uses 3,549 um2 of them, 58.1%. Utilization here
+counts cells and taps, not fill, over the area of the L's rows.
 
 The SRAM pair stands in the notch, stacked (2 x 46.8 = 93.6 um of the 98 um),
 mirrored so that the pin edges face the notch wall, which leaves an
@@ -293,11 +300,15 @@ M6 straps.
 Top
 ~~~
 
-The die is 450 x 300 um (multiples of 50 um, to match the bumps). The tiles
-stand in two rows of four, 4 x 95 + 3 x 10 = 410 um wide with 10 um channels,
-between a 20 um west strip (level inputs and dispatchers) and a 20 um east
-strip (arbiter and context loader). The south row is mirrored about the spine.
-Two rows of 125 um and a 40 um spine take 290 um of the 300.
+The die is 400 x 300 um (multiples of 50 um, to match the bumps). The tiles
+stand in two rows of four at a pitch of 95.904 um (a multiple of 0.432 um, so
+that every tile lies on the site and M5 track grids), which leaves 9.882 um
+channels and a row of 373.7 um. The west strip (level inputs and dispatchers)
+is 12.96 um and the east strip (arbiter and context loader) 13.31 um. Both
+strips are placement regions, like the spine. The south row is mirrored about
+the spine. Two rows of 125 um and a 40.6 um spine take 290.6 um of the 300.
+The 450 um die of the first floorplan lost one bump column when the tile was
+narrowed.
 
 The spine is the top's placement region, and its width is set by its wiring:
 two write buses of about 300 nets to the last notch, eight result buses of
