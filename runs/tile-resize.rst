@@ -138,7 +138,9 @@ Misses and open points
 - The flow's worst hold at the final database is +9.5 ps, under its own
   10 ps margin. Sign-off at FF reads +10.5 ps.
 - The router's 1,024 markers at the read pins are those of tile-route-1.
-- Sign-off ran only its timing and layout groups. Its function group
-  (testbench, gate simulation, coverage, mutants) and its equivalence, RTL,
-  structure, crossings, DRC, LVS, levels and record checks were not run on
-  this layout.
+- Sign-off's DRC ran on 36 of the die's 117 windows, as it draws them, and
+  passed. ASAP7 has no LVS deck, so the LVS check traced the GDS's wiring to
+  the cells' pins (0 opens of 25,335 nets, 0 shorts).
+- Sign-off's function group (testbench, gate simulation, coverage, mutants)
+  and its equivalence, RTL, structure, crossings, levels and record checks
+  were not run on this layout.
