@@ -759,24 +759,34 @@ module top_tb;
           fail($sformatf("input %0d: 4x4 TU behind a 32x32 TU took %0d cycles", port, latencies[n]));
     end
 
-    // With no tile idle, a 4x4 TU goes to the tile with the fewest groups left. Three 32x32 TUs and a 16x16 TU
-    // fill the four tiles of a row, so the 4x4 TU waits only for the 16x16 one and returns before the second
-    // and third 32x32 TUs, which need at least 1024/LANES cycles each.
-    for (int port = 0; port < 2; port++) begin
+    // With no tile idle, a 4x4 TU goes to the tile with the fewest groups left, so it must return before the
+    // listed 32x32 TUs, which need at least 1024/LANES cycles each. In the first round three dense 32x32 TUs
+    // and a 16x16 TU fill a row. In the second the 16x16 TU is second, and two 32x32 TUs coded only in their
+    // first and last groups take two beats each, so the 4x4 TU arrives while the 16x16 TU still runs.
+    for (int round = 0; round < 4; round++) begin
       tu_item row [$];
+      int port;
+      port = round % 2;
       for (int n = 0; n < 4; n++) begin
-        tu = random_tu((n < 3) ? 3 : 2, DENSE);
-        tu.make_beats(1'b1, 1'b0);
+        if (round < 2 || n < 2) begin
+          tu = random_tu((n == ((round < 2) ? 3 : 1)) ? 2 : 3, DENSE);
+        end else begin
+          tu = random_tu(3, ZERO);
+          tu.levels[0] = 1;
+          tu.levels[32 * 31 + 31] = -1;
+        end
+        tu.make_beats(1'b0, 1'b0);
         row.push_back(tu);
         send(port, tu);
       end
       tu = random_tu(0, DENSE);
       send(port, tu);
       wait_drained(4000);
-      for (int n = 1; n < 3; n++)
-        if (result_cycle[int'(tu.header.tag)] > result_cycle[int'(row[n].header.tag)])
-          fail($sformatf("input %0d: 4x4 TU %h returned after the 32x32 TU %h, not from the tile with the fewest groups left",
-                         port, tu.header.tag, row[n].header.tag));
+      for (int n = 0; n < 3; n++)
+        if ((round < 2) ? n > 0 : n == 0)
+          if (result_cycle[int'(tu.header.tag)] > result_cycle[int'(row[n].header.tag)])
+            fail($sformatf("input %0d: 4x4 TU %h returned after the 32x32 TU %h, not from the tile with the fewest groups left",
+                           port, tu.header.tag, row[n].header.tag));
     end
   endtask
 
