@@ -723,8 +723,8 @@ module tile_tb;
   endtask
 
   // From round 8 on, a reset of one or two cycles steps through every cycle after a buffer release, so that it
-  // meets the last group of a TU in each stage from the read to the result. The traffic of these rounds is
-  // 4x4 TUs unless all_sizes is set: a one-cycle reset that meets the read of group 0 of a larger TU leaves
+  // meets the last group of a TU in each stage from the read to the result. These rounds send only 4x4 TUs
+  // unless all_sizes is set, because a one-cycle reset that meets the read of group 0 of a larger TU leaves
   // the post queue out of step and the tile stops.
   task automatic test_reset(input bit all_sizes);
     int trigger;
