@@ -79,7 +79,9 @@ module scan_sequencer
 
   // The queue leaves reset with the pin, a cycle before the rest of the
   // tile, so that a post in the first cycle after the reset is kept. No
-  // entry can start before the rest of the tile is out of reset.
+  // entry can start before the rest of the tile is out of reset, and the
+  // sequencer's state from before the reset must not pop the queue in that
+  // cycle, or a one-cycle reset leaves the pointers out of step.
   always_ff @(posedge clk) begin
     if (!port_reset_n) begin
       post_valid <= '0;
@@ -90,7 +92,7 @@ module scan_sequencer
         post_valid[write_pointer] <= 1'b1;
         write_pointer <= !write_pointer;
       end
-      if (done) begin
+      if (done && reset_n) begin
         post_valid[read_pointer] <= 1'b0;
         read_pointer <= !read_pointer;
       end
