@@ -723,10 +723,8 @@ module tile_tb;
   endtask
 
   // From round 8 on, a reset of one or two cycles steps through every cycle after a buffer release, so that it
-  // meets the last group of a TU in each stage from the read to the result. These rounds send only 4x4 TUs
-  // unless all_sizes is set, because a one-cycle reset that meets the read of group 0 of a larger TU leaves
-  // the post queue out of step and the tile stops.
-  task automatic test_reset(input bit all_sizes);
+  // meets the last group of a TU in each stage from the read to the result.
+  task automatic test_reset();
     int trigger;
     int delay;
     int length;
@@ -744,7 +742,7 @@ module tile_tb;
         reset_when(trigger, delay, length);
         begin
           while (rst_n) begin
-            tu = random_tu((round < 8 || all_sizes) ? random_size() : 0, random_fill());
+            tu = random_tu(random_size(), random_fill());
             tu.header.bank = 1'b0;
             send(tu);
           end
@@ -906,8 +904,7 @@ module tile_tb;
       "random": test_random(150, 6, 20);
       "cases": test_cases();
       "small": test_small();
-      "reset": test_reset(1'b0);
-      "reset_all_sizes": test_reset(1'b1);
+      "reset": test_reset();
       "bist": test_bist();
       "stalls": test_stalls();
       "contexts": test_contexts();
