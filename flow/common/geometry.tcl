@@ -2,7 +2,7 @@
 # Tile coordinates in the R0 frame: the spine is the south edge and the
 # notch cuts the south-west corner. Every size is a whole number of sites
 # (0.054 um) and rows (0.27 um).
-set tile_width   86.022
+set tile_width   86.562
 set tile_height  125.01
 set notch_width  45.036
 set notch_height 98.01

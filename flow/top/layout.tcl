@@ -8,8 +8,8 @@ set ::die_height 300.0
 # TILE GRID
 # Tile origins sit on a 0.432 um grid, the least common multiple of the site
 # and the M3 and M5 pitches, so tile pins land on the top's tracks. A pitch of
-# 222 grid steps leaves 9.882 um channels, and the 373.734 um row stands
-# 12.960 um from the west edge and 13.306 um from the east edge. The south
+# 222 grid steps leaves 9.342 um channels, and the 374.274 um row stands
+# 12.960 um from the west edge and 12.766 um from the east edge. The south
 # row is mirrored, and its origin is 0.006 um off the 0.048 um M4 grid so that
 # the flipped SRAM pins are on M4 tracks too.
 set ::tile_x0      12.96
