@@ -1294,6 +1294,18 @@ module top_tb;
     end
     keep_traffic(10);
     wait_drained(20000);
+
+    // One-cycle core resets among 8x8 and 16x16 TUs, which find tiles in the middle of a TU's reads. Each
+    // round drains, because the next reset would clear a tile that the last one left stopped.
+    for (int round = 0; round < 64; round++) begin
+      for (int n = 0; n < 16; n++)
+        send(n % 2, random_tu(pick(1, 2), DENSE));
+      repeat (pick(40, 200)) @(negedge core_clk);
+      core_reset(1);
+      load_both();
+      keep_traffic(4);
+      wait_drained(6000);
+    end
   endtask
 
   // MAIN
