@@ -113,6 +113,36 @@ and repair buffers.
      - 1,024 (router), 0 (sign-off)
      - 3,549
      - ``tile-resize.rst``
+   * - tile-signoff-1
+     - 72aa7a1
+     - whole sign-off (its figures), 86.022 um wide: OPEN (gate simulation)
+     - +48.9
+     - 0
+     - +10.5
+     - 3
+     - 1,024 (router), 0 (sign-off)
+     - 3,513
+     - ``tile-signoff.rst``
+   * - tile-signoff-2
+     - 8a0e4cd
+     - whole sign-off (its figures), 86.022 um wide: FAIL (stale pending rows)
+     - +27.6
+     - 0
+     - +9.6
+     - 3
+     - 1,024 (router), 0 (sign-off)
+     - 3,514
+     - ``tile-signoff.rst``
+   * - tile-signoff-3
+     - 8513777
+     - whole sign-off (its figures), 86.562 um wide: PASS
+     - +39.9
+     - 0
+     - +11.6
+     - not read
+     - 0 (sign-off)
+     - 3,517
+     - ``tile-signoff.rst``
    * - top-notch-overlap
      - first top synthesis
      - floorplan and placement trial
