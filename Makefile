@@ -327,5 +327,24 @@ check-placed-fault: $(TILE)/repaired.odb $(TOP_BUILD)/placed.odb
 	! $(call check_placed,$(CHECK_TILE_LIBS),$(TILE)/repaired.odb,$(CI)/damaged/unmatched.sdc,) > $(CI)/damaged/unmatched.check 2>&1
 	grep -q 'matches nothing' $(CI)/damaged/unmatched.check
 
+# CELL MIX
+# SLVT share of the cells and hold-buffer share of the cell area, against
+# the specification's 35% and 8%.
+.PHONY: cell-mix-tile cell-mix-top cell-mix-fault
+
+cell-mix-tile: $(TILE)/final.def
+	$(PYTHON) scripts/cell_mix.py $(TILE)/final.def
+
+cell-mix-top:
+	$(PYTHON) scripts/cell_mix.py $(TOP_BUILD)/cts.def
+
+# The check must fail on a layout with half its cells in SLVT and a third of
+# its area in hold buffers.
+cell-mix-fault:
+	mkdir -p $(CI)
+	! $(PYTHON) scripts/cell_mix.py tests/cases/cell_mix_slvt.def > $(CI)/cell_mix_fault.log 2>&1
+	grep -q 'MISS  SLVT cells' $(CI)/cell_mix_fault.log
+	grep -q 'MISS  hold buffer area' $(CI)/cell_mix_fault.log
+
 ci: ci-model ci-function ci-tile check-tile-fault ci-top check-placed-tile check-placed-top \
-  check-placed-fault ci-early ci-dft
+  check-placed-fault cell-mix-fault ci-early ci-dft

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+IGNORED = re.compile(r"(TAPCELL|FILLER|DECAP)")
+
+
+def cell_areas(platform):
+    areas = {}
+    for lef in glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")):
+        master = None
+        with open(lef) as handle:
+            for line in handle:
+                match = re.match(r"MACRO (\S+)", line)
+                if match:
+                    master = match.group(1)
+                match = re.match(r"\s*SIZE ([\d.]+) BY ([\d.]+)", line)
+                if match and master:
+                    areas[master] = float(match.group(1)) * float(match.group(2))
+    return areas
+
+
+def components(path):
+    with open(path) as handle:
+        text = handle.read()
+    start = text.index("\nCOMPONENTS")
+    end = text.index("END COMPONENTS", start)
+    return re.findall(r"-\s+(\S+)\s+(\S+)", text[start:end])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    parser.add_argument("--slvt-limit", type=float, default=35.0)
+    parser.add_argument("--hold-limit", type=float, default=8.0)
+    args = parser.parse_args()
+
+    areas = cell_areas(args.platform)
+    if not areas:
+        print("MISS  no cell LEF found under %s" % args.platform)
+        return 1
+
+    # Standard cells only: taps, fill and decaps are left out, macros have no area here.
+    cells = [(name, master) for name, master in components(args.def_file)
+             if master in areas and not IGNORED.match(master)]
+    if not cells:
+        print("MISS  no standard cell in %s" % args.def_file)
+        return 1
+    total_area = sum(areas[master] for _, master in cells)
+    slvt = sum(1 for _, master in cells if master.endswith("_SL"))
+    hold_area = sum(areas[master] for name, master in cells if name.lower().startswith("hold"))
+
+    slvt_pct = 100.0 * slvt / len(cells)
+    hold_pct = 100.0 * hold_area / total_area
+    failures = 0
+    for label, value, limit in (("SLVT cells", slvt_pct, args.slvt_limit),
+                                ("hold buffer area", hold_pct, args.hold_limit)):
+        verdict = "ok  " if value <= limit else "MISS"
+        failures += verdict == "MISS"
+        print("%s  %s %.1f%% (limit %.1f%%)" % (verdict, label, value, limit))
+    print("cell mix: %d cells, %.1f um2, %d failed" % (len(cells), total_area, failures))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
