@@ -35,7 +35,7 @@ timing-cts-top`), and its sign-off has not run.
 | hold at SS and FF, every mode, 8 ps | slack >= 0 | +28.9 ps SS, +11.6 ps FF | +0.3 ps at SS after the clock tree; FF not run | tile-signoff-3; top flow at 3ddea42 |
 | level, context and rate port delays | 530, 640, 590 ps | | in the SDC; sign-off's sdc check passes | early run in `make ci` |
 | register port delay | 4 ns both ways | | in the SDC; sdc check passes | early run in `make ci` |
-| 4x4 latency | at most 20 cycles | 13 cycles inside the tile | 18 cycles | top bench `latency` run |
+| 4x4 latency | at most 20 cycles | | 18 cycles | top bench `latency` run |
 | dense 32x32 TU, scaled to four lanes | at most 280 cycles | 255.9 cycles (`lanes` 4) | | tile-signoff-3 (goals check) |
 | coefficients a cycle, scaled to four lanes | at least 29 | | 31.23 | top bench `workload` run |
 | 4x4 streams (second review, S2) | one result every 8 cycles a tile | one every 4 cycles | 16 coefficients a cycle (output bound) | `small` runs of both benches |
