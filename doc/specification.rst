@@ -273,7 +273,7 @@ Tile
 ~~~~
 
 Cell area is sized at 0.3645 um2 a scan flop (``SDFHx1``) and 0.10 um2 for
-every other cell, plus 16% for taps, clock tree and repair. The plan's 4,000
+every other cell, plus 16% for taps, clock tree and repair. The first estimate of 4,000
 flops and 22,000 other cells give 1,458 + 2,200 = 3,658 um2, or 4,243 um2 with
 the 16%, which a 95 x 125 um L with a 45 x 98 um notch (7,465 um2) held at
 56.8%.

@@ -76,7 +76,7 @@ flop next to its pin needs.
   the budget is 700 ps, and the tile keeps 441 ps for 65 ps of clock to QN,
   40 ps of output buffer and its wire. The minimum is 0.
 - SRAM read data (``rd_data_a``, ``rd_data_b``). The SRAM gives its data
-  218 x 1.10 = 240 ps after its clock, and the plan's 385 ps adds the M4
+  218 x 1.10 = 240 ps after its clock, and the first estimate of 385 ps adds the M4
   crossing of the notch channel and the offset of the SRAM clock pin from the
   tile's registers. With 65 ps of margin the budget is 450 ps, which leaves
   the tile 691 ps for the read select and setup. The earliest change is
