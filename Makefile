@@ -284,7 +284,7 @@ ci-model:
 
 ci-function:
 	signoff run signoff/cre_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI)/tile-function
-	signoff run signoff/cre_top.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI)/top-function
+	signoff run signoff/cre_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI)/top-function
 
 ci-early: repair-tile place-top
 	signoff run signoff/cre_tile.toml --early $(TILE)/repaired.def --out $(CI)/tile-early
