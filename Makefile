@@ -346,5 +346,9 @@ cell-mix-fault:
 	grep -q 'MISS  SLVT cells' $(CI)/cell_mix_fault.log
 	grep -q 'MISS  hold buffer area' $(CI)/cell_mix_fault.log
 
-ci: ci-model ci-function ci-tile check-tile-fault ci-top check-placed-tile check-placed-top \
-  check-placed-fault cell-mix-fault ci-early ci-dft
+# The top is built in a second make, after the tile's timing views exist,
+# because its file lists take the tile's Liberty view only if it is there
+# when make reads them. Without it the paths through the tiles are untimed.
+ci: ci-model ci-function ci-tile check-tile-fault views-tile
+	$(MAKE) --no-print-directory ci-top check-placed-tile check-placed-top check-placed-fault \
+	  cell-mix-fault ci-early ci-dft
