@@ -68,7 +68,7 @@ Everything is rebuilt from the committed files into `build/`:
 
 | command | result |
 |---|---|
-| `make ci` | the test command: model tests, both testbenches with mutants, the tile through placement with its floorplan and scan checks and equivalence proof, early constraint runs of both levels, chain and reset checks |
+| `make ci` | the test command (`.ci/run` calls it): model tests, both testbenches with mutants, the tile through routing and timing views, the top through placement, the floorplan, placed-design and cell-mix checks with their failure cases, equivalence proofs of both placed netlists, early constraint runs of both placed levels, chain, flush and reset checks |
 | `make synth-tile place-tile repair-tile` | tile synthesis, floorplan, placement and repair |
 | `make final-tile views-tile abstract-tile` | tile clock tree, routing, GDS, Liberty per corner and LEF |
 | `make synth-top place-top cts-top` | top synthesis, floorplan, placement and clock tree |
