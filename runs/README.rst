@@ -194,5 +194,16 @@ and repair buffers.
      - 3,421 after the tree
      - ``top-resize.rst``
 
+   * - top-wide-tile
+     - 8513777
+     - clock tree and repair, 400 x 300 um die, 86.562 um tiles with their own views
+     - -5.7
+     - -5.7
+     - +0.3
+     - not routed
+     - not routed
+     - 2,987 after the tree
+     - this table (flow reports of ``make ci-top timing-repaired-top cts-top timing-cts-top``: +21.7 ps placed, +103.3 ps repaired, the miss is ``scan_en`` into tile 3)
+
 A tile run is repeated from a clean export of its commit with
 ``make ci-tile check-tile-fault picture-tile``.

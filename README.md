@@ -24,15 +24,15 @@ Figures name the run that gave them: a record in `runs/` (with its commit
 there), a sign-off run, or a project check on the layout of that run. The
 tile's figures come from its whole sign-off run `tile-signoff-3` (commit
 8513777), which ended in SIGNOFF PASS. The top is not routed: its figures
-come from placement and a first clock tree at commit 3ddea42 (flow timing with
+come from placement and a first clock tree at commit 8513777 (flow timing with
 estimated parasitics, `make ci-top timing-repaired-top cts-top
 timing-cts-top`), and its sign-off has not run.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV, 35 ps | 1176 ps, slack >= 0 | +39.9 ps (func) | +21.7 ps placed, +103.3 ps repaired, -5.7 ps after the clock tree (`scan_en`, see Status) | tile-signoff-3; top flow at 3ddea42 |
-| scan clock, setup, 300 ps | 10 ns | +50.9 ps (shift), +175.5 ps (capture) | -5.7 ps on `scan_en` into tile 3 | tile-signoff-3; top flow at 3ddea42 |
-| hold at SS and FF, every mode, 8 ps | slack >= 0 | +28.9 ps SS, +11.6 ps FF | +0.3 ps at SS after the clock tree; FF not run | tile-signoff-3; top flow at 3ddea42 |
+| core clock, setup at SS with 5% OCV, 35 ps | 1176 ps, slack >= 0 | +39.9 ps (func) | +21.7 ps placed, +103.3 ps repaired, -5.7 ps after the clock tree (`scan_en`, see Status) | tile-signoff-3; top flow at 8513777 |
+| scan clock, setup, 300 ps | 10 ns | +50.9 ps (shift), +175.5 ps (capture) | -5.7 ps on `scan_en` into tile 3 | tile-signoff-3; top flow at 8513777 |
+| hold at SS and FF, every mode, 8 ps | slack >= 0 | +28.9 ps SS, +11.6 ps FF | +0.3 ps at SS after the clock tree; FF not run | tile-signoff-3; top flow at 8513777 |
 | level, context and rate port delays | 530, 640, 590 ps | | in the SDC; sign-off's sdc check passes | early run in `make ci` |
 | register port delay | 4 ns both ways | | in the SDC; sdc check passes | early run in `make ci` |
 | 4x4 latency | at most 20 cycles | | 18 cycles | top bench `latency` run |
@@ -40,7 +40,7 @@ timing-cts-top`), and its sign-off has not run.
 | coefficients a cycle, scaled to four lanes | at least 29 | | 31.23 | top bench `workload` run |
 | 4x4 streams (second review, S2) | one result every 8 cycles a tile | one every 4 cycles | 16 coefficients a cycle (output bound) | `small` runs of both benches |
 | tile utilization (cells and taps over the L's rows) | 58% | 57.5% | | `make check-final-tile` on tile-signoff-3 |
-| top channels | at most 12 um | | 9.342 um between tiles, 11.786 um in the notches | `make check-top` at 3ddea42 |
+| top channels | at most 12 um | | 9.342 um between tiles, 11.786 um in the notches | `make check-top` at 8513777 |
 | SLVT | at most 35% of cells | 2.8% | 29.9% after the clock tree | `make cell-mix-tile`, `make cell-mix-top` |
 | hold buffers | under 8% of cell area | 2.6% | 4.0% after the clock tree | `make cell-mix-tile`, `make cell-mix-top` |
 | static IR drop at 1.25 x full load | 3% per rail, shared 0.5% tile and 1.9% top | 0.30% at the workload's power (4.46 mW) | not run | tile-signoff-3 |
