@@ -193,7 +193,6 @@ and repair buffers.
      - not routed
      - 3,421 after the tree
      - ``top-resize.rst``
-
    * - top-wide-tile
      - 8513777
      - clock tree and repair, 400 x 300 um die, 86.562 um tiles with their own views
