@@ -30,3 +30,13 @@ ir_drop_pct = 0.5
 figure = "tu32_cycles_at_four_lanes"
 value = "bench_tu32_cycles * bench_lanes / 4"
 max = 280
+
+# Sustained 4x4 TUs, one result every 8 cycles or better
+[[goal]]
+figure = "bench_tile_4x4_interval"
+max = 8
+
+# Outline at 58% utilization of the L's rows, from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 10822

@@ -71,3 +71,8 @@ min = 29.0
 [[goal]]
 figure = "bench_latency_4x4_cycles"
 max = 20
+
+# Outline of the frozen floorplan: two rows of four tiles on the spine
+[[goal]]
+figure = "die_area_um2"
+max = 140000
