@@ -27,27 +27,37 @@ dft_run = $(call simulate,$(1),$(2),1) $(4) > $(3) 2>&1 && grep -q ' 0 failed$$'
 
 # CHAIN DESCRIPTIONS
 # The netlists are made by the layout flow, which these targets never start.
+# Each netlist comes with a DEF of the same stage, which gives the flops'
+# places. It is read, not named, because its rule would start the flow.
 $(DFT)/cre_tile/chains.txt: $(DFT_TILE_NETLIST) $(DFT_TILE_CHAINS) scripts/chain_description.py
 	mkdir -p $(@D)
 	$(CHAIN_DESCRIPTION) --top cre_tile --netlist $(DFT_TILE_NETLIST) --chains $(DFT_TILE_CHAINS) \
-	  --cells $(DFT_CELLS) --output $@
+	  --def $(DFT_TILE_NETLIST:.v=.def) --cells $(DFT_CELLS) --output $@
 
 $(DFT)/cre_top/chains.txt: $(DFT_TOP_NETLIST) $(DFT_TOP_CHAINS) $(DFT)/cre_tile/chains.txt \
   scripts/chain_description.py
 	mkdir -p $(@D)
 	$(CHAIN_DESCRIPTION) --top cre_top --netlist $(DFT_TOP_NETLIST) --chains $(DFT_TOP_CHAINS) \
-	  --partition $(DFT)/cre_tile/chains.txt --cells $(DFT_CELLS) --output $@
+	  --def $(DFT_TOP_NETLIST:.v=.def) --partition $(DFT)/cre_tile/chains.txt --cells $(DFT_CELLS) \
+	  --output $@
 
 chains-tile: $(DFT)/cre_tile/chains.txt
 chains-top: $(DFT)/cre_top/chains.txt
 
 # The lockup case must pass, and the crossing case must fail on its
 # unlatched crossing, its loose flop and its chain that ends on a
-# synchronizer, as must a limit of one flop.
+# synchronizer, as must a limit of one flop and a layout without one of the
+# flops.
 chains-fault:
 	mkdir -p $(DFT)/fixtures
 	$(CHAIN_DESCRIPTION) --top lockup --netlist tests/scan/lockup.v --chains tests/scan/lockup.chains \
-	  --cells $(DFT_CELLS) --output $(DFT)/fixtures/lockup.txt
+	  --def tests/scan/lockup.def --cells $(DFT_CELLS) --output $(DFT)/fixtures/lockup.txt
+	grep -q '^flop 1 2 fourth SDFHx1_ASAP7_75t_R scan_clk1 4.320 2.160$$' $(DFT)/fixtures/lockup.txt
+	grep -v ' fourth ' tests/scan/lockup.def > $(DFT)/fixtures/unplaced.def
+	! $(CHAIN_DESCRIPTION) --top lockup --netlist tests/scan/lockup.v --chains tests/scan/lockup.chains \
+	  --def $(DFT)/fixtures/unplaced.def --cells $(DFT_CELLS) --output $(DFT)/fixtures/unplaced.txt \
+	  > $(DFT)/fixtures/unplaced.log 2>&1
+	grep -q 'not placed in .*, first fourth' $(DFT)/fixtures/unplaced.log
 	! $(CHAIN_DESCRIPTION) --top crossing --netlist tests/scan/crossing.v --chains tests/scan/crossing.chains \
 	  --cells $(DFT_CELLS) --output $(DFT)/fixtures/crossing.txt > $(DFT)/fixtures/crossing.log 2>&1
 	grep -q 'without a lockup latch' $(DFT)/fixtures/crossing.log
