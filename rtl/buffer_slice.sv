@@ -29,7 +29,12 @@ module buffer_slice
   output tu_header_t       tu_header,
   output logic [63:0]      tu_mask,
   input  logic             buf_release_a,
-  input  logic             buf_release_b
+  input  logic             buf_release_b,
+  input  logic             rd_en_a,
+  input  logic             rd_en_b,
+
+  // TILE CHOICE
+  output logic [7:0]       groups_left    // coded groups in both buffers not yet read
 );
 
   assign sram_select_a = sram_here & !bus_buf;
@@ -55,6 +60,25 @@ module buffer_slice
       end else if (bus_keep) begin
         tu_mask[bus_addr] <= bus_nonzero;
       end
+    end
+  end
+
+  // GROUPS LEFT
+  // The tile reads every coded group once, so a read takes one off. A
+  // rewritten group takes back its old nonzero bit.
+  logic group_added;
+  logic group_dropped;
+  logic group_read;
+
+  assign group_added = beat_here & bus_keep & bus_nonzero;
+  assign group_dropped = beat_here & bus_keep & !bus_first & tu_mask[bus_addr];
+  assign group_read = rd_en_a | rd_en_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      groups_left <= 8'd0;
+    end else begin
+      groups_left <= groups_left + 8'(group_added) - 8'(group_dropped) - 8'(group_read);
     end
   end
 

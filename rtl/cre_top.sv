@@ -81,6 +81,7 @@ module cre_top
   logic             core_ready_next;
   logic             reg_rst_n_q;
   logic             reg_ready;
+  logic             reg_ready_core;
 
   reset_ctrl u_reset_ctrl (
     .core_clk        (clk),
@@ -92,7 +93,8 @@ module cre_top
     .core_ready      (core_ready),
     .core_ready_next (core_ready_next),
     .reg_rst_n_q     (reg_rst_n_q),
-    .reg_ready       (reg_ready)
+    .reg_ready       (reg_ready),
+    .reg_ready_core  (reg_ready_core)
   );
 
   // LEVEL INPUTS
@@ -140,6 +142,7 @@ module cre_top
   logic [GROUP_W-1:0]   bus_data [2][2];
   tu_header_t           bus_header [2][2];
   logic [1:0]           slice_released [TILES];
+  logic [7:0]           slice_groups_left [TILES];
 
   // BIST
   logic                 bist_grant;
@@ -160,9 +163,11 @@ module cre_top
 
   for (genvar r = 0; r < 2; r++) begin : row
     logic [1:0] released [4];
+    logic [7:0] groups_left [4];
 
     for (genvar k = 0; k < 4; k++) begin : slice_view
       assign released[k] = slice_released[4 * r + k];
+      assign groups_left[k] = slice_groups_left[4 * r + k];
     end
 
     level_input u_level_input (
@@ -205,6 +210,7 @@ module cre_top
       .buffer_free_next (buffer_free_next[r]),
       .row_idle         (row_idle[r]),
       .released         (released),
+      .groups_left      (groups_left),
       .bist_grant       (bist_grant),
       .bist_op          (bist_op),
       .bist_write       (bist_op_write),
@@ -307,7 +313,10 @@ module cre_top
       .tu_header     (tu_header),
       .tu_mask       (tu_mask),
       .buf_release_a (buf_release_a),
-      .buf_release_b (buf_release_b)
+      .buf_release_b (buf_release_b),
+      .rd_en_a       (rd_en_a),
+      .rd_en_b       (rd_en_b),
+      .groups_left   (slice_groups_left[t])
     );
 
     sram_bank u_sram_a (
@@ -401,6 +410,7 @@ module cre_top
         assert (!(sram_select_a && rd_en_a));
         assert (!(sram_select_b && rd_en_b));
         assert (!(bist_grant && (rd_en_a || rd_en_b)));
+        assert (!((rd_en_a || rd_en_b) && slice_groups_left[t] == 8'd0));
       end
     end
   end
@@ -461,6 +471,7 @@ module cre_top
     .core_rst_n         (rst_n),
     .reg_clk            (reg_domain_clk),
     .reg_rst_n          (reg_rst_n_q),
+    .reg_ready_core     (reg_ready_core),
     .start_request      (start_request),
     .start_request_core (start_request_core),
     .busy               (bist_grant),

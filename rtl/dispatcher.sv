@@ -20,6 +20,7 @@ module dispatcher
 
   // BUFFER SLICES
   input  logic [1:0]          released [4],
+  input  logic [7:0]          groups_left [4],
 
   // BIST
   input  logic                bist_grant,
@@ -79,7 +80,6 @@ module dispatcher
 
   // BUFFER STATES
   logic [1:0] occupied [4];
-  logic [1:0] occupied_size [4][2];
   logic [3:0] chosen;                   // one-hot tile
   logic [3:0] chosen_buf;               // per tile: B when A is occupied
 
@@ -99,46 +99,43 @@ module dispatcher
         end
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      for (int b = 0; b < 2; b++) begin
-        if (reserve && chosen[k] && chosen_buf[k] == b[0]) begin
-          occupied_size[k][b] <= beat_header.log2_size;
+  // TILE CHOICE
+  // An idle tile wins, then the tile with a free buffer and the fewest
+  // groups left, then the lower index. The slices' counts are compared a
+  // cycle early into a registered order, so that the choice only masks that
+  // order with the buffer states.
+  logic [3:0] ahead [4];                // ahead[k][j]: tile k goes before tile j
+  logic [3:0] idle;
+  logic [3:0] single;
+  logic [3:0] fewest;
+  logic [3:0] candidates;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        ahead[k][j] <= (k < j) ? (groups_left[k] <= groups_left[j]) : (groups_left[k] < groups_left[j]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      idle[k] = occupied[k] == 2'b00;
+      single[k] = occupied[k][0] ^ occupied[k][1];
+    end
+    for (int k = 0; k < 4; k++) begin
+      fewest[k] = single[k];
+      for (int j = 0; j < 4; j++) begin
+        if (j != k && single[j] && !ahead[k][j]) begin
+          fewest[k] = 1'b0;
         end
       end
     end
   end
 
-  // TILE CHOICE
-  // An idle tile wins, then a tile whose one filled buffer holds the smallest
-  // TU, then the lower index. Tiles are sorted into these classes in parallel
-  // and the first nonempty class gives a one-hot pick, to keep the path short.
-  logic [3:0] idle;
-  logic [3:0] single [4];               // one buffer filled, by its TU size
-  logic [3:0] candidates;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      idle[k] = occupied[k] == 2'b00;
-      for (int size = 0; size < 4; size++) begin
-        single[size][k] = (occupied[k][0] & !occupied[k][1] & (occupied_size[k][0] == 2'(size)))
-                        | (occupied[k][1] & !occupied[k][0] & (occupied_size[k][1] == 2'(size)));
-      end
-    end
-  end
-
-  always_comb begin
-    candidates = single[3];
-    for (int size = 2; size >= 0; size--) begin
-      if (single[size] != 4'b0000) begin
-        candidates = single[size];
-      end
-    end
-    if (idle != 4'b0000) begin
-      candidates = idle;
-    end
-  end
-
+  assign candidates = (idle != 4'b0000) ? idle : fewest;
   assign chosen = candidates & ~(candidates - 4'd1);
 
   // CURRENT TU

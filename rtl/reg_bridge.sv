@@ -6,6 +6,7 @@ module reg_bridge (
   input  logic        reg_rst_n,
 
   // REGISTER TO CORE
+  input  logic        reg_ready_core,
   input  logic        start_request,
   output logic        start_request_core,
 
@@ -24,12 +25,18 @@ module reg_bridge (
 );
 
   // START REQUEST
+  // The request is unknown until the register domain has been reset, so the
+  // core sees it only while that domain is out of reset.
+  logic start_request_sync;
+
   synchronizer u_start_sync (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
     .async_in (start_request),
-    .sync_out (start_request_core)
+    .sync_out (start_request_sync)
   );
+
+  assign start_request_core = start_request_sync & reg_ready_core;
 
   // STATUS LEVELS
   synchronizer #(.WIDTH(3)) u_status_sync (

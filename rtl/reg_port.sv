@@ -87,16 +87,21 @@ module reg_port
   end
 
   // READ DATA
+  // The held done lags its synchronized copy by a cycle, so at the start of
+  // a run it can still read 1 beside busy. done and the mask show only
+  // while busy reads 0.
   logic [31:0] read_value;
+  logic        shown_done;
   logic [15:0] shown_mask;
 
-  assign shown_mask = done ? fail_mask : 16'd0;
+  assign shown_done = done & !busy;
+  assign shown_mask = shown_done ? fail_mask : 16'd0;
 
   always_comb begin
     case (reg_addr)
       ADDR_ID: read_value = {ID_CODE, 8'(LANES), VERSION};
       ADDR_BIST_CTRL: read_value = {31'd0, start_request};
-      ADDR_BIST_STATUS: read_value = {shown_mask, 11'd0, core_ready, aborted, |shown_mask, done, busy};
+      ADDR_BIST_STATUS: read_value = {shown_mask, 11'd0, core_ready, aborted, |shown_mask, shown_done, busy};
       ADDR_ERROR: read_value = {27'd0, errors};
       default: read_value = 32'd0;
     endcase

@@ -11,7 +11,8 @@ module reset_ctrl
   output logic             core_ready,
   output logic             core_ready_next,   // for the copies at the ports
   output logic             reg_rst_n_q,
-  output logic             reg_ready
+  output logic             reg_ready,
+  output logic             reg_ready_core     // register domain out of reset, on the core clock
 );
 
   // CORE DOMAIN
@@ -48,5 +49,13 @@ module reset_ctrl
   always_ff @(posedge reg_clk) begin
     reg_ready <= reg_rst_n & reg_stage & reg_rst_n_q;
   end
+
+  // REGISTER DOMAIN ON THE CORE CLOCK
+  synchronizer u_reg_ready_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n_q),
+    .async_in (reg_ready),
+    .sync_out (reg_ready_core)
+  );
 
 endmodule

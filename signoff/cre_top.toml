@@ -53,6 +53,12 @@ reason = "BIST start request, a register-domain level held until the core's busy
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_reset_ctrl.reg_ready*"]
+to = ["u_reset_ctrl.u_reg_ready_sync.first_stage*"]
+reason = "the register domain's reset-done flag, which lets the core take the BIST start only while that domain is out of reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_mbist.grant*", "u_mbist.done*", "u_reset_ctrl.core_ready*"]
 to = ["u_reg_bridge.u_status_sync.first_stage*"]
 reason = "BIST busy and done and the core's reset-done flag, core levels read by the register port"

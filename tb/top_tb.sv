@@ -5,8 +5,11 @@ module top_tb;
   import cre_bench_pkg::*;
 
   localparam int LATENCY_LIMIT = 20;
+  localparam int NEARLY_DRAINED = 220;       // cycles from a dense 32x32 TU's last beat to about five groups before its last read
   localparam int BANK_REUSE = 4;             // cycles from a bank's beat 12 to its first TU
   localparam int REG_TIMEOUT = 400;          // register cycles
+  localparam int BIST_HOLD = 1317;           // core cycles
+  localparam int BIST_DONE_READ = 160;       // register cycles
   localparam int ADDR_ID = 8'h00;
   localparam int ADDR_BIST_CTRL = 8'h01;
   localparam int ADDR_BIST_STATUS = 8'h02;
@@ -827,6 +830,40 @@ module top_tb;
             fail($sformatf("input %0d: 4x4 TU %h returned after the 32x32 TU %h, not behind the 8x8 TU on tile %0d",
                            port, last[port].header.tag, row[port][n].header.tag, k));
     end
+
+    // Three dense 32x32 TUs fill tiles 0 to 2, and a dense 16x16 TU goes to idle tile 3 while tile 0 is a few
+    // groups from the end of its TU. The 4x4 TU right behind it finds no idle tile. Tile 0 has the fewest groups
+    // left, although it holds the largest TU, so the 4x4 TU must return before the 16x16 TU.
+    for (int port = 0; port < 2; port++) begin
+      tu_item draining;
+      tu_item fresh;
+      longint filled;
+      draining = random_tu(3, DENSE);
+      draining.make_beats(1'b1, 1'b0);
+      send(port, draining);
+      for (int n = 0; n < 2; n++) begin
+        tu = random_tu(3, DENSE);
+        tu.make_beats(1'b1, 1'b0);
+        send(port, tu);
+      end
+      while (!outstanding.exists(int'(draining.header.tag)))
+        @(negedge core_clk);
+      filled = outstanding[int'(draining.header.tag)].done_cycle;
+      while (cycle < filled + NEARLY_DRAINED)
+        @(negedge core_clk);
+      fresh = random_tu(2, DENSE);
+      fresh.make_beats(1'b1, 1'b0);
+      send(port, fresh);
+      tu = random_tu(0, DENSE);
+      latencies.delete();
+      send(port, tu);
+      wait_drained(4000);
+      if (latencies.size() == 1)
+        $display("input %0d: 4x4 TU beside a nearly drained 32x32 TU, latency %0d cycles", port, latencies[0]);
+      if (result_cycle[int'(tu.header.tag)] > result_cycle[int'(fresh.header.tag)])
+        fail($sformatf("input %0d: 4x4 TU %h returned after the 16x16 TU %h, not from the tile with the fewest groups left",
+                       port, tu.header.tag, fresh.header.tag));
+    end
   endtask
 
   task automatic test_small();
@@ -1176,6 +1213,65 @@ module top_tb;
     end
   endtask
 
+  // The level inputs are not ready from the cycle after the core takes the start to the cycle after busy falls,
+  // which on an idle block is exactly BIST_HOLD cycles. Every status read while busy shows neither done nor a
+  // failing SRAM, and a read taken BIST_DONE_READ register cycles after the start write's acknowledge shows done.
+  task automatic measure_bist_run();
+    logic [31:0] word;
+    longint acknowledged;
+    int held [2];
+    bit seen_busy;
+    repeat (100) @(negedge core_clk);
+    if (!lvl_ready[0] || !lvl_ready[1])
+      fail("the level inputs are not ready on an idle block before BIST");
+    held = '{0, 0};
+    fork
+      begin
+        while (lvl_ready[0] && lvl_ready[1])
+          @(negedge core_clk);
+        while (!lvl_ready[0] || !lvl_ready[1]) begin
+          held[0] += int'(!lvl_ready[0]);
+          held[1] += int'(!lvl_ready[1]);
+          @(negedge core_clk);
+        end
+      end
+      begin
+        fork
+          begin
+            @(posedge reg_ack);
+            acknowledged = reg_cycle;
+          end
+          reg_write_word(ADDR_BIST_CTRL, 32'h1);
+        join
+        seen_busy = 1'b0;
+        while (reg_cycle < acknowledged + BIST_DONE_READ - 10) begin
+          reg_read(ADDR_BIST_STATUS, word);
+          if (word[0]) begin
+            seen_busy = 1'b1;
+            if (word[31:16] != 0 || word[2] || word[1])
+              fail($sformatf("BIST_STATUS %h while busy, expected done, fail and the mask at 0", word));
+          end else if (seen_busy) begin
+            fail($sformatf("BIST_STATUS %h: busy fell %0d register cycles after the start write", word,
+                           reg_cycle - acknowledged));
+          end
+        end
+        if (!seen_busy)
+          fail("busy never read 1 in a run on an idle block");
+        while (reg_cycle < acknowledged + BIST_DONE_READ)
+          @(negedge reg_clk);
+        reg_read(ADDR_BIST_STATUS, word);
+        if (word[1:0] != 2'b10 || word[31:16] != failing_srams)
+          fail($sformatf("BIST_STATUS %h %0d register cycles after the start write, expected done with failing SRAMs %h",
+                         word, BIST_DONE_READ, failing_srams));
+      end
+    join
+    for (int port = 0; port < 2; port++)
+      if (held[port] != BIST_HOLD)
+        fail($sformatf("input %0d not ready for %0d cycles in a BIST run on an idle block, expected %0d", port,
+                       held[port], BIST_HOLD));
+    $display("BIST run on an idle block: inputs held %0d and %0d cycles", held[0], held[1]);
+  endtask
+
   task automatic test_bist();
     logic [31:0] word;
 
@@ -1191,6 +1287,9 @@ module top_tb;
     run_bist_expect_done(1'b0, "mid-traffic");
     expect_bits(ADDR_BIST_CTRL, 32'h1, 32'h0, "BIST_CTRL after the run");
     wait_drained(20000);
+
+    // A run on an idle block, with the mask of the run before still held
+    measure_bist_run();
 
     // A core reset during BIST reads as aborted
     keep_traffic(10);
@@ -1226,6 +1325,21 @@ module top_tb;
     wait_drained(20000);
     for (int n = 0; n < 40; n++)
       expect_bits(ADDR_BIST_STATUS, 32'h1, 32'h0, "BIST_STATUS after a start cleared by a register reset");
+
+    // On an idle block, a register reset right after the start is acknowledged reaches the core before the
+    // grant, so the start is cleared and no run follows.
+    fork
+      reg_write_word(ADDR_BIST_CTRL, 32'h1);
+      begin
+        @(posedge reg_ack);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        repeat (3) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+    for (int n = 0; n < 40; n++)
+      expect_bits(ADDR_BIST_STATUS, 32'h1, 32'h0, "BIST_STATUS after a start cut at once by a register reset");
   endtask
 
   // RESETS
@@ -1316,6 +1430,53 @@ module top_tb;
     // The start write cut by a reset may or may not have taken effect, so any run it began is let finish
     poll_status(0, 1'b0, 400, word);
     expect_bits(ADDR_BIST_STATUS, 32'h1D, 32'h10, "BIST_STATUS after register resets");
+
+    // Both resets in mid-traffic, released core first and then register first. A TU on each input, a load of
+    // each bank and a register read or a BIST start wait at the ports from inside the resets, so each is
+    // presented in the first cycle after its own reset ends. Only the start may bring a BIST run.
+    for (int round = 0; round < 4; round++) begin
+      bit core_first;
+      bit start;
+      core_first = round < 2;
+      start = round % 2 == 1;
+      keep_traffic(16);
+      repeat (pick(60, 200)) @(negedge core_clk);
+      fork
+        begin
+          if (core_first)
+            wait (!reg_rst_n);
+          core_reset(core_first ? pick(1, 8) : pick(100, 160));
+          load(0, random_image(), -1, 0);
+          load(1, random_image(), -1, 0);
+          send(0, random_tu(0, DENSE));
+          send(1, random_tu(1, MIXED));
+        end
+        begin
+          if (!core_first)
+            wait (!core_rst_n);
+          reg_reset(core_first ? pick(8, 14) : pick(1, 3));
+        end
+        begin
+          wait (!reg_rst_n);
+          if (start) begin
+            reg_write_word(ADDR_BIST_CTRL, 32'h1);
+          end else begin
+            reg_read(ADDR_ID, word);
+            if (word != id)
+              fail($sformatf("ID read in the first cycle after both resets gives %h", word));
+          end
+        end
+      join
+      if (start) begin
+        run_bist_expect_done(1'b1, core_first ? "start after both resets, core first" : "start after both resets, register first");
+      end else begin
+        for (int n = 0; n < 40; n++)
+          expect_bits(ADDR_BIST_STATUS, 32'h3, 32'h0, core_first ? "BIST_STATUS after both resets, core first" :
+                      "BIST_STATUS after both resets, register first");
+      end
+      keep_traffic(8);
+      wait_drained(20000);
+    end
 
     // A core reset in test mode, with the core clock stopped, must still clear every tile, because the scan
     // clocks run the top and the tiles then. No result from before it may appear afterwards.
