@@ -3,6 +3,7 @@ include flow/common/asap7.mk
 -include flow/top/top.mk
 -include flow/common/flat.mk
 -include flow/common/signoff.mk
+-include flow/common/handoff.mk
 
 BUILD     = build
 TILE      = $(BUILD)/cre_tile
