@@ -65,13 +65,22 @@ module buffer_slice
 
   // GROUPS LEFT
   // The tile reads every coded group once, so a read takes one off. A
-  // rewritten group takes back its old nonzero bit.
+  // rewritten group takes back its old nonzero bit. The mask lookup is
+  // registered before the count, to keep it off the write bus path.
   logic group_added;
   logic group_dropped;
   logic group_read;
 
-  assign group_added = beat_here & bus_keep & bus_nonzero;
-  assign group_dropped = beat_here & bus_keep & !bus_first & tu_mask[bus_addr];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_added <= 1'b0;
+      group_dropped <= 1'b0;
+    end else begin
+      group_added <= beat_here & bus_keep & bus_nonzero;
+      group_dropped <= beat_here & bus_keep & !bus_first & tu_mask[bus_addr];
+    end
+  end
+
   assign group_read = rd_en_a | rd_en_b;
 
   always_ff @(posedge clk) begin
