@@ -1,3 +1,5 @@
+import math
+
 from collections import namedtuple
 
 from cost_table import BYPASS_COST, bin_cost
@@ -374,3 +376,42 @@ def contexts_from_beats(beats):
     for b, word in enumerate(beats):
         image |= word << (64 * b)
     return [(image >> (CTX_BITS * k)) & ((1 << CTX_BITS) - 1) for k in range(CTX_COUNT)]
+
+
+# BIST TIMING
+
+# March C- by element: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up.
+MARCH_C_MINUS = (1, 2, 2, 2, 2, 1)
+BIST_WORDS = 64
+BIST_SETS = 2
+BIST_QUIET = 15
+BIST_FLUSH = 8
+
+
+def march_cycles(words=BIST_WORDS):
+    return words * sum(MARCH_C_MINUS)
+
+
+def bist_done_cycles():
+    """Cycles from the grant to done: a clear cycle, the march and the flush, for each set of eight SRAMs."""
+    return BIST_SETS * (1 + march_cycles() + BIST_FLUSH + 1)
+
+
+def bist_busy_cycles():
+    return bist_done_cycles() + 1
+
+
+def bist_hold_cycles():
+    """Cycles the level inputs are not ready when the core takes a start on an idle block."""
+    return BIST_QUIET + 1 + bist_busy_cycles()
+
+
+def bist_done_read_cycles(core_ns=1.176, reg_ns=10.0):
+    """Register cycles from the edge that raises the start write's reg_ack to the first read that must show done.
+
+    The start crosses in at most three core edges, one of them for a late first stage, and the core takes
+    BIST_QUIET + 2 more to the grant. done crosses back in at most three register edges, is held at the
+    fourth, and the read that sees it is taken at the fifth.
+    """
+    core_edges = 3 + BIST_QUIET + 2 + bist_done_cycles()
+    return math.ceil((core_edges * core_ns + 5 * reg_ns) / reg_ns)

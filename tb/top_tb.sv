@@ -9,7 +9,7 @@ module top_tb;
   localparam int BANK_REUSE = 4;             // cycles from a bank's beat 12 to its first TU
   localparam int REG_TIMEOUT = 400;          // register cycles
   localparam int BIST_HOLD = 1317;           // core cycles
-  localparam int BIST_DONE_READ = 160;       // register cycles
+  localparam int BIST_DONE_READ = 161;       // register cycles
   localparam int ADDR_ID = 8'h00;
   localparam int ADDR_BIST_CTRL = 8'h01;
   localparam int ADDR_BIST_STATUS = 8'h02;

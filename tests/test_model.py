@@ -1,5 +1,6 @@
 import os
 import random
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -8,7 +9,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import pytest
 
 from cost_table import COST_LPS, COST_MPS
-from cre_model import (Header, assemble_tus, context_beats, contexts_from_beats, pack_group,
+from cre_model import (Header, assemble_tus, bist_busy_cycles, bist_done_cycles, bist_done_read_cycles,
+                       bist_hold_cycles, context_beats, contexts_from_beats, march_cycles, pack_group,
                        pack_info, tu_beats, tu_bins, tu_rate, tu_scan, unpack_info)
 
 # State 10 with MPS 0 in every context, so a 0 bin costs 130 and a 1 bin 448.
@@ -415,6 +417,28 @@ def test_context_beats_round_trip():
     assert beats[0] & 0x7F == states[0]
     assert (beats[1] >> 6) & 0x7F == states[10]
     assert contexts_from_beats(beats) == states
+
+
+# BIST TIMING
+
+def test_march_is_ten_operations_a_word():
+    assert march_cycles(64) == 640
+    assert march_cycles(1) == 10
+
+
+def test_bist_run_length():
+    assert bist_done_cycles() == 1300
+    assert bist_busy_cycles() == 1301
+    assert bist_hold_cycles() == 1317
+    assert bist_done_read_cycles() == 161
+
+
+def test_top_bench_uses_the_bist_run_length():
+    with open(os.path.join(ROOT, "tb", "top_tb.sv")) as handle:
+        text = handle.read()
+    figures = dict(re.findall(r"localparam int (BIST_\w+) = (\d+);", text))
+    assert int(figures["BIST_HOLD"]) == bist_hold_cycles()
+    assert int(figures["BIST_DONE_READ"]) == bist_done_read_cycles()
 
 
 # GENERATED FILES

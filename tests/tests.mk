@@ -210,3 +210,37 @@ dft-checks: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top s
   scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault xprop-tile \
   xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist xprop-top-netlist \
   xprop-tile-netlist-fault bist-netlist bist-netlist-fault
+
+# RESET RELEASE ORDER
+# The four-state top bench with both resets low from power-up, released core
+# first and then register first, on the RTL and on a netlist of the top that
+# starts unknown in every flop. No control output and no BIST status may be
+# unknown, no BIST run may start, and every access presented during a reset
+# must complete after it.
+RESET_ORDER_NETLIST ?= build/cre_top/final.v
+RESET_ORDER = $(DFT)/reset_order
+CORE_FIRST = +core_reset=8 +reg_reset=4
+REGISTER_FIRST = +core_reset=60 +reg_reset=1
+
+.PHONY: reset-order reset-order-netlist reset-order-netlist-fault
+
+reset-order:
+	$(call xprop_list,$(RESET_ORDER)/rtl/files.f,$(XPROP_TOP_SOURCES),tests/xprop/xprop_top_tb.sv)
+	$(call dft_run,$(RESET_ORDER)/rtl/files.f,xprop_top_tb,$(RESET_ORDER)/rtl/core_first.log,$(CORE_FIRST))
+	$(call dft_run,$(RESET_ORDER)/rtl/files.f,xprop_top_tb,$(RESET_ORDER)/rtl/register_first.log,$(REGISTER_FIRST))
+
+reset-order-netlist:
+	$(XPROP_SETUP) --netlist $(RESET_ORDER_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(DFT_SRAM_MODEL) \
+	  --bench tests/xprop/xprop_top_tb.sv --out $(RESET_ORDER)/netlist
+	$(call dft_run,$(RESET_ORDER)/netlist/files.f,xprop_top_tb,$(RESET_ORDER)/netlist/core_first.log,$(CORE_FIRST))
+	$(call dft_run,$(RESET_ORDER)/netlist/files.f,xprop_top_tb,$(RESET_ORDER)/netlist/register_first.log,$(REGISTER_FIRST))
+
+# The register clock starts only after the core has left reset, against the
+# power-up rule, so the core samples the start request before the register
+# domain has been reset. The BIST status must read unknown.
+reset-order-netlist-fault:
+	$(XPROP_SETUP) --netlist $(RESET_ORDER_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(DFT_SRAM_MODEL) \
+	  --bench tests/xprop/xprop_top_tb.sv --out $(RESET_ORDER)/netlist_fault
+	! $(call simulate,$(RESET_ORDER)/netlist_fault/files.f,xprop_top_tb,1) +core_reset=1 +reg_reset=2 +reg_start=30 \
+	  > $(RESET_ORDER)/netlist_fault/sim.log 2>&1
+	grep -q '^xprop: BIST_STATUS unknown in [1-9]' $(RESET_ORDER)/netlist_fault/sim.log

@@ -5,55 +5,80 @@ module xprop_top_tb;
   localparam realtime CORE_PERIOD_NS = 1.176;
   localparam realtime REG_PERIOD_NS = 10.0;
   localparam realtime REG_PHASE_NS = 0.37;
+  localparam int CTX_BEATS = 13;
+  localparam int RESULTS = 2;
+  localparam logic [7:0] ADDR_BIST_CTRL = 8'h01;
+  localparam logic [7:0] ADDR_BIST_STATUS = 8'h02;
 
   int core_reset_cycles = 16;
   int reg_reset_cycles = 4;
   int run_cycles = 600;
+  realtime reg_start_ns = 0.0;
 
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
   logic core_rst_n;
   logic reg_rst_n;
 
-  logic lvl0_ready;
-  logic lvl1_ready;
-  logic ctx_ready;
-  logic rate_valid;
-  logic reg_ack;
+  logic        lvl0_valid;
+  logic        lvl0_ready;
+  logic [31:0] lvl0_info;
+  logic        lvl1_valid;
+  logic        lvl1_ready;
+  logic [31:0] lvl1_info;
+  logic        ctx_valid;
+  logic        ctx_ready;
+  logic [4:0]  ctx_info;
+  logic        rate_valid;
+  logic [47:0] rate_data;
+  logic        reg_req;
+  logic        reg_write;
+  logic [7:0]  reg_addr;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
 
   always #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
 
+  // The register clock rises first at REG_PHASE_NS, inside the shortest core
+  // reset, as the power-up rule asks. reg_start holds it back to break the rule.
   initial begin
-    #(REG_PHASE_NS);
-    forever #(REG_PERIOD_NS / 2) reg_clk = ~reg_clk;
+    void'($value$plusargs("reg_start=%f", reg_start_ns));
+    #(REG_PHASE_NS + reg_start_ns);
+    forever begin
+      reg_clk = 1'b1;
+      #(REG_PERIOD_NS / 2);
+      reg_clk = 1'b0;
+      #(REG_PERIOD_NS / 2);
+    end
   end
 
+  // A 4x4 TU on each input with levels 3 and -1, on context bank 0.
   cre_top u_top (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
-    .lvl0_valid (1'b0),
+    .lvl0_valid (lvl0_valid),
     .lvl0_ready (lvl0_ready),
-    .lvl0_data  ('0),
-    .lvl0_info  ('0),
-    .lvl1_valid (1'b0),
+    .lvl0_data  ({208'd0, 16'hFFFF, 16'd0, 16'd3}),
+    .lvl0_info  (lvl0_info),
+    .lvl1_valid (lvl1_valid),
     .lvl1_ready (lvl1_ready),
-    .lvl1_data  ('0),
-    .lvl1_info  ('0),
-    .ctx_valid  (1'b0),
+    .lvl1_data  ({16'd3, 176'd0, 16'hFFFF, 48'd0}),
+    .lvl1_info  (lvl1_info),
+    .ctx_valid  (ctx_valid),
     .ctx_ready  (ctx_ready),
-    .ctx_data   ('0),
-    .ctx_info   ('0),
+    .ctx_data   (64'h2468_ACE0_1357_9BDF),
+    .ctx_info   (ctx_info),
     .rate_valid (rate_valid),
-    .rate_ready (1'b0),
-    .rate_data  (),
-    .reg_req    (1'b0),
-    .reg_write  (1'b0),
-    .reg_addr   ('0),
-    .reg_wdata  ('0),
+    .rate_ready (1'b1),
+    .rate_data  (rate_data),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (32'd0),
     .reg_ack    (reg_ack),
-    .reg_rdata  (),
+    .reg_rdata  (reg_rdata),
     .test_mode  (1'b0),
     .scan_en    (1'b0),
     .scan_clk0  (1'b0),
@@ -63,6 +88,9 @@ module xprop_top_tb;
     .scan_in    ('0),
     .scan_out   ()
   );
+
+  assign lvl0_info = {1'b1, 15'd0, 16'h0A01};
+  assign lvl1_info = {1'b1, 15'd0, 16'h0A02};
 
   // RESETS
   initial begin
@@ -84,6 +112,77 @@ module xprop_top_tb;
     repeat (run_cycles) @(posedge core_clk);
     report();
     $finish;
+  end
+
+  // CORE-SIDE ACCESSES
+  // The context load and both TUs are presented from time 0, so each port
+  // sees its first beat in the first cycle after the core reset ends.
+  int ctx_beat = 0;
+  int results = 0;
+  int unknown_results = 0;
+
+  initial begin
+    lvl0_valid = 1'b1;
+    lvl1_valid = 1'b1;
+    ctx_valid = 1'b1;
+    ctx_info = 5'd0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1) begin
+      if (lvl0_valid && lvl0_ready === 1'b1) begin
+        lvl0_valid <= 1'b0;
+      end
+      if (lvl1_valid && lvl1_ready === 1'b1) begin
+        lvl1_valid <= 1'b0;
+      end
+      if (ctx_valid && ctx_ready === 1'b1) begin
+        ctx_beat <= ctx_beat + 1;
+        ctx_valid <= ctx_beat + 1 < CTX_BEATS;
+        ctx_info <= {4'(ctx_beat + 1), 1'b0};
+      end
+      if (rate_valid === 1'b1) begin
+        results <= results + 1;
+        if ($isunknown(rate_data)) begin
+          unknown_results <= unknown_results + 1;
+        end
+      end
+    end
+  end
+
+  // REGISTER ACCESSES
+  // The first request is raised inside the register reset. Reads of
+  // BIST_STATUS alternate with writes of 0 to BIST_CTRL, so no run is asked
+  // for, and every read must be known and show neither busy nor done.
+  int reads = 0;
+  int unknown_reads = 0;
+  int busy_reads = 0;
+
+  initial begin
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_BIST_STATUS;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_rst_n === 1'b1 && reg_ack === 1'b1 && reg_req) begin
+        if (!reg_write) begin
+          reads++;
+          if ($isunknown(reg_rdata)) begin
+            unknown_reads++;
+          end else if (reg_rdata[1:0] != 2'b00) begin
+            busy_reads++;
+          end
+        end
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        while (reg_ack !== 1'b0) begin
+          @(negedge reg_clk);
+        end
+        reg_write = !reg_write;
+        reg_addr = reg_write ? ADDR_BIST_CTRL : ADDR_BIST_STATUS;
+        reg_req = 1'b1;
+      end
+    end
   end
 
   // CHECKS
@@ -142,11 +241,28 @@ module xprop_top_tb;
                  NAMES[signal], unknown[signal], checked[signal], first_unknown[signal]);
       end
     end
-    $display("xprop: core reset %0d cycles, register reset %0d cycles, %0d core cycles after",
-             core_reset_cycles, reg_reset_cycles, run_cycles);
+
+    if (reads > 0 && unknown_reads == 0 && busy_reads == 0) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("xprop: BIST_STATUS unknown in %0d and busy or done in %0d of %0d reads",
+               unknown_reads, busy_reads, reads);
+    end
+
+    if (results == RESULTS && unknown_results == 0 && ctx_beat == CTX_BEATS) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("xprop: %0d of %0d context beats taken, %0d results of %0d, %0d of them unknown",
+               ctx_beat, CTX_BEATS, results, RESULTS, unknown_results);
+    end
+
+    $display("xprop: core reset %0d cycles, register reset %0d cycles, %0d core cycles after, %0d status reads",
+             core_reset_cycles, reg_reset_cycles, run_cycles, reads);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
-      $error("xprop: %0d of %0d control outputs unknown after reset", failed, SIGNALS);
+      $error("xprop: %0d of %0d checks failed after reset", failed, SIGNALS + 2);
     end
   endtask
 
