@@ -169,12 +169,14 @@ def main():
         text = "The %s views come from ``%s``, written %s." % (level, database, written)
         if not read and not later:
             text += " No stage key was found beside it, so its sources are not known."
-        elif not later and not changed:
-            text += " The %d source digests in its stage keys match the checkout." % read
-        if changed:
-            text += " Of the %d source digests in its stage keys, %d differ from the checkout: %s." % (
+        elif changed:
+            text += " Of the %d source digests in its earlier stage keys, %d differ from the checkout: %s." % (
                 read, len(changed), ", ".join(changed[:6]) + (" and more" if len(changed) > 6 else ""))
-        if later:
+        elif read:
+            text += " The %d source digests in its earlier stage keys match the checkout." % read
+        if len(later) == 1:
+            text += " Its stage key %s was rewritten after it, by a later run on changed sources." % later[0]
+        elif later:
             text += " Its stage keys %s were rewritten after it, by later runs on changed sources." % (
                 ", ".join(later))
         lines += [text, ""]
