@@ -121,10 +121,10 @@ def main():
             if reference is None or reference["clock"] != clock:
                 errors.append("%s: no reference arrival of %s for $%s" % (where, clock, name))
                 continue
-            lines.append("# %s reaches %s at %s ps early and %s ps late, the register arrival "
-                         "nearest its mean at %s." % (clock, reference["pin"],
-                                                      picoseconds(reference["early"]),
-                                                      picoseconds(reference["late"]), corner))
+            lines.append("# %s reaches %s, the register nearest its mean arrival at %s, %s ps early "
+                         "and %s ps late." % (clock, reference["pin"], corner,
+                                              picoseconds(reference["early"]),
+                                              picoseconds(reference["late"])))
             continue
         used = EXPANDED.findall(line)
         if used:
