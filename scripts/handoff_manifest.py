@@ -189,7 +189,9 @@ def main():
         "-----",
         "",
         "- The kit's extraction rules hold one process corner, so the SS, TT and FF SPEF files "
-        "of a level are the same extraction of its final database.",
+        "of a level are the same extraction of its final database. Neither the rules nor the "
+        "kit's technology LEF give the vias a resistance, so the SPEF files have none, while the "
+        "sign-off extraction adds one.",
         "- The SRAM (fakeram7_64x256) has a typical Liberty view only, which the top reads at every "
         "corner with a 10% derate. Every timing figure of the top is an estimate: its Liberty "
         "views, the arrivals and output credits in its SDC files, and its rows in sdc_check.txt. "
@@ -197,7 +199,8 @@ def main():
         "- The SRAM has no GDS, so its instances are empty in the top's GDS. Its LEF and Liberty "
         "views are the kit's: %s." % ", ".join("``%s``" % os.path.basename(view) for view in args.kit_view),
         "- Each Liberty view was written in a session of its own corner, from the flow's "
-        "constraints without their driving cell.",
+        "constraints without their driving cell. Path exceptions given with -through or -to are "
+        "left out of the views, which may therefore be tighter than the block on those paths.",
         "- Each SDC file is one mode at one corner. Its port delays count from the layout's "
         "register clock arrivals at that corner, given as numbers, and sdc_check.txt shows that it "
         "times as the project's constraints do.",
