@@ -6,7 +6,8 @@ concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. A second review of the plan added cases S1 to S6.
 When the trial synthesis narrowed the tile and the die, the change was
 reviewed the same way (F1 to F4), and so was the top's floorplan after its
-first routing (T1 to T8).
+first routing (T1 to T8). Work on the function after the RTL freeze added C1
+to C4, each from a top-bench case that failed.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Runs are named as ``level:run`` (for example ``top:contexts`` is the top
@@ -282,3 +283,51 @@ testbench's ``+test=contexts`` run).
      - The pin section says why the south pins stand in front of channels:
        only M7 passes under a tile, with no row for a repeater.
      - this document
+   * - C1
+     - Tiles 0 to 2 hold dense 32x32 TUs, a dense 16x16 TU has just gone to
+       tile 3, and tile 0 is about five groups from the end of its TU. The
+       RTL picked the tile whose filled buffer held the smallest TU, so the
+       next 4x4 TU waited behind the 16x16 TU for a latency of 82 cycles,
+       where the specification's fewest groups left gives 39.
+     - medium
+     - Each buffer slice counts the coded groups written and not yet read,
+       and the dispatcher compares the counts a cycle ahead into a
+       registered order. The specification gives the measurement.
+     - ``top:latency`` (the 4x4 TU must return before the 16x16 TU, on
+       both inputs)
+   * - C2
+     - The core leaves reset before the register domain. Its start
+       synchronizer samples the register-domain request before that flop is
+       reset, and in silicon may start BIST on a live block. On the final
+       netlist the core-first run read ``BIST_STATUS`` unknown in 10 of 11
+       reads and both level readies unknown. In the RTL, a start acknowledged
+       on an idle block and cut at once by a register reset still ran.
+     - high
+     - The core takes the start only while a synchronized copy of the
+       register domain's reset-done flag is high (a listed crossing). At
+       power-up both resets stay low until ``reg_clk`` has risen once, and
+       no release order is needed after that.
+     - ``top:bist`` (start cut at once by a register reset), ``top:resets``
+       (both resets in mid-traffic, released in either order, with an access
+       at every port in the first cycle after each), ``make reset-order
+       reset-order-netlist reset-order-netlist-fault``
+   * - C3
+     - A run follows one that found a stuck cell. The held ``done`` lags its
+       synchronized copy by a register cycle, so a read in the first
+       register cycle of ``busy`` showed busy, done and the old mask
+       (``BIST_STATUS`` 00100017).
+     - low
+     - ``done``, ``fail`` and the mask read 0 while ``busy`` reads 1, as the
+       register table now says.
+     - ``top:bist`` (every status read during a run on an idle block)
+   * - C4
+     - The BIST run length was not specified, and a mutant that ends a run a
+       cycle early (top mutant 104) survived the benches.
+     - low
+     - The specification derives the length from the march and the interface
+       note gives it as a rule: 1300 cycles from the grant to ``done``, the
+       inputs held exactly 1317 cycles on an idle block, and ``done``
+       readable 161 register cycles after the start write.
+     - ``top:bist`` (the held inputs counted to the cycle, ``done`` read at
+       161 register cycles), the model's BIST timing tests, the top's mutant
+       run

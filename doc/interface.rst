@@ -311,7 +311,8 @@ access to an unused address reads 0 and its write does nothing.
      - ``BIST_STATUS``
      - read
      - 0 ``busy``, 1 ``done``, 2 ``fail`` (any SRAM failed), 3 ``aborted``,
-       4 ``core_ready``, 31:16 failing SRAMs (bit 2t+b is tile t, buffer b)
+       4 ``core_ready``, 31:16 failing SRAMs (bit 2t+b is tile t, buffer b).
+       Bits 1, 2 and 31:16 read 0 while ``busy`` reads 1
    * - 0x03
      - ``ERROR``
      - read
@@ -321,7 +322,9 @@ access to an unused address reads 0 and its write does nothing.
 ``busy``, ``done``, ``fail``, the failing mask, ``ERROR`` and ``core_ready``
 are core flops read through synchronizers, so a register read shows a core
 change up to 3 ``reg_clk`` cycles late. ``done`` and the mask hold from the
-end of a run until the next run starts or the core is reset. ``aborted`` is a
+end of a run until the next run starts or the core is reset. While ``busy``
+reads 1, ``done``, ``fail`` and the mask read 0, also in the first reads of
+a run that follows a failing one. ``aborted`` is a
 register-domain flag, set when ``busy`` falls without ``done`` and cleared by
 the next ``start`` write. A ``start`` written while ``busy`` reads 1 is
 ignored. A ``start`` that the core has not yet acknowledged with ``busy``
@@ -337,6 +340,26 @@ backgrounds on the eight A buffers and then on the eight B buffers, marks every
 buffer free, and reports ``done`` with the failing mask. Results still waiting
 in the tiles are sent on ``rate_*`` during the test. The inputs accept traffic
 again from the cycle after ``busy`` falls.
+
+A run has a fixed length once the core has granted it. Before the grant, the
+core waits for the inputs to drain and then for 16 idle cycles. On a block
+without traffic the run takes the cycles below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interval
+     - length
+   * - ``busy`` high in the core (the SRAMs owned by BIST)
+     - 1301 ``core_clk`` cycles
+   * - from the rise of ``busy`` to the rise of ``done`` in the core
+     - 1300 ``core_clk`` cycles
+   * - ``lvl0_ready`` and ``lvl1_ready`` low, from the cycle after the core
+       takes the start
+     - exactly 1317 ``core_clk`` cycles
+   * - from the ``reg_clk`` edge at which the start write's ``reg_ack`` rises
+       to a read that must show ``done``
+     - at most 161 ``reg_clk`` cycles, with both clocks at their periods
 
 Resets
 ------
@@ -357,12 +380,24 @@ Resets
    * - ``reg_rst_n`` low
      - ``reg_ack`` is low from the first cycle of the reset until the
        register domain's reset pipeline has finished, and a pending ``start``
-       and ``aborted`` are cleared. The core is not affected: traffic goes
-       on, and a running BIST completes and can be read after the reset.
+       and ``aborted`` are cleared. Within 4 ``core_clk`` cycles of the first
+       ``reg_clk`` edge that samples the reset, the core drops a start that
+       it has not yet granted, so no run follows it. The core is not affected
+       otherwise: traffic goes on, and a running BIST completes and can be
+       read after the reset.
+   * - both low
+     - each domain as above. The two resets can be released in either
+       order, and each port works again once its own reset pipeline has
+       finished. A ``start`` written after the register reset has ended waits
+       for the end of the core reset and is taken then.
 
-A reset acts at the first clock edge that samples it low. Ready, valid and
-ack are low from the next cycle on, and a beat that was transferred at that
-edge is dropped with everything else in flight.
+A reset acts at the first clock edge that samples it low, so one cycle of
+its own clock is enough. Ready, valid and ack are low from the next cycle on,
+and a beat that was transferred at that edge is dropped with everything else
+in flight.
+
+At power-up both resets must be low together until ``reg_clk`` has risen
+once. After that no order or overlap of the two resets is required.
 
 Tile ports
 ----------

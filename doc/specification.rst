@@ -60,7 +60,8 @@ Units
      - input register, header and sideband checks, group nonzero detect
    * - ``dispatcher`` (2)
      - tile and buffer choice, buffer states, write bus, SRAM write control,
-       and a buffer slice a tile for the coded-group mask and TU post
+       and a buffer slice a tile for the coded-group mask, TU post and
+       count of groups left
    * - ``sram_bank`` (16)
      - wrapper of ``fakeram7_64x256`` with its owner select (write, tile
        read, BIST)
@@ -71,11 +72,12 @@ Units
    * - ``reg_port``
      - register file on ``reg_clk``, request/acknowledge protocol
    * - ``reg_bridge``
-     - synchronizers between ``reg_clk`` and ``core_clk``
+     - synchronizers between ``reg_clk`` and ``core_clk``, BIST start gate
    * - ``mbist``
      - March C- controller for the 16 SRAMs
    * - ``reset_ctrl``
-     - reset pipelines of both domains, reset-done flags for port gating
+     - reset pipelines of both domains, reset-done flags for port gating,
+       the register domain's flag on the core clock
 
 .. list-table:: Tile
    :header-rows: 1
@@ -171,6 +173,51 @@ registers at three, with the same area, because the three-lane carry and wider
 selects use up the saving. Three lanes would lose a quarter of the throughput
 and the 4x4 latency margin for no area, so four are used.
 
+Tile choice
+-----------
+
+An idle tile is picked first, because a TU there starts at once. When no
+tile of the row is idle, the new TU waits behind the one TU in its tile's
+other buffer. The tile reads that TU at one coded group every 16/LANES
+cycles, so the wait follows the coded groups that TU has left to read, not
+its size. A nearly drained 32x32 TU frees its tile sooner than a 16x16 TU
+that has just been posted.
+
+Each buffer slice therefore counts the coded groups written into its tile's
+buffers and not yet read. A written group with a nonzero level adds one, a
+rewritten group takes back its old nonzero bit, and each tile read takes one
+off, since the tile reads every coded group exactly once. The dispatcher
+compares the four counts of its row into a registered order one cycle ahead,
+and the choice picks the first tile in that order that has a free buffer, the
+lower index on a tie. The order sees a beat four cycles after the port takes
+it and a read two cycles after the tile issues it, so it can trail the
+buffers by a few groups. The count leaves out the one cycle that each
+uncoded group between the last group and group 0 costs, which is small
+against the 16/LANES cycles of a coded group.
+
+We measured both rules on the same case in the top bench's ``latency`` run.
+Tiles 0 to 2 hold dense 32x32 TUs, a dense 16x16 TU has just gone to idle
+tile 3, and tile 0 is about five groups from the end of its TU when a 4x4 TU
+arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - tile
+     - 4x4 latency (cycles)
+   * - smallest TU in the filled buffer
+     - 3, behind the 16x16 TU
+     - 82
+   * - fewest groups left
+     - 0, behind the end of the 32x32 TU
+     - 39
+
+Neither meets the 20 cycles, which hold only without contention. The two
+rules differ only where the tile with the smallest TU has more groups left
+than another, and the wait follows the groups left, so fewest groups left is
+the rule (review finding C1).
+
 Memories
 --------
 
@@ -187,6 +234,27 @@ Each SRAM has one owner a cycle: the dispatcher (fill), its tile (drain) or
 SRAMs only after a grant in the core domain, given once the inputs have
 drained at TU boundaries, every buffer is released and every tile is idle. The
 grant is a core flop, so a core reset ends BIST.
+
+The BIST run length follows from the march in ``mbist``. March C- makes ten
+operations on each word (w0; r0 w1; r1 w0; r0 w1; r1 w0; r0), one a cycle,
+so one set of eight SRAMs of 64 words takes 640 cycles. Each set adds a
+cycle that clears the tiles' fail flags and nine cycles that wait for the
+last compare to reach the fail flag (bus register, SRAM read, compare and
+the tile's stages). Two sets take 2 x (1 + 640 + 9) = 1300 cycles from the
+grant to ``done``, and the grant falls one cycle later, after 1301. Before
+the grant, the controller waits for 16 idle cycles after the core takes the
+request, so that no tile still uses its read register. The level inputs are
+not ready from the cycle after the request is taken until the grant falls,
+16 + 1301 = 1317 cycles on a block without traffic.
+
+Seen from the register port, the start crosses into the core in at most
+three core edges (one of them for a late first synchronizer stage). The
+grant follows 17 core edges later and ``done`` 1300 after that, 1320 x
+1176 ps = 1552.3 ns in all. ``done`` then crosses back in at most three
+register edges, is held at the fourth, and a read taken at the fifth shows
+it, which adds 50 ns. A tester can therefore read ``done`` 1602.3 ns, or 161
+register cycles, after the start write is acknowledged. The interface note
+gives these figures as the rule.
 
 Clocks, resets and modes
 ------------------------
@@ -229,6 +297,22 @@ register is in the register domain or is a synchronized copy of a core level.
 Requests from the register domain to the core are levels held until the core's
 acknowledge is seen, so a BIST start written during a core reset is taken
 after it, and no request can be replayed or acknowledged twice.
+
+The core takes the start request only while a synchronized copy of the
+register domain's reset-done flag is high. The request is a register-domain
+flop that is unknown until the register reset has reached it, and a core that
+left reset first would sample it and could start BIST on a live block. The
+same gate ends a start that the core has not yet granted as soon as a
+register reset begins, two register cycles before the register domain
+clears the request, so a register reset never leaves a run behind it (review
+finding C2).
+
+At power-up the gate's own flag is unknown until ``reg_clk`` has risen once
+with ``reg_rst_n`` low. Both resets must therefore be low together until that
+edge, which the core's reset pipeline stretches by three core cycles. After
+that each reset can be asserted alone, for one cycle of its clock or longer,
+and the two can be released in either order. The rule is stated in the
+interface note, section "Resets".
 
 Scan and staggered shift
 ------------------------
@@ -405,3 +489,8 @@ The RTL of both levels is frozen from commit 3a609c2 on. That commit made the
 last change that a layout run called for, the second write-bus register set
 of each row (review finding T1). A later change to the RTL needs a reason
 from a report, a review or a failing test, and enters the review table.
+
+The top's RTL changed after the freeze for three failing top-bench cases
+(review findings C1 to C3): the tile choice, the BIST start gate and the
+status read while BIST is busy. The last of these changes is commit 52afc85.
+The tile's RTL is unchanged.
