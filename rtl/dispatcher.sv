@@ -104,9 +104,13 @@ module dispatcher
   // TILE CHOICE
   // An idle tile wins, then the tile with a free buffer and the fewest
   // groups left, then the lower index. The slices' counts are compared a
-  // cycle early into a registered order, so that the choice only masks that
-  // order with the buffer states.
-  logic [3:0] ahead [4];                // ahead[k][j]: tile k goes before tile j
+  // cycle early into a registered order of the six pairs, so that the choice
+  // only masks that order with the buffer states.
+  function automatic int pair(input int first, input int second);
+    return first * (7 - first) / 2 + second - first - 1;
+  endfunction
+
+  logic [5:0] ahead;                    // bit pair(k, j), k < j: tile k goes ahead of tile j
   logic [3:0] idle;
   logic [3:0] single;
   logic [3:0] fewest;
@@ -114,8 +118,8 @@ module dispatcher
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 4; j++) begin
-        ahead[k][j] <= (k < j) ? (groups_left[k] <= groups_left[j]) : (groups_left[k] < groups_left[j]);
+      for (int j = k + 1; j < 4; j++) begin
+        ahead[pair(k, j)] <= groups_left[k] <= groups_left[j];
       end
     end
   end
@@ -128,8 +132,14 @@ module dispatcher
     for (int k = 0; k < 4; k++) begin
       fewest[k] = single[k];
       for (int j = 0; j < 4; j++) begin
-        if (j != k && single[j] && !ahead[k][j]) begin
-          fewest[k] = 1'b0;
+        if (j > k) begin
+          if (single[j] && !ahead[pair(k, j)]) begin
+            fewest[k] = 1'b0;
+          end
+        end else if (j < k) begin
+          if (single[j] && ahead[pair(j, k)]) begin
+            fewest[k] = 1'b0;
+          end
         end
       end
     end

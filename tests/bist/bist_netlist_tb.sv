@@ -138,8 +138,6 @@ module bist_netlist_tb;
     reg_write = 1'b0;
     reg_addr = '0;
     reg_wdata = '0;
-    // The register domain leaves reset first. The core would otherwise sample
-    // a start request that is still unknown and carry it into the BIST state.
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     repeat (4) @(posedge reg_clk);
