@@ -354,8 +354,8 @@ without traffic the run takes the cycles below.
      - 1301 ``core_clk`` cycles
    * - from the rise of ``busy`` to the rise of ``done`` in the core
      - 1300 ``core_clk`` cycles
-   * - ``lvl0_ready`` and ``lvl1_ready`` low, from the cycle after the core
-       takes the start
+   * - ``lvl0_ready`` and ``lvl1_ready`` low, from their fall after the core
+       takes the start to their rise after ``busy`` falls
      - exactly 1317 ``core_clk`` cycles
    * - from the ``reg_clk`` edge at which the start write's ``reg_ack`` rises
        to a read that must show ``done``

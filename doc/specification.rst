@@ -492,5 +492,5 @@ from a report, a review or a failing test, and enters the review table.
 
 The top's RTL changed after the freeze for three failing top-bench cases
 (review findings C1 to C3): the tile choice, the BIST start gate and the
-status read while BIST is busy. The last of these changes is commit 52afc85.
+status read while BIST is busy. The last of these changes is commit c205ec0.
 The tile's RTL is unchanged.
