@@ -274,28 +274,61 @@ ci-tile: synth-tile floorplan-tile place-tile repair-tile check-tile equiv-tile
 -include tests/tests.mk
 
 # CONTINUOUS INTEGRATION
-# The tile is the main partition, so it is taken through placement. The top
-# is judged on its synthesized netlist. Each sign-off run has its own folder,
-# because a run empties the folder it writes.
-CI     = $(BUILD)/ci
-CI_JOBS ?= 12
+# CI runs in three lanes side by side (make -j 3 ci), each pinned to its own
+# cores so that together they take the machine's 15. The top's mutants have 8,
+# the sign-off runs of both benches and then the top's early run have 3, and
+# the layout, its checks and the tile's early run have 4. Within a lane the
+# steps run one at a time.
+CI               = $(BUILD)/ci
+CI_MUTANT_JOBS   ?= 8
+CI_FUNCTION_JOBS ?= 3
+CI_THREADS       ?= 4
+CI_LANE          = $(MAKE) --no-print-directory -j1
 
-.PHONY: ci ci-model ci-function ci-early ci-dft
+.PHONY: ci ci-model ci-function ci-mutants ci-layout ci-early ci-early-tile ci-early-top ci-dft \
+  ci-lane-function ci-lane-layout
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 ci-function:
-	signoff run signoff/cre_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI)/tile-function
-	signoff run signoff/cre_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI)/top-function
+	signoff run signoff/cre_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) \
+	  --out $(CI)/tile-function
+	signoff run signoff/cre_top.toml --only lock,design,bench,coverage -j $(CI_FUNCTION_JOBS) --out $(CI)/top-function
 
-ci-early: repair-tile place-top
-	signoff run signoff/cre_tile.toml --early $(TILE)/repaired.def --out $(CI)/tile-early
-	signoff run signoff/cre_top.toml --early build/cre_top/placed.def --out $(CI)/top-early
+# Elaboration and the proofs take most of this run, on one core each, so more
+# cores would shorten only its simulations.
+ci-mutants:
+	signoff run signoff/cre_top.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(CI)/top-mutants
+
+ci-early-tile: repair-tile
+	signoff run signoff/cre_tile.toml --early $(TILE)/repaired.def -j $(THREADS) --out $(CI)/tile-early
+
+ci-early-top: place-top
+	signoff run signoff/cre_top.toml --early $(TOP_BUILD)/placed.def -j $(THREADS) --out $(CI)/top-early
+
+ci-early: ci-early-tile ci-early-top
 
 ci-dft: repair-tile
 	$(MAKE) --no-print-directory chains-tile chains-fault scan-flush-tile scan-flush-tile-fault \
 	  xprop-tile xprop-top xprop-tile-fault xprop-top-fault
+
+# The tile is the main partition, so it is taken through placement, and then
+# on to its timing views and abstract for the top's placement. The top is
+# built in a second make, after the tile's views exist, because its file lists
+# take the tile's Liberty view only if it is there when make reads them.
+# Without it the paths through the tiles are untimed.
+ci-layout:
+	$(CI_LANE) THREADS=$(CI_THREADS) ci-model ci-tile check-tile-fault views-tile
+	$(CI_LANE) THREADS=$(CI_THREADS) ci-top check-placed-tile check-placed-top check-placed-fault cell-mix-fault
+
+ci-lane-layout: ci-layout
+	$(CI_LANE) THREADS=$(CI_THREADS) ci-early-tile ci-dft
+
+ci-lane-function: ci-function ci-layout
+	$(CI_LANE) THREADS=$(CI_FUNCTION_JOBS) ci-early-top
+
+ci: ci-mutants ci-lane-function ci-lane-layout
 
 # PLACED DESIGN CHECKS
 # Both levels stop on a constraint that matches nothing, an unconstrained
@@ -352,13 +385,6 @@ cell-mix-fault:
 	! $(PYTHON) scripts/cell_mix.py tests/cases/cell_mix_slvt.def > $(CI)/cell_mix_fault.log 2>&1
 	grep -q 'MISS  SLVT cells' $(CI)/cell_mix_fault.log
 	grep -q 'MISS  hold buffer area' $(CI)/cell_mix_fault.log
-
-# The top is built in a second make, after the tile's timing views exist,
-# because its file lists take the tile's Liberty view only if it is there
-# when make reads them. Without it the paths through the tiles are untimed.
-ci: ci-model ci-function ci-tile check-tile-fault views-tile
-	$(MAKE) --no-print-directory ci-top check-placed-tile check-placed-top check-placed-fault \
-	  cell-mix-fault ci-early ci-dft
 
 # SHIFT POWER AND DROP
 # Power and static drop of each final layout with every chain shifting random
