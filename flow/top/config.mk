@@ -56,9 +56,11 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
-# Each SRAM clock comes through its own clock gate, which the tree builder
-# balances with the registers, so the SRAMs stay on the register tree as they
-# are. Timing is repaired in the hook, once the port budgets follow the tree.
+# Each SRAM clock comes through its own clock gate. The gates are placed in
+# the spine before the tree, and the hook after it joins the clock mux pins,
+# and sets the arrivals of the SRAM clocks and the tile clock pins. Timing is
+# repaired in that hook, once the port budgets follow the tree.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -75,12 +77,7 @@ export HOLD_SLACK_MARGIN  = 5
 export TNS_END_PERCENT    = 100
 
 # ROUTING
-# The global router leaves overflow on the read wires of tiles 1 and 5. Their
-# notch wall falls exactly on a gcell edge, so each read pin lies in a gcell
-# that the tile's obstruction fills, and the router counts no track into it.
-# The wires run straight on M4 from the SRAM pin to the tile pin, as at the
-# other six tiles, and the detailed router's result is what is judged.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5
 # The flow's own repair after global routing is replaced by the hook, which
 # frees the delay cells for hold alone.
 export SKIP_INCREMENTAL_REPAIR = 1

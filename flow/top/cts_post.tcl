@@ -1,47 +1,392 @@
-# SCAN CLOCK BALANCE
-# scan_clk1 to scan_clk3 reach only their group's two tiles, so their trees
-# are short, while scan_clk0 reaches the group-0 tiles through the top's whole
-# tree, about 220 ps later at SS. In capture the four clocks are in phase, and
-# a tile of groups 1 to 3 would launch that much ahead of the top's registers
-# (hold misses of up to 140 ps at the tile boundary in flat timing). Each short
-# tree gets buffers at its root until its tiles' clock pins arrive with those
-# of group 0.
+# CLOCK ARRIVALS AFTER THE TREE
+# The tree builder balances every sink to one arrival. The SRAM clock gates
+# and the tiles' clock pins want another one, and are moved on the built tree
+# here, before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-proc pin_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+# Rising arrival of one clock at a pin, early and late, from the timer's own
+# report, since a pin behind a clock mux carries two clocks. The flow loads
+# both corners. Hold binds at the fast one, where the wires to the SRAMs
+# weigh most, and the SRAM clocks and port registers are set there; the
+# tile pins are set at the slow one, which the tile clock check reads too.
+set ::arrival_scene fast
+proc rise_arrival {pin clock} {
+  sta::redirect_string_begin
+  report_arrival -scene $::arrival_scene -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp "\\($clock \\^\\) r (\[-\\d.]+):(\[-\\d.]+)" $text -> early late]} {
+    return {}
   }
-  return [expr {$sum / [llength $pins]}]
+  list $early $late
 }
 
-proc group_pins {group} {
-  set pins {}
-  foreach pin [get_pins -hierarchical */scan_clk] {
-    if {[lsearch -exact [get_name [get_property $pin clocks]] scan_clk$group] >= 0} {
-      lappend pins $pin
+proc arrival {pin clock {edge late}} {
+  set times [rise_arrival $pin $clock]
+  if {$times eq ""} {
+    utl::error FLW 10 "no rising arrival of $clock at [get_full_name $pin]"
+  }
+  lassign $times early late
+  if {$edge eq "middle"} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  set $edge
+}
+
+proc late_arrival {pin clock} {
+  arrival $pin $clock late
+}
+
+proc mean_arrival {pins clock {edge late}} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin $clock $edge]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# The top's own flip-flops on a clock, without SRAMs, tiles and clock gates.
+# Every eighth one is enough for the mean.
+proc register_sample {clock} {
+  set sample {}
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
     }
+    if {[incr count] % 8 == 0} {
+      lappend sample $pin
+    }
+  }
+  return $sample
+}
+
+proc output_pin {cell} {
+  get_pins -of_objects $cell -filter "direction == output"
+}
+
+proc input_pin {cell} {
+  get_pins -of_objects $cell -filter "direction == input"
+}
+
+# The net that feeds the buffer driving a clock net, or nothing at the top of
+# the tree, where the driver is a port, a clock mux or a gate.
+proc parent_net {net} {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return {}
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+    return {}
+  }
+  get_nets -of_objects [input_pin $cell]
+}
+
+proc cell_location {cell} {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+proc distance {cell other} {
+  lassign [cell_location $cell] x0 y0
+  lassign [cell_location $other] x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+# Move a clock load pin up the tree, one net at a time, until the pin that
+# it clocks (watch) arrives no later than the target. A net whose driver
+# stands further than reach from the load is not taken, since its wire would
+# slow every other branch of that net.
+proc lift_clock_load {load watch clock target reach} {
+  set net [get_nets -of_objects $load]
+  set cell [get_cells -of_objects $load]
+  set steps 0
+  while {[late_arrival $watch $clock] > $target} {
+    set parent [parent_net $net]
+    if {$parent eq ""} {
+      break
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects $parent -filter "direction == output"]]
+    if {[distance $driver $cell] > $reach} {
+      break
+    }
+    disconnect_pin $net $load
+    connect_pin $parent $load
+    set net $parent
+    incr steps
+    estimate_parasitics -placement
+  }
+  return $steps
+}
+
+# Delay a clock load pin with buffers in front of it until the pin that it
+# clocks arrives no earlier than the floor.
+proc delay_clock_load {load watch clock floor name {edge late}} {
+  set added 0
+  while {[arrival $watch $clock $edge] < $floor && $added < 12} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load \
+      -buffer_name ${name}_delay -net_name ${name}_delay
+    estimate_parasitics -placement
+    incr added
+  }
+  return $added
+}
+
+# A tree buffer left driving nothing goes, and so on up the tree.
+proc remove_unloaded_buffers {net} {
+  while {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+      return
+    }
+    set upstream [get_nets -of_objects [input_pin $cell]]
+    delete_instance $cell
+    delete_net $net
+    set net $upstream
+  }
+}
+
+# CLOCK MUX PINS
+# Synthesis maps each clock mux to an OA222 gate whose consensus term takes
+# each clock a second time, so a clock enters the gate on two pins. The tree
+# builder fed the two pins from different leaves, and the timer then takes the
+# early arrival through one pin and the late arrival through the other, which
+# no reconvergence credit removes: up to 67 ps of skew at the fast corner
+# between any two of the top's registers, and hold cells on short paths
+# between them (scan inputs, port registers, write bus). Every pin that a
+# clock reaches on a gate is joined to the net of its first such pin.
+set joined 0
+foreach gate [get_cells -filter "ref_name =~ OA222* || ref_name =~ AO222* || ref_name =~ AO22* || ref_name =~ OA22*" *] {
+  set first {}
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set clock [get_name $clocks]
+    set net [get_nets -of_objects $pin]
+    if {![dict exists $first $clock]} {
+      dict set first $clock $net
+    } elseif {[get_full_name [dict get $first $clock]] ne [get_full_name $net]} {
+      disconnect_pin $net $pin
+      connect_pin [dict get $first $clock] $pin
+      remove_unloaded_buffers $net
+      incr joined
+    }
+  }
+}
+estimate_parasitics -placement
+puts "clock mux pins: $joined joined to their clock's first net"
+
+set core_sample [register_sample core_clk]
+set core_mean [mean_arrival $core_sample core_clk]
+puts [format "core_clk: top registers at %.1f ps (late, fast corner)" $core_mean]
+
+# SRAM CLOCKS
+# An SRAM holds its inputs 50 ps after its clock, and every input comes from
+# a register of the top or a tile. The tree builder balanced each SRAM's
+# clock gate with the registers and then buffered the gated net on its own,
+# which brought the SRAM clock 115 to 175 ps after the write-bus registers
+# at the fast corner, and most of the top's hold cells went onto the write
+# data. The gate, which stands in the spine (cts_pre.tcl), now drives its
+# SRAM directly and takes its clock from a net higher up the tree, so that
+# the SRAM clock arrives sram_lead ahead of the registers at the fast corner,
+# and no more than 25 ps ahead of that, with delay buffers. An early SRAM
+# clock also gives the read data into the tiles more time.
+set sram_lead 20.0
+set sram_target [expr {$core_mean - $sram_lead}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+set sram_gates {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  if {![regexp {u_sram_[ab]\.u_clock_gate\.u_icg$} [get_full_name $gate]]} {
+    continue
+  }
+  replace_cell $gate ICGx4_ASAP7_75t_R
+  set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]
+
+  # Buffers of the gated net, between the gate and the SRAM.
+  set sram_clock {}
+  set buffers {}
+  set front [list $gated]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[regexp {^BUF} [get_property $cell ref_name]]} {
+        lappend buffers $cell
+        lappend front [get_nets -of_objects [output_pin $cell]]
+      } else {
+        lappend sram_clock $load
+      }
+    }
+  }
+  if {[llength $sram_clock] != 1 || [get_property [get_cells -of_objects $sram_clock] ref_name] ne "fakeram7_64x256"} {
+    utl::error FLW 11 "clock gate [get_full_name $gate] does not drive exactly one SRAM"
+  }
+  set sram_net [get_nets -of_objects $sram_clock]
+  if {[get_full_name $sram_net] ne [get_full_name $gated]} {
+    disconnect_pin $sram_net $sram_clock
+    connect_pin $gated $sram_clock
+  }
+  foreach cell $buffers {
+    set out [get_nets -of_objects [output_pin $cell]]
+    delete_instance $cell
+    delete_net $out
+  }
+  estimate_parasitics -placement
+  lappend sram_gates [list $gate $sram_clock [llength $buffers]]
+}
+
+# Nets of the register tree, each with the arrival at its driver.
+set tree_nets {}
+foreach net [get_nets clknet_*] {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || ![regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  set times [rise_arrival $driver core_clk]
+  if {$times ne ""} {
+    lappend tree_nets $net [lindex $times 1]
+  }
+}
+foreach entry $sram_gates {
+  lassign $entry gate sram_clock removed
+  # The gate takes its clock through a tap buffer of its own, which stands
+  # midway between the driver of the tree net that it taps and the gate, so
+  # that neither wire is long. The nets of the tree whose drivers stand
+  # within 120 um of the gate are tried from the latest to the earliest, and
+  # the first that brings the SRAM clock to the target is kept, or else the
+  # earliest.
+  set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
+  set name [string map {\\ {} [ _ ] _ . _} [get_full_name $gate]]
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+  set tap [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $clock_pin \
+    -location [cell_location $leaf] -buffer_name ${name}_tap -net_name ${name}_tap]
+  set tap_input [input_pin $tap]
+  set candidates {}
+  foreach {net time} $tree_nets {
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[distance $driver $gate] <= 120.0} {
+      lappend candidates [list $time $net $driver]
+    }
+  }
+  set tries 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate time net driver
+    disconnect_pin [get_nets -of_objects $tap_input] $tap_input
+    connect_pin $net $tap_input
+    lassign [cell_location $driver] x0 y0
+    lassign [cell_location $gate] x1 y1
+    [[ord::get_db_block] findInst [get_full_name $tap]] setLocation \
+      [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round(($y0 + $y1) / 2 * $dbu)}]
+    estimate_parasitics -placement
+    incr tries
+    if {[late_arrival $sram_clock core_clk] <= $sram_target} {
+      break
+    }
+  }
+  set steps $tries
+  set added [delay_clock_load $clock_pin $sram_clock core_clk [expr {$sram_target - 25.0}] $name]
+  puts [format "%s: %d buffers removed, %d taps tried, %d delay buffers, SRAM clock at %.1f ps" \
+    [get_full_name $gate] $removed $steps $added [late_arrival $sram_clock core_clk]]
+}
+
+# TILE CLOCK PINS
+# A tile's registers come its own insertion delay (from its timing view)
+# after its clock pin, midway between early and late arrival, and are aimed
+# at the mean of the top's registers on the same clock. In capture, a tile of
+# groups 1 to 3 meets the top's registers across 58 ps of hold uncertainty
+# between scan clocks, on more inputs than outputs, so its scan clock pin is
+# aimed scan_group_lead earlier, within the 30 ps that the budgets allow
+# between the levels. scan_clk1 to scan_clk3 reach only their group's two
+# tiles, so their trees are short and get buffers at their roots first. Each
+# tile pin that is still early is then delayed on its own with small
+# buffers. Late pins are left as they are.
+set scan_group_lead 20.0
+proc view_insertion {pin} {
+  set handle [open $::env(TILE_LIB)]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  set body [string range $text $start [string first "pin(" $text [expr {$start + 5}]]]
+  set sum 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $kind $body]
+    if {$at < 0 || ![regexp {values\("([^"]*)"} [string range $body $at end] -> values]} {
+      utl::error FLW 12 "the tile view gives no $kind at $pin"
+    }
+    set sum [expr {$sum + [lindex [split $values ,] 2]}]
+  }
+  expr {$sum / 2.0}
+}
+
+# The flow's constraints leave test_mode free, and its input delay reaches the
+# registers through the clock muxes' select pins as data on the scan clocks.
+# The scan clocks are measured with test_mode held high.
+set ::arrival_scene slow
+set core_sample [register_sample core_clk]
+set core_middle [mean_arrival $core_sample core_clk middle]
+set_case_analysis 1 [get_ports test_mode]
+set scan_middle [mean_arrival [register_sample scan_clk0] scan_clk0 middle]
+set pin_target(core_clk) [expr {$core_middle - [view_insertion core_clk]}]
+set pin_target(scan_clk) [expr {$scan_middle - [view_insertion scan_clk]}]
+puts [format "tile pins: core_clk aimed at %.1f ps, scan_clk at %.1f ps" $pin_target(core_clk) $pin_target(scan_clk)]
+
+proc tile_pins {name} {
+  set pins {}
+  foreach tile [get_cells -filter "ref_name == cre_tile" *] {
+    lappend pins [get_pins -of_objects $tile -filter "name == $name"]
   }
   return $pins
 }
 
-set group0_arrival [pin_arrival [group_pins 0]]
+proc pin_clock {pin} {
+  get_name [lindex [get_property $pin clocks] 0]
+}
+
 foreach group {1 2 3} {
-  set pins [group_pins $group]
+  set pins {}
+  foreach pin [tile_pins scan_clk] {
+    if {[pin_clock $pin] eq "scan_clk$group"} {
+      lappend pins $pin
+    }
+  }
   set root [get_name [get_nets -of_objects [get_ports scan_clk$group]]]
   set added 0
-  while {[pin_arrival $pins] < $group0_arrival - 15.0 && $added < 30} {
+  set floor [expr {$pin_target(scan_clk) - $scan_group_lead - 15.0}]
+  while {[mean_arrival $pins scan_clk$group middle] < $floor && $added < 30} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $root \
       -buffer_name scan_clk${group}_delay -net_name scan_clk${group}_delay
     estimate_parasitics -placement
     incr added
   }
-  puts [format "scan_clk%d: %d buffers, tile pins at %.1f ps against %.1f ps for group 0" \
-    $group $added [pin_arrival $pins] $group0_arrival]
+  puts [format "scan_clk%d: %d root buffers" $group $added]
 }
+
+foreach name {core_clk scan_clk} {
+  foreach pin [tile_pins $name] {
+    set clock [pin_clock $pin]
+    set target $pin_target($name)
+    if {$clock ni {core_clk scan_clk0}} {
+      set target [expr {$target - $scan_group_lead}]
+    }
+    set label [string map {\\ {} [ _ ] _ . _ / _} [get_full_name $pin]]
+    set added [delay_clock_load $pin $pin $clock [expr {$target - 6.0}] $label middle]
+    puts [format "%s (%s): %d buffers, %.1f ps against %.1f ps" [get_full_name $pin] $clock $added \
+      [arrival $pin $clock middle] $target]
+  }
+}
+unset_case_analysis [get_ports test_mode]
 detailed_placement
 
 # PORT BUDGETS

@@ -1,9 +1,9 @@
 # ECO ON THE ROUTED TOP
-# The last hold misses at the tile inputs, and the slew of a few hold cells,
-# show only on extracted wires: global routes put the tiles' clock pins some
-# 40 ps earlier at FF than the routed wires do. This stage repairs them on the
-# routed database with extracted parasitics, and the flow's routing stages
-# then route the design anew.
+# One round of the ECO: the routed database is extracted and judged, and if
+# hold or a design rule misses, repaired and stripped of its signal wires
+# for the flow's routing stages to route anew. The rounds repeat until the
+# extracted wires are clean, because the repair itself estimates the wires
+# that it adds from the placement.
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -17,19 +17,39 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(TOP_FLOW_DIR)/timing.tcl
 
+# The extraction is written out and read back for each corner. Annotated in
+# the session alone, it reached one corner only, and the other was timed
+# without wires (hold at the tile inputs read 94 ps short).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RULES)
-puts [format "before: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+set spef $::env(ECO_OUT).spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set hold [sta::worst_slack -min]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+puts [format "before: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  [sta::worst_slack -max] $hold $slews $loads]
+if {$hold >= 0 && $slews == 0 && $loads == 0} {
+  puts "clean: nothing to repair"
+  exit 0
+}
+if {[info exists ::env(ECO_CHECK_ONLY)]} {
+  puts "left: the rounds are spent, and these misses go to sign-off"
+  exit 0
+}
 
 # REPAIR
-# The repair itself estimates the wires of the nets that it changes from the
-# placement, and on the SRAM write pins those read up to 30 ps kinder at FF
-# than the extracted ones, so hold is aimed 30 ps higher. Setup is repaired
+# The repair estimates the wires of the nets that it changes from the
+# placement, which read kinder than extracted ones at FF, so hold is aimed
+# 10 ps higher and the next round checks the result. Setup is repaired
 # only if it misses: a general setup pass resized 8,896 cells for area and
 # undid hold repairs.
 remove_fillers
 unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_timing -hold -hold_margin 30 -max_buffer_percent 60
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 if {[sta::worst_slack -max] < 0} {

@@ -148,7 +148,7 @@ repair-top: $(TOP_BUILD)/repaired.odb
 # CLOCK TREE
 # The hook reads the SDC again after the tree, so the SDC is in the key.
 $(TOP_BUILD)/cts.key: $(TOP_BUILD)/repaired.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/repaired.odb $(TOP_SDC) $(TOP_FLOW_FILES) flow/top/cts_post.tcl
+	@$(STAMP) $@ $(TOP_BUILD)/repaired.odb $(TOP_SDC) $(TOP_FLOW_FILES) flow/top/cts_pre.tcl flow/top/cts_post.tcl
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
 	mkdir -p $(TOP_RESULTS)
@@ -179,25 +179,41 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.key
 route-top: $(TOP_BUILD)/routed.odb
 
 # ECO
-# Hold and slew repaired on the routed database with extracted parasitics,
-# then routed again by the flow's routing stages, without their repair hook.
+# Rounds of repair on the routed database with extracted parasitics, each
+# routed again by the flow's routing stages without their repair hook, until
+# a round finds the extracted wires clean. A round that finds nothing to
+# repair ends the stage. After ECO_ROUNDS repairs, one more round only
+# judges, the last routed database is kept, and its misses go to sign-off.
+ECO_ROUNDS ?= 3
+TOP_ECO = $(TOP_WORK)/eco
+
 $(TOP_BUILD)/eco.key: $(TOP_BUILD)/routed.odb FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/routed.odb $(TOP_FLOW_FILES) flow/top/eco.tcl $(TOP_SDC)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.key
-	mkdir -p $(TOP_RESULTS)
-	ECO_SLOW_LIBS='$(ASAP7_SLOW_LIBS) $(SRAM_LIB) $(TILE_LIB)' \
-	  ECO_FAST_LIBS='$(ASAP7_FAST_LIBS) $(SRAM_LIB) $(TILE_LIB_FAST)' \
-	  ECO_DB=$(TOP_BUILD)/routed.odb ECO_SDC=$(TOP_SDC) ECO_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
-	  ECO_OUT=$(TOP_RESULTS)/4_cts.odb PLATFORM_DIR=$(ASAP7_DIR) TOP_FLOW_DIR=flow/top \
-	  DONT_USE_CELLS='$(FLOW_DONT_USE)' TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' \
-	  $(PNR) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1
-	grep -E '^(before|after):' $(TOP_BUILD)/eco.log
-	cp $(TOP_BUILD)/routed.sdc $(TOP_RESULTS)/4_cts.sdc
-	$(TOP_ORFS) POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/tile/report.tcl REPORT_STAGE=eco do-5_1_grt
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call top_export,$(TOP_RESULTS)/5_route.odb,EXPORT_DEF=$(TOP_BUILD)/eco.def)
-	cp $(TOP_RESULTS)/5_route.odb $@
+	mkdir -p $(TOP_RESULTS) $(TOP_ECO)
+	rm -f $(TOP_ECO)/*.log
+	cp $(TOP_BUILD)/routed.odb $(TOP_ECO)/routed_0.odb
+	set -e; for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+	  last=$$((round - 1)); \
+	  env $$([ $$round -gt $(ECO_ROUNDS) ] && echo ECO_CHECK_ONLY=1) ECO_SLOW_LIBS='$(ASAP7_SLOW_LIBS) $(SRAM_LIB) $(TILE_LIB)' \
+	    ECO_FAST_LIBS='$(ASAP7_FAST_LIBS) $(SRAM_LIB) $(TILE_LIB_FAST)' \
+	    ECO_DB=$(TOP_ECO)/routed_$$last.odb ECO_SDC=$(TOP_SDC) ECO_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	    ECO_OUT=$(TOP_RESULTS)/4_cts.odb PLATFORM_DIR=$(ASAP7_DIR) TOP_FLOW_DIR=flow/top \
+	    DONT_USE_CELLS='$(FLOW_DONT_USE)' TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' \
+	    $(PNR) flow/top/eco.tcl > $(TOP_ECO)/round_$$round.log 2>&1; \
+	  grep -E '^(before|after|clean|left):' $(TOP_ECO)/round_$$round.log | sed "s/^/round $$round /"; \
+	  if grep -qE '^(clean|left):' $(TOP_ECO)/round_$$round.log; then \
+	    cp $(TOP_ECO)/routed_$$last.odb $@.tmp; break; fi; \
+	  cp $(TOP_BUILD)/routed.sdc $(TOP_RESULTS)/4_cts.sdc; \
+	  $(TOP_ORFS) POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/tile/report.tcl REPORT_STAGE=eco do-5_1_grt; \
+	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO)/routed_$$round.odb; \
+	  cp $(TOP_RESULTS)/5_route.odb $@.tmp; \
+	done
+	cat $(TOP_ECO)/round_*.log > $(TOP_BUILD)/eco.log
+	$(call top_export,$@.tmp,EXPORT_DEF=$(TOP_BUILD)/eco.def)
+	mv $@.tmp $@
 
 eco-top: $(TOP_BUILD)/eco.odb
 
