@@ -199,9 +199,12 @@ puts [format "core_clk: top registers at %.1f ps (late, fast corner)" $core_mean
 # data. The gate, which stands in the spine (cts_pre.tcl), now drives its
 # SRAM directly and takes its clock from a net higher up the tree, so that
 # the SRAM clock arrives sram_lead ahead of the registers at the fast corner,
-# and no more than 25 ps ahead of that, with delay buffers. An early SRAM
-# clock also gives the read data into the tiles more time.
-set sram_lead 20.0
+# and no more than 25 ps ahead of that, with delay buffers. The lead is kept
+# small, because the SRAM clock's wires do not slow down at the slow corner
+# as its buffers do, while the SRAM's read delay comes from a typical view
+# and the tiles' read registers are clocked later there: with a lead of
+# 20 ps, the read data reached the tiles only 9 ps after their hold at SS.
+set sram_lead 5.0
 set sram_target [expr {$core_mean - $sram_lead}]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
