@@ -389,13 +389,101 @@ cell-mix-fault:
 # SHIFT POWER AND DROP
 # Power and static drop of each final layout with every chain shifting random
 # fill under the staggered scan clocks, from the benches' shift test. These
-# never start the layout flow.
-SHIFT_POWER = -D power_workload=+test=shift -D power_mode=shift --only power,ir -j $(THREADS)
+# never start the layout flow. A shift run takes its tile power and its
+# window as numbers, which [vars] cannot give, so each run reads a short
+# configuration that includes the level's own and adds them.
+SHIFT_OUT ?= $(BUILD)/ir-shift
+SHIFT_CONFIG = $(SHIFT_OUT)-config
+SHIFT_ESTIMATE = $(SHIFT_OUT)-estimate
+SHIFT_POWER = -D power_workload=+test=shift -D power_mode=shift -j $(THREADS)
+SHIFT_IR = $(PYTHON) scripts/shift_ir.py
 
-.PHONY: ir-shift-tile ir-shift-top
+# Windows
+# The mean holds 590 whole shift cycles, from SHIFT_MEAN_NS, which leaves out
+# the resets and the running core clock ahead of the shift in both benches.
+# SHIFT_EDGE_NS is a group-0 shift edge in the middle of the shift test, and
+# groups 1 to 3 follow 2.5 ns apart. A window opens 0.25 ns before
+# its edge and lasts 1.2 ns, just over the stopped core clock's period, which
+# the power check takes as the shortest cycle a window may hold. It closes
+# before the scan inputs change, 1 ns after the group-3 edge.
+SHIFT_MEAN_NS = 100 6000
+SHIFT_EDGE_NS = 3005
+SHIFT_GROUPS = 0 1 2 3
+shift_window = $(shell $(PYTHON) -c 'edge = $(SHIFT_EDGE_NS) + 2.5 * $(1); print(round(edge - 0.25, 3), round(edge + 0.95, 3))')
 
-ir-shift-tile:
-	signoff run signoff/cre_tile.toml $(SHIFT_POWER) --out $(BUILD)/ir-shift-tile
+.PHONY: ir-shift-tile ir-shift-top ir-shift-tile-mean ir-shift-tile-edge ir-shift-top-mean \
+  ir-shift-top-edges $(SHIFT_GROUPS:%=ir-shift-top-group%) ir-shift-estimate ir-shift-fault
 
-ir-shift-top:
-	signoff run signoff/cre_top.toml $(SHIFT_POWER) --out $(BUILD)/ir-shift-top
+ir-shift-tile: ir-shift-tile-mean ir-shift-tile-edge
+	$(SHIFT_IR) measured --drop $(SHIFT_OUT)-tile $(SHIFT_OUT)-tile-edge
+
+ir-shift-top: ir-shift-top-mean ir-shift-estimate ir-shift-fault
+	$(SHIFT_IR) measured --drop $(SHIFT_OUT)-top
+	$(SHIFT_IR) measured $(SHIFT_GROUPS:%=$(SHIFT_OUT)-top-group%)
+	cat $(SHIFT_ESTIMATE)/summary.txt
+
+# Tile runs
+ir-shift-tile-mean:
+	mkdir -p $(SHIFT_CONFIG)
+	$(SHIFT_IR) config signoff/cre_tile.toml --window $(SHIFT_MEAN_NS) --out $(SHIFT_CONFIG)/tile.toml
+	signoff run $(SHIFT_CONFIG)/tile.toml $(SHIFT_POWER) --only power,ir --out $(SHIFT_OUT)-tile
+
+ir-shift-tile-edge:
+	mkdir -p $(SHIFT_CONFIG)
+	$(SHIFT_IR) config signoff/cre_tile.toml --window $(call shift_window,0) --out $(SHIFT_CONFIG)/tile-edge.toml
+	signoff run $(SHIFT_CONFIG)/tile-edge.toml $(SHIFT_POWER) --only power,ir --out $(SHIFT_OUT)-tile-edge
+
+# Top runs
+# Every tile counts at the tile's own shift power. Each SRAM still counts at
+# the locked 3 mW over its Liberty power, although its clock is gated off in
+# test mode, because no configuration can override a locked value.
+ir-shift-top-mean: ir-shift-tile-mean
+	mkdir -p $(SHIFT_CONFIG)
+	$(SHIFT_IR) config signoff/cre_top.toml --tile-power $(SHIFT_OUT)-tile --window $(SHIFT_MEAN_NS) \
+	  --out $(SHIFT_CONFIG)/top.toml
+	signoff run $(SHIFT_CONFIG)/top.toml $(SHIFT_POWER) --only power,ir --out $(SHIFT_OUT)-top
+
+# Power alone in each group's window, for the top's own cells and SRAMs
+ir-shift-top-edges: $(SHIFT_GROUPS:%=ir-shift-top-group%)
+
+$(SHIFT_GROUPS:%=ir-shift-top-group%): ir-shift-top-group%: ir-shift-tile-edge
+	mkdir -p $(SHIFT_CONFIG)
+	$(SHIFT_IR) config signoff/cre_top.toml --tile-power $(SHIFT_OUT)-tile-edge \
+	  --window $(call shift_window,$*) --out $(SHIFT_CONFIG)/top-group$*.toml
+	signoff run $(SHIFT_CONFIG)/top-group$*.toml $(SHIFT_POWER) --only power --out $(SHIFT_OUT)-top-group$*
+
+# Computed drop
+# The top's drop is solved again on instance powers that no sign-off run can
+# take: each SRAM at its Liberty power alone, and in each window the two tiles
+# of the group at their edge power and the other six at their leakage. The
+# scenario "measured" repeats the top's sign-off run, to show how far this
+# solve lies from sign-off's.
+SHIFT_SCENARIOS = measured mean $(SHIFT_GROUPS:%=group%) inphase
+SHIFT_LEFS = $(ASAP7_LEFS) $(ASAP7_DIR)/lef/fakeram7_64x256.lef $(TILE)/cre_tile.lef
+shift_loads = $(SHIFT_IR) loads $(1) --mean $(SHIFT_OUT)-top \
+  --windows $(SHIFT_GROUPS:%=$(SHIFT_OUT)-top-group%) --tile-mean $(SHIFT_OUT)-tile \
+  --tile-edge $(SHIFT_OUT)-tile-edge --out $(2)/loads.tsv
+shift_solve = DROP_LEFS='$(SHIFT_LEFS)' DROP_DEF=$(TOP_BUILD)/final.def DROP_LOADS=$(1)/loads.tsv \
+  DROP_SOURCES=$(2) DROP_OUT=$(1) $(PNR) scripts/shift_drop.tcl > $(1)/drop.log 2>&1
+
+ir-shift-estimate: ir-shift-top-mean ir-shift-top-edges
+	rm -rf $(SHIFT_ESTIMATE)
+	$(SHIFT_IR) sources flow/top/power_sources.toml --out-dir $(SHIFT_ESTIMATE)
+	set -e; for scenario in $(SHIFT_SCENARIOS); do \
+	  mkdir -p $(SHIFT_ESTIMATE)/$$scenario; \
+	  $(call shift_loads,$$scenario,$(SHIFT_ESTIMATE)/$$scenario) >> $(SHIFT_ESTIMATE)/loads.txt; \
+	  $(call shift_solve,$(SHIFT_ESTIMATE)/$$scenario,$(SHIFT_ESTIMATE)); \
+	done
+	cp $(SHIFT_ESTIMATE)/loads.txt $(SHIFT_ESTIMATE)/summary.txt
+	$(SHIFT_IR) judge $(SHIFT_SCENARIOS:%=$(SHIFT_ESTIMATE)/%) >> $(SHIFT_ESTIMATE)/summary.txt || \
+	  { cat $(SHIFT_ESTIMATE)/summary.txt; exit 1; }
+
+# The judge must fail on the top's measured loads taken eight times over,
+# which put its grid past the top's share.
+ir-shift-fault: ir-shift-top-mean ir-shift-tile-edge
+	rm -rf $(SHIFT_OUT)-fault
+	$(SHIFT_IR) sources flow/top/power_sources.toml --out-dir $(SHIFT_OUT)-fault
+	$(call shift_loads,measured,$(SHIFT_OUT)-fault) --scale 8
+	$(call shift_solve,$(SHIFT_OUT)-fault,$(SHIFT_OUT)-fault)
+	! $(SHIFT_IR) judge $(SHIFT_OUT)-fault > $(SHIFT_OUT)-fault/judge.log
+	grep -q '^MISS .* VDD ' $(SHIFT_OUT)-fault/judge.log
