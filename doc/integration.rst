@@ -197,23 +197,27 @@ package are outside these figures.
      - top-signoff-1
    * - shift
      - ``cre_tile``
-     - 2.056 mW
+     - 2.051 mW
      - 0.049% on each rail
      - 0.5%
-     - ``make ir-shift-tile`` on the layout of tile-signoff-5
+     - shift-ir-1, on the layout of tile-signoff-5
    * - shift
      - ``cre_top``
-     - 90.29 mW, each tile and SRAM at its functional power
-     - 0.51% VDD, 0.45% VSS
+     - 70.62 mW, each tile at 2.051 mW and each SRAM at 3 mW over its
+       Liberty power
+     - 0.479% VDD (3.35 mV), 0.419% VSS (2.94 mV)
      - 1.9%
-     - ``make ir-shift-top`` on the layout of top-signoff-1
+     - shift-ir-1, on the layout of top-signoff-1
 
 Full load is all tiles on random 32x32 TUs with each SRAM at 3 mW. The top's
-shift figure overstates shift, because it counts the tiles at their
-functional power and the SRAMs, whose clocks are gated off in test, at 3 mW.
-The run records "Top: first whole sign-off run" and "Shift-mode IR drop" give
-the reports. Capture and BIST were not measured on their own, and dynamic
-drop on a single stagger edge was not checked.
+shift figure keeps the 3 mW for each SRAM, although test mode gates the SRAM
+clocks off. Without it the top draws 22.62 mW in shift, with 0.151% on VDD
+and 0.179% on VSS, computed rather than measured (shift-ir-1). In the 1.2 ns
+after a shift edge the computed drop is at most 1.114% on VDD and 1.132% on
+VSS at the top (group 0) and 0.370% in a tile, a margin check and not a
+limit. The run records "Top: first whole sign-off run" and "Shift-mode IR
+drop" give the reports. Capture and BIST were not measured on their own, and
+dynamic drop on a single edge was not checked.
 
 Test
 ----
