@@ -444,15 +444,55 @@ chains shifting random fill under the stagger) is held to the same shares.
 Budgets
 -------
 
+The first estimates of size came before any RTL. The frozen design's sizes
+are those of synthesis at 1176 ps and the slow corner, on the tile's RTL as
+frozen (run tile-signoff-5) and on the top's RTL of commit c205ec0, the last
+change after the freeze. The ceilings are twice the first estimates.
+
+.. list-table:: Sizes in cells
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - first synthesis
+     - frozen design
+     - ceiling
+   * - tile
+     - about 26,000, of which 4,000 flops
+     - 20,925, of which 3,988 registers (trial synthesis)
+     - 20,909, of which 3,988 registers
+     - 52,000
+   * - top's own cells
+     - about 16,000
+     - 8,788, of which 2,359 registers (run 3 of the top's first
+       placements)
+     - 10,722, of which 3,007 registers
+     - 32,000
+
+The tile's registers came out as estimated, and the whole difference lies in
+its other cells, about 16,900 against 22,000. Their mean area in the frozen
+netlist is 0.106 um2, close to the 0.10 um2 of the sizing rule (see
+Floorplan), so the estimate was high in its count of logic cells and not in
+their area. It was not broken down by unit, so the difference cannot be
+traced to one. A synthesized count also leaves out what layout adds, that
+is buffers on wide fan-outs, the clock tree and hold cells. The routed tile
+has 24,065 cells without taps and fill (run tile-route-1), which is closer to
+the first estimate.
+
+The top's first synthesis came to about half its estimate. Since then it has
+gained 648 registers. Most of them are the second copy of each row's write
+bus (review finding T1), which holds 293 registers a row in the frozen
+netlist. The rest came with smaller changes, among them the count of groups
+left for each tile after the freeze (review finding C1). Layout adds more at
+the top than in a tile. The first placement run already had 15,105 cells
+after placement repair, mostly buffers from timing-driven placement and port
+buffers.
+
 .. list-table::
    :header-rows: 1
 
    * - item
      - budget
-   * - tile cells
-     - about 26,000 (ceiling 52,000)
-   * - top own cells
-     - about 16,000 (ceiling 32,000)
    * - flops
      - at most 5,600 a tile and 5,600 at the top (8 chains of 700)
    * - setup
