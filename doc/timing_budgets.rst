@@ -267,6 +267,10 @@ both domains run on ``scan_clk0`` and nothing crosses.
      - ``u_reg_port``
      - ``u_reg_bridge.u_start_sync``
      - synchronizer
+   * - register domain's reset done, which gates the start in the core
+     - ``u_reset_ctrl.reg_ready``
+     - ``u_reset_ctrl.u_reg_ready_sync``
+     - synchronizer
    * - BIST busy and done, core reset done
      - ``u_mbist``, ``u_reset_ctrl``
      - ``u_reg_bridge.u_status_sync``
@@ -319,6 +323,10 @@ What has been checked
   and the shift cut at their inputs were judged too.
 - The whole-run timing of the routed tile passes in all three modes at SS, TT
   and FF, with extracted parasitics and the mean-arrival references.
-- The top has not been through a whole timing run. Its scan window, the
-  stagger cut and the crossing bounds are therefore judged only as
-  constraints, not as slack.
+- The top's whole sign-off run top-signoff-1 timed every mode at SS, TT and
+  FF with extracted parasitics, on the layout of commit 537fd9c. Shift and
+  capture passed, and so did setup in every mode. Hold missed in func and
+  bist at TT and FF on the SRAMs' write-data pins (-37.6 ps at FF), figures
+  that rest on the SRAM's typical view. Its crossing check passed. The
+  crossing of the register domain's reset-done flag came with the RTL
+  changes after the freeze and was not in that run.
