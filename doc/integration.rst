@@ -214,8 +214,8 @@ shift figure keeps the 3 mW for each SRAM, although test mode gates the SRAM
 clocks off. Without it the top draws 22.62 mW in shift, with 0.151% on VDD
 and 0.179% on VSS, computed rather than measured (shift-ir-1). In the 1.2 ns
 after a shift edge the computed drop is at most 1.114% on VDD and 1.132% on
-VSS at the top (group 0) and 0.370% in a tile, a margin check and not a
-limit. The run records "Top: first whole sign-off run" and "Shift-mode IR
+VSS at the top (group 0) and 0.370% on VDD in a tile, a margin check and
+not a limit. The run records "Top: first whole sign-off run" and "Shift-mode IR
 drop" give the reports. Capture and BIST were not measured on their own, and
 dynamic drop on a single edge was not checked.
 
@@ -348,8 +348,8 @@ and a missing one fails the run rather than starting a layout stage.
      - ``cre_top_ss.spef`` and so on
    * - SDC of each mode and corner
      - ``sdc/cre_tile_func_ss.sdc`` and so on (func, shift, capture)
-     - ``sdc/cre_top_func_ss.sdc`` and so on (func, shift, capture, bist;
-       estimates)
+     - ``sdc/cre_top_func_ss.sdc`` and so on (func, shift, capture and
+       bist, estimates)
    * - chain description
      - ``cre_tile_chains.txt``
      - ``cre_top_chains.txt``
