@@ -65,9 +65,13 @@ $(HANDOFF_TOP)/cre_top_%.spef: FORCE
 # the driving cell, against the top's extracted parasitics. The tiles are
 # timed by their own views of the same corner, and the SRAMs by the typical
 # view with the constraints' derate.
-$(HANDOFF_TOP)/cre_top.lef: $(HANDOFF_TOP_BUILD)/final.odb flow/common/export.tcl
+# The layout was made with a run-time technology LEF that has an OVERLAP
+# layer, which the kit's does not, so the abstract's OVERLAP shapes are
+# dropped and the shipped LEF names only the kit's layers.
+$(HANDOFF_TOP)/cre_top.lef: $(HANDOFF_TOP_BUILD)/final.odb flow/common/export.tcl scripts/lef_drop_layer.py
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	EXPORT_DB=$< EXPORT_LEF=$@ $(PNR) flow/common/export.tcl > $(HANDOFF_WORK)/cre_top_abstract.log 2>&1
+	EXPORT_DB=$< EXPORT_LEF=$(HANDOFF_WORK)/cre_top_raw.lef $(PNR) flow/common/export.tcl > $(HANDOFF_WORK)/cre_top_abstract.log 2>&1
+	$(PYTHON) scripts/lef_drop_layer.py $(HANDOFF_WORK)/cre_top_raw.lef $@ --layer OVERLAP
 
 $(HANDOFF_TOP)/cre_top_%.lib: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.spef \
   constraints/cre_top.sdc flow/tile/views.tcl $(HANDOFF_TILE)/cre_tile_%.lib
