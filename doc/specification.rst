@@ -283,6 +283,24 @@ In a tile, ``core_clk`` and ``scan_clk`` meet in a ``clock_mux`` at the clock
 root, selected by ``test_mode``. The top's core and register domains each have
 one ``clock_mux`` and take ``scan_clk0`` in test.
 
+The SRAM clocks arrive ahead of the registers on purpose. Each SRAM's
+clock gate stands in the spine at the foot of its SRAM's notch channel and
+drives the SRAM's clock pin, 50 to 100 um away, directly. It takes its clock
+through a buffer of its own from a net higher up the register tree than the
+registers' leaves, chosen so that the SRAM clock arrives 5 to 30 ps before
+the mean arrival of the top's registers at the fast corner. The write-bus
+copies, the tiles' read ports and ``mbist`` launch the SRAMs' inputs at the
+registers' arrival, so every SRAM input has that lead and its wire towards
+the SRAM's 50 ps hold (55 ps with the derate). The lead is held small on the
+other side by the read data: the SRAM clock's wires do not slow down at the
+slow corner as its buffers do, the SRAM's read delay is a typical figure, and
+the tiles' read registers are clocked later at SS, so a larger lead brings
+the read data to the tiles close to their hold there. The tiles' clock pins
+are set so that each tile's registers (its pin plus the insertion delay of
+its timing view) arrive with the top's registers on ``core_clk`` and on
+``scan_clk0``, and 20 ps earlier on the scan clocks of groups 1 to 3. The run
+record "SRAM write-data hold" has the figures.
+
 The modes are ``func``, ``shift`` (``test_mode`` 1, staggered scan clocks),
 ``capture`` (``test_mode`` 1, scan clocks in phase) and ``bist`` (core clock,
 SRAM owner held by case analysis on the BIST grant flop). The tile has
@@ -388,10 +406,14 @@ Top
 ~~~
 
 The die is 400 x 350 um (multiples of 50 um, to match the bumps). The tiles
-stand in two rows of four at a pitch of 95.904 um (a multiple of 0.432 um, so
-that every tile lies on the site and M5 track grids), which leaves 9.342 um
-channels and a row of 374.274 um. The west strip (level inputs) is 12.960 um
-and the east strip (arbiter and context loader) 12.766 um. The south row is
+stand in two rows of four at a pitch of 96.336 um (a multiple of 0.432 um, so
+that every tile lies on the site and M5 track grids), which leaves 9.774 um
+channels and a row of 375.570 um. The west strip (level inputs) is 12.960 um
+and the east strip (arbiter and context loader) 11.470 um. The pitch is one
+grid step more than the first 95.904 um, at which the notch walls of tiles 1
+and 5 lay exactly on an edge of the global router's 0.57 um cells, and the
+read pins there found no track (run record "Global-route overflow at the read
+pins"). The south row is
 mirrored about the spine. Two rows of 125.01 um and a 90.312 um spine take
 340.332 um of the 350. The north row's origin (220.32 um) is on the 2.16 um
 grid of the rows and the M4 tracks.
