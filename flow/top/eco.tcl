@@ -41,6 +41,9 @@ if {[info exists ::env(ECO_CHECK_ONLY)]} {
   exit 0
 }
 
+# SRAM READ WIRES
+source $::env(TOP_FLOW_DIR)/read_wires.tcl
+
 # REPAIR
 # The repair estimates the wires of the nets that it changes from the
 # placement, which read kinder than extracted ones at FF, so hold is aimed

@@ -1,3 +1,6 @@
+# SRAM READ WIRES
+source $::env(TOP_FLOW_DIR)/read_wires.tcl
+
 # REPAIR ON GLOBAL ROUTES
 # Design rules and setup first, with the usual cells. Hold is repaired only
 # here, once the clock nets have routes, and only here may it take the delay
