@@ -209,7 +209,8 @@ bist-netlist-fault:
 dft-checks: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top scan-flush-tile-fault \
   scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault xprop-tile \
   xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist xprop-top-netlist \
-  xprop-tile-netlist-fault bist-netlist bist-netlist-fault
+  xprop-tile-netlist-fault bist-netlist bist-netlist-fault reset-order reset-order-netlist \
+  reset-order-netlist-fault
 
 # RESET RELEASE ORDER
 # The four-state top bench with both resets low from power-up, released core

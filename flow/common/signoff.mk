@@ -1,25 +1,50 @@
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command on
 # each level, the tile first, because the top's run needs the tile's passing
-# run on the same GDS and RTL. The project's own checks then run on the final
-# layouts. Each step is a make target of its own, so a failing one shows by
-# name; make -k runs the rest.
+# run on the same GDS and RTL. The project's own checks and the hand-off
+# views then come from the final layouts. Each step is a make target of its
+# own, so a failing one shows by name; make -k runs the rest.
+#
+# The tile and its views are built in a make of their own, because the top's
+# file lists take the tile's Liberty view only if it exists when make reads
+# them. The tile's sign-off run and the top's layout then go side by side.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_TILE_JOBS ?= 6
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks
+.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-tile-run signoff-top-run
 
-signoff-tile: final-tile views-tile abstract-tile
-	signoff run signoff/cre_tile.toml -j $(SIGNOFF_JOBS)
+signoff-tile-run:
+	signoff run signoff/cre_tile.toml -j $(SIGNOFF_TILE_JOBS) --record
 
-signoff-top: signoff-tile final-top
-	signoff run signoff/cre_top.toml -j $(SIGNOFF_JOBS)
+signoff-top-run:
+	signoff run signoff/cre_top.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-tile:
+	$(MAKE) --no-print-directory final-tile views-tile abstract-tile
+	$(MAKE) --no-print-directory signoff-tile-run
+
+signoff-top:
+	$(MAKE) --no-print-directory final-tile views-tile abstract-tile
+	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory signoff-top-run
 
 # Utilization, channels and pin sides of both final layouts, the cell mix of
 # each level and of the block, flat timing across both levels, the clocks at
 # the tile boundary, the chain flush, capture, four-state reset and BIST
 # simulations on the final netlists, and the shift-mode power and drop.
-signoff-checks: final-tile final-top views-tile
+signoff-checks:
 	$(MAKE) --no-print-directory check-final-tile check-final-top cell-mix-tile cell-mix-top \
 	  cell-mix-block flat-timing tile-clock-pins dft-checks ir-shift-tile ir-shift-top
 
-signoff: signoff-top signoff-checks
+# A failing sign-off run or check does not stop the ones after it. Their exit
+# codes are kept, and the target fails at the end if any was not 0.
+signoff:
+	rm -f $(BUILD)/signoff_*.status
+	$(MAKE) --no-print-directory final-tile views-tile abstract-tile
+	$(MAKE) --no-print-directory -k -j 2 signoff-tile-run final-top; echo $$? > $(BUILD)/signoff_tile.status
+	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory signoff-top-run; echo $$? > $(BUILD)/signoff_top.status
+	$(MAKE) --no-print-directory -k signoff-checks; echo $$? > $(BUILD)/signoff_checks.status
+	$(MAKE) --no-print-directory handoff
+	cat $(BUILD)/signoff_*.status
+	! grep -qv '^0$$' $(BUILD)/signoff_*.status
