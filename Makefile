@@ -276,17 +276,18 @@ ci-tile: synth-tile floorplan-tile place-tile repair-tile check-tile equiv-tile
 # CONTINUOUS INTEGRATION
 # CI runs in three lanes side by side (make -j 3 ci), each pinned to its own
 # cores so that together they take the machine's 15. The top's mutants have 8,
-# the sign-off runs of both benches and then the top's early run have 3, and
-# the layout, its checks and the tile's early run have 4. Within a lane the
-# steps run one at a time.
+# the sign-off runs of both benches have 3, and the layout, its checks and the
+# top's early run have 4. The tile's early run waits for the last two lanes and
+# takes their 7 cores. Within a lane the steps run one at a time.
 CI               = $(BUILD)/ci
 CI_MUTANT_JOBS   ?= 8
 CI_FUNCTION_JOBS ?= 3
 CI_THREADS       ?= 4
+CI_EARLY_JOBS    ?= 7
 CI_LANE          = $(MAKE) --no-print-directory -j1
 
 .PHONY: ci ci-model ci-function ci-mutants ci-layout ci-early ci-early-tile ci-early-top ci-dft \
-  ci-lane-function ci-lane-layout
+  ci-lane-layout ci-lane-early
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -323,12 +324,12 @@ ci-layout:
 	$(CI_LANE) THREADS=$(CI_THREADS) ci-top check-placed-tile check-placed-top check-placed-fault cell-mix-fault
 
 ci-lane-layout: ci-layout
-	$(CI_LANE) THREADS=$(CI_THREADS) ci-early-tile ci-dft
+	$(CI_LANE) THREADS=$(CI_THREADS) ci-early-top ci-dft
 
-ci-lane-function: ci-function ci-layout
-	$(CI_LANE) THREADS=$(CI_FUNCTION_JOBS) ci-early-top
+ci-lane-early: ci-function ci-lane-layout
+	$(CI_LANE) THREADS=$(CI_EARLY_JOBS) ci-early-tile
 
-ci: ci-mutants ci-lane-function ci-lane-layout
+ci: ci-mutants ci-lane-early
 
 # PLACED DESIGN CHECKS
 # Both levels stop on a constraint that matches nothing, an unconstrained
