@@ -54,7 +54,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_NETLIST=$(CURDIR)/$(TOP_BUILD)/synth.v TOP_SDC=$(CURDIR)/$(TOP_SDC)
 top_export = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
-.PHONY: synth-top floorplan-top place-top repair-top check-top check-final-top picture-top timing-top \
+.PHONY: synth-top floorplan-top place-top repair-top check-top check-top-fault check-final-top picture-top timing-top \
   timing-repaired-top cts-top timing-cts-top route-top eco-top final-top equiv-synth-top equiv-top ci-top
 
 $(TOP_BUILD) $(TOP_WORK)/views:
@@ -282,9 +282,19 @@ check-top: $(TOP_BUILD)/placed.odb
 check-final-top: $(TOP_BUILD)/final.def
 	$(PYTHON) flow/top/check_floorplan.py $(TOP_BUILD)/final.def --geometry flow/common/geometry.tcl
 
+# The check must fail on a layout with one SRAM moved 20 um east, out of its
+# notch and onto its tile's L.
+check-top-fault: $(TOP_BUILD)/placed.odb
+	mkdir -p $(TOP_WORK)/fault
+	cp $(TOP_BUILD)/placed.def $(TOP_WORK)/fault/moved_sram.def
+	$(PYTHON) scripts/move_instance.py $(TOP_WORK)/fault/moved_sram.def 'tile\[2\].u_sram_a.u_ram' 20 0
+	! $(PYTHON) flow/top/check_floorplan.py $(TOP_WORK)/fault/moved_sram.def --geometry flow/common/geometry.tcl \
+	  > $(TOP_WORK)/fault/moved_sram.log 2>&1
+	grep -q 'overlaps the L of' $(TOP_WORK)/fault/moved_sram.log
+
 picture-top: $(TOP_BUILD)/placed.odb
 	IMAGE_LEFS='$(TOP_TECH_LEF) $(wordlist 2,4,$(ASAP7_LEFS)) $(SRAM_LEF) $(TOP_TILE_LEF)' \
 	  IMAGE_DEF=$(TOP_BUILD)/placed.def IMAGE_PNG=$(TOP_BUILD)/top.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-ci-top: synth-top floorplan-top place-top check-top timing-top equiv-top
+ci-top: synth-top floorplan-top place-top check-top check-top-fault timing-top equiv-top
