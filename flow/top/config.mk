@@ -72,6 +72,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 \
   -sink_clustering_size 40 -sink_clustering_max_diameter 100
 
 # REPAIR
+# Slews are repaired 8% inside their limits, because sign-off's extraction
+# counts via resistance, which the flow's does not.
+export SLEW_MARGIN        = 8
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 5
 export TNS_END_PERCENT    = 100

@@ -314,8 +314,11 @@ foreach entry $sram_gates {
 # between the levels. scan_clk1 to scan_clk3 reach only their group's two
 # tiles, so their trees are short and get buffers at their roots first. Each
 # tile pin that is still early is then delayed on its own with small
-# buffers. Late pins are left as they are.
+# buffers. Late pins are left as they are. The routed wires bring the tile
+# pins 15 to 20 ps later at SS than these estimates (run record "Tile clock
+# pins"), so every pin is aimed route_allowance early.
 set scan_group_lead 20.0
+set route_allowance 15.0
 proc view_insertion {pin} {
   set handle [open $::env(TILE_LIB)]
   set text [read $handle]
@@ -366,7 +369,7 @@ foreach group {1 2 3} {
   }
   set root [get_name [get_nets -of_objects [get_ports scan_clk$group]]]
   set added 0
-  set floor [expr {$pin_target(scan_clk) - $scan_group_lead - 15.0}]
+  set floor [expr {$pin_target(scan_clk) - $scan_group_lead - $route_allowance - 15.0}]
   while {[mean_arrival $pins scan_clk$group middle] < $floor && $added < 30} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $root \
       -buffer_name scan_clk${group}_delay -net_name scan_clk${group}_delay
@@ -379,7 +382,7 @@ foreach group {1 2 3} {
 foreach name {core_clk scan_clk} {
   foreach pin [tile_pins $name] {
     set clock [pin_clock $pin]
-    set target $pin_target($name)
+    set target [expr {$pin_target($name) - $route_allowance}]
     if {$clock ni {core_clk scan_clk0}} {
       set target [expr {$target - $scan_group_lead}]
     }

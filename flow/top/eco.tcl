@@ -27,12 +27,16 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+# Sign-off's extraction counts via resistance, which this one does not, and
+# read 0.3246 ns where this read just under 0.32 ns, so a slew counts as a
+# miss here within 5% of its limit.
 set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
-puts [format "before: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-  [sta::worst_slack -max] $hold $slews $loads]
-if {$hold >= 0 && $slews == 0 && $loads == 0} {
+set slew_room [sta::max_slew_check_slack_limit]
+puts [format "before: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, slew room %.1f%%" \
+  [sta::worst_slack -max] $hold $slews $loads [expr {100.0 * $slew_room}]]
+if {$hold >= 0 && $slews == 0 && $loads == 0 && $slew_room >= 0.05} {
   puts "clean: nothing to repair"
   exit 0
 }
@@ -41,8 +45,8 @@ if {[info exists ::env(ECO_CHECK_ONLY)]} {
   exit 0
 }
 
-# SRAM READ WIRES
-source $::env(TOP_FLOW_DIR)/read_wires.tcl
+# SRAM WIRES
+source $::env(TOP_FLOW_DIR)/sram_wires.tcl
 
 # REPAIR
 # The repair estimates the wires of the nets that it changes from the
@@ -54,7 +58,8 @@ remove_fillers
 unset_dont_use $::env(TOP_HOLD_CELLS)
 repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design
+buffer_sram_inputs
+repair_design -slew_margin 8
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0
 }

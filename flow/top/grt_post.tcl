@@ -1,5 +1,5 @@
-# SRAM READ WIRES
-source $::env(TOP_FLOW_DIR)/read_wires.tcl
+# SRAM WIRES
+source $::env(TOP_FLOW_DIR)/sram_wires.tcl
 
 # REPAIR ON GLOBAL ROUTES
 # Design rules and setup first, with the usual cells. Hold is repaired only
@@ -20,6 +20,7 @@ repair_timing_helper -setup
 unset_dont_use $::env(TOP_HOLD_CELLS)
 repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use $::env(DONT_USE_CELLS)
+buffer_sram_inputs
 repair_design_helper
 
 global_route -start_incremental

@@ -163,7 +163,7 @@ cts-top: $(TOP_BUILD)/cts.odb
 
 # ROUTING
 $(TOP_BUILD)/route.key: $(TOP_BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/cts.odb $(TOP_FLOW_FILES) flow/tile/report.tcl flow/top/grt_post.tcl flow/top/read_wires.tcl
+	@$(STAMP) $@ $(TOP_BUILD)/cts.odb $(TOP_FLOW_FILES) flow/tile/report.tcl flow/top/grt_post.tcl flow/top/sram_wires.tcl
 
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.key
 	mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/reports
@@ -188,7 +188,7 @@ ECO_ROUNDS ?= 3
 TOP_ECO = $(TOP_WORK)/eco
 
 $(TOP_BUILD)/eco.key: $(TOP_BUILD)/routed.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/routed.odb $(TOP_FLOW_FILES) flow/top/eco.tcl flow/top/read_wires.tcl $(TOP_SDC)
+	@$(STAMP) $@ $(TOP_BUILD)/routed.odb $(TOP_FLOW_FILES) flow/top/eco.tcl flow/top/sram_wires.tcl $(TOP_SDC)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.key
 	mkdir -p $(TOP_RESULTS) $(TOP_ECO)
