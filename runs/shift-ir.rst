@@ -202,7 +202,10 @@ micron times each layer's minimum width, with M8 and M9 at M7's figure). Its
 scenario "measured" loads the top's sign-off run exactly (70.62 mW) and
 reads 3.69 mV on VDD and 2.79 mV on VSS, where sign-off reads 3.35 mV and
 2.94 mV. Computed figures can therefore lie about 10% above sign-off's on
-VDD and 5% below on VSS.
+VDD and 5% below on VSS. The estimate stops when the top's runs do not hold
+the same instances, because the layout can be rebuilt between them. A second
+pass of the targets (``SHIFT_OUT=build/ir-shift-dev-full``) stopped there,
+after the top had been rebuilt twice during its runs.
 
 The judge of the computed drop fails any solve over the top's 1.9%. Its
 failure case, ``ir-shift-fault``, takes the measured loads eight times over

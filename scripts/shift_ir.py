@@ -86,6 +86,12 @@ def scenario_loads(args):
     tile_mean = figure(args.tile_mean, "power_mw") / 1e3
     tile_edge = figure(args.tile_edge, "power_mw") / 1e3
     tile_leakage = figure(args.tile_mean, "leakage_power_mw") / 1e3
+
+    # The layout can be rebuilt between runs, and the runs must not be mixed.
+    runs = [args.mean, *args.windows]
+    names = {folder: set(instances(folder)) for folder in runs}
+    if any(names[folder] != names[runs[0]] for folder in runs):
+        raise SystemExit("MISS  %s do not hold the same instances: the layout changed between them" % ", ".join(runs))
     watts = {}
 
     if args.scenario in ("measured", "mean"):
@@ -123,7 +129,7 @@ def scenario_loads(args):
                 handle.write("%s\t%.6g\n" % (name, power * args.scale))
 
     # Totals by kind of instance
-    cells = {name: cell for name, (cell, _, _) in instances(args.mean or args.windows[0]).items()}
+    cells = {name: cell for name, (cell, _, _) in instances(args.mean).items()}
     parts = {"tiles": "cre_tile", "SRAMs": "fakeram7_64x256"}
     totals = {part: sum(power for name, power in watts.items() if cells[name] == cell) for part, cell in parts.items()}
     totals["own cells"] = sum(watts.values()) - sum(totals.values())
@@ -202,8 +208,8 @@ def main():
 
     loads = commands.add_parser("loads", help="instance powers of one scenario")
     loads.add_argument("scenario", help="measured, mean, group0 to group3, or inphase")
-    loads.add_argument("--mean", help="the top's shift run")
-    loads.add_argument("--windows", nargs=4, metavar="RUN", help="the top's runs on each group's edge")
+    loads.add_argument("--mean", required=True, help="the top's shift run")
+    loads.add_argument("--windows", nargs=4, required=True, metavar="RUN", help="the top's runs on each group's edge")
     loads.add_argument("--tile-mean", required=True)
     loads.add_argument("--tile-edge", required=True)
     loads.add_argument("--limits", default="signoff/cre_top.limits.toml", help="holds the SRAM's locked power")
