@@ -89,7 +89,7 @@ Mean power and drop
      - sums
 
 From the output of ``make ir-shift-top``, which prints the drop items of the
-top's sign-off run::
+top's shift run::
 
   ir-shift-dev-top         70.620 mW over 5900 ns
                          VDD 0.47871 % (at most 1.9), 3.35 mV at tile[2].u_sram_b.u_ram (221.393, 293.472)
@@ -128,9 +128,8 @@ all four groups shift on one edge.
 The power check can count a window, but it gives every copy of a hardened
 block one power (``macro_mw`` is set per macro, not per instance), and the
 top bench starts each scan clock 2.5 ns after the last, with no option to put
-them in phase. The top's
-window drop is therefore not measured. It is computed from the measured
-instance powers of each window: the top's own cells and SRAMs from
+them in phase. The top's window drop is therefore not measured. It is
+computed from the measured instance powers of each window: the top's own cells and SRAMs from
 ``ir-shift-top-groupN``, the two tiles of the group at the tile's edge power
 (13.93 mW, from ``ir-shift-tile-edge``) and the other six at its leakage
 (0.015 mW). In phase, the dynamic power of the four windows is added on one
