@@ -253,6 +253,112 @@ and repair buffers.
      - 0 (router)
      - 3,459
      - ``top-signoff.rst``
+   * - top-clock-1
+     - 3a609c2
+     - global route; SRAM gates tapped up their own branch, port registers 25 ps early, mux pins not joined
+     - not read
+     - not read
+     - not read
+     - 0 (6 edges over adjusted capacity, free tracks)
+     - not read
+     - 2,998
+     - ``top-hold-cells.rst``
+   * - top-clock-2
+     - 3a609c2
+     - global route; SRAM gates tapped from any tree net within 120 um
+     - +0.4
+     - 0
+     - -7.1
+     - 0
+     - not read
+     - 2,757
+     - ``top-sram-hold.rst``
+   * - top-clock-3
+     - 3a609c2
+     - global route; clock mux pins joined
+     - +26.3
+     - 0
+     - -4.4
+     - 0
+     - not read
+     - 2,611
+     - ``top-hold-cells.rst``
+   * - top-eco-3
+     - 3a609c2
+     - final; ECO rounds with one corner timed without wires
+     - +82.4 (false)
+     - 0
+     - -93.7 (false)
+     - 0
+     - not read
+     - 2,669
+     - ``top-eco-rounds.rst``
+   * - top-eco-4
+     - 3a609c2
+     - final; ECO rounds with each corner extracted, SRAM lead 20 ps
+     - +4.5
+     - 0
+     - +7.4; 39 slews
+     - 0
+     - not read
+     - 2,801
+     - ``top-eco-rounds.rst``
+   * - top-clock-4
+     - 3a609c2
+     - global route; port registers 40 ps early on the corrected tree
+     - +6.3
+     - 0
+     - +1.2
+     - 0
+     - not read
+     - 2,732
+     - ``top-hold-cells.rst``
+   * - top-final-3
+     - c205ec0
+     - final; SRAM lead 5 ps; ECO rounds spent
+     - +24.2
+     - 0
+     - +9.2; 24 slews
+     - 0
+     - not read
+     - 2,862
+     - ``top-eco-rounds.rst``
+   * - top-final-3b
+     - c205ec0
+     - final; read wires out of repair; ECO clean in round 2; sign-off slack and electrical (top-slack-2)
+     - +23.0
+     - 0
+     - +1.9 (flow); sign-off slack passes; 1 slew 0.3246 ns
+     - 0
+     - not read
+     - 2,792
+     - ``top-sram-hold.rst``
+   * - top-final-4
+     - c205ec0
+     - final; tile pins aimed 15 ps early, slew margin 8%; ECO rounds spent
+     - +51.6
+     - 0
+     - +5.8; 1 slew 1.1% over
+     - 0
+     - not read
+     - 2,833
+     - ``top-tile-clocks.rst``
+   * - top-final-5
+     - c205ec0
+     - final; SRAM inputs buffered; ECO clean in round 2; sign-off slack and electrical (top-slack-3)
+     - +46.8
+     - 0
+     - +2.0 (flow); sign-off slack and slews pass; lvl0_valid without a port buffer
+     - 0
+     - not read
+     - 2,827
+     - ``top-eco-rounds.rst``
+
+Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
+top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their
+own with the flow scripts of that moment, which commits 9d37f23 to 16df9b3
+then took in. Their WNS and hold are the flow's own figures at the slow and
+fast corners, at global route or from the ECO's last judgement.
 
 A tile run is repeated from a clean export of its commit with
 ``make ci-tile check-tile-fault picture-tile``.
