@@ -37,14 +37,15 @@ signoff-checks:
 	  cell-mix-block flat-timing tile-clock-pins dft-checks ir-shift-tile ir-shift-top
 
 # A failing sign-off run or check does not stop the ones after it. Their exit
-# codes are kept, and the target fails at the end if any was not 0.
+# codes are kept, and the target fails at the end if any was not 0. The top's
+# run and the project's checks read the same final layouts and go side by
+# side.
 signoff:
 	rm -f $(BUILD)/signoff_*.status
 	$(MAKE) --no-print-directory final-tile views-tile abstract-tile
 	$(MAKE) --no-print-directory -k -j 2 signoff-tile-run final-top; echo $$? > $(BUILD)/signoff_tile.status
 	$(MAKE) --no-print-directory final-top
-	$(MAKE) --no-print-directory signoff-top-run; echo $$? > $(BUILD)/signoff_top.status
-	$(MAKE) --no-print-directory -k signoff-checks; echo $$? > $(BUILD)/signoff_checks.status
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-run signoff-checks; echo $$? > $(BUILD)/signoff_top_checks.status
 	$(MAKE) --no-print-directory handoff
 	cat $(BUILD)/signoff_*.status
 	! grep -qv '^0$$' $(BUILD)/signoff_*.status

@@ -47,6 +47,7 @@ if {[info exists ::env(ECO_CHECK_ONLY)]} {
 
 # SRAM WIRES
 source $::env(TOP_FLOW_DIR)/sram_wires.tcl
+source $::env(TOP_FLOW_DIR)/port_buffers.tcl
 
 # REPAIR
 # The repair estimates the wires of the nets that it changes from the
@@ -59,6 +60,7 @@ unset_dont_use $::env(TOP_HOLD_CELLS)
 repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_sram_inputs
+buffer_bare_ports
 repair_design -slew_margin 8
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0

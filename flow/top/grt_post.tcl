@@ -1,5 +1,6 @@
 # SRAM WIRES
 source $::env(TOP_FLOW_DIR)/sram_wires.tcl
+source $::env(TOP_FLOW_DIR)/port_buffers.tcl
 
 # REPAIR ON GLOBAL ROUTES
 # Design rules and setup first, with the usual cells. Hold is repaired only
@@ -21,6 +22,7 @@ unset_dont_use $::env(TOP_HOLD_CELLS)
 repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_sram_inputs
+buffer_bare_ports
 repair_design_helper
 
 global_route -start_incremental

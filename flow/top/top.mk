@@ -54,7 +54,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_NETLIST=$(CURDIR)/$(TOP_BUILD)/synth.v TOP_SDC=$(CURDIR)/$(TOP_SDC)
 top_export = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
-.PHONY: synth-top floorplan-top place-top repair-top check-top check-top-fault check-final-top picture-top timing-top \
+.PHONY: synth-top floorplan-top place-top repair-top check-top check-top-fault check-final-top picture-top timing-top picture-final-top \
   timing-repaired-top cts-top timing-cts-top route-top eco-top final-top equiv-synth-top equiv-top ci-top
 
 $(TOP_BUILD) $(TOP_WORK)/views:
@@ -163,7 +163,7 @@ cts-top: $(TOP_BUILD)/cts.odb
 
 # ROUTING
 $(TOP_BUILD)/route.key: $(TOP_BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/cts.odb $(TOP_FLOW_FILES) flow/tile/report.tcl flow/top/grt_post.tcl flow/top/sram_wires.tcl
+	@$(STAMP) $@ $(TOP_BUILD)/cts.odb $(TOP_FLOW_FILES) flow/tile/report.tcl flow/top/grt_post.tcl flow/top/sram_wires.tcl flow/top/port_buffers.tcl
 
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.key
 	mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/reports
@@ -188,7 +188,7 @@ ECO_ROUNDS ?= 3
 TOP_ECO = $(TOP_WORK)/eco
 
 $(TOP_BUILD)/eco.key: $(TOP_BUILD)/routed.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/routed.odb $(TOP_FLOW_FILES) flow/top/eco.tcl flow/top/sram_wires.tcl $(TOP_SDC)
+	@$(STAMP) $@ $(TOP_BUILD)/routed.odb $(TOP_FLOW_FILES) flow/top/eco.tcl flow/top/sram_wires.tcl flow/top/port_buffers.tcl $(TOP_SDC)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.key
 	mkdir -p $(TOP_RESULTS) $(TOP_ECO)
@@ -291,6 +291,13 @@ check-top-fault: $(TOP_BUILD)/placed.odb
 	! $(PYTHON) flow/top/check_floorplan.py $(TOP_WORK)/fault/moved_sram.def --geometry flow/common/geometry.tcl \
 	  > $(TOP_WORK)/fault/moved_sram.log 2>&1
 	grep -q 'overlaps the L of' $(TOP_WORK)/fault/moved_sram.log
+
+# The final picture is cut to 64 colours, to keep the copy in runs/ small.
+picture-final-top: $(TOP_BUILD)/final.def
+	IMAGE_LEFS='$(TOP_TECH_LEF) $(wordlist 2,4,$(ASAP7_LEFS)) $(SRAM_LEF) $(TOP_TILE_LEF)' \
+	  IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_PNG=$(TOP_BUILD)/top_final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl > $(TOP_BUILD)/picture_final.log 2>&1
+	convert $(TOP_BUILD)/top_final.png -colors 64 PNG8:$(TOP_BUILD)/top_final.png
 
 picture-top: $(TOP_BUILD)/placed.odb
 	IMAGE_LEFS='$(TOP_TECH_LEF) $(wordlist 2,4,$(ASAP7_LEFS)) $(SRAM_LEF) $(TOP_TILE_LEF)' \
