@@ -7,7 +7,8 @@ changes, and the budgets. A second review of the plan added cases S1 to S6.
 When the trial synthesis narrowed the tile and the die, the change was
 reviewed the same way (F1 to F4), and so was the top's floorplan after its
 first routing (T1 to T8). Work on the function after the RTL freeze added C1
-to C4, each from a top-bench case that failed.
+to C4, each from a top-bench case that failed, and the closure of the top's
+layout added K1 to K10, each from a failing check or run.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Runs are named as ``level:run`` (for example ``top:contexts`` is the top
@@ -331,3 +332,89 @@ testbench's ``+test=contexts`` run).
      - ``top:bist`` (the held inputs counted to the cycle, ``done`` read at
        161 register cycles), the model's BIST timing tests, the top's mutant
        run
+   * - K1
+     - The placer put each SRAM's clock gate in the strip along the nearest
+       die edge, the tree reached it there on a leaf of its own, and the
+       gated net got two levels of buffers for one SRAM. The SRAM clocks came
+       115 to 175 ps after the write-bus registers at FF: hold -37.6 ps at
+       the write-data pins, and 8,839 hold cells on them.
+     - high
+     - The gates stand in the spine and take their clock from higher up the
+       register tree, so each SRAM clock leads the registers by 5 to 30 ps at
+       FF (specification, "Clocks, resets and modes").
+     - sign-off's slack check (top-signoff-2), ``make flat-timing``, run
+       record "SRAM write-data hold"
+   * - K2
+     - Each clock mux became an OA222 gate whose consensus term takes each
+       clock on a second pin, and the tree fed the two pins from different
+       leaves. The timer took the early arrival through one and the late
+       through the other: up to 67 ps of skew between any two of the top's
+       registers at FF.
+     - medium
+     - Both pins of a clock are joined on one net after the tree.
+     - ``make flat-timing``, ``make cell-mix-top`` (run record "Hold cells at
+       the top")
+   * - K3
+     - With the SRAM clocks 20 ps ahead at FF, the read data reached the
+       tiles 9 ps after their hold at SS, where the SRAM clock's wires and
+       the SRAM's typical read delay do not slow down. Hold cells on the read
+       wires stood in the spine and broke the slew limit on their detours.
+     - medium
+     - A 5 ps lead, and the read wires stay out of repair.
+     - sign-off's slack and electrical checks (top-signoff-2)
+   * - K4
+     - The ECO extracted with both corners loaded, and the extraction reached
+       one corner only. The other was timed without wires, showed false hold
+       misses of -94 ps at the tile inputs, and the repair padded them.
+     - medium
+     - The extraction is written out and read back for each corner.
+     - run record "ECO rounds on extracted wires"
+   * - K5
+     - A weak delay cell drove an SRAM input from the spine across the notch
+       channel: 0.3246 ns of slew at sign-off, where the ECO's own extraction
+       read just under 0.32 ns.
+     - low
+     - A buffer in front of each SRAM input that a delay cell drives, slews
+       repaired 8% inside their limits, and a slew within 5% of its limit
+       counted as a miss by the ECO.
+     - sign-off's electrical check (top-signoff-2)
+   * - K6
+     - The hold repair on global routes left ``lvl0_valid`` driving a gate
+       and a delay cell with no port buffer.
+     - low
+     - Every input port gets a buffer again after each hold repair.
+     - sign-off's electrical check (top-signoff-2)
+   * - K7
+     - At a tile pitch of 95.904 um the notch walls of tiles 1 and 5 lay
+       exactly on an edge of the global router's 0.57 um cells, and their read
+       pins found no track: overflow at every top routing.
+     - low
+     - A pitch of 96.336 um (9.774 um channels); global routing no longer
+       accepts overflow.
+     - top global routing, ``make check-final-top``
+   * - K8
+     - The tile clock pins were balanced among themselves, not against the
+       top's registers: tile 6's registers on ``scan_clk0`` came 31.0 ps
+       ahead at SS. Aimed at the estimate after the tree, the routed pins
+       then came 15 to 20 ps late (tile 6 on ``core_clk`` +40.7 ps).
+     - low
+     - Each pin is aimed at the top's mean arrival less the tile's insertion
+       delay and 15 ps for the route, the scan pins of groups 1 to 3 another
+       20 ps early.
+     - ``make tile-clock-pins``, ``make flat-timing``
+   * - K9
+     - The port budgets count from a reference register with no
+       reconvergence credit, so every input bit needs 30 to 60 ps of hold
+       from the 5% derates on the tree. The level inputs take 224 um2 of
+       hold cells, and the top's own hold-cell share is 17% against 8%.
+     - medium
+     - None that holds: three attempts are recorded. The block as a whole
+       (top and tiles) is at 3.9%. Listed open.
+     - ``make cell-mix-top`` (a listed miss), ``make cell-mix-block``
+   * - K10
+     - The locked limits add 3 mW to each SRAM on top of its Liberty power,
+       so the top's power check counts each SRAM at 5.44 mW, and its drop
+       is pessimistic by about 39 mW.
+     - low
+     - None: the limit is locked. The power record gives the parts.
+     - run record "Top power in top-signoff-1"
