@@ -25,7 +25,9 @@ TILE_SDC ?= constraints/cre_tile.sdc
 TILE_FLOW_FILES = flow/tile/config.mk flow/tile/stage_setup.tcl flow/common/asap7.mk
 TILE_RESULTS = $(TILE_WORK)/orfs/results/asap7/cre_tile/base
 TILE_REPORTS = $(TILE_WORK)/orfs/reports/asap7/cre_tile/base
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stages are named as goals of one call, in order, and must run
+# one at a time even under make -j.
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
   WORK_HOME=$(abspath $(TILE_WORK))/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \

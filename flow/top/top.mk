@@ -43,7 +43,9 @@ TOP_HOLD_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 
 TOP_FLOW_FILES = flow/top/config.mk flow/top/layout.tcl flow/top/timing.tcl flow/common/asap7.mk \
   flow/common/geometry.tcl tools/tools.mk tools/router_settings.tcl
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stages are named as goals of one call, in order, and must run
+# one at a time even under make -j.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_WORK)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) $(PNR_TOP_SETTINGS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
