@@ -54,10 +54,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # The chain ends on a flop whose QN drives no port, so scan_out gets a net
-  # of its own.
+  # of its own, and which is no synchronizer's first stage, since the scan
+  # output would then be timed from a register that may go metastable.
   for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-    set net [[[lindex $members $index] findITerm QN] getNet]
-    if {[llength [$net getBTerms]] == 0} {
+    set inst [lindex $members $index]
+    set net [[$inst findITerm QN] getNet]
+    if {[llength [$net getBTerms]] == 0 && ![string match *first_stage* [$inst getName]]} {
       break
     }
   }
