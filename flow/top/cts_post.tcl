@@ -186,6 +186,22 @@ foreach gate [get_cells -filter "ref_name =~ OA222* || ref_name =~ AO222* || ref
 estimate_parasitics -placement
 puts "clock mux pins: $joined joined to their clock's first net"
 
+# The core domain's clock mux, which every SRAM clock must pass, as the RTL
+# has it.
+set core_mux {}
+foreach gate [get_cells -filter "ref_name =~ OA222* || ref_name =~ AO222* || ref_name =~ AO22* || ref_name =~ OA22*" *] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name $clocks] eq "core_clk"} {
+      set core_mux $gate
+    }
+  }
+}
+if {$core_mux eq ""} {
+  utl::error FLW 13 "no clock mux takes core_clk"
+}
+set mux_net [get_nets -of_objects [output_pin $core_mux]]
+
 set core_sample [register_sample core_clk]
 set core_mean [mean_arrival $core_sample core_clk]
 puts [format "core_clk: top registers at %.1f ps (late, fast corner)" $core_mean]
@@ -250,59 +266,105 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   lappend sram_gates [list $gate $sram_clock [llength $buffers]]
 }
 
-# Nets of the register tree, each with the arrival at its driver.
-set tree_nets {}
-foreach net [get_nets clknet_*] {
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1 || ![regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} {
-    continue
-  }
-  set times [rise_arrival $driver core_clk]
-  if {$times ne ""} {
-    lappend tree_nets $net [lindex $times 1]
+# Nets of the register tree behind the core domain's clock mux, each with the
+# arrival at its driver, the mux output first. A net ahead of the mux would
+# clock the SRAMs with core_clk in test mode too, and the netlist would no
+# longer match the RTL.
+set tree_nets [list $mux_net [lindex [rise_arrival [output_pin $core_mux] core_clk] 1]]
+set front [list $mux_net]
+while {[llength $front]} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {![regexp {^BUF} [get_property $cell ref_name]]} {
+      continue
+    }
+    set out [output_pin $cell]
+    set times [rise_arrival $out core_clk]
+    if {$times ne ""} {
+      lappend tree_nets [get_nets -of_objects $out] [lindex $times 1]
+    }
+    lappend front [get_nets -of_objects $out]
   }
 }
+puts [format "register tree: %d nets behind the clock mux %s" [expr {[llength $tree_nets] / 2}] [get_full_name $core_mux]]
+# A tap chain: buffers evenly spaced from the driver of a tree net to a
+# clock gate, about 60 um apart, so that no wire of it is long.
+proc build_tap_chain {clock_pin net name} {
+  set gate [get_cells -of_objects $clock_pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set stages [expr {max(1, int(ceil([distance $driver $gate] / 60.0)))}]
+  lassign [cell_location $driver] x0 y0
+  lassign [cell_location $gate] x1 y1
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
+  connect_pin $net $clock_pin
+  set chain {}
+  set load $clock_pin
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set share [expr {($stage - 0.5) / $stages}]
+    set x [expr {$x0 + $share * ($x1 - $x0)}]
+    set y [expr {$y0 + $share * ($y1 - $y0)}]
+    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $load \
+      -location [list $x $y] -buffer_name ${name}_tap -net_name ${name}_tap]
+    lappend chain $buffer
+    set load [input_pin $buffer]
+  }
+  return $chain
+}
+
+proc remove_tap_chain {chain clock_pin net} {
+  disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
+  foreach buffer $chain {
+    set out [get_nets -of_objects [output_pin $buffer]]
+    delete_instance $buffer
+    delete_net $out
+  }
+  connect_pin $net $clock_pin
+}
+
+set left_leaves {}
 foreach entry $sram_gates {
   lassign $entry gate sram_clock removed
-  # The gate takes its clock through a tap buffer of its own, which stands
-  # midway between the driver of the tree net that it taps and the gate, so
-  # that neither wire is long. The nets of the tree whose drivers stand
-  # within 120 um of the gate are tried from the latest to the earliest, and
-  # the first that brings the SRAM clock to the target is kept, or else the
-  # earliest.
+  # The gate takes its clock through a chain of tap buffers of its own from
+  # a net of the register tree. The nets are tried from the latest to the
+  # earliest, leaving out those too late to reach the target through the gate
+  # and its wire, and the first that brings the SRAM clock to the target is
+  # kept, or else the earliest.
   set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
+  set leaf_net [get_nets -of_objects $clock_pin]
   set name [string map {\\ {} [ _ ] _ . _} [get_full_name $gate]]
-  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
-  set tap [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $clock_pin \
-    -location [cell_location $leaf] -buffer_name ${name}_tap -net_name ${name}_tap]
-  set tap_input [input_pin $tap]
   set candidates {}
   foreach {net time} $tree_nets {
-    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-    if {[distance $driver $gate] <= 120.0} {
-      lappend candidates [list $time $net $driver]
+    if {$time <= $sram_target - 50.0} {
+      lappend candidates [list $time $net]
     }
   }
   set tries 0
+  set chain {}
+  set net $leaf_net
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    lassign $candidate time net driver
-    disconnect_pin [get_nets -of_objects $tap_input] $tap_input
-    connect_pin $net $tap_input
-    lassign [cell_location $driver] x0 y0
-    lassign [cell_location $gate] x1 y1
-    [[ord::get_db_block] findInst [get_full_name $tap]] setLocation \
-      [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round(($y0 + $y1) / 2 * $dbu)}]
+    if {[llength $chain]} {
+      remove_tap_chain $chain $clock_pin $net
+    }
+    set net [lindex $candidate 1]
+    set chain [build_tap_chain $clock_pin $net $name]
     estimate_parasitics -placement
     incr tries
     if {[late_arrival $sram_clock core_clk] <= $sram_target} {
       break
     }
   }
-  set steps $tries
   set added [delay_clock_load $clock_pin $sram_clock core_clk [expr {$sram_target - 25.0}] $name]
-  puts [format "%s: %d buffers removed, %d taps tried, %d delay buffers, SRAM clock at %.1f ps" \
-    [get_full_name $gate] $removed $steps $added [late_arrival $sram_clock core_clk]]
+  lappend left_leaves $leaf_net
+  puts [format "%s: %d buffers removed, %d taps tried, %d tap buffers, %d delay buffers, SRAM clock at %.1f ps" \
+    [get_full_name $gate] $removed $tries [llength $chain] $added [late_arrival $sram_clock core_clk]]
 }
+foreach net $left_leaves {
+  remove_unloaded_buffers $net
+}
+estimate_parasitics -placement
 
 # TILE CLOCK PINS
 # A tile's registers come its own insertion delay (from its timing view)

@@ -5,7 +5,7 @@ source $::env(TOP_FLOW_DIR)/port_buffers.tcl
 # REPAIR ON GLOBAL ROUTES
 # Design rules and setup first, with the usual cells. Hold is repaired only
 # here, once the clock nets have routes, and only here may it take the delay
-# cells. Its buffer limit is raised from a fifth of the cells to two fifths,
+# cells. Its buffer limit is raised from a fifth of the cells to three fifths,
 # because every tile input and output of groups 1 to 3 carries the 58 ps of
 # skew that the scan clock ports may have between groups. The hold cells'
 # slew and load are repaired after them.
@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 repair_timing_helper -setup
 
 unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_timing_helper -hold -max_buffer_percent 40
+repair_timing_helper -hold -max_buffer_percent 60
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_sram_inputs
 buffer_bare_ports
