@@ -283,23 +283,30 @@ In a tile, ``core_clk`` and ``scan_clk`` meet in a ``clock_mux`` at the clock
 root, selected by ``test_mode``. The top's core and register domains each have
 one ``clock_mux`` and take ``scan_clk0`` in test.
 
-The SRAM clocks arrive ahead of the registers on purpose. Each SRAM's
-clock gate stands in the spine at the foot of its SRAM's notch channel and
-drives the SRAM's clock pin, 50 to 100 um away, directly. It takes its clock
-through a buffer of its own from a net higher up the register tree than the
-registers' leaves, chosen so that the SRAM clock arrives 5 to 30 ps before
-the mean arrival of the top's registers at the fast corner. The write-bus
-copies, the tiles' read ports and ``mbist`` launch the SRAMs' inputs at the
-registers' arrival, so every SRAM input has that lead and its wire towards
-the SRAM's 50 ps hold (55 ps with the derate). The lead is held small on the
-other side by the read data: the SRAM clock's wires do not slow down at the
-slow corner as its buffers do, the SRAM's read delay is a typical figure, and
-the tiles' read registers are clocked later at SS, so a larger lead brings
-the read data to the tiles close to their hold there. The tiles' clock pins
-are set so that each tile's registers (its pin plus the insertion delay of
-its timing view) arrive with the top's registers on ``core_clk`` and on
-``scan_clk0``, and 20 ps earlier on the scan clocks of groups 1 to 3. The run
-record "SRAM write-data hold" has the figures.
+The SRAM clocks are placed on the register tree by the layout flow, not by the
+tree builder. Each SRAM's clock gate stands in the spine at the foot of its
+SRAM's notch channel and drives the SRAM's clock pin, 50 to 100 um away,
+directly. It takes its clock through a chain of buffers of its own, about 60
+um apart, from the net of the register tree behind the core domain's
+``clock_mux`` that brings the SRAM clock closest to 5 ps ahead of the mean
+arrival of the top's registers at the fast corner. A net ahead of the mux
+would clock the SRAMs with ``core_clk`` in test mode as well. The mux stands
+in the middle of the spine and the nets behind it arrive late, so the SRAM
+clocks come from 22 ps ahead of the registers to 139 ps after them at FF
+(estimates after the tree, run top-final-11). B buffers, whose clock pins
+stand 47 um further from the spine, come about 50 ps after A buffers, and hold
+repair pads the inputs of the late SRAMs. The write-bus copies, the tiles'
+read ports and ``mbist`` launch the SRAMs' inputs at the registers' arrival,
+and the SRAM asks 50 ps of hold (55 ps with the derate). The lead is held
+small on the other side by the read data: the SRAM clock's wires do not slow
+down at the slow corner as its buffers do, the SRAM's read delay is a typical
+figure, and the tiles' read registers are clocked later at SS, so a larger
+lead brings the read data to the tiles close to their hold there.
+
+The tiles' clock pins are set so that each tile's registers (its pin plus the
+insertion delay of its timing view) arrive with the top's registers on
+``core_clk`` and on ``scan_clk0``, and 20 ps earlier on the scan clocks of
+groups 1 to 3. The run record "SRAM write-data hold" has the figures.
 
 The modes are ``func``, ``shift`` (``test_mode`` 1, staggered scan clocks),
 ``capture`` (``test_mode`` 1, scan clocks in phase) and ``bist`` (core clock,
