@@ -8,7 +8,7 @@ When the trial synthesis narrowed the tile and the die, the change was
 reviewed the same way (F1 to F4), and so was the top's floorplan after its
 first routing (T1 to T8). Work on the function after the RTL freeze added C1
 to C4, each from a top-bench case that failed, and the closure of the top's
-layout added K1 to K10, each from a failing check or run.
+layout added K1 to K11, each from a failing check or run.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Runs are named as ``level:run`` (for example ``top:contexts`` is the top
@@ -339,9 +339,11 @@ testbench's ``+test=contexts`` run).
        115 to 175 ps after the write-bus registers at FF: hold -37.6 ps at
        the write-data pins, and 8,839 hold cells on them.
      - high
-     - The gates stand in the spine and take their clock from higher up the
-       register tree, so each SRAM clock leads the registers by 5 to 30 ps at
-       FF (specification, "Clocks, resets and modes").
+     - The gates stand in the spine and take their clock through chains of
+       buffers from higher up the register tree behind the clock mux: the
+       SRAM clocks come from 22 ps ahead of the registers to 139 ps after
+       them at FF, and hold cells on SRAM inputs fall from 754 to 146 um2
+       (specification, "Clocks, resets and modes").
      - sign-off's slack check (top-signoff-2), ``make flat-timing``, run
        record "SRAM write-data hold"
    * - K2
@@ -418,3 +420,12 @@ testbench's ``+test=contexts`` run).
      - low
      - None: the limit is locked. The power record gives the parts.
      - run record "Top power in top-signoff-1"
+   * - K11
+     - The first SRAM clock taps took the best nets of ``core_clk``, which lay
+       on the tree of the tiles' clock pins, ahead of the top's clock mux.
+       In test mode those gates took ``core_clk`` where the RTL gives them
+       ``scan_clk0``: the release run's first try failed the RTL and
+       equivalence checks on 15 clock gates and SRAM clock pins.
+     - high
+     - The taps come only from the tree behind the mux.
+     - sign-off's ``rtl`` and ``equiv`` checks (top-signoff-2)

@@ -18,52 +18,63 @@ pin.
      - top-clock-3
      - top-clock-4
      - top-final-3b
+     - top-final-11
    * - SRAM inputs
      - 754.4
      - 212.6
      - 6.2
      - 2.7
      - 48.6
+     - 145.7
    * - level input registers
      - 111.0
      - 212.5
      - 175.8
      - 197.1
      - 223.9
+     - 227.7
    * - buffer slices
      - 12.0
      - 58.1
      - 32.4
      - 39.6
      - 46.4
+     - 58.5
    * - dispatcher
      - 32.0
      - 70.7
      - 19.6
      - 46.5
      - 26.3
+     - 42.3
    * - tile inputs, groups 1 to 3
      - 22.9
      - 103.7
      - 53.3
      - 135.2
      - 94.0
+     - 85.1
    * - other
      - 78.4
      - 74.2
      - 50.5
      - 79.9
      - 66.3
+     - 82.9
    * - top's own share
      - 29.2%
      - 24.4% (global route)
      - 12.9% (global route)
      - 18.3% (global route)
      - 18.1%
+     - 21.1%
 
 Top-clock-1 to top-clock-4 are trials of the clock structure on the frozen
-RTL of 3a609c2, judged at global route before the ECO. Top-final-3b is the
-layout of the final RTL (c205ec0) after its ECO.
+RTL of 3a609c2, judged at global route before the ECO. Top-final-3b and
+top-final-11 are layouts of the final RTL (c205ec0) after their ECO rounds:
+the first with the SRAM clocks tapped ahead of the clock mux, which the
+sign-off command's RTL check rejected, the second, released, behind it
+(record "SRAM write-data hold").
 
 Three attempts
 --------------
@@ -87,8 +98,8 @@ Three attempts
 What limits it
 --------------
 
-The level input registers alone hold 224 um2 of hold cells in top-final-3b,
-8.0% of the top's cell area. The port budgets count from a reference register
+The level input registers alone hold 228 um2 of hold cells in top-final-11,
+7.5% of the top's cell area. The port budgets count from a reference register
 at the mean clock arrival (the sign-off command's ``at_mean_arrival``), and
 an input's hold check takes that register's early arrival for the launch and
 the port register's late arrival for the capture, with no reconvergence
@@ -110,6 +121,9 @@ Result
 ------
 
 The best figure is 18.1% of the top's own cell area (505.5 of 2,792.4 um2,
-``make cell-mix-top`` on top-final-3b). The block as a whole has 4.0%
-(``make cell-mix-block``, 217,041 cells), inside the specification's 8%. The
-top's own share stays listed in ``signoff/pending`` as ``hold_buffers_top``.
+``make cell-mix-top`` on top-final-3b), on a layout that the RTL check
+rejected. The released layout, top-final-11, has 21.1% (642.2 of 3,040.3
+um2), the SRAM inputs of the outer columns taking 146 um2 since their clocks
+come after the registers. The block as a whole has 4.4% (``make
+cell-mix-block``, 220,880 cells), inside the specification's 8%. The top's
+own share stays listed in ``signoff/pending`` as ``hold_buffers_top``.

@@ -52,19 +52,41 @@ in, and stated in the specification's clocking section:
   in the spine at the foot of its SRAM's notch channel.
 - After the tree (``flow/top/cts_post.tcl``) the gate drives its SRAM
   directly (its tree buffers go, and it becomes an ``ICGx4``), and takes its
-  clock through a tap buffer of its own from the latest net of the register
-  tree, within 120 um of the gate, that brings the SRAM clock 5 ps or more
-  ahead of the mean arrival of the top's registers at FF. Delay buffers hold
-  it within 25 ps of that.
+  clock through a chain of buffers of its own, about 60 um apart, from the
+  net of the register tree that brings the SRAM clock closest to 5 ps ahead
+  of the mean arrival of the top's registers at FF.
 - Both pins of each clock at the clock muxes are joined on one net, and a
   tree buffer left driving nothing goes.
+
+The first form of the tap took any net of ``core_clk``, and found the best
+ones on the tree that feeds the tiles' clock pins, ahead of the top's clock
+mux: every SRAM clock came 5 to 30 ps ahead of the registers, and the SRAM
+inputs' hold cells fell from 754 to 49 um2 (top-final-3b to top-final-7).
+The release run release-3 then failed sign-off's ``rtl`` and ``equiv``
+checks on that layout::
+
+  FAIL  rtl          4 of 6 items passed, 1137 s
+        fail registers: 15 of 3023 registers' next states differ from the RTL:
+        tile[0].u_sram_a.u_clock_gate.u_icg, tile[0].u_sram_b.u_clock_gate.u_icg, ...
+        fail macros: 15 of 9776 macro inputs differ from the RTL:
+        tile[7].u_sram_b.u_ram/clk, tile[7].u_sram_a.u_ram/clk, ...
+
+A gate clocked ahead of the mux takes ``core_clk`` in test mode too, where
+the RTL gives it ``scan_clk0``. The taps now come only from the tree behind
+the core domain's mux. That mux stands in the middle of the spine, 170 ps
+into the port's tree at FF, so the SRAM clocks of the outer columns cannot
+lead the registers from there. An attempt to hang the mux on the port's
+first net and delay the register tree after it (top-final-10) gained only
+about 30 ps, because the port's first buffer stands at the south edge, 200 um
+from the mux, and was dropped.
 
 The lead is small on purpose. The SRAM clock's wires do not slow down at SS
 as its buffers do, the SRAM's read delay is a typical figure, and the tiles'
 read registers are clocked later at SS. A first lead of 20 ps (run
 top-eco-4) brought the read data to the tiles only 9 ps after their hold at
 SS, and the repair's 10 ps margin then put hold cells on the read wires,
-whose detours broke the slew limit (next records).
+whose detours broke the slew limit (run record "ECO rounds on extracted
+wires").
 
 Figures
 -------
@@ -80,21 +102,16 @@ Figures
      - +115 to +175 ps
      - 754 um2 (8,839 cells on write data)
      - -37.6 ps (sign-off)
-   * - top-clock-3 (experiment, old RTL, lead 20 ps)
+   * - top-final-3b (c205ec0 RTL, taps ahead of the mux)
      - -29 to -5 ps (estimate after the tree)
-     - 6 um2 at global route
-     - met at global route
-   * - top-final-3b (c205ec0 RTL, lead 5 ps)
-     - -29 to -5 ps (estimate after the tree)
-     - 48.6 um2 after the ECO
-     - met: sign-off's slack check (run top-slack-2) passes in every mode and corner
+     - 48.6 um2
+     - met (sign-off slack check, top-slack-2), but the netlist does not match the RTL
+   * - top-final-11 (taps behind the mux, as released)
+     - -22 to +139 ps (estimate after the tree)
+     - 145.7 um2
+     - met (sign-off slack, electrical and equiv checks, top-slack-4: setup +12.1 ps, hold +12.8 ps)
 
-Run top-slack-2 is ``signoff run signoff/cre_top.toml --only
-slack,electrical,clocks,sdc,constrained`` on top-final-3b. Its slack check
-passed 72 of 73 items; the one failure is the pending row ``cre_top:slack``,
-which no longer covers a miss and has been removed. ``make flat-timing`` on
-the same layout passes every mode at SS and FF (func at FF: setup +220.2 ps,
-hold +11.8 ps).
-
-Not checked here: the SRAM clock at TT on its own (sign-off's slack check
-covers TT).
+Runs top-slack-2 and top-slack-4 are ``signoff run signoff/cre_top.toml
+--only`` the slack and electrical checks (and ``equiv`` in top-slack-4) on
+those layouts. The release run gives the whole sign-off of the released
+layout (``runs/release-1.0.rst``).
