@@ -353,6 +353,56 @@ and repair buffers.
      - not read
      - 2,827
      - ``top-eco-rounds.rst``
+   * - top-final-6
+     - f170f4b
+     - final; input ports buffered again; ECO clean in round 2; sign-off slack and electrical pass (top-slack-3b)
+     - +20.8
+     - 0
+     - +1.0 (flow)
+     - 0
+     - not read
+     - 2,827
+     - ``top-eco-rounds.rst``
+   * - top-final-7 (release-3)
+     - df9bd78
+     - make signoff from a clean checkout: tile SIGNOFF PASS; the top failed sign-off rtl and equiv (SRAM clocks tapped ahead of the clock mux), run stopped
+     - +1.5
+     - 0
+     - +5.8 (flow); sign-off slack passes in release-3 (setup +27.4, hold +7.6)
+     - 0
+     - 0 (router)
+     - not read
+     - ``top-sram-hold.rst``
+   * - top-final-9
+     - df9bd78 with the flow changes of 4503d57 in part
+     - clock tree: SRAM taps behind the mux in chains; stopped at global route, hold repair out of buffers (RSZ-0060)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``top-sram-hold.rst``
+   * - top-final-10
+     - df9bd78 with uncommitted flow changes
+     - clock tree: clock mux hung on the port's first net, register tree delayed; 30 ps gained, stopped at global route (RSZ-0060)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``top-sram-hold.rst``
+   * - top-final-11
+     - 4503d57
+     - final; SRAM taps behind the mux, hold repair up to three fifths of the cells; ECO clean in round 3; sign-off slack, electrical and equiv pass (top-slack-4)
+     - -4.2 (flow), +12.1 (sign-off)
+     - 0
+     - +4.0 (flow), +12.8 (sign-off)
+     - 0
+     - not read
+     - 3,040
+     - ``top-hold-cells.rst``
 
 Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
 top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their

@@ -60,6 +60,20 @@ rounds and were fixed where they arose:
    * - top-final-5 (SRAM inputs buffered)
      - 2
      - clean: hold +2.0 ps, setup +46.8 ps, slew room 10.1%
+   * - top-final-6 (input ports buffered again)
+     - 2
+     - clean: hold +1.0 ps, setup +20.8 ps
+   * - top-final-11 (released layout)
+     - 3
+     - clean: hold +4.0 ps, slew room 9.5%; setup -4.2 ps by the flow's
+       constraints, +12.1 ps at sign-off (top-slack-4)
 
 Top-eco-3 and top-eco-4 ran on the frozen RTL of 3a609c2 with the new clock
 structure, the final runs on the RTL of c205ec0.
+
+A round judges setup too but repairs it only when it misses, and the clean
+test leaves setup out. In top-final-11 the flow's constraints, which time
+every clock in phase with ``test_mode`` and ``scan_en`` free, read -4.2 ps
+at SS on the last round, where sign-off's mode constraints read +12.1 ps.
+This was seen after the release run had started, and is left as it is in
+release 1.0 (listed in the README).
