@@ -294,12 +294,13 @@ check-top-fault: $(TOP_BUILD)/placed.odb
 	  > $(TOP_WORK)/fault/moved_sram.log 2>&1
 	grep -q 'overlaps the L of' $(TOP_WORK)/fault/moved_sram.log
 
-# The final picture is cut to 64 colours, to keep the copy in runs/ small.
+# The final picture is cut to 1000 pixels and 64 colours, to keep the copy in
+# runs/ small.
 picture-final-top: $(TOP_BUILD)/final.def
 	IMAGE_LEFS='$(TOP_TECH_LEF) $(wordlist 2,4,$(ASAP7_LEFS)) $(SRAM_LEF) $(TOP_TILE_LEF)' \
 	  IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_PNG=$(TOP_BUILD)/top_final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl > $(TOP_BUILD)/picture_final.log 2>&1
-	convert $(TOP_BUILD)/top_final.png -colors 64 PNG8:$(TOP_BUILD)/top_final.png
+	convert $(TOP_BUILD)/top_final.png -resize 1000x -colors 64 PNG8:$(TOP_BUILD)/top_final.png
 
 picture-top: $(TOP_BUILD)/placed.odb
 	IMAGE_LEFS='$(TOP_TECH_LEF) $(wordlist 2,4,$(ASAP7_LEFS)) $(SRAM_LEF) $(TOP_TILE_LEF)' \
