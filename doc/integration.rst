@@ -9,11 +9,13 @@ on a 50 um pitch. The ports and registers are given in "Dividend-CRE
 interface" and the port budgets in "Dividend-CRE timing budgets". These notes
 give what the chip must provide around the block and what it receives with it.
 
-Figures from the layout name the run that gave them. Run top-signoff-1 is the
-top's whole sign-off run on the layout of commit 537fd9c, which still had a
-95.904 um tile pitch. Run tile-signoff-5 is the tile's run on the layout of
-commit 8513777. Floorplan and pin figures are taken from the layout scripts of
-the checkout. The block is not signed off yet, and the README lists what is
+Figures from the layout name the run that gave them. Runs tile-signoff-6 and
+top-signoff-2 are the sign-off runs of the release run of release 1.0
+(``make signoff`` from a clean checkout of commit 4503d57). Run
+top-signoff-1 is the top's earlier run on the layout of commit 537fd9c, which
+still had a 95.904 um tile pitch. Floorplan and pin figures are taken from
+the layout scripts of the checkout. The block is not signed off: the top's
+run found 16 DRC markers in its power grid, and the README lists what is
 open.
 
 Floorplan and pins
@@ -109,9 +111,9 @@ clock. The chip's jitter must fit within them.
 between tiles 5 and 6 to the spine. Every port budget counts from the mean
 clock arrival at the block's own registers, so the chip's clock tree must
 balance its port registers against that arrival and not against the pin. In
-top-signoff-1 the top's registers were reached 610 ps after the pin, with
-51.2 ps of skew between them. The stand-alone SDC files give the reference
-arrival of each clock at each corner as numbers.
+top-signoff-2 (the release run) the top's registers were reached 656 ps after
+the pin at SS, with 102.8 ps of skew between them. The stand-alone SDC files
+give the reference arrival of each clock at each corner as numbers.
 
 In shift the group edges come 0, 2.5, 5.0 and 7.5 ns into each 10 ns cycle on
 ``scan_clk0`` to ``scan_clk3``. In capture the four clocks are in phase. The
@@ -188,32 +190,33 @@ package are outside these figures.
      - 4.46 mW
      - 0.30%
      - 0.5%
-     - tile-signoff-5
+     - tile-signoff-6
    * - func, full load
      - ``cre_top``
-     - 144.7 mW, each tile at 4.46 mW and each SRAM at 3 mW
-     - 0.99% (6.95 mV)
+     - 140.2 mW, each tile at 4.46 mW and each SRAM at 3 mW over its
+       Liberty power
+     - 0.85% VDD (5.92 mV), 0.79% VSS (5.52 mV)
      - 1.9%
-     - top-signoff-1
+     - top-signoff-2
    * - shift
      - ``cre_tile``
      - 2.051 mW
      - 0.049% on each rail
      - 0.5%
-     - shift-ir-1, on the layout of tile-signoff-5
+     - release run, ``make ir-shift-tile``
    * - shift
      - ``cre_top``
-     - 70.62 mW, each tile at 2.051 mW and each SRAM at 3 mW over its
+     - 69.82 mW, each tile at 2.051 mW and each SRAM at 3 mW over its
        Liberty power
-     - 0.479% VDD (3.35 mV), 0.419% VSS (2.94 mV)
+     - 0.525% VDD (3.68 mV), 0.395% VSS (2.77 mV)
      - 1.9%
-     - shift-ir-1, on the layout of top-signoff-1
+     - release run, ``make ir-shift-top``
 
 Full load is all tiles on random 32x32 TUs with each SRAM at 3 mW. The top's
 shift figure keeps the 3 mW for each SRAM, although test mode gates the SRAM
-clocks off. Without it the top draws 22.62 mW in shift, with 0.151% on VDD
-and 0.179% on VSS, computed rather than measured (shift-ir-1). In the 1.2 ns
-after a shift edge the computed drop is at most 1.114% on VDD and 1.132% on
+clocks off. Without it the top draws 21.82 mW in shift, with 0.155% on VDD
+and 0.136% on VSS, computed rather than measured (release run). In the 1.2 ns
+after a shift edge the computed drop is at most 1.032% on VDD and 0.844% on
 VSS at the top (group 0) and 0.370% on VDD in a tile, a margin check and
 not a limit. The run records "Top: first whole sign-off run" and "Shift-mode IR
 drop" give the reports. Capture and BIST were not measured on their own, and
@@ -412,7 +415,8 @@ pins stand on the notch wall on M4, the spine pins on the south edge of the
 east arm, and the supply pins on M6 straps. The kit's technology LEF defines
 no ``OVERLAP`` layer, so the L is only in these obstructions. A tool that
 reads only bounding boxes reports each SRAM pair as overlapping its tile, as
-sign-off's macro check did with 16 overlaps in top-signoff-1. The top's flow
+sign-off's macro check did with 16 overlaps in top-signoff-1 and
+top-signoff-2. The top's flow
 adds the L on an ``OVERLAP`` layer to run-time copies of the technology LEF
 and the tile's LEF, and the project's floorplan check
 (``make check-final-top``) holds every SRAM against the L.

@@ -9,6 +9,67 @@ of ``flow/top/power_sources.toml`` and the tile over its M6 supply pins. The
 drop is static, on both rails. These are the shift-mode IR reports of the
 hand-off, made by ``make ir-shift-tile ir-shift-top``.
 
+Release run
+-----------
+
+The release run of release 1.0 (``runs/release-1.0.rst``: ``make signoff``
+from a clean checkout of commit 4503d57) ran these targets on the released
+layouts, the tile of tile-signoff-6 and the top of top-final-11. Its figures
+are the shift-mode IR report of the hand-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and window
+     - power
+     - VDD drop
+     - VSS drop
+     - share
+     - how
+   * - tile, mean over 590 shift cycles
+     - 2.051 mW
+     - 0.049%
+     - 0.049%
+     - 0.5%
+     - measured
+   * - tile, 1.2 ns after its edge
+     - 13.93 mW
+     - 0.370%
+     - 0.310%
+     - 0.5%
+     - measured
+   * - top, mean, SRAMs at the locked 3 mW
+     - 69.82 mW
+     - 0.525%
+     - 0.395%
+     - 1.9%
+     - measured
+   * - top, mean, SRAMs at their Liberty power
+     - 21.82 mW
+     - 0.155%
+     - 0.136%
+     - 1.9%
+     - computed
+   * - top, 1.2 ns after group 0's edge (worst of the four groups)
+     - 50.91 mW
+     - 1.032%
+     - 0.844%
+     - 1.9%
+     - computed
+   * - top, the same window with all four groups on one edge
+     - 136.96 mW
+     - 1.206%
+     - 1.027%
+     - 1.9%
+     - computed
+
+Both levels together, as measured, drop 0.574% on VDD and 0.444% on VSS
+over the mean, against the 2.4% left at the workload's power. The stagger
+cuts the current after an edge from 137 to 51 mW at most, and the drop in
+that window from 1.21% to 1.03% on VDD, since each tile draws mostly from
+the bumps above it. The figures of run shift-ir-1 below came from the layouts
+before the release and are kept for the method.
+
 Runs
 ----
 

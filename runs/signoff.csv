@@ -15,21 +15,21 @@ cre_tile,synth_cells,20909
 cre_tile,timed_endpoints,27059
 cre_tile,tu32_cycles_at_four_lanes,255.9
 cre_tile,wire_length_um,128388
-cre_top,bench_coefficients_per_cycle,31.23
+cre_top,bench_coefficients_per_cycle,32.67
 cre_top,bench_lanes,4
 cre_top,bench_latency_4x4_cycles,18
 cre_top,bench_small_coefficients_per_cycle,16
-cre_top,cell_area_um2,3458.64
-cre_top,coefficients_per_cycle_at_four_lanes,31.23
+cre_top,cell_area_um2,3040.27
+cre_top,coefficients_per_cycle_at_four_lanes,32.67
 cre_top,core_area_um2,138345
 cre_top,die_area_um2,140000
-cre_top,excepted_endpoints,1354
+cre_top,excepted_endpoints,1342
 cre_top,exceptions,26
-cre_top,hold_slack_ns,-0.037607
+cre_top,hold_slack_ns,0.012804
 cre_top,max_delays_ns,1.176
 cre_top,period_ns,1.176
-cre_top,power_mw,144.656
-cre_top,setup_slack_ns,0.037612
-cre_top,synth_cells,10279
-cre_top,timed_endpoints,49036
-cre_top,wire_length_um,1.12036e+06
+cre_top,power_mw,140.25
+cre_top,setup_slack_ns,0.012109
+cre_top,synth_cells,10698
+cre_top,timed_endpoints,49594
+cre_top,wire_length_um,872962
