@@ -8,7 +8,7 @@ When the trial synthesis narrowed the tile and the die, the change was
 reviewed the same way (F1 to F4), and so was the top's floorplan after its
 first routing (T1 to T8). Work on the function after the RTL freeze added C1
 to C4, each from a top-bench case that failed, and the closure of the top's
-layout added K1 to K11, each from a failing check or run.
+layout added K1 to K12, each from a failing check or run.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Runs are named as ``level:run`` (for example ``top:contexts`` is the top
@@ -429,3 +429,14 @@ testbench's ``+test=contexts`` run).
      - high
      - The taps come only from the tree behind the mux.
      - sign-off's ``rtl`` and ``equiv`` checks (top-signoff-2)
+   * - K12
+     - The tile pitch grew from 95.904 to 96.336 um (K7), but the M7 straps
+       keep a fixed 10.8 um pitch and offset chosen so that none straddles a
+       tile or SRAM edge at the old pitch. At the new one a strap straddles the
+       west edge of tile 5, where the V6 vias of the top's grid and of the
+       tile's grid stand closer than the rule's 45 nm: 16 DRC markers in
+       the release run.
+     - medium
+     - Not fixed in release 1.0: the straps should be placed from the
+       floorplan's tile edges. Listed open.
+     - sign-off's DRC check (top-signoff-2, a listed miss)

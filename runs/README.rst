@@ -403,6 +403,16 @@ and repair buffers.
      - not read
      - 3,040
      - ``top-hold-cells.rst``
+   * - release-1.0 (tile-signoff-6, top-signoff-2)
+     - 4503d57
+     - make signoff from a clean checkout: both levels to GDS, sign-off of both, project checks, hand-off views; tile SIGNOFF PASS, top SIGNOFF FAIL on DRC
+     - +39.9 tile, +12.1 top
+     - 0
+     - +11.6 tile, +12.8 top
+     - 0
+     - 0 tile; 16 top (V6 spacing)
+     - 3,517 tile, 3,040 top
+     - ``release-1.0.rst``
 
 Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
 top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their

@@ -86,9 +86,10 @@ Closed in this release:
 - The top's clock structure: SRAM clocks tapped from the register tree
   behind the clock mux, the clock mux pins joined, tile clock pins aimed at
   the top's registers, ECO rounds on extracted wires, no global-route
-  overflow. Sign-off's slack, electrical, DRC, LVS, equivalence, RTL,
-  crossings and power checks, flat timing across both levels and the tile
-  clock-pin check pass on the released layout (run records in `runs/`).
+  overflow. Every check of the top's sign-off run but DRC and the macro
+  check passes on the released layout (slack, electrical, LVS, equivalence,
+  RTL, crossings, power and IR among them), and so do flat timing across
+  both levels and the tile clock-pin check (run records in `runs/`).
 - Hand-off views, stand-alone SDC with their comparison, chain descriptions
   and the shift-mode IR report, all built by make.
 
