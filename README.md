@@ -76,7 +76,7 @@ Closed in this release:
 
 - Specification, interface, rate definition, timing budgets, integration
   notes and the review table (R1 to R14, S1 to S6, F1 to F4, T1 to T8, C1
-  to C4, K1 to K11).
+  to C4, K1 to K12).
 - Function: the tile choice by groups left, the BIST start gated on the
   register domain's reset, the status read while BIST is busy and the BIST
   run length are specified and tested (review C1 to C4); the RTL changed
