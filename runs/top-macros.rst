@@ -32,3 +32,20 @@ inside its tile's notch and clear of the L, with the channel widths and pin
 sides. It must fail on a layout with one SRAM moved 20 um east onto its
 tile's L (``make check-top-fault``, now in CI), and does. It passes on
 top-final-3b.
+
+Run again on the release layout
+-------------------------------
+
+The check was run once more on the released layout of commit 4503d57
+(``signoff run signoff/cre_top.toml --only macros``, sign-off 1.6d, 181 s),
+since every 'tool:' row is retried once a round. The result is unchanged::
+
+  OPEN  macros       10 of 11 items passed, 181 s
+        fail overlap: 16 overlaps: tile[0].u_sram_a.u_ram and tile[0].u_tile
+        at (12.96, 220.32), tile[0].u_sram_b.u_ram and tile[0].u_tile at
+        (12.96, 220.32), tile[1].u_sram_a.u_ram and tile[1].u_tile at
+        (109.296, 220.32), ...
+
+The reported points are again the tiles' origins, the corners of their
+bounding boxes, now at the 96.336 um pitch. The check's help names no
+outline other than the box, so the row stays open as a tool limit.
