@@ -12,6 +12,12 @@ PNR          = $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit
 # routing and left it overflowing, so a floorplan hook turns these cures off.
 PNR_TOP_SETTINGS = PRE_FLOORPLAN_TCL=$(CURDIR)/tools/router_settings.tcl
 
+# laypnr's hold repair also pads ends that already meet the hold margin. At the
+# top that put about 3,300 delay cells on scan inputs and register paths with
+# 20 ps or more of hold slack (two thirds of the top's hold cells at global
+# routing), so the top's hold repairs take -hold_missed_only.
+PNR_HOLD_ARGS = -hold_missed_only
+
 # SYNTHESIS
 SDC_HELPER_DIRS ?= /opt/signoff
 # $(call synthesize,TOP,SOURCES,SDC,OUT,BLACKBOXES)
