@@ -57,7 +57,7 @@ source $::env(TOP_FLOW_DIR)/port_buffers.tcl
 # undid hold repairs.
 remove_fillers
 unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60 {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_sram_inputs
 buffer_bare_ports

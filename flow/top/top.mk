@@ -49,7 +49,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_WORK)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) $(PNR_TOP_SETTINGS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' \
+  TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' HOLD_REPAIR_ARGS='$(PNR_HOLD_ARGS)' \
   TECH_LEF=$(CURDIR)/$(TOP_TECH_LEF) TILE_LEF=$(CURDIR)/$(TOP_TILE_LEF) \
   TILE_LIB=$(if $(TILE_LIB),$(CURDIR)/$(TILE_LIB)) \
   TILE_LIB_FAST=$(if $(TILE_LIB_FAST),$(CURDIR)/$(TILE_LIB_FAST)) TILE_GDS=$(CURDIR)/$(TILE_GDS) \
@@ -203,7 +203,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.key
 	    ECO_DB=$(TOP_ECO)/routed_$$last.odb ECO_SDC=$(TOP_SDC) ECO_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	    ECO_OUT=$(TOP_RESULTS)/4_cts.odb PLATFORM_DIR=$(ASAP7_DIR) TOP_FLOW_DIR=flow/top \
 	    DONT_USE_CELLS='$(FLOW_DONT_USE)' TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' \
-	    $(PNR) flow/top/eco.tcl > $(TOP_ECO)/round_$$round.log 2>&1; \
+	    HOLD_REPAIR_ARGS='$(PNR_HOLD_ARGS)' $(PNR) flow/top/eco.tcl > $(TOP_ECO)/round_$$round.log 2>&1; \
 	  grep -E '^(before|after|clean|left):' $(TOP_ECO)/round_$$round.log | sed "s/^/round $$round /"; \
 	  if grep -qE '^(clean|left):' $(TOP_ECO)/round_$$round.log; then \
 	    cp $(TOP_ECO)/routed_$$last.odb $@.tmp; break; fi; \
