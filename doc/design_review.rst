@@ -8,7 +8,7 @@ When the trial synthesis narrowed the tile and the die, the change was
 reviewed the same way (F1 to F4), and so was the top's floorplan after its
 first routing (T1 to T8). Work on the function after the RTL freeze added C1
 to C4, each from a top-bench case that failed, and the closure of the top's
-layout added K1 to K12, each from a failing check or run.
+layout added K1 to K13, each from a failing check or run.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Runs are named as ``level:run`` (for example ``top:contexts`` is the top
@@ -437,6 +437,17 @@ testbench's ``+test=contexts`` run).
        tile's grid stand closer than the rule's 45 nm: 16 DRC markers in
        the release run.
      - medium
-     - Not fixed in release 1.0: the straps should be placed from the
-       floorplan's tile edges. Listed open.
-     - sign-off's DRC check (top-signoff-2, a listed miss)
+     - The power grid script takes the M7 strap offset from the placed tiles
+       and SRAMs, as the offset that keeps every strap furthest from every
+       block edge (3.406 um at this pitch), and stops if none keeps 0.5 um.
+     - sign-off's DRC check (release 1.1)
+   * - K13
+     - The router's hold repair also padded ends that met the hold margin.
+       At the top it put about 1,800 delay cells on scan inputs that had
+       20 ps or more of hold slack, and the top's hold cells were 17.9% to
+       21.1% of its own cell area against the 8% limit.
+     - medium
+     - The top's hold repairs pad only the ends that miss the margin: 7.5%
+       of the top's own cell area, 3.0% of the block's.
+     - ``make cell-mix-top cell-mix-block``, sign-off's slack check
+       (top-final-13, release 1.1)

@@ -413,6 +413,26 @@ and repair buffers.
      - 0 tile; 16 top (V6 spacing)
      - 3,517 tile, 3,040 top
      - ``release-1.0.rst``
+   * - top-final-12
+     - 318ffec
+     - final; M7 straps placed from the block edges, 3.406 um or more from each; ECO clean in round 3. Built again by a release run that was stopped during the top's sign-off, for the change below
+     - +3.6 (flow)
+     - 0
+     - +2.1 (flow)
+     - 0
+     - not read
+     - 2,981
+     - ``top-hold-cells.rst``
+   * - top-final-13
+     - 9e85226
+     - final; hold repair pads only the ends that miss; ECO clean in round 3; sign-off's slack and electrical checks pass in every mode at SS, TT and FF (its clock check was stopped before it ended)
+     - +0.6 (flow), +13.2 (sign-off, func SS)
+     - 0
+     - +3.8 (flow), +5.0 (sign-off, capture FF)
+     - 0
+     - not read
+     - 2,605
+     - ``top-hold-cells.rst``
 
 Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
 top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their

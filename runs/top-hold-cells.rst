@@ -19,6 +19,8 @@ pin.
      - top-clock-4
      - top-final-3b
      - top-final-11
+     - top-final-12
+     - top-final-13
    * - SRAM inputs
      - 754.4
      - 212.6
@@ -26,6 +28,8 @@ pin.
      - 2.7
      - 48.6
      - 145.7
+     - 35.8
+     - 22.1
    * - level input registers
      - 111.0
      - 212.5
@@ -33,6 +37,8 @@ pin.
      - 197.1
      - 223.9
      - 227.7
+     - 235.8
+     - 105.7
    * - buffer slices
      - 12.0
      - 58.1
@@ -40,6 +46,8 @@ pin.
      - 39.6
      - 46.4
      - 58.5
+     - 63.8
+     - 2.5
    * - dispatcher
      - 32.0
      - 70.7
@@ -47,6 +55,8 @@ pin.
      - 46.5
      - 26.3
      - 42.3
+     - 53.6
+     - 0.6
    * - tile inputs, groups 1 to 3
      - 22.9
      - 103.7
@@ -54,6 +64,8 @@ pin.
      - 135.2
      - 94.0
      - 85.1
+     - 71.0
+     - 35.7
    * - other
      - 78.4
      - 74.2
@@ -61,6 +73,8 @@ pin.
      - 79.9
      - 66.3
      - 82.9
+     - 74.7
+     - 27.7
    * - top's own share
      - 29.2%
      - 24.4% (global route)
@@ -68,13 +82,18 @@ pin.
      - 18.3% (global route)
      - 18.1%
      - 21.1%
+     - 17.9%
+     - 7.5%
 
 Top-clock-1 to top-clock-4 are trials of the clock structure on the frozen
 RTL of 3a609c2, judged at global route before the ECO. Top-final-3b and
 top-final-11 are layouts of the final RTL (c205ec0) after their ECO rounds:
 the first with the SRAM clocks tapped ahead of the clock mux, which the
 sign-off command's RTL check rejected, the second, released, behind it
-(record "SRAM write-data hold").
+(record "SRAM write-data hold"). Top-final-12 is the layout of 318ffec, with
+the M7 straps moved off the block edges (record "Release 1.0"), and
+top-final-13 that of 9e85226, with the fourth attempt below. Both are counted
+after their ECO rounds.
 
 Three attempts
 --------------
@@ -95,8 +114,47 @@ Three attempts
    stayed where it was (197 um2), the dispatcher's rose from 20 to 47 um2, and
    the share rose to 18.3%.
 
-What limits it
---------------
+Fourth attempt: pad only the misses
+-----------------------------------
+
+The three attempts above moved clocks. The fourth looked at what the hold
+repair does with the paths that it is given. We replayed the global-route
+stage of top-final-12 from its clock-tree database, timed it before the hold
+repair, and repeated the repair. Before it, only 14 scan inputs (SI pins) had
+less than the 5 ps margin at FF, all but four of them the crossings from the
+register domain into ``u_mbist``. After it, 1,263 scan inputs sat behind a
+delay cell of their own, and 1,800 delay cells served scan inputs alone. A
+typical one, timed before the repair::
+
+  Startpoint: row[0].u_dispatcher.ahead[3]$_DFF_P_
+  Endpoint: row[0].u_dispatcher.ahead[1]$_DFF_P_
+  Corner: fast
+   -69.60  354.82   clock reconvergence pessimism
+          24.21   slack (MET)
+
+The repair's own log shows the same thing. In rows 11 to 38 of its table it
+added 3,300 cells while the worst ends and the total hold miss stayed where
+they were::
+
+  11 |  31 | 1603 | 0 | +0.1% | -55.619 | -1612.812 | reg_rdata[2]
+  38 | 111 | 4755 | 0 | +0.3% | -55.619 | -1670.676 | reg_rdata[2]
+
+The router's hold repair pads, by default, ends that already meet the hold
+margin as well as those that miss it. With the option that limits it to the
+misses (``tools/README.rst``), the same replay put in 1,588 cells where it
+had put 4,904, with hold at +5.0 ps and setup at +18.1 ps after it. The
+option is now given to the repair at global routing and to each ECO round.
+On the full flow (top-final-13) the ECO was clean in round 3 (setup +0.6 ps,
+hold +3.8 ps in the flow's judgement). Sign-off's slack and electrical checks
+pass on that layout (``signoff run signoff/cre_top.toml --only
+slack,electrical,clocks``; the clock check was stopped before it ended, to
+free the machine for the release run). Its worst hold is +5.0 ps (capture at
+FF), where top-final-11 had +12.8 ps, since the ends that met hold are no
+longer padded, and its worst setup +13.2 ps (func at SS). Flat timing (func
+SS setup +2.2 ps, FF hold +10.9 ps) and the tile clock-pin check pass too.
+
+What limited the first three
+----------------------------
 
 The level input registers alone hold 228 um2 of hold cells in top-final-11,
 7.5% of the top's cell area. The port budgets count from a reference register
@@ -120,10 +178,10 @@ takes from the 50 ps bound between the scan clock ports.
 Result
 ------
 
-The best figure is 18.1% of the top's own cell area (505.5 of 2,792.4 um2,
-``make cell-mix-top`` on top-final-3b), on a layout that the RTL check
-rejected. The released layout, top-final-11, has 21.1% (642.2 of 3,040.3
-um2), the SRAM inputs of the outer columns taking 146 um2 since their clocks
-come after the registers. The block as a whole has 4.4% (``make
-cell-mix-block``, 220,880 cells), inside the specification's 8%. The top's
-own share stays listed in ``signoff/pending`` as ``hold_buffers_top``.
+The top's hold cells are 194.4 of 2,604.6 um2 of its own cell area on
+top-final-13, 7.5% against the specification's 8% (``make cell-mix-top``),
+and the block's are 3.0% of 30,743 um2 (``make cell-mix-block``, 213,313
+cells). The level inputs still hold 105.7 um2 of it, 4.1 points, for the
+reason above, so the margin to the limit is small. The release run of this
+layout is recorded in ``release-1.1.rst``, and ``hold_buffers_top`` is off
+the pending list.
