@@ -1,0 +1,74 @@
+Surviving mutants
+=================
+
+Sign-off's mutant check leaves the same four survivors on both levels in
+every run since tile-signoff-5 and top-signoff-1: top 15 and 109, tile 22 and
+97 (109 is 97 seen from the top). We took each one apart to find a bench case
+that kills it. None exists: each mutation changes a register that no legal
+input sequence lets reach a port. No bench case was added, and the design and
+the draw are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - mutation
+     - why no port sees it
+   * - top 15
+     - ``rate_output.sv:115``, reset value of ``waiting_low[5]`` set to 1
+     - The value differs only in the first cycle after reset, and it acts only
+       through ``res_valid[5] & ~waiting_low[5]``. The tiles' reset is the top's
+       reset two cycles of the same clock earlier (one stage in ``reset_ctrl``,
+       one inside the tile), so tile 5's ``res_valid`` is low in that cycle,
+       and ``waiting_low[5]`` is 0 in both designs from the next cycle on.
+   * - top 109, tile 97
+     - ``scan_sequencer.sv:271``, ``if (start)`` taken in every cycle
+     - The counts of uncoded middle groups are then reloaded every cycle, but
+       they reach the stage register two cycles after the load, and on a TU's
+       first token (the only token whose counts ``side_cost`` reads) they come
+       from the load in the start cycle in both designs.
+   * - tile 22
+     - ``rate_accumulator.sv:78``, ``sum_tu_end`` stuck at 1 in the slot write
+     - Every summed beat then writes the slot at ``finish_pointer``. That slot
+       could be sent early only if it were done, which needs four done slots
+       plus the TU being summed, five claims, while a claim needs fewer than
+       four. The end beat writes the same total in both designs.
+
+What was run
+------------
+
+All of this ran in a scratch copy of the RTL, outside the repository, with
+the simulator on one thread and seed 1, and none of it is kept in the
+repository:
+
+- The mutations were applied by hand. Every case of both benches passes on
+  each mutant (10 tile and 12 top runs), which reproduces the survivors.
+- Every output of the level was written on every clock edge and compared
+  between the RTL and each mutant: 52 comparisons, all identical. A visible
+  change (the rate's lowest bit inverted) fails the bench and gives differing
+  traces, so the comparison sees a change.
+- Shadow copies of each mutated register, with an error on any difference
+  where it is read, gave no error in all 22 runs. The benches come close to
+  the limits in the arguments: tile 5 held a result at 31 of 110 resets, and a
+  beat was summed with three slots done 140 times in the tile bench and 1,546
+  times in the top bench.
+- An unbounded proof (PDR) of each module with its shadow register passed:
+  ``rate_output`` assuming that ``res_valid`` is low in the cycle after a reset
+  cycle, ``scan_sequencer`` with every input free, and ``rate_accumulator``
+  assuming in-order TUs with one end beat each and claims only with room.
+  Each proof fails, as it must, once its assumption is removed or, for the
+  sequencer, once it checks every token rather than first tokens.
+
+Not covered: the proofs hold for one module each, and the assumptions about
+its neighbours rest on the arguments above and on the simulations, not on a
+proof of the whole level. Scan shift and capture are not covered, since the
+chains exist only in the netlists. The simulations ran in the project's
+simulator, while sign-off runs the benches in Verilator.
+
+Weakness
+--------
+
+Mutant 15 stays hidden only because the tiles leave reset exactly two cycles
+before the top's arbiter. A change that let a tile hold ``res_valid`` high
+when the arbiter leaves reset would turn this mutation into a lost grant for
+that tile, and no bench case checks the alignment directly.
