@@ -9,14 +9,14 @@ on a 50 um pitch. The ports and registers are given in "Dividend-CRE
 interface" and the port budgets in "Dividend-CRE timing budgets". These notes
 give what the chip must provide around the block and what it receives with it.
 
-Figures from the layout name the run that gave them. Runs tile-signoff-6 and
-top-signoff-2 are the sign-off runs of the release run of release 1.0
-(``make signoff`` from a clean checkout of commit 4503d57). Run
+Figures from the layout name the run that gave them. Runs tile-signoff-7 and
+top-signoff-3 are the sign-off runs of the release run of release 1.1
+(``make signoff`` from a clean checkout of commit aff72a6). Run
 top-signoff-1 is the top's earlier run on the layout of commit 537fd9c, which
 still had a 95.904 um tile pitch. Floorplan and pin figures are taken from
-the layout scripts of the checkout. The block is not signed off: the top's
-run found 16 DRC markers in its power grid, and the README lists what is
-open.
+the layout scripts of the checkout. The tile is signed off. The top passes
+every check of its sign-off run but the macro check, which reads the L-shaped
+tile as its bounding box, a limit of the command that the README lists.
 
 Floorplan and pins
 ------------------
@@ -111,8 +111,8 @@ clock. The chip's jitter must fit within them.
 between tiles 5 and 6 to the spine. Every port budget counts from the mean
 clock arrival at the block's own registers, so the chip's clock tree must
 balance its port registers against that arrival and not against the pin. In
-top-signoff-2 (the release run) the top's registers were reached 656 ps after
-the pin at SS, with 102.8 ps of skew between them. The stand-alone SDC files
+top-signoff-3 (the release run) the top's registers were reached 644 ps after
+the pin at SS, with 102.2 ps of skew between them. The stand-alone SDC files
 give the reference arrival of each clock at each corner as numbers.
 
 In shift the group edges come 0, 2.5, 5.0 and 7.5 ns into each 10 ns cycle on
@@ -190,14 +190,14 @@ package are outside these figures.
      - 4.46 mW
      - 0.30%
      - 0.5%
-     - tile-signoff-6
+     - tile-signoff-7
    * - func, full load
      - ``cre_top``
-     - 140.2 mW, each tile at 4.46 mW and each SRAM at 3 mW over its
+     - 139.2 mW, each tile at 4.46 mW and each SRAM at 3 mW over its
        Liberty power
-     - 0.85% VDD (5.92 mV), 0.79% VSS (5.52 mV)
+     - 0.86% VDD (6.02 mV), 0.81% VSS (5.66 mV)
      - 1.9%
-     - top-signoff-2
+     - top-signoff-3
    * - shift
      - ``cre_tile``
      - 2.051 mW
@@ -206,17 +206,17 @@ package are outside these figures.
      - release run, ``make ir-shift-tile``
    * - shift
      - ``cre_top``
-     - 69.82 mW, each tile at 2.051 mW and each SRAM at 3 mW over its
+     - 69.63 mW, each tile at 2.051 mW and each SRAM at 3 mW over its
        Liberty power
-     - 0.525% VDD (3.68 mV), 0.395% VSS (2.77 mV)
+     - 0.485% VDD (3.39 mV), 0.444% VSS (3.11 mV)
      - 1.9%
      - release run, ``make ir-shift-top``
 
 Full load is all tiles on random 32x32 TUs with each SRAM at 3 mW. The top's
 shift figure keeps the 3 mW for each SRAM, although test mode gates the SRAM
-clocks off. Without it the top draws 21.82 mW in shift, with 0.155% on VDD
-and 0.136% on VSS, computed rather than measured (release run). In the 1.2 ns
-after a shift edge the computed drop is at most 1.032% on VDD and 0.844% on
+clocks off. Without it the top draws 21.63 mW in shift, with 0.144% on VDD
+and 0.131% on VSS, computed rather than measured (release run). In the 1.2 ns
+after a shift edge the computed drop is at most 1.090% on VDD and 0.863% on
 VSS at the top (group 0) and 0.370% on VDD in a tile, a margin check and
 not a limit. The run records "Top: first whole sign-off run" and "Shift-mode IR
 drop" give the reports. Capture and BIST were not measured on their own, and
@@ -415,8 +415,8 @@ pins stand on the notch wall on M4, the spine pins on the south edge of the
 east arm, and the supply pins on M6 straps. The kit's technology LEF defines
 no ``OVERLAP`` layer, so the L is only in these obstructions. A tool that
 reads only bounding boxes reports each SRAM pair as overlapping its tile, as
-sign-off's macro check did with 16 overlaps in top-signoff-1 and
-top-signoff-2. The top's flow
+sign-off's macro check did with 16 overlaps in top-signoff-1 to
+top-signoff-3. The top's flow
 adds the L on an ``OVERLAP`` layer to run-time copies of the technology LEF
 and the tile's LEF, and the project's floorplan check
 (``make check-final-top``) holds every SRAM against the L.

@@ -433,6 +433,16 @@ and repair buffers.
      - not read
      - 2,605
      - ``top-hold-cells.rst``
+   * - release-1.1 (tile-signoff-7, top-signoff-3)
+     - aff72a6
+     - make signoff from a clean checkout: both levels to GDS, sign-off of both, project checks, hand-off views; tile SIGNOFF PASS, top SIGNOFF OPEN on the macro check's tool row alone, every project check passing
+     - +39.9 tile, +13.2 top
+     - 0
+     - +11.6 tile, +5.0 top
+     - 0
+     - 0 tile, 0 top
+     - 3,517 tile, 2,605 top
+     - ``release-1.1.rst``
 
 Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
 top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their

@@ -12,9 +12,9 @@ hand-off, made by ``make ir-shift-tile ir-shift-top``.
 Release run
 -----------
 
-The release run of release 1.0 (``runs/release-1.0.rst``: ``make signoff``
-from a clean checkout of commit 4503d57) ran these targets on the released
-layouts, the tile of tile-signoff-6 and the top of top-final-11. Its figures
+The release run of release 1.1 (``runs/release-1.1.rst``: ``make signoff``
+from a clean checkout of commit aff72a6) ran these targets on the released
+layouts, the tile of tile-signoff-7 and the top of top-final-13. Its figures
 are the shift-mode IR report of the hand-off:
 
 .. list-table::
@@ -39,36 +39,42 @@ are the shift-mode IR report of the hand-off:
      - 0.5%
      - measured
    * - top, mean, SRAMs at the locked 3 mW
-     - 69.82 mW
-     - 0.525%
-     - 0.395%
+     - 69.63 mW
+     - 0.485%
+     - 0.444%
      - 1.9%
      - measured
    * - top, mean, SRAMs at their Liberty power
-     - 21.82 mW
-     - 0.155%
-     - 0.136%
+     - 21.63 mW
+     - 0.144%
+     - 0.131%
      - 1.9%
      - computed
    * - top, 1.2 ns after group 0's edge (worst of the four groups)
-     - 50.91 mW
-     - 1.032%
-     - 0.844%
+     - 49.42 mW
+     - 1.090%
+     - 0.863%
      - 1.9%
      - computed
    * - top, the same window with all four groups on one edge
-     - 136.96 mW
-     - 1.206%
-     - 1.027%
+     - 135.58 mW
+     - 1.142%
+     - 1.002%
      - 1.9%
      - computed
 
-Both levels together, as measured, drop 0.574% on VDD and 0.444% on VSS
-over the mean, against the 2.4% left at the workload's power. The stagger
-cuts the current after an edge from 137 to 51 mW at most, and the drop in
-that window from 1.21% to 1.03% on VDD, since each tile draws mostly from
-the bumps above it. The figures of run shift-ir-1 below came from the layouts
-before the release and are kept for the method.
+The measured top figures are those of the sign-off command's drop check.
+The estimate, which computes the other rows, reads 0.509% and 0.438% for
+that same case. Both levels together, as measured, drop 0.534% on VDD and
+0.493% on VSS over the mean, against the 2.4% left at the workload's power.
+The stagger cuts the current after an edge from 136 to 49 mW at most, but
+the drop in that window only from 1.14% to 1.09% on VDD, since the worst
+point is a buffer in the spine beside tile 0, near the top's own cells,
+which all shift with group 0. Release 1.0 read 0.525% and 0.395% for the mean and 1.032% for
+group 0's window, on the layout before the hold repair change.
+
+The figures of run shift-ir-1 below came from the layouts before the release
+and are kept for the method.
 
 Runs
 ----

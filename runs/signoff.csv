@@ -19,17 +19,17 @@ cre_top,bench_coefficients_per_cycle,32.67
 cre_top,bench_lanes,4
 cre_top,bench_latency_4x4_cycles,18
 cre_top,bench_small_coefficients_per_cycle,16
-cre_top,cell_area_um2,3040.27
+cre_top,cell_area_um2,2604.59
 cre_top,coefficients_per_cycle_at_four_lanes,32.67
 cre_top,core_area_um2,138345
 cre_top,die_area_um2,140000
 cre_top,excepted_endpoints,1342
 cre_top,exceptions,26
-cre_top,hold_slack_ns,0.012804
+cre_top,hold_slack_ns,0.005019
 cre_top,max_delays_ns,1.176
 cre_top,period_ns,1.176
-cre_top,power_mw,140.25
-cre_top,setup_slack_ns,0.012109
+cre_top,power_mw,139.205
+cre_top,setup_slack_ns,0.013171
 cre_top,synth_cells,10698
 cre_top,timed_endpoints,49594
-cre_top,wire_length_um,872962
+cre_top,wire_length_um,817923
