@@ -57,10 +57,6 @@ top_supply_layer = "M9"
 [limits]
 ir_drop_pct = 1.9
 
-# Full load: every SRAM at 3 mW
-[power]
-macro_mw.fakeram7_64x256 = 3.0
-
 # Both inputs on random dense 32x32 TUs, scaled to four lanes
 [[goal]]
 figure = "coefficients_per_cycle_at_four_lanes"
