@@ -34,6 +34,18 @@ TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_NETLIST=$(abspath $(TILE))/synth.v TILE_SDC=$(abspath $(TILE_SDC))
 export_db = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
+# SPARE CELLS
+# Clusters go where every register has one within SPARE_REACH_UM, which
+# leaves room for legalization inside the specification's 35 um. The
+# cluster counts give the specification's share of each level's cell area.
+SPARE_REACH_UM      = 31
+TILE_SPARE_CLUSTERS = 10
+TOP_SPARE_CLUSTERS  = 25
+# $(call add_spares,DB,LEVEL,CLUSTERS)
+add_spares = SPARE_DB=$(1) SPARE_LEVEL=$(2) SPARE_CLUSTERS=$(3) SPARE_REACH_UM=$(SPARE_REACH_UM) \
+  SPARE_GEOMETRY=flow/common/geometry.tcl $(PNR) flow/common/spares.tcl > $(1).spares.log 2>&1 \
+  && grep '^spares:' $(1).spares.log
+
 .PHONY: synth-tile floorplan-tile place-tile repair-tile cts-tile route-tile final-tile \
   views-tile abstract-tile equiv-synth-tile equiv-tile equiv-final-tile check-tile \
   check-final-tile check-tile-fault picture-tile picture-final-tile ci-tile
@@ -91,9 +103,11 @@ do-floorplan-tile:
 floorplan-tile: $(TILE)/floorplan.odb
 
 # GLOBAL PLACEMENT
-# A first placement orders and stitches the chains, then the timing-driven one.
+# A first placement orders and stitches the chains, then the timing-driven
+# one, and the spare clusters go in after it.
 $(TILE)/place.key: $(TILE)/floorplan.odb FORCE
-	@$(STAMP) $@ $(TILE)/floorplan.odb $(TILE_FLOW_FILES) flow/tile/scan_stitch.tcl
+	@$(STAMP) $@ $(TILE)/floorplan.odb $(TILE_FLOW_FILES) flow/tile/scan_stitch.tcl \
+	  flow/common/spares.tcl flow/common/geometry.tcl
 
 $(TILE)/placed.odb: $(TILE)/place.key
 	$(TILE_LOCK) $(MAKE) --no-print-directory do-place-tile
@@ -104,6 +118,7 @@ do-place-tile:
 	cp $(TILE)/floorplan.odb $(TILE_RESULTS)/2_floorplan.odb
 	cp $(TILE)/floorplan.sdc $(TILE_RESULTS)/2_floorplan.sdc
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call add_spares,$(TILE_RESULTS)/3_3_place_gp.odb,tile,$(TILE_SPARE_CLUSTERS))
 	cp $(TILE_RESULTS)/scan_chains.txt $(TILE)/scan_chains.txt
 	$(call export_db,$(TILE_RESULTS)/3_3_place_gp.odb,EXPORT_DEF=$(TILE)/placed.def EXPORT_VERILOG=$(TILE)/placed.v)
 	cp $(TILE_RESULTS)/3_3_place_gp.odb $(TILE)/placed.odb
@@ -262,12 +277,18 @@ check-final-tile: $(TILE)/final.def
 	$(PYTHON) scripts/check_floorplan.py tile --def $(TILE)/final.def \
 	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk
 
-# The check must fail on a layout whose read pin is one track off its SRAM pin.
+# The check must fail on a layout whose read pin is one track off its SRAM pin,
+# and on one in which a flop on a chain carries a spare's name.
 check-tile-fault: $(TILE)/repaired.odb
 	cp $(TILE)/repaired.def $(TILE_WORK)/moved_pin.def
 	$(PYTHON) scripts/move_pin.py $(TILE_WORK)/moved_pin.def 'rd_data_a[7]' 0 0.048
 	! $(PYTHON) scripts/check_floorplan.py tile --def $(TILE_WORK)/moved_pin.def \
 	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk
+	sed 's/ reset_n\$$_DFF_P_ / spare_00_flop0 /g' $(TILE)/repaired.def > $(TILE_WORK)/spare_on_chain.def
+	! cmp -s $(TILE)/repaired.def $(TILE_WORK)/spare_on_chain.def
+	! $(PYTHON) scripts/check_floorplan.py tile --def $(TILE_WORK)/spare_on_chain.def \
+	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk > $(TILE_WORK)/spare_on_chain.log
+	grep -q '^MISS  every scan flop is on a chain .*spare_00_flop0 on one' $(TILE_WORK)/spare_on_chain.log
 
 # The checks read the legalized placement, because global placement may still
 # leave a few cells over the notch walls.
@@ -323,7 +344,8 @@ ci-dft: repair-tile
 # Without it the paths through the tiles are untimed.
 ci-layout:
 	$(CI_LANE) THREADS=$(CI_THREADS) ci-model ci-tile check-tile-fault views-tile
-	$(CI_LANE) THREADS=$(CI_THREADS) ci-top check-placed-tile check-placed-top check-placed-fault cell-mix-fault
+	$(CI_LANE) THREADS=$(CI_THREADS) ci-top check-placed-tile check-placed-top check-placed-fault cell-mix-fault \
+	  spares-fault spares-placed-tile spares-placed-top
 
 ci-lane-layout: ci-layout
 	$(CI_LANE) THREADS=$(CI_THREADS) ci-early-top ci-dft
@@ -382,12 +404,59 @@ cell-mix-block: $(TOP_BUILD)/final.def $(TILE)/final.def
 	$(PYTHON) scripts/cell_mix.py $(TOP_BUILD)/final.def --partition cre_tile=$(TILE)/final.def
 
 # The check must fail on a layout with half its cells in SLVT and a third of
-# its area in hold buffers.
+# its area in hold buffers, and on the spare cluster case, whose spares would
+# bring both shares under their limits if they were counted.
 cell-mix-fault:
 	mkdir -p $(CI)
 	! $(PYTHON) scripts/cell_mix.py tests/cases/cell_mix_slvt.def > $(CI)/cell_mix_fault.log 2>&1
 	grep -q 'MISS  SLVT cells' $(CI)/cell_mix_fault.log
 	grep -q 'MISS  hold buffer area' $(CI)/cell_mix_fault.log
+	! $(PYTHON) scripts/cell_mix.py tests/cases/spares_open.def > $(CI)/cell_mix_spares.log 2>&1
+	grep -q 'MISS  SLVT cells' $(CI)/cell_mix_spares.log
+	grep -q 'MISS  hold buffer area' $(CI)/cell_mix_spares.log
+
+# SPARE CELL CHECKS
+# Ties, open outputs and the level's mix in every cluster, and the Manhattan
+# distance from every register to the nearest cluster, against the limits
+# below. At the top the foot of each notch channel, midway between the SRAM
+# pair's pin edge and the notch wall on its tile's spine edge, must be as
+# close. Spares that a metal-only fix has used are listed one a line in the
+# file named by SPARE_USED_TILE or SPARE_USED_TOP.
+SPARE_DISTANCE_TILE ?= 35
+SPARE_DISTANCE_TOP  ?= 35
+SPARE_POINTS_TOP = notch0=52.103,220.320 notch1=148.439,220.320 notch2=244.775,220.320 \
+  notch3=341.111,220.320 notch4=52.103,130.008 notch5=148.439,130.008 notch6=244.775,130.008 \
+  notch7=341.111,130.008
+check_spares = $(PYTHON) scripts/check_spares.py $(1) --level $(2) --report $(3) $(if $(4),--used $(4))
+SPARE_TILE_LIMITS = --max-distance $(SPARE_DISTANCE_TILE)
+SPARE_TOP_LIMITS = --max-distance $(SPARE_DISTANCE_TOP) $(SPARE_POINTS_TOP:%=--point %)
+
+.PHONY: spares-tile spares-top spares-placed-tile spares-placed-top spares-fault
+
+spares-tile: $(TILE)/final.def
+	$(call check_spares,$(TILE)/final.def,tile,$(TILE)/spares.txt,$(SPARE_USED_TILE)) $(SPARE_TILE_LIMITS)
+
+spares-top: $(TOP_BUILD)/final.def
+	$(call check_spares,$(TOP_BUILD)/final.def,top,$(TOP_BUILD)/spares.txt,$(SPARE_USED_TOP)) $(SPARE_TOP_LIMITS)
+
+spares-placed-tile: $(TILE)/repaired.odb
+	$(call check_spares,$(TILE)/repaired.def,tile,$(TILE)/spares_placed.txt,) $(SPARE_TILE_LIMITS)
+
+# The top is checked after global placement, which leaves a few registers
+# over the macros, where no row is. Legalization moves them into the rows, so
+# they are left out here and counted.
+spares-placed-top: $(TOP_BUILD)/placed.odb
+	$(call check_spares,$(TOP_BUILD)/placed.def,top,$(TOP_BUILD)/spares_placed.txt,) $(SPARE_TOP_LIMITS) \
+	  --skip-off-rows
+
+# The check must fail on a cluster with one input floating and one output
+# driving a net.
+spares-fault:
+	mkdir -p $(CI)
+	! $(PYTHON) scripts/check_spares.py tests/cases/spares_open.def --level tile --report $(CI)/spares_fault.txt \
+	  > $(CI)/spares_fault.log 2>&1
+	grep -q '^MISS  spare_00_inv0 input A is on no net' $(CI)/spares_fault.log
+	grep -q '^MISS  spare_00_nand1 output Y drives fix_0' $(CI)/spares_fault.log
 
 # SHIFT POWER AND DROP
 # Power and static drop of each final layout with every chain shifting random

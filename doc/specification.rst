@@ -455,6 +455,116 @@ south, with no row for a repeater. The top's
 own test pins and ``core_clk`` use the middle channel, and each tile column's
 chains the strip or channel on its outer side.
 
+Spare cells
+-----------
+
+Both levels carry clusters of unused cells in their base layers, so that a
+late logic fix can be made in the metal and via layers alone. The spares are
+added by ``flow/common/spares.tcl`` after global placement and legalized with
+the rest of the design. Each is named ``spare_CC_ROLE``, where CC numbers the
+cluster.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - role
+     - cell (RVT)
+     - count
+     - use in a fix
+   * - ``flop0``, ``flop1``
+     - ``SDFHx1``
+     - 2
+     - a new state bit, in the design's own scan flop
+   * - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any small term, and the synchronous reset in front of a new flop
+   * - ``inv0``, ``inv1``
+     - ``INVx1``
+     - 2
+     - polarity, and the inverted QN of a new flop
+   * - ``aoi``, ``oai``
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a hold-or-load term in front of a flop
+   * - ``xor``
+     - ``XOR2x1``
+     - 1
+     - a compare or a polarity under control
+   * - ``buf0``, ``buf1``
+     - ``BUFx2``
+     - 2
+     - a long new wire, or a delay for hold
+   * - ``icg`` (top only)
+     - ``ICGx1``
+     - 1
+     - a new gated clock, with SE on ``scan_en`` as every gate of the design
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the cluster's constants
+
+A cluster takes 1.81 um2 in a tile and 2.07 um2 at the top. The sizes are
+the x1 drives that the design itself uses, because the platform bars the
+smaller ``xp`` sizes and a spare must be legal for the flow that repairs
+around it.
+
+Every spare input sits on one of the cluster's tie nets (``spare_CC_high``
+for the NAND2 and AOI21 inputs, ``spare_CC_low`` for all others), and every
+output is open. Logic spares, tie cells and tie nets are kept from repair.
+The one exception is the flop's clock pin. It joins the net that clocks most
+of the level's flops before the clock tree is built, so the tree builder
+hangs each spare flop on a nearby leaf, balanced with the rest. A fix that
+uses a spare flop therefore needs no new clock branch, which in metal alone
+would be the hardest part of it. The cost is one clock pin per spare flop,
+20 of about 4,000 sinks in a tile and 64 of about 3,000 at the top. The
+release record gives what they cost in clock power and skew. The spare
+flops are not on the scan chains. A chain would drive their scan inputs and
+load their outputs, against the rule above, and a fix that takes a flop
+would first have to close the chain round it. Their scan inputs and enables
+are tied low like their data inputs. The chain description
+lists them as unscanned spares, and the flush and capture runs count them
+apart from the scan flops.
+
+Clusters are placed from the placement, not by hand. A fix adds a wire from
+its logic to a cluster and back, about twice the distance D. At the slow
+corner the cluster's ``BUFx2`` drives 3.28 ps a fF (its Liberty table between
+2.9 and 11.5 fF), and the platform's signal wire has 32.3 ohm and 0.173 fF a
+um. We allow such a detour 5% of the 1,176 ps period:
+
+.. math::
+
+   3.28 \cdot 0.173 \cdot 2D + \tfrac{1}{2} \cdot 0.0323 \cdot 0.173 \cdot (2D)^2 \le 59\ \text{ps}
+
+which holds up to 2D = 75.7 um. We set D = 35 um (53 ps), Manhattan, from
+every register of a level to the centre of its nearest cluster. At the top
+the same distance holds from the foot of every notch channel (the end of the
+channel on the tile's spine edge). Every other unit named for the top (the
+spine, level inputs, context loader, rate output, register port and BIST
+controller) is covered by its registers. The script picks the cluster
+centres from the registers' places: each centre goes to the middle of the
+registers nearest to it, measured in Manhattan distance, and then to the
+nearest bin of 20 x 20 rows with room for twice a cluster outside the
+write-bus regions. It adds clusters until every register and channel foot is
+within 31 um, which leaves 4 um for legalization. The count is at least the
+one that gives the spare area below. ``scripts/check_spares.py`` holds the
+final layout to 35 um.
+
+A tile holds 10 clusters (18.1 um2), at least 0.5% of its cell area, and the
+L's rows must still stay at or under 58% utilization with the spares
+counted. The top holds at least 25 clusters, about 2% of its own cell area.
+The distance rule adds clusters where the registers stand in thin strips,
+such as the register port's row along the north edge, so the count and the
+share of a release come from its placement and are given in its record.
+
+``scripts/check_spares.py`` lists every spare with its place and the tie
+cell on each input, and fails on a spare input that is floating or on
+another net, on a spare output that drives a net, and on a register or
+channel foot beyond D. ``make spares-fault`` shows it failing on a bad
+layout. The cell-mix check reports the spares on their own and gives the
+hold-cell and SLVT shares with and without them, and it judges the shares
+without them, so spares never dilute the hold-cell share.
+
 Power
 -----
 

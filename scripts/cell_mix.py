@@ -6,6 +6,7 @@ import re
 import sys
 
 IGNORED = re.compile(r"(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_\d{2}_")
 
 
 def cell_areas(platform):
@@ -66,17 +67,41 @@ def main():
         print("MISS  no standard cell in %s" % args.def_file)
         return 1
     total_area = sum(areas[master] for _, master in cells)
-    slvt = sum(1 for _, master in cells if master.endswith("_SL"))
-    hold_area = sum(areas[master] for name, master in cells if name.lower().startswith("hold"))
 
-    slvt_pct = 100.0 * slvt / len(cells)
-    hold_pct = 100.0 * hold_area / total_area
+    # Spares
+    # The limits are judged on the cells in use, since the spares, all RVT and
+    # none a hold buffer, would only dilute both shares.
+    spares = [(name, master) for name, master in cells if SPARE.match(name)]
+    spare_area = sum(areas[master] for _, master in spares)
+    if spares:
+        print("      spares: %d cells, %.1f um2 (%.1f%% of the cell area)"
+              % (len(spares), spare_area, 100.0 * spare_area / total_area))
+        for master in sorted({master for _, master in spares}):
+            count = sum(1 for _, spare_master in spares if spare_master == master)
+            print("        %-22s %5d  %8.3f um2" % (master, count, count * areas[master]))
+    else:
+        print("      spares: none")
+    working = [(name, master) for name, master in cells if not SPARE.match(name)]
+    if not working:
+        print("MISS  no standard cell but spares in %s" % args.def_file)
+        return 1
+
+    def slvt_share(group):
+        return 100.0 * sum(1 for _, master in group if master.endswith("_SL")) / len(group)
+
+    def hold_share(group):
+        hold_area = sum(areas[master] for name, master in group if name.lower().startswith("hold"))
+        return 100.0 * hold_area / sum(areas[master] for _, master in group)
+
     failures = 0
-    for label, value, limit in (("SLVT cells", slvt_pct, args.slvt_limit),
-                                ("hold buffer area", hold_pct, args.hold_limit)):
-        verdict = "ok  " if value <= limit else "MISS"
+    for label, share, with_spares, limit in (
+            ("SLVT cells", slvt_share(working), slvt_share(cells), args.slvt_limit),
+            ("hold buffer area", hold_share(working), hold_share(cells), args.hold_limit)):
+        verdict = "ok  " if share <= limit else "MISS"
         failures += verdict == "MISS"
-        print("%s  %s %.1f%% (limit %.1f%%)" % (verdict, label, value, limit))
+        print("%s  %s %.1f%% (limit %.1f%%)" % (verdict, label, share, limit))
+        if spares:
+            print("      %s with the spares counted %.1f%%" % (label, with_spares))
     print("cell mix: %d cells, %.1f um2, %d failed" % (len(cells), total_area, failures))
     return 1 if failures else 0
 

@@ -15,6 +15,7 @@ ROW_HEIGHT = 0.27
 SRAM_MASTER = "fakeram7_64x256"
 REPEATERS = ("BUF", "HB", "INV", "CKINV")
 FILL_CELLS = ("FILLER", "DECAP")
+SPARE = re.compile(r"^spare_\d{2}_")
 TILE_MASTER = "cre_tile"
 
 # DEF orientations that turn the SRAM's west pin edge to the east
@@ -229,6 +230,7 @@ def trace_chains(design, findings):
         return end in reach(net)
 
     scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    spares = {name for name in scan_flops if SPARE.match(name)}
     seen = set()
     chain = 0
     while "scan_in[%d]" % chain in pin_nets:
@@ -247,8 +249,14 @@ def trace_chains(design, findings):
                        % (chain, length, chain, chain, CHAIN_LIMIT))
         chain += 1
     findings.check(chain > 0, "%d scan chains found" % chain)
-    findings.check(seen == scan_flops,
-                   "every scan flop is on a chain (%d of %d)" % (len(seen), len(scan_flops)))
+    # Spare flops have their inputs tied and stay off the chains.
+    off = scan_flops - spares - seen
+    spares_on = sorted(seen & spares)
+    findings.check(not off and not spares_on,
+                   "every scan flop is on a chain (%d of %d) and no spare flop is (%d left out%s%s)"
+                   % (len(seen - spares), len(scan_flops - spares), len(spares - seen),
+                      "" if not off else ", first flop off %s" % sorted(off)[0],
+                      "" if not spares_on else ", %s on one" % spares_on[0]))
 
 
 def trace_scan_enable(design, findings):
@@ -259,7 +267,7 @@ def trace_scan_enable(design, findings):
             if pin == "Y" and masters.get(owner, "").startswith(REPEATERS):
                 outputs[owner] = net
     enable_pins = {owner for connections in design["nets"].values()
-                   for owner, pin in connections if pin == "SE"}
+                   for owner, pin in connections if pin == "SE" and not SPARE.match(owner)}
     reached = set()
     depth = 0
     level = [net for net, connections in design["nets"].items() if ("PIN", "scan_en") in connections]
@@ -273,6 +281,8 @@ def trace_scan_enable(design, findings):
                     continue
                 if masters.get(owner, "").startswith(REPEATERS) and pin == "A":
                     next_level.append(outputs.get(owner))
+                elif pin == "SE" and SPARE.match(owner):
+                    others.append(owner)
                 elif pin == "SE":
                     reached.add(owner)
                 elif pin != "Y":

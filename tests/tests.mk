@@ -47,7 +47,12 @@ chains-top: $(DFT)/cre_top/chains.txt
 # The lockup case must pass, and the crossing case must fail on its
 # unlatched crossing, its loose flop and its chain that ends on a
 # synchronizer, as must a limit of one flop and a layout without one of the
-# flops.
+# flops. The lockup case with a spare flop on a scan clock and its other
+# inputs tied must pass with the spare listed, and fail once the spare's
+# clock is tied low and once a flop on a chain is named as a spare.
+SPARE_FLOP = TIELOx1_ASAP7_75t_R spare_00_tielo (.L(spare_00_low));\n SDFHx1_ASAP7_75t_R spare_00_flop0 \
+  (.CLK(scan_clk0), .D(spare_00_low), .SE(spare_00_low), .SI(spare_00_low));
+
 chains-fault:
 	mkdir -p $(DFT)/fixtures
 	$(CHAIN_DESCRIPTION) --top lockup --netlist tests/scan/lockup.v --chains tests/scan/lockup.chains \
@@ -66,18 +71,41 @@ chains-fault:
 	! $(CHAIN_DESCRIPTION) --top lockup --netlist tests/scan/lockup.v --chains tests/scan/lockup.chains \
 	  --cells $(DFT_CELLS) --limit 1 --output $(DFT)/fixtures/limit.txt > $(DFT)/fixtures/limit.log 2>&1
 	grep -q 'over the limit of 1' $(DFT)/fixtures/limit.log
+	sed 's/^endmodule$$/ $(SPARE_FLOP)\nendmodule/' tests/scan/lockup.v > $(DFT)/fixtures/spare.v
+	$(CHAIN_DESCRIPTION) --top lockup --netlist $(DFT)/fixtures/spare.v --chains tests/scan/lockup.chains \
+	  --cells $(DFT_CELLS) --output $(DFT)/fixtures/spare.txt
+	grep -q '^flops 4 1 ' $(DFT)/fixtures/spare.txt
+	grep -q '^spare spare_00_flop0 SDFHx1_ASAP7_75t_R  # unscanned spare' $(DFT)/fixtures/spare.txt
+	sed 's/\.CLK(scan_clk0)/.CLK(spare_00_low)/' $(DFT)/fixtures/spare.v > $(DFT)/fixtures/spare_unclocked.v
+	! $(CHAIN_DESCRIPTION) --top lockup --netlist $(DFT)/fixtures/spare_unclocked.v --chains tests/scan/lockup.chains \
+	  --cells $(DFT_CELLS) --output $(DFT)/fixtures/spare_unclocked.txt > $(DFT)/fixtures/spare_unclocked.log 2>&1
+	grep -q 'spare flop spare_00_flop0 is not left as a spare (CLK on no scan clock in test mode)' \
+	  $(DFT)/fixtures/spare_unclocked.log
+	sed 's/\bfourth\b/spare_00_flop1/' tests/scan/lockup.v > $(DFT)/fixtures/spare_on_chain.v
+	sed 's/\bfourth\b/spare_00_flop1/' tests/scan/lockup.chains > $(DFT)/fixtures/spare_on_chain.chains
+	! $(CHAIN_DESCRIPTION) --top lockup --netlist $(DFT)/fixtures/spare_on_chain.v \
+	  --chains $(DFT)/fixtures/spare_on_chain.chains --cells $(DFT_CELLS) --output $(DFT)/fixtures/spare_on_chain.txt \
+	  > $(DFT)/fixtures/spare_on_chain.log 2>&1
+	grep -q 'spare flop spare_00_flop1 is on a chain' $(DFT)/fixtures/spare_on_chain.log
 
 # SCAN FLUSH
+# The flush shifts the chains' flops. The spare flops stay on no chain, and
+# their count is shown beside the flops shifted.
+flop_counts = awk '$$1 == "flops" {print "flops: " $$2 " on the chains, " $$3 " spare flops on none"; found = 1} \
+  END {exit !found}' $(1)
+
 scan-flush-tile: $(DFT)/cre_tile/chains.txt
 	$(FLUSH_SETUP) --description $< --harness tests/scan/cre_tile_harness.sv \
 	  --netlist $(DFT_TILE_NETLIST) --out $(DFT)/cre_tile/flush
 	$(call dft_run,$(DFT)/cre_tile/flush/files.f,scan_flush_tb,$(DFT)/cre_tile/flush/sim.log)
+	$(call flop_counts,$<)
 
 scan-flush-top: $(DFT)/cre_top/chains.txt
 	$(FLUSH_SETUP) --description $< --harness tests/scan/cre_top_harness.sv \
 	  --netlist $(DFT_TOP_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(DFT_SRAM_MODEL) \
 	  --out $(DFT)/cre_top/flush
 	$(call dft_run,$(DFT)/cre_top/flush/files.f,scan_flush_tb,$(DFT)/cre_top/flush/sim.log)
+	$(call flop_counts,$<)
 
 # With one chain's parity flipped, exactly that chain must fail.
 scan-flush-tile-fault: $(DFT)/cre_tile/chains.txt

@@ -29,15 +29,16 @@ signoff-top:
 	$(MAKE) --no-print-directory signoff-top-run
 
 # Utilization, channels and pin sides of both final layouts, the cell mix of
-# each level and of the block, flat timing across both levels, the clocks at
-# the tile boundary, the chain flush, capture, four-state reset and BIST
-# simulations on the final netlists, and the shift-mode power and drop.
+# each level and of the block, the spare cells of each level, flat timing
+# across both levels, the clocks at the tile boundary, the chain flush,
+# capture, four-state reset and BIST simulations on the final netlists, and
+# the shift-mode power and drop.
 # The clock-pin check reads the flat runs' clock reports when make starts, so
 # flat timing runs in a make of its own first. The checks run one at a time.
 signoff-checks:
 	$(MAKE) -j1 --no-print-directory flat-timing
 	$(MAKE) -j1 --no-print-directory -k check-final-tile check-final-top cell-mix-tile cell-mix-top \
-	  cell-mix-block tile-clock-pins dft-checks ir-shift-tile ir-shift-top
+	  cell-mix-block spares-tile spares-top tile-clock-pins dft-checks ir-shift-tile ir-shift-top
 
 # A failing sign-off run or check does not stop the ones after it. Their exit
 # codes are kept, and the target fails at the end if any was not 0. The top's
