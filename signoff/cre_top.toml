@@ -145,3 +145,17 @@ reason = "state is loaded only with the six named codes, from reset on, so no in
 [power]
 workload = "$power_workload"
 mode = "$power_mode"
+
+# ECO ROUNDS
+# The start is the routed layout before the first round, as DEF, because the
+# check reads it with OpenROAD, which can't read the router's database. The
+# rounds add buffers and delay cells and may resize cells for setup, so the
+# netlist and the base layers change, while the logic, the clock tree, the
+# ports, the pins and the outline stay. Placement is left out, because a cell
+# resized for setup may move up to 10 um (ECO_MAX_MOVE), and cells_moved
+# counts such moves. The fill cells that the rounds and the fill stage place
+# anew carry no signal pin, so only the base layers would see them and no
+# exception is needed.
+[frozen]
+start = "build/cre_top/routed.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]

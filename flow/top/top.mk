@@ -183,37 +183,37 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.key
 route-top: $(TOP_BUILD)/routed.odb
 
 # ECO
-# Rounds of repair on the routed database with extracted parasitics, each
-# routed again by the flow's routing stages without their repair hook, until
-# a round finds the extracted wires clean. A round that finds nothing to
-# repair ends the stage. After ECO_ROUNDS repairs, one more round only
-# judges, the last routed database is kept, and its misses go to sign-off.
+# Rounds of repair on the routed database with extracted parasitics, until a
+# round finds the extracted wires clean. A round that repairs places its new
+# cells in free sites, with the standing cells held where they stand, and
+# routes only the nets that it changed, against the standing wires. A round
+# that finds nothing to repair ends the stage. After ECO_ROUNDS repairs, one
+# more round only judges, the last routed database is kept, and its misses go
+# to sign-off. A cell resized for setup may move up to ECO_MAX_MOVE um.
 ECO_ROUNDS ?= 3
+ECO_MAX_MOVE ?= 10
+# The flow's fill cells, in the three threshold flavours
+ECO_FILL_CELLS = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 TOP_ECO = $(TOP_WORK)/eco
 
 $(TOP_BUILD)/eco.key: $(TOP_BUILD)/routed.odb FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/routed.odb $(TOP_FLOW_FILES) flow/top/eco.tcl flow/top/sram_wires.tcl flow/top/port_buffers.tcl $(TOP_SDC)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.key
-	mkdir -p $(TOP_RESULTS) $(TOP_ECO)
-	rm -f $(TOP_ECO)/*.log
+	mkdir -p $(TOP_ECO)
+	rm -f $(TOP_ECO)/*.log $(TOP_ECO)/*.odb
 	cp $(TOP_BUILD)/routed.odb $(TOP_ECO)/routed_0.odb
 	set -e; for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
 	  last=$$((round - 1)); \
 	  env $$([ $$round -gt $(ECO_ROUNDS) ] && echo ECO_CHECK_ONLY=1) ECO_SLOW_LIBS='$(ASAP7_SLOW_LIBS) $(SRAM_LIB) $(TILE_LIB)' \
 	    ECO_FAST_LIBS='$(ASAP7_FAST_LIBS) $(SRAM_LIB) $(TILE_LIB_FAST)' \
-	    ECO_DB=$(TOP_ECO)/routed_$$last.odb ECO_SDC=$(TOP_SDC) ECO_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
-	    ECO_OUT=$(TOP_RESULTS)/4_cts.odb PLATFORM_DIR=$(ASAP7_DIR) TOP_FLOW_DIR=flow/top \
-	    DONT_USE_CELLS='$(FLOW_DONT_USE)' TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' \
+	    ECO_DB=$(TOP_ECO)/routed_$$last.odb ECO_OUT=$(TOP_ECO)/routed_$$round.odb ECO_SDC=$(TOP_SDC) \
+	    ECO_RULES=$(ASAP7_DIR)/rcx_patterns.rules ECO_MAX_MOVE=$(ECO_MAX_MOVE) ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
+	    PLATFORM_DIR=$(ASAP7_DIR) TOP_FLOW_DIR=flow/top DONT_USE_CELLS='$(FLOW_DONT_USE)' TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' \
 	    HOLD_REPAIR_ARGS='$(PNR_HOLD_ARGS)' $(PNR) flow/top/eco.tcl > $(TOP_ECO)/round_$$round.log 2>&1; \
-	  grep -E '^(before|after|clean|left):' $(TOP_ECO)/round_$$round.log | sed "s/^/round $$round /"; \
+	  grep -E '^(before|added|resized|removed|moved|rerouted|after|clean|left):' $(TOP_ECO)/round_$$round.log | sed "s/^/round $$round /"; \
 	  if grep -qE '^(clean|left):' $(TOP_ECO)/round_$$round.log; then \
 	    cp $(TOP_ECO)/routed_$$last.odb $@.tmp; break; fi; \
-	  cp $(TOP_BUILD)/routed.sdc $(TOP_RESULTS)/4_cts.sdc; \
-	  $(TOP_ORFS) POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/tile/report.tcl REPORT_STAGE=eco do-5_1_grt; \
-	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
-	  cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO)/routed_$$round.odb; \
-	  cp $(TOP_RESULTS)/5_route.odb $@.tmp; \
 	done
 	cat $(TOP_ECO)/round_*.log > $(TOP_BUILD)/eco.log
 	$(call top_export,$@.tmp,EXPORT_DEF=$(TOP_BUILD)/eco.def)
