@@ -202,6 +202,57 @@ if {$core_mux eq ""} {
 }
 set mux_net [get_nets -of_objects [output_pin $core_mux]]
 
+# SCAN CLOCK AT THE CLOCK MUXES
+# In test mode the top's registers take scan_clk0 through the muxes. The tree
+# builder balances scan_clk0 over the two muxes and the group-0 tile pins, and
+# in one build it brought scan_clk0 to the core mux 90 ps after core_clk, so
+# every register of the top came 90 ps late in test mode, with that much more
+# clock path under the 5% derates of every path to and from the tiles (run
+# record "Spare cells and the incremental ECO"). The scan pins of each mux
+# are moved up the scan_clk0 tree, together, until scan_clk0 reaches the mux
+# no later than core_clk reaches the core mux.
+# Arrivals are read at the gates' input pins, because at the output the
+# flow's input delay on test_mode comes through the select pins as data on
+# scan_clk0.
+set ::arrival_scene fast
+set core_at_mux {}
+foreach pin [get_pins -of_objects $core_mux -filter "direction == input"] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1 && [get_name $clocks] eq "core_clk"} {
+    set core_at_mux [late_arrival $pin core_clk]
+  }
+}
+foreach gate [get_cells -filter "ref_name =~ OA222* || ref_name =~ AO222* || ref_name =~ AO22* || ref_name =~ OA22*" *] {
+  set scan_pins {}
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name $clocks] eq "scan_clk0"} {
+      lappend scan_pins $pin
+    }
+  }
+  if {![llength $scan_pins]} {
+    continue
+  }
+  set net [get_nets -of_objects [lindex $scan_pins 0]]
+  set steps 0
+  while {[late_arrival [lindex $scan_pins 0] scan_clk0] > $core_at_mux} {
+    set parent [parent_net $net]
+    if {$parent eq ""} {
+      break
+    }
+    foreach pin $scan_pins {
+      disconnect_pin $net $pin
+      connect_pin $parent $pin
+    }
+    remove_unloaded_buffers $net
+    set net $parent
+    incr steps
+    estimate_parasitics -placement
+  }
+  puts [format "%s: scan_clk0 pins lifted %d nets, out at %.1f ps against core_clk's %.1f ps" \
+    [get_full_name $gate] $steps [late_arrival [lindex $scan_pins 0] scan_clk0] $core_at_mux]
+}
+
 set core_sample [register_sample core_clk]
 set core_mean [mean_arrival $core_sample core_clk]
 puts [format "core_clk: top registers at %.1f ps (late, fast corner)" $core_mean]
