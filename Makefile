@@ -484,13 +484,15 @@ SHIFT_GROUPS = 0 1 2 3
 shift_window = $(shell $(PYTHON) -c 'edge = $(SHIFT_EDGE_NS) + 2.5 * $(1); print(round(edge - 0.25, 3), round(edge + 0.95, 3))')
 
 .PHONY: ir-shift-tile ir-shift-top ir-shift-tile-mean ir-shift-tile-edge ir-shift-top-mean \
-  ir-shift-top-edges $(SHIFT_GROUPS:%=ir-shift-top-group%) ir-shift-estimate ir-shift-fault
+  ir-shift-top-edges $(SHIFT_GROUPS:%=ir-shift-top-group%) ir-shift-gated-fault ir-shift-estimate \
+  ir-shift-fault
 
 ir-shift-tile: ir-shift-tile-mean ir-shift-tile-edge
 	$(SHIFT_IR) measured --drop $(SHIFT_OUT)-tile $(SHIFT_OUT)-tile-edge
 
-ir-shift-top: ir-shift-top-mean ir-shift-estimate ir-shift-fault
+ir-shift-top: ir-shift-top-mean ir-shift-gated-fault ir-shift-estimate ir-shift-fault
 	$(SHIFT_IR) measured --drop $(SHIFT_OUT)-top
+	$(SHIFT_IR) gated $(SHIFT_OUT)-top
 	$(SHIFT_IR) measured $(SHIFT_GROUPS:%=$(SHIFT_OUT)-top-group%)
 	cat $(SHIFT_ESTIMATE)/summary.txt
 
@@ -506,9 +508,8 @@ ir-shift-tile-edge:
 	signoff run $(SHIFT_CONFIG)/tile-edge.toml $(SHIFT_POWER) --only power,ir --out $(SHIFT_OUT)-tile-edge
 
 # Top runs
-# Every tile counts at the tile's own shift power. Each SRAM still counts at
-# the locked 3 mW over its Liberty power, although its clock is gated off in
-# test mode, because no configuration can override a locked value.
+# Every tile counts at the tile's own shift power, and each SRAM at what its
+# Liberty gives under the shift activity.
 ir-shift-top-mean: ir-shift-tile-mean
 	mkdir -p $(SHIFT_CONFIG)
 	$(SHIFT_IR) config signoff/cre_top.toml --tile-power $(SHIFT_OUT)-tile --window $(SHIFT_MEAN_NS) \
@@ -524,13 +525,27 @@ $(SHIFT_GROUPS:%=ir-shift-top-group%): ir-shift-top-group%: ir-shift-tile-edge
 	  --window $(call shift_window,$*) --out $(SHIFT_CONFIG)/top-group$*.toml
 	signoff run $(SHIFT_CONFIG)/top-group$*.toml $(SHIFT_POWER) --only power --out $(SHIFT_OUT)-top-group$*
 
+# SRAM clocks
+# The top's figures hold only while test mode stops every SRAM clock, which
+# ir-shift-top checks in the pin activity of its run. The check must fail on a
+# copy of that activity in which the clocks of the eight u_sram_a run.
+ir-shift-gated-fault: ir-shift-top-mean
+	rm -rf $(SHIFT_OUT)-gated-fault
+	mkdir -p $(SHIFT_OUT)-gated-fault/power $(SHIFT_OUT)-gated-fault/activity
+	cp $(SHIFT_OUT)-top/power/instances.tsv $(SHIFT_OUT)-gated-fault/power/
+	sed '/u_sram_a\.u_ram\.clk)/s/{0 0}$$/{2e+08 0.5}/' $(SHIFT_OUT)-top/activity/activity.tcl \
+	  > $(SHIFT_OUT)-gated-fault/activity/activity.tcl
+	! $(SHIFT_IR) gated $(SHIFT_OUT)-gated-fault > $(SHIFT_OUT)-gated-fault/gated.log
+	grep -q '^MISS .*u_sram_a\.u_ram\.clk toggles' $(SHIFT_OUT)-gated-fault/gated.log
+
 # Computed drop
-# The top's drop is solved again on instance powers that no sign-off run can
-# take: each SRAM at its Liberty power alone, and in each window the two tiles
-# of the group at their edge power and the other six at their leakage. The
-# scenario "measured" repeats the top's sign-off run, to show how far this
-# solve lies from sign-off's.
-SHIFT_SCENARIOS = measured mean $(SHIFT_GROUPS:%=group%) inphase
+# The windows need tiles at different powers, which no sign-off run can take,
+# so the top's drop in them is solved again on instance powers: the two tiles
+# of the group at their edge power and the other six at their leakage, and the
+# top's own cells and SRAMs at what the window's run measured. The scenario
+# "measured" repeats the top's mean run, to show how far this solve lies from
+# sign-off's.
+SHIFT_SCENARIOS = measured $(SHIFT_GROUPS:%=group%) inphase
 SHIFT_LEFS = $(ASAP7_LEFS) $(ASAP7_DIR)/lef/fakeram7_64x256.lef $(TILE)/cre_tile.lef
 shift_loads = $(SHIFT_IR) loads $(1) --mean $(SHIFT_OUT)-top \
   --windows $(SHIFT_GROUPS:%=$(SHIFT_OUT)-top-group%) --tile-mean $(SHIFT_OUT)-tile \
@@ -550,12 +565,12 @@ ir-shift-estimate: ir-shift-top-mean ir-shift-top-edges
 	$(SHIFT_IR) judge $(SHIFT_SCENARIOS:%=$(SHIFT_ESTIMATE)/%) >> $(SHIFT_ESTIMATE)/summary.txt || \
 	  { cat $(SHIFT_ESTIMATE)/summary.txt; exit 1; }
 
-# The judge must fail on the top's measured loads taken eight times over,
+# The judge must fail on the top's measured loads taken twenty times over,
 # which put its grid past the top's share.
 ir-shift-fault: ir-shift-top-mean ir-shift-tile-edge
 	rm -rf $(SHIFT_OUT)-fault
 	$(SHIFT_IR) sources flow/top/power_sources.toml --out-dir $(SHIFT_OUT)-fault
-	$(call shift_loads,measured,$(SHIFT_OUT)-fault) --scale 8
+	$(call shift_loads,measured,$(SHIFT_OUT)-fault) --scale 20
 	$(call shift_solve,$(SHIFT_OUT)-fault,$(SHIFT_OUT)-fault)
 	! $(SHIFT_IR) judge $(SHIFT_OUT)-fault > $(SHIFT_OUT)-fault/judge.log
 	grep -q '^MISS .* VDD ' $(SHIFT_OUT)-fault/judge.log

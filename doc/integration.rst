@@ -193,11 +193,11 @@ package are outside these figures.
      - tile-signoff-7
    * - func, full load
      - ``cre_top``
-     - 139.2 mW, each tile at 4.46 mW and each SRAM at 3 mW over its
-       Liberty power
-     - 0.86% VDD (6.02 mV), 0.81% VSS (5.66 mV)
+     - 91.2 mW, each tile at 4.46 mW and each SRAM at 2.44 mW
+     - 0.69% VDD (4.86 mV), 0.65% VSS (4.54 mV)
      - 1.9%
-     - top-signoff-3
+     - sign-off's power and ir checks, layout of release 1.1 with the new
+       limits
    * - shift
      - ``cre_tile``
      - 2.051 mW
@@ -206,21 +206,28 @@ package are outside these figures.
      - release run, ``make ir-shift-tile``
    * - shift
      - ``cre_top``
-     - 69.63 mW, each tile at 2.051 mW and each SRAM at 3 mW over its
-       Liberty power
-     - 0.485% VDD (3.39 mV), 0.444% VSS (3.11 mV)
+     - 21.63 mW, each tile at 2.051 mW and each SRAM at 0.13 mW
+     - 0.150% VDD (1.05 mV), 0.116% VSS (0.81 mV)
      - 1.9%
-     - release run, ``make ir-shift-top``
+     - ``make ir-shift-top``, layout of release 1.1 with the new limits
 
-Full load is all tiles on random 32x32 TUs with each SRAM at 3 mW. The top's
-shift figure keeps the 3 mW for each SRAM, although test mode gates the SRAM
-clocks off. Without it the top draws 21.63 mW in shift, with 0.144% on VDD
-and 0.131% on VSS, computed rather than measured (release run). In the 1.2 ns
-after a shift edge the computed drop is at most 1.090% on VDD and 0.863% on
-VSS at the top (group 0) and 0.370% on VDD in a tile, a margin check and
-not a limit. The run records "Top: first whole sign-off run" and "Shift-mode IR
-drop" give the reports. Capture and BIST were not measured on their own, and
-dynamic drop on a single edge was not checked.
+Full load is all tiles on random 32x32 TUs. Each SRAM counts once, with what
+its Liberty gives under the workload's activity. The SRAM clocks run on
+every cycle in function, and the Liberty charges each clock edge alike, so
+an idle block draws most of the SRAMs' 39 mW as well. In shift, test mode
+stops the SRAM clocks, which ``make ir-shift-top`` checks in the run's
+activity, and each SRAM draws its leakage and a little pin power. The SRAM
+has a typical Liberty only, so every top figure is an estimate. All figures
+in the table are measured by the sign-off command. The top's come from the
+layout of release 1.1 with the new limits, and the next release run
+replaces them.
+
+In the 1.2 ns after a shift edge the drop is computed, since it needs tiles
+at different powers. It is at most 1.090% on VDD and 0.863% on VSS at the
+top (group 0), and 0.370% on VDD in a tile (measured), a margin check and not
+a limit. The run records "Top power" and "Shift-mode IR drop" give the
+reports. Capture and BIST were not measured on their own, and dynamic drop on
+a single edge was not checked.
 
 Test
 ----
@@ -403,7 +410,8 @@ The SRAM's GDS is not part of the kit, so the 16 SRAMs are black boxes in the
 top's GDS, in its DRC and in its LVS. ASAP7 has no LVS deck, so LVS traced the
 GDS's metal and vias to the pins of the cells, the tiles and the SRAMs. The
 chip must merge the SRAM layout and check the SRAMs in its own DRC and LVS.
-The power figures count each SRAM at the specification's 3 mW.
+The power figures count each SRAM at its Liberty power, so they are
+estimates as well.
 
 Tile abstract
 -------------

@@ -577,8 +577,12 @@ layer or more, with source points across each bump's footprint.
 Static IR drop is held to 3% a rail at 1.25 times full-load power, which is
 3 / 1.25 = 2.4% at the workload's own power. The levels' drops add, so the
 2.4% is shared as 1.9% for the top's grid and 0.5% inside a tile. Full load is
-all tiles on random 32x32 TUs, with each SRAM at 3 mW. The shift workload (all
-chains shifting random fill under the stagger) is held to the same shares.
+all tiles on random 32x32 TUs. Each tile counts at its own full-load power,
+and each SRAM at what its Liberty gives under the workload's activity, about
+2.4 mW. The SRAM's Liberty is a typical view only, so the top's power and
+drop are estimates. The shift workload (all chains shifting random fill under
+the stagger) is held to the same shares. Test mode stops the SRAM clocks, so
+in shift an SRAM draws little more than its 0.13 mW of leakage.
 
 Budgets
 -------

@@ -9,13 +9,21 @@ of ``flow/top/power_sources.toml`` and the tile over its M6 supply pins. The
 drop is static, on both rails. These are the shift-mode IR reports of the
 hand-off, made by ``make ir-shift-tile ir-shift-top``.
 
-Release run
------------
+The mean power and drop of both levels are measured by the sign-off command.
+At the top each tile counts at the tile's own shift power and each SRAM at
+what its Liberty gives under the shift activity, with its clock stopped by
+test mode. The drop in the 1.2 ns after each stagger group's edge is
+computed, because it needs tiles at different powers, which no sign-off run
+can take.
 
-The release run of release 1.1 (``runs/release-1.1.rst``: ``make signoff``
-from a clean checkout of commit aff72a6) ran these targets on the released
-layouts, the tile of tile-signoff-7 and the top of top-final-13. Its figures
-are the shift-mode IR report of the hand-off:
+Layout of release 1.1, with the new limits
+------------------------------------------
+
+The specification's limits no longer add 3 mW to each SRAM, so we ran the
+targets again on the layouts of the release 1.1 run (the tile of
+tile-signoff-7 and the top of top-signoff-3), from a copy of that run's build
+files, with ``make ir-shift-top THREADS=3``, which also runs the tile's
+targets. These figures are interim, and the next release run replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -28,62 +36,169 @@ are the shift-mode IR report of the hand-off:
      - how
    * - tile, mean over 590 shift cycles
      - 2.051 mW
-     - 0.049%
-     - 0.049%
+     - 0.049% (0.342 mV)
+     - 0.049% (0.345 mV)
      - 0.5%
      - measured
    * - tile, 1.2 ns after its edge
      - 13.93 mW
-     - 0.370%
-     - 0.310%
+     - 0.370% (2.59 mV)
+     - 0.310% (2.17 mV)
      - 0.5%
      - measured
-   * - top, mean, SRAMs at the locked 3 mW
-     - 69.63 mW
-     - 0.485%
-     - 0.444%
+   * - top, mean over 590 shift cycles
+     - 21.63 mW
+     - 0.150% (1.05 mV)
+     - 0.116% (0.81 mV)
      - 1.9%
      - measured
-   * - top, mean, SRAMs at their Liberty power
-     - 21.63 mW
-     - 0.144%
-     - 0.131%
-     - 1.9%
-     - computed
    * - top, 1.2 ns after group 0's edge (worst of the four groups)
      - 49.42 mW
-     - 1.090%
-     - 0.863%
+     - 1.090% (7.63 mV)
+     - 0.863% (6.04 mV)
      - 1.9%
      - computed
    * - top, the same window with all four groups on one edge
      - 135.58 mW
-     - 1.142%
-     - 1.002%
+     - 1.142% (7.99 mV)
+     - 1.002% (7.01 mV)
      - 1.9%
      - computed
 
-The measured top figures are those of the sign-off command's drop check.
-The estimate, which computes the other rows, reads 0.509% and 0.438% for
-that same case. Both levels together, as measured, drop 0.534% on VDD and
-0.493% on VSS over the mean, against the 2.4% left at the workload's power.
-The stagger cuts the current after an edge from 136 to 49 mW at most, but
-the drop in that window only from 1.14% to 1.09% on VDD, since the worst
-point is a buffer in the spine beside tile 0, near the top's own cells,
-which all shift with group 0. Release 1.0 read 0.525% and 0.395% for the mean and 1.032% for
-group 0's window, on the layout before the hold repair change.
+From the output of ``make ir-shift-top``::
 
-The figures of run shift-ir-1 below came from the layouts before the release
-and are kept for the method.
+  ir-shift-top             21.630 mW over 5900 ns
+                         VDD 0.14986 % (at most 1.9), 1.05 mV at tile[7].u_tile (362.688, 69.171)
+                         VSS 0.11629 % (at most 1.9), 0.814 mV at rebuffer8424 (127.44, 217.08)
+  ir-shift-top           16 of 16 SRAM clocks stopped; SRAMs 2.076 mW: leakage 2.062, pin power 0.0139 (at most 0.0010 a SRAM)
+
+The top's 21.63 mW are 16.41 mW in the eight tiles, 3.14 mW in its own cells
+and 2.08 mW in the 16 SRAMs. Both levels together drop 0.199% on VDD and
+0.165% on VSS over the mean, against 2.4%.
+
+SRAM clocks in shift
+--------------------
+
+Each SRAM's clock gate takes ``!test_mode`` as its enable and ignores
+``scan_en``, so the SRAMs never clock in shift or capture. ``make
+ir-shift-top`` reads the pin activity of the top's mean run and fails unless
+every SRAM clock pin stands still in it. ``ir-shift-gated-fault`` runs the
+same check on a copy of that activity with the clocks of the eight
+``u_sram_a`` running, and the check fails there as it must::
+
+  MISS  tile[0].u_sram_a.u_ram.clk toggles 2e+08 times a second in build/ir-shift-gated-fault/activity/activity.tcl
+  ir-shift-gated-fault   8 of 16 SRAM clocks stopped; SRAMs 2.076 mW: leakage 2.062, pin power 0.0139 (at most 0.0010 a SRAM)
+
+In the power report of the mean run each SRAM draws 0.1297 to 0.1299 mW. Of
+that, 0.1289 mW is the Liberty's leakage (``cell_leakage_power`` 128.9 uW),
+and under 1 uW is input-pin power from the write bus, addresses and
+``ce_in``, which the fill toggles (``ce_in`` of ``tile[0].u_sram_a`` at
+4.2e7 transitions a second). The read data does not switch. The leakage is
+that of the SRAM's typical-only Liberty, so the SRAM part is an estimate.
+
+Stagger
+-------
+
+The stagger puts two tiles on each scan clock: tiles 0 and 6 with the top's
+own flops on ``scan_clk0``, tiles 1 and 7 on ``scan_clk1``, tiles 2 and 4 on
+``scan_clk2``, and tiles 3 and 5 on ``scan_clk3``, 2.5 ns apart. We compare
+the drop in a 1.2 ns window after each group's edge with the same window when
+all four groups shift on one edge.
+
+The power check can count a window, but it gives every copy of a hardened
+block one power (``macro_mw`` is set per macro, not per instance), and the
+top bench starts each scan clock 2.5 ns after the last, with no option to put
+them in phase. The windows are therefore computed. The top's own cells and
+the SRAMs draw what the power check measures in the window
+(``ir-shift-top-groupN``), the two tiles of the group draw the tile's edge
+power (13.93 mW, from ``ir-shift-tile-edge``) and the other six its leakage
+(0.015 mW). In phase, the dynamic power of the four windows is added on one
+edge, leakage is counted once, and all eight tiles draw their edge power.
+
+.. list-table:: Computed static drop in the 1.2 ns after a shift edge
+   :header-rows: 1
+
+   * - window
+     - power (tiles, SRAMs, own cells)
+     - VDD, worst
+     - VSS, worst
+     - VDD at the tiles
+     - VSS at the tiles
+   * - group 0
+     - 49.42 mW (27.96, 2.18, 19.28)
+     - 1.090% (7.63 mV)
+     - 0.863% (6.04 mV)
+     - 0.681%
+     - 0.753%
+   * - group 1
+     - 30.15 mW (27.96, 2.07, 0.13)
+     - 0.848% (5.93 mV)
+     - 0.814% (5.70 mV)
+     - 0.848%
+     - 0.814%
+   * - group 2
+     - 32.40 mW (27.96, 2.06, 2.38)
+     - 0.663% (4.64 mV)
+     - 0.716% (5.01 mV)
+     - 0.663%
+     - 0.716%
+   * - group 3
+     - 30.18 mW (27.96, 2.07, 0.16)
+     - 0.807% (5.65 mV)
+     - 0.810% (5.67 mV)
+     - 0.807%
+     - 0.810%
+   * - all four groups in phase
+     - 135.58 mW (111.46, 2.20, 21.92)
+     - 1.142% (7.99 mV)
+     - 1.002% (7.01 mV)
+     - 0.889%
+     - 0.850%
+
+The stagger cuts the power after an edge from 136 to 49 mW at most. It does
+much less for the static drop, which falls from 1.142% to 1.090% on VDD and
+from 1.002% to 0.863% on VSS, since the worst point in group 0's window is a
+buffer in the spine beside tile 0 (74.4, 217.9 um), among the top's own
+cells, which all shift with group 0 and draw 19.3 of that window's 49.4 mW.
+At a 50 um bump pitch each tile draws mostly from the bumps above it, so a
+tile's drop changes little with what its neighbours do.
+
+With the tile's edge window (0.370% and 0.310%) both levels reach 1.46% on
+VDD and 1.17% on VSS in group 0's window, and 1.51% and 1.31% in phase,
+against 2.4%. The shares are set for the mean power, so these window figures
+are a margin check, not a limit.
+
+These window figures are those of the release run to the last digit. Its
+window runs had the SRAMs at the locked 3 mW as well, but the solves already
+took each SRAM at its Liberty power from the run's instance report, and the
+layouts and the activity are the same.
+
+Computed drop
+-------------
+
+``ir-shift-estimate`` solves the top's grid again with OpenROAD's
+``analyze_power_grid`` on the same final DEF, the bump points as 1.6 um
+sources, and the kit's sheet resistances (the platform's wire resistance per
+micron times each layer's minimum width, with M8 and M9 at M7's figure). Its
+scenario "measured" loads the top's mean run exactly (21.63 mW) and reads
+1.01 mV on VDD and 0.92 mV on VSS, where sign-off reads 1.05 mV and 0.81 mV.
+Computed figures can therefore lie about 4% below sign-off's on VDD and 13%
+above on VSS. At the 69.63 mW of the release run the same comparison gave 5%
+above on VDD and 2% below on VSS. The estimate stops when the top's runs do
+not hold the same instances, because the layout can be rebuilt between them.
+
+The judge of the computed drop fails any solve over the top's 1.9%. Its
+failure case, ``ir-shift-fault``, takes the measured loads twenty times over
+and must fail, and does::
+
+  MISS  ir-shift-fault VDD  432.59 mW  2.881% (20.17 mV, at most 1.9%) at rebuffer6991 (263.9790, 217.8900)
+  MISS  ir-shift-fault VSS  432.59 mW  2.616% (18.31 mV, at most 1.9%) at rebuffer6206 (127.1700, 217.0800)
+
+Eight times the mean, as before, would no longer reach the share once the
+SRAMs count at their Liberty power.
 
 Runs
 ----
-
-All figures below come from run shift-ir-1: the targets' runs with
-``SHIFT_OUT=build/ir-shift-dev``, made with the Makefile and scripts of the
-commit that adds this record. The layouts are the tile of commit 8513777 (the
-layout of tile-signoff-5) and the top of commit 537fd9c (top-eco-2, the
-layout of top-signoff-1).
 
 .. list-table::
    :header-rows: 1
@@ -103,9 +218,9 @@ layout of top-signoff-1).
    * - ``ir-shift-top-mean``
      - top, each tile at 2.051 mW
      - 100 to 6000 ns
-     - power, drop
+     - power, drop, stopped SRAM clocks
    * - ``ir-shift-top-group0`` to ``3``
-     - top
+     - top, each tile at 13.93 mW
      - 1.2 ns from 0.25 ns before the group's edge (3005, 3007.5, 3010 and
        3012.5 ns)
      - power
@@ -115,170 +230,9 @@ layout of top-signoff-1).
      - drop computed from their instance powers
 
 The mean starts at 100 ns, so it leaves out the resets and the running core
-clock ahead of the shift. The earlier record averaged over the whole run,
-lead-in included.
-
-Mean power and drop
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - power
-     - VDD drop
-     - VSS drop
-     - share
-     - source
-   * - ``cre_tile``
-     - 2.051 mW
-     - 0.049% (0.342 mV)
-     - 0.049% (0.345 mV)
-     - 0.5%
-     - measured
-   * - ``cre_top``, SRAMs at the locked 3 mW
-     - 70.62 mW
-     - 0.479% (3.35 mV)
-     - 0.419% (2.94 mV)
-     - 1.9%
-     - measured
-   * - ``cre_top``, SRAMs at their Liberty power
-     - 22.62 mW
-     - 0.151% (1.06 mV)
-     - 0.179% (1.25 mV)
-     - 1.9%
-     - computed
-   * - both levels
-     -
-     - 0.53% measured, 0.20% computed
-     - 0.47% measured, 0.23% computed
-     - 2.4%
-     - sums
-
-From the output of ``make ir-shift-top``, which prints the drop items of the
-top's shift run::
-
-  ir-shift-dev-top         70.620 mW over 5900 ns
-                         VDD 0.47871 % (at most 1.9), 3.35 mV at tile[2].u_sram_b.u_ram (221.393, 293.472)
-                         VSS 0.41943 % (at most 1.9), 2.94 mV at tile[7].u_sram_a.u_ram (317.297, 104.76)
-
-The top's 70.62 mW are 4.13 mW in its own cells, 16.41 mW in the eight tiles
-and 50.08 mW in the 16 SRAMs. Each tile counts at the tile's own shift power,
-2.051 mW, which the shift configuration gives the top as
-``power.macro_mw.cre_tile``. Each SRAM counts at the locked 3 mW over its
-Liberty power. Test mode gates the SRAM clocks off, and none of the 16 SRAM
-clock pins toggles in the window, so only Liberty's part is real: 0.1297 mW a
-SRAM, of which 0.1289 mW is the Liberty leakage (``cell_leakage_power``
-128.9 uW) and the rest input-pin power from the write bus, which the fill
-toggles.
-
-The 3 mW cannot be taken out of a sign-off run. Included configuration files
-add up, and a value set twice is refused. A configuration that includes the
-top's and sets the SRAM's power gives::
-
-  SIGNOFF ERROR: build/ir-shift-dev-config/sram.toml: power.macro_mw.fakeram7_64x256 is already set, to another value, by an included file
-
-Entries of ``[vars]`` expand to text, while ``macro_mw`` and the window bounds
-must be numbers, so a short configuration that includes the level's own is
-written for each shift run. The row "SRAMs at their Liberty power" is
-therefore computed, not measured.
-
-Stagger
--------
-
-The stagger puts two tiles on each scan clock: tiles 0 and 6 with the top's
-own flops on ``scan_clk0``, tiles 1 and 7 on ``scan_clk1``, tiles 2 and 4 on
-``scan_clk2``, and tiles 3 and 5 on ``scan_clk3``, 2.5 ns apart. We compare
-the drop in a 1.2 ns window after each group's edge with the same window when
-all four groups shift on one edge.
-
-The power check can count a window, but it gives every copy of a hardened
-block one power (``macro_mw`` is set per macro, not per instance), and the
-top bench starts each scan clock 2.5 ns after the last, with no option to put
-them in phase. The top's window drop is therefore not measured. It is
-computed from the measured instance powers of each window: the top's own cells and SRAMs from
-``ir-shift-top-groupN``, the two tiles of the group at the tile's edge power
-(13.93 mW, from ``ir-shift-tile-edge``) and the other six at its leakage
-(0.015 mW). In phase, the dynamic power of the four windows is added on one
-edge, leakage is counted once, and all eight tiles draw their edge power.
-
-.. list-table:: Computed static drop in the 1.2 ns after a shift edge
-   :header-rows: 1
-
-   * - window
-     - power
-     - VDD, worst
-     - VSS, worst
-     - VDD at the tiles
-     - VSS at the tiles
-   * - group 0
-     - 57.79 mW
-     - 1.114% (7.80 mV)
-     - 1.132% (7.92 mV)
-     - 0.729%
-     - 0.676%
-   * - group 1
-     - 30.19 mW
-     - 0.895% (6.27 mV)
-     - 0.676% (4.73 mV)
-     - 0.895%
-     - 0.676%
-   * - group 2
-     - 32.37 mW
-     - 0.683% (4.78 mV)
-     - 0.612% (4.28 mV)
-     - 0.683%
-     - 0.612%
-   * - group 3
-     - 30.11 mW
-     - 0.855% (5.98 mV)
-     - 0.672% (4.70 mV)
-     - 0.855%
-     - 0.672%
-   * - all four groups in phase
-     - 143.86 mW
-     - 1.276% (8.93 mV)
-     - 1.432% (10.02 mV)
-     - 0.986%
-     - 0.758%
-
-The stagger cuts the supply current after an edge from 206 mA in phase to
-83 mA at most (group 0). It does much less for the static drop, which falls
-from 1.276% to 1.114% on VDD and from 1.432% to 1.132% on VSS. At a 50 um
-pitch each tile draws mostly from the bumps above it, so a tile's drop
-changes little with what its neighbours do (0.986% in phase against 0.895% at
-worst staggered). In group 0's window the worst spot is at the spine's edge
-(143.8, 133.7 um), among the top's own cells, whose flops all shift with
-group 0 and draw 27.7 of that window's 57.8 mW. In phase it moves to the
-north edge of the die (143.9, 348.6 um), outside the last row of bumps.
-
-Inside the tile, the edge window measures 13.93 mW with 0.370% (2.59 mV) on
-VDD and 0.310% (2.17 mV) on VSS, within the tile's 0.5%. With the top's worst
-staggered window this gives 1.48% on VDD and 1.44% on VSS for both levels, and
-1.65% and 1.74% in phase, against 2.4%. The shares are set for the mean power,
-so these window figures are a margin check, not a limit.
-
-Computed drop
--------------
-
-``ir-shift-estimate`` solves the top's grid again with OpenROAD's
-``analyze_power_grid`` on the same final DEF, the bump points as 1.6 um
-sources, and the kit's sheet resistances (the platform's wire resistance per
-micron times each layer's minimum width, with M8 and M9 at M7's figure). Its
-scenario "measured" loads the top's sign-off run exactly (70.62 mW) and
-reads 3.69 mV on VDD and 2.79 mV on VSS, where sign-off reads 3.35 mV and
-2.94 mV. Computed figures can therefore lie about 10% above sign-off's on
-VDD and 5% below on VSS. The estimate stops when the top's runs do not hold
-the same instances, because the layout can be rebuilt between them. A second
-pass of the targets (``SHIFT_OUT=build/ir-shift-dev-full``) stopped there,
-after the top had been rebuilt twice during its runs.
-
-The judge of the computed drop fails any solve over the top's 1.9%. Its
-failure case, ``ir-shift-fault``, takes the measured loads eight times over
-and must fail, and does::
-
-  MISS  ir-shift-dev-fault VDD  564.96 mW  4.218% (29.52 mV, at most 1.9%) at tile[4].u_sram_b.u_ram (29.5850, 56.8560)
-  MISS  ir-shift-dev-fault VSS  564.96 mW  3.188% (22.32 mV, at most 1.9%) at tile[4].u_sram_a.u_ram (29.5850, 104.7600)
+clock ahead of the shift. A group run's total counts all eight tiles at
+their edge power (132.92 mW for group 0), so only its instance powers of the
+top's own cells and SRAMs are used.
 
 Before and after
 ----------------
@@ -287,20 +241,33 @@ Before and after
    :header-rows: 1
 
    * - figure
-     - earlier record (top-signoff-1 layout)
-     - shift-ir-1
-   * - tile power
-     - 2.056 mW, whole run
-     - 2.051 mW, 590 shift cycles
-   * - top power
-     - 90.29 mW, tiles at their functional 4.463 mW
-     - 70.62 mW measured, 22.62 mW computed
-   * - top VDD drop
-     - 0.51%
-     - 0.479% measured, 0.151% computed
-   * - top VSS drop
-     - 0.45%
-     - 0.419% measured, 0.179% computed
+     - release run of release 1.1, SRAMs at the locked 3 mW
+     - layout of release 1.1, new limits
+   * - each SRAM in shift
+     - 3.130 mW (3 mW locked, 0.130 mW from Liberty)
+     - 0.130 mW
+   * - top mean power
+     - 69.63 mW measured, 21.63 mW computed without the 3 mW
+     - 21.63 mW measured
+   * - top mean VDD drop
+     - 0.485% measured, 0.144% computed
+     - 0.150% measured
+   * - top mean VSS drop
+     - 0.444% measured, 0.131% computed
+     - 0.116% measured
+   * - group 0's window, VDD and VSS
+     - 1.090%, 0.863% computed
+     - the same, computed
+   * - in phase, VDD and VSS
+     - 1.142%, 1.002% computed
+     - the same, computed
+   * - tile, mean and edge
+     - 2.051 mW, 0.049%; 13.93 mW, 0.370%
+     - the same
+
+Release 1.0 and the first runs on the layout of top-signoff-1 measured the
+top's mean with the locked 3 mW as well (0.525% and 0.395%, and 0.479% and
+0.419%).
 
 Not checked
 -----------
@@ -310,8 +277,9 @@ Not checked
 - Current density. The kit states no limit. The sign-off runs write each
   segment's current (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), which
   nothing judges.
-- The top's drop with SRAMs at their Liberty power, and every window at the
-  top, are computed, not measured.
+- Every window at the top is computed, not measured.
 - One shift cycle of one fill (the cycle at 3005 ns) stands for all windows.
-- The release layouts. These runs are on the layouts named above, and the
-  release run repeats them with the same targets.
+- The SRAM's shift power beyond its typical Liberty's leakage and pin power.
+- The release layouts with the new limits in a release run. These figures
+  come from a copy of the release 1.1 build, and the next release run
+  repeats them with the same targets.

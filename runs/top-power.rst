@@ -1,5 +1,125 @@
+Top power
+=========
+
+The top's power check counts every cell and SRAM at what its Liberty gives
+under the workload's activity, and each tile at the tile's own sign-off
+figure. Until the limits changed, the check also added the locked 3 mW to
+each SRAM, so every SRAM was counted twice, once at 3 mW and once at its
+Liberty power (section "Top power in top-signoff-1" below). The
+specification's limits no longer set ``power.macro_mw`` for the SRAM, and
+each SRAM now counts once.
+
+SRAMs counted once
+------------------
+
+We ran the sign-off command's power and drop checks on the layout of release
+1.1, with the new limits: the top of top-signoff-3 and the tile of
+tile-signoff-7, from a copy of the release run's build files::
+
+  signoff run signoff/cre_top.toml --only power,ir -j 3 --out SCRATCH
+
+The workload is that of top-signoff-3 (both inputs on random dense 32x32
+TUs, 2,829 ns). These figures are interim, and the next release run replaces
+them. From its output and the items of its report::
+
+  PASS  power        8 of 8 items passed, 253 s
+          note: each cre_tile counts with the 4.463 mW of its own run
+          note: the power of fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  ir           2 of 2 items passed, 718 s
+  figures: power_mw=91.205
+
+  drop/VDD  0.69371 % (at most 1.9), 4.86 mV at tile_0__u_sram_b_u_clock_gate_u_icg_tap10329 (68.85, 217.35)
+  drop/VSS  0.64914 % (at most 1.9), 4.54 mV at _17402_ (135.486, 217.08)
+
+The top falls from 139.2 to 91.2 mW, exactly the 48 mW that the locked
+figure added, because the layout and the activity are those of
+top-signoff-3. The parts come from the run's ``power/instances.tsv``, with
+the top's own cells sorted by their instance names.
+
+.. list-table:: Top power by part, layout of release 1.1 with the new limits
+   :header-rows: 1
+
+   * - part
+     - mW
+     - note
+   * - tiles
+     - 35.70
+     - eight times the tile's 4.463 mW of tile-signoff-7
+   * - SRAMs
+     - 39.05
+     - 2.44 mW each: 2.29 internal, 0.02 switching on the read data, 0.129
+       leakage
+   * - repair buffers
+     - 7.92
+     - 7.12 of it switching, on the write buses, result buses and read wires
+   * - registers
+     - 4.18
+     -
+   * - clock tree and gates
+     - 2.19
+     -
+   * - other logic
+     - 1.83
+     -
+   * - hold cells
+     - 0.33
+     - 2,521 cells since only the misses are padded
+   * - whole top
+     - 91.20
+     - the top's own cells 16.45
+
+The SRAM's Liberty is a typical view only, with one energy a clock edge and a
+flat leakage, so the SRAMs' 39 mW, and with them the top's power and drop,
+are estimates, as the check notes.
+
+The SRAM clocks run on every cycle in function. The gate in ``sram_bank``
+stops an SRAM's clock in test mode only, and the workload's activity has
+every SRAM clock pin at 1.70e9 transitions a second (850 MHz), while
+``ce_in`` is high 21% of the time::
+
+  set "::so::activity(tile\[0\].u_sram_a.u_ram.clk)" {1.70068e+09 0.5}
+  set "::so::activity(tile\[0\].u_sram_a.u_ram.ce_in)" {1.80954e+08 0.212801}
+
+The Liberty charges 1.345 pJ on each clock edge whatever ``ce_in`` is, which
+gives the 2.29 mW of internal power of each SRAM. An idle block therefore
+draws it as well. The earlier reading below, that the gates stop the SRAM
+clocks in every cycle without an access, was wrong.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - top-signoff-3
+     - release 1.1 layout, new limits
+   * - top power
+     - 139.2 mW
+     - 91.2 mW
+   * - each SRAM
+     - 5.44 mW (3 mW locked and 2.44 mW from Liberty)
+     - 2.44 mW
+   * - VDD drop
+     - 0.860% (6.02 mV) at ``tile[0].u_sram_b.u_ram``
+     - 0.694% (4.86 mV) at an SRAM clock-gate tap in the spine
+   * - VSS drop
+     - 0.808% (5.66 mV) at ``tile[4].u_sram_a.u_ram``
+     - 0.649% (4.54 mV) at a cell of the spine
+   * - both levels, worst rail, with the tile's 0.30% (tile-signoff-7)
+     - 1.16% against 2.4%
+     - 0.99% against 2.4%
+   * - both levels at 1.25 times full load
+     - 1.45% against 3%
+     - 1.24% against 3%
+
+The worst points have moved off the SRAMs, which now draw less than half as
+much, to the top's own cells at the spine's north edge (y = 217 um). The top
+uses 0.69% of its 1.9% share.
+
+Not checked: an SRAM power from anything but its typical Liberty, an idle or
+partly loaded block, and the tile's power inside the top, which is the
+tile's own sign-off figure.
+
 Top power in top-signoff-1
-==========================
+--------------------------
 
 The top's power check in top-signoff-1 (layout of commit 537fd9c, functional
 workload of both inputs on dense 32x32 TUs) gave 144.7 mW. A first reading
@@ -40,7 +160,7 @@ counts each SRAM at 5.44 mW.
    * - SRAMs, locked figure
      - 16
      - 48.0
-     - ``macro_mw`` in the locked limits
+     - ``macro_mw`` in the locked limits of that time
    * - SRAMs, from their Liberty
      - 16
      - 39.1
@@ -52,7 +172,7 @@ counts each SRAM at 5.44 mW.
    * - hold cells
      - 12,747
      - 5.3
-     - mostly on the SRAM write data (see runs/top-sram-hold.rst)
+     - mostly on the SRAM write data (record "SRAM write-data hold")
    * - clock tree and gates
      - 361
      - 2.4
@@ -80,13 +200,10 @@ it on, whether or not ``lvl_valid`` is high (``level_input`` and
 Under the full-load workload the inputs are valid almost every cycle, so this
 costs nothing in the figure above. On an idle block it costs whatever the
 chip's quantizer toggles on ``lvl_data`` while ``lvl_valid`` is low, and a
-quantizer that holds its data then avoids it. The SRAM clocks stop in
-every cycle without an access (their gates), and the scan clocks stop in
-function.
+quantizer that holds its data then avoids it. The scan clocks stop in
+function. The SRAM clocks stop in test mode only (section "SRAMs counted
+once").
 
-The double count of the SRAMs comes from the locked limits, which add 3 mW
-to each SRAM on top of its Liberty power. The limits are not ours to edit.
-The static drop check runs at that power, so its figure is pessimistic by
-about 39 mW of 144.7 mW. Not run: a power check with the SRAMs counted once,
-since the locked ``macro_mw`` cannot be lowered from the project's own
-configuration.
+The double count came from the limits of that time, which added 3 mW to each
+SRAM on top of its Liberty power, so the static drop was pessimistic by about
+39 mW of 144.7 mW.

@@ -15,6 +15,8 @@ GROUP_TILES = {0: (0, 6), 1: (1, 7), 2: (2, 4), 3: (3, 5)}
 TILE_INSTANCE = r"tile\[\d\]\.u_tile"
 
 TOP_SHARE = 1.9                    # percent of the supply
+SRAM = "fakeram7_64x256"
+ACTIVITY = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
 
 
 def run_report(folder, check="power"):
@@ -81,8 +83,6 @@ def tile_group(name):
 
 
 def scenario_loads(args):
-    with open(args.limits, "rb") as handle:
-        sram_mw = tomllib.load(handle)["power"]["macro_mw"]["fakeram7_64x256"]
     tile_mean = figure(args.tile_mean, "power_mw") / 1e3
     tile_edge = figure(args.tile_edge, "power_mw") / 1e3
     tile_leakage = figure(args.tile_mean, "leakage_power_mw") / 1e3
@@ -94,15 +94,13 @@ def scenario_loads(args):
         raise SystemExit("MISS  %s do not hold the same instances: the layout changed between them" % ", ".join(runs))
     watts = {}
 
-    if args.scenario in ("measured", "mean"):
+    if args.scenario == "measured":
         for name, (cell, dynamic, leakage) in instances(args.mean).items():
             watts[name] = dynamic + leakage
             if cell == "cre_tile":
                 watts[name] += tile_mean
-            if cell == "fakeram7_64x256" and args.scenario == "measured":
-                watts[name] += sram_mw / 1e3
         run_mw = figure(args.mean, "power_mw")
-        if args.scenario == "measured" and abs(sum(watts.values()) * 1e3 - run_mw) > 1e-3 * run_mw:
+        if abs(sum(watts.values()) * 1e3 - run_mw) > 1e-3 * run_mw:
             raise SystemExit("MISS  the loads add up to %.3f mW, not the run's %.3f mW" % (sum(watts.values()) * 1e3, run_mw))
 
     elif args.scenario.startswith("group"):
@@ -130,12 +128,50 @@ def scenario_loads(args):
 
     # Totals by kind of instance
     cells = {name: cell for name, (cell, _, _) in instances(args.mean).items()}
-    parts = {"tiles": "cre_tile", "SRAMs": "fakeram7_64x256"}
+    parts = {"tiles": "cre_tile", "SRAMs": SRAM}
     totals = {part: sum(power for name, power in watts.items() if cells[name] == cell) for part, cell in parts.items()}
     totals["own cells"] = sum(watts.values()) - sum(totals.values())
     print("%-10s %8.3f mW: %s" % (args.scenario, sum(watts.values()) * args.scale * 1e3,
                                   ", ".join("%s %.3f" % (part, power * args.scale * 1e3) for part, power in totals.items())))
     return 0
+
+
+# SRAM CLOCKS
+def gated(args):
+    """Every SRAM clock pin stands still in the run's activity. Prints what the SRAMs draw."""
+    srams = {name: (dynamic, leakage) for name, (cell, dynamic, leakage) in instances(args.run).items() if cell == SRAM}
+    if not srams:
+        raise SystemExit("MISS  %s: no %s in the power report" % (args.run, SRAM))
+    path = os.path.join(args.run, "activity", "activity.tcl")
+    if not os.path.isfile(path):
+        raise SystemExit("MISS  %s: no activity" % path)
+    # The table of pin activities is followed by the Tcl that applies it.
+    toggles = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("foreach "):
+                break
+            match = ACTIVITY.fullmatch(line.strip())
+            if not match:
+                raise SystemExit("MISS  %s line %d is not an activity: %s" % (path, number, line.strip()[:80]))
+            pin = match[1].replace("\\", "")
+            if pin.endswith(".clk") and pin[:-len(".clk")] in srams:
+                toggles[pin[:-len(".clk")]] = float(match[2])
+
+    misses = 0
+    for name in sorted(srams):
+        if name not in toggles:
+            print("MISS  %s.clk has no activity in %s" % (name, path))
+        elif toggles[name] > 0:
+            print("MISS  %s.clk toggles %g times a second in %s" % (name, toggles[name], path))
+        misses += toggles.get(name, 1) > 0
+
+    dynamic = [power for power, _ in srams.values()]
+    leakage = sum(power for _, power in srams.values())
+    print("%-22s %d of %d SRAM clocks stopped; SRAMs %.3f mW: leakage %.3f, pin power %.4f (at most %.4f a SRAM)"
+          % (os.path.basename(args.run), len(srams) - misses, len(srams), (sum(dynamic) + leakage) * 1e3,
+             leakage * 1e3, sum(dynamic) * 1e3, max(dynamic) * 1e3))
+    return 1 if misses else 0
 
 
 # DROP
@@ -207,15 +243,18 @@ def main():
     sources.set_defaults(handler=write_sources)
 
     loads = commands.add_parser("loads", help="instance powers of one scenario")
-    loads.add_argument("scenario", help="measured, mean, group0 to group3, or inphase")
+    loads.add_argument("scenario", help="measured, group0 to group3, or inphase")
     loads.add_argument("--mean", required=True, help="the top's shift run")
     loads.add_argument("--windows", nargs=4, required=True, metavar="RUN", help="the top's runs on each group's edge")
     loads.add_argument("--tile-mean", required=True)
     loads.add_argument("--tile-edge", required=True)
-    loads.add_argument("--limits", default="signoff/cre_top.limits.toml", help="holds the SRAM's locked power")
     loads.add_argument("--scale", type=float, default=1.0)
     loads.add_argument("--out", required=True)
     loads.set_defaults(handler=scenario_loads)
+
+    clocks = commands.add_parser("gated", help="the SRAM clocks stand still in a run's activity")
+    clocks.add_argument("run")
+    clocks.set_defaults(handler=gated)
 
     drop = commands.add_parser("judge", help="worst drop of each solve against a share")
     drop.add_argument("solves", nargs="+")
