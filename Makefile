@@ -4,6 +4,7 @@ include flow/common/asap7.mk
 -include flow/common/flat.mk
 -include flow/common/signoff.mk
 -include flow/common/handoff.mk
+-include flow/common/eco.mk
 
 BUILD     = build
 TILE      = $(BUILD)/cre_tile

@@ -1,0 +1,55 @@
+METAL_ECO := build/metal_eco
+METAL_ECO_CHANGES = eco/spare_buffer_trial.txt
+METAL_ECO_CONFIG  = signoff/cre_top_metal_trial.toml
+METAL_ECO_CHECKS  = frozen,equiv,routing
+
+# METAL-ONLY ECO
+# A gate-level change on spare cells, made in the wires and vias of a level's
+# final database and routed again net by net. The routing layers are the
+# level's own, read from its flow settings, and 64 detailed routing
+# iterations are the flow's default.
+# $(call metal_eco,FLOW_CONFIG,DB,CHANGES,OUT)
+flow_setting = $(shell sed -n 's/^export $(2) *[?:]*= *//p' $(1))
+metal_eco = ECO_DB=$(2) ECO_CHANGES=$(3) ECO_OUT=$(4) ECO_ROUTE_ITERATIONS=64 PLATFORM_DIR=$(ASAP7_DIR) \
+  MIN_ROUTING_LAYER=$(call flow_setting,$(1),MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call flow_setting,$(1),MAX_ROUTING_LAYER) \
+  MIN_CLK_ROUTING_LAYER=$(call flow_setting,$(1),MIN_CLK_ROUTING_LAYER) \
+  $(PNR) flow/common/metal_eco.tcl > $(4)/metal_eco.log 2>&1
+
+.PHONY: metal-eco-trial metal-eco-trial-stage metal-eco-trial-fault
+
+# TRIAL ON THE TOP
+# The change runs on a copy of the released top in a scratch folder, and the
+# release stays as it is. No layout stage is a prerequisite, so a missing
+# release fails the run and never starts a build.
+metal-eco-trial-stage:
+	rm -rf $(METAL_ECO)
+	mkdir -p $(METAL_ECO)
+	cp $(TOP_BUILD)/final.odb $(METAL_ECO)/start.odb
+	$(call metal_eco,flow/top/config.mk,$(METAL_ECO)/start.odb,$(METAL_ECO_CHANGES),$(METAL_ECO)) || \
+	  { tail -n 20 $(METAL_ECO)/metal_eco.log; exit 1; }
+	cat $(METAL_ECO)/metal_eco.rpt
+
+metal-eco-trial: metal-eco-trial-stage
+	signoff run $(METAL_ECO_CONFIG) --only $(METAL_ECO_CHECKS) -j $(THREADS) --out $(METAL_ECO)/signoff
+
+# The stage must refuse a spare output put on a net that has a driver, and
+# the frozen check must fail on the stage's layout with one spare cell moved
+# by one site (0.054 um). The cluster and the net are the trial's, read from
+# the line that puts its first buffer on the net.
+METAL_ECO_FAULT = $(METAL_ECO)/fault
+metal_eco_trial = $(shell sed -n 's|^connect spare_\([0-9]*\)_buf0/A \([^ #]*\).*|$(1)|p' $(METAL_ECO_CHANGES))
+METAL_ECO_CLUSTER = $(call metal_eco_trial,\1)
+METAL_ECO_NET     = $(call metal_eco_trial,\2)
+
+metal-eco-trial-fault:
+	rm -rf $(METAL_ECO_FAULT)
+	mkdir -p $(METAL_ECO_FAULT)/stage
+	echo 'connect spare_$(METAL_ECO_CLUSTER)_buf0/Y $(METAL_ECO_NET)' > $(METAL_ECO_FAULT)/two_drivers.txt
+	! $(call metal_eco,flow/top/config.mk,$(METAL_ECO)/start.odb,$(METAL_ECO_FAULT)/two_drivers.txt,$(METAL_ECO_FAULT)/stage)
+	grep -q 'net $(METAL_ECO_NET) has 2 drivers' $(METAL_ECO_FAULT)/stage/metal_eco.log
+	cp $(METAL_ECO)/final.def $(METAL_ECO_FAULT)/final.def
+	$(PYTHON) scripts/move_instance.py $(METAL_ECO_FAULT)/final.def spare_$(METAL_ECO_CLUSTER)_buf1 0.054 0
+	! signoff run $(METAL_ECO_CONFIG) -D eco_layout=$(METAL_ECO_FAULT)/final.def --only frozen \
+	  --out $(METAL_ECO_FAULT)/signoff > $(METAL_ECO_FAULT)/signoff.log 2>&1
+	grep -q 'fail base_layers: .*spare_$(METAL_ECO_CLUSTER)_buf1 (BUFx2_ASAP7_75t_R new at' $(METAL_ECO_FAULT)/signoff.log
