@@ -285,11 +285,11 @@ check-tile-fault: $(TILE)/repaired.odb
 	$(PYTHON) scripts/move_pin.py $(TILE_WORK)/moved_pin.def 'rd_data_a[7]' 0 0.048
 	! $(PYTHON) scripts/check_floorplan.py tile --def $(TILE_WORK)/moved_pin.def \
 	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk
-	sed 's/ reset_n\$$_DFF_P_ / spare_00_flop0 /g' $(TILE)/repaired.def > $(TILE_WORK)/spare_on_chain.def
+	sed 's/ reset_n\$$_DFF_P_ / spare_99_flop0 /g' $(TILE)/repaired.def > $(TILE_WORK)/spare_on_chain.def
 	! cmp -s $(TILE)/repaired.def $(TILE_WORK)/spare_on_chain.def
 	! $(PYTHON) scripts/check_floorplan.py tile --def $(TILE_WORK)/spare_on_chain.def \
 	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk > $(TILE_WORK)/spare_on_chain.log
-	grep -q '^MISS  every scan flop is on a chain .*spare_00_flop0 on one' $(TILE_WORK)/spare_on_chain.log
+	grep -q '^MISS  every scan flop is on a chain .*spare_99_flop0 on one' $(TILE_WORK)/spare_on_chain.log
 
 # The checks read the legalized placement, because global placement may still
 # leave a few cells over the notch walls.
