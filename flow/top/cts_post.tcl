@@ -515,11 +515,24 @@ detailed_placement
 # still broke the slew limit at this point. Hold is left to the global
 # routing stage: the clock nets' estimate here is on M5 alone, and hold cells
 # placed against it were half of those needed once the clocks were routed,
-# the rest came on top.
+# the rest came on top. The router's setup repair still pads hold as it
+# goes (362 buffers in release 1.1, 25 um2 of which no mode needed at
+# sign-off, run record "Margins at the top"), so its hold buffers are taken
+# out again.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup
+set hold_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend hold_buffers [$inst getName]
+  }
+}
+if {[llength $hold_buffers]} {
+  remove_buffers {*}$hold_buffers
+}
+puts "tree hook: [llength $hold_buffers] hold buffers of the setup repair taken out"
 detailed_placement
 check_placement -verbose
