@@ -8,7 +8,8 @@ When the trial synthesis narrowed the tile and the die, the change was
 reviewed the same way (F1 to F4), and so was the top's floorplan after its
 first routing (T1 to T8). Work on the function after the RTL freeze added C1
 to C4, each from a top-bench case that failed, and the closure of the top's
-layout added K1 to K13, each from a failing check or run.
+layout added K1 to K13, each from a failing check or run. The review of
+release 1.1 added L1 to L4.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Runs are named as ``level:run`` (for example ``top:contexts`` is the top
@@ -418,7 +419,7 @@ testbench's ``+test=contexts`` run).
        so the top's power check counts each SRAM at 5.44 mW, and its drop
        is pessimistic by about 39 mW.
      - low
-     - None: the limit is locked. The power record gives the parts.
+     - The specification's limits no longer add the 3 mW (release 1.2, L3).
      - run record "Top power in top-signoff-1"
    * - K11
      - The first SRAM clock taps took the best nets of ``core_clk``, which lay
@@ -451,3 +452,51 @@ testbench's ``+test=contexts`` run).
        of the top's own cell area, 3.0% of the block's.
      - ``make cell-mix-top cell-mix-block``, sign-off's slack check
        (top-final-13, release 1.1)
+   * - L1
+     - The README named the tags ``v1.0`` and ``v1.1``. Tags do not land
+       with a submission, and the repository holds neither, so a reader
+       cannot find the releases by them.
+     - low
+     - Releases are named by commit. A tag is named only where the
+       repository holds it, and it holds none.
+     - the README and the release records (``git tag`` lists nothing)
+   * - L2
+     - Neither level held a spare cell, so a late logic fix needed new base
+       layers. The top's ECO rounds stripped every signal wire and routed
+       the whole top again, so a repair of a few ends moved the wires and
+       timing of every net (setup +16.3 ps before round 1 and +0.5 ps before
+       round 2 in the release run of 1.1), and a round was called clean
+       without setup.
+     - medium
+     - Spare clusters in both levels, within 35 um of every register
+       (specification, section "Spare cells"). ECO rounds that lock the
+       standing cells, strip and route only the nets that they change, and
+       judge setup too, with a ``[frozen]`` section in the top's sign-off.
+       A metal-only stage for the next fix (integration notes, section
+       "Late fixes").
+     - ``make spares-tile spares-top spares-fault``, sign-off's ``frozen``
+       check (release 1.2), ``make metal-eco-trial metal-eco-trial-fault``
+       (record "Metal-only ECO trial on the top")
+   * - L3
+     - The locked limits added 3 mW to each SRAM's Liberty power, so the
+       top's power and drop counted each SRAM twice (K10). In shift, the
+       top's figure and the stagger windows rested on a computed
+       correction of the SRAM power.
+     - low
+     - The limits no longer set ``macro_mw``. The top's mean shift power
+       and drop are measured by sign-off with the SRAM clocks gated, which a
+       check of the shift activity confirms. The windows are still computed,
+       with each SRAM at its measured power.
+     - sign-off's ``power`` and ``ir`` checks (release 1.2),
+       ``make ir-shift-top ir-shift-gated-fault``
+   * - L4
+     - The top's margins were thin: hold +5.0 ps (capture, FF), hold cells
+       7.5% of its own cell area against 8%, and flat setup +2.2 ps (func,
+       SS). Release 1.2 must not thin them further.
+     - medium
+     - The paths that set each margin and what would widen it are in the
+       record "Margins at the top". In release 1.2 the tree hook takes out
+       the hold buffers of its setup repair, and the ECO aims hold 5 ps
+       high instead of 10 ps. The release figures are in the README.
+     - sign-off's ``slack`` check, ``make cell-mix-top flat-timing``
+       (release 1.2)

@@ -394,6 +394,53 @@ view, on a top GDS without the tile, and on a missing SRAM view of the kit.
 The shift-mode IR reports come from ``make ir-shift-tile ir-shift-top`` and
 are recorded in "Shift-mode IR drop".
 
+Late fixes
+----------
+
+Both levels hold spare cells for a fix in the metal layers alone
+(specification, section "Spare cells"). The reports ``build/cre_tile/spares.txt``
+and ``build/cre_top/spares.txt`` of ``make spares-tile spares-top`` list each
+spare with its place and the tie cell on each input. The spare flops sit on
+leaves of their level's clock tree and on no scan chain. A flop that a fix
+takes into use is therefore clocked already, but it is not scanned, and the
+chain description and the coverage of the chip's patterns must allow for
+it.
+
+A metal-only fix is written as a change file in ``eco/``, one edit a line,
+applied in order. Text after ``#`` is a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - effect
+   * - ``net NAME``
+     - makes the net NAME, which must not exist yet
+   * - ``disconnect INSTANCE/PIN``
+     - takes the pin off its net
+   * - ``connect INSTANCE/PIN NET``
+     - puts the pin on NET, which exists already or was made by an earlier
+       line
+
+A pin that is on a net is disconnected before it is connected again, except
+a spare input, which leaves its tie net when it is connected. No pin that was
+on a net may end on none, every net that the change touches must end with
+one driver, and no supply pin may be named. ``flow/common/metal_eco.tcl``
+makes the change on a level's final database, strips the wires of the
+touched nets and routes them again against the standing wires, and writes
+the database, a DEF and a report of the cells touched, the nets rerouted and
+the layers whose shapes changed. It stops if any cell, fill cell, block pin
+or the outline differs from its start. The fix then needs its own sign-off
+configuration with the level's limits and a ``[frozen]`` table that keeps
+``base_layers``, as ``signoff/cre_top_metal_trial.toml`` has for the trial
+in the record "Metal-only ECO trial on the top". A functional fix also needs its RTL
+change as a patch, the netlist that synthesis makes from it for the
+equivalence check, and the bench run on the new RTL.
+
+The top's own ECO rounds after routing change only what they repair (record
+"Incremental ECO rounds"). The tile has no repair after detailed routing, so
+no ECO round runs there.
+
 SRAM views
 ----------
 
