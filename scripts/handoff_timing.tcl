@@ -151,14 +151,31 @@ if {[info exists ::env(HANDOFF_REFERENCES)]} {
       exit 1
     }
     puts $references "output_call $number $clock $side [llength $ports] $flags"
+    # A port that several registers reach gets the one credit that gives its
+    # worst path the project's slack: the credit of each path comes off its
+    # slack, and the worst of what is left is where the stand-alone file's
+    # port delay puts the port. With one register this is that path's credit.
     foreach port $ports {
       set credit none
+      set worst {}
+      set bare {}
       foreach path_end [find_timing_paths -to [get_ports $port] -path_delay $side \
-                          -group_path_count 1 -endpoint_path_count 1] {
-        if {[$path_end is_output_delay] && [get_name [$path_end target_clk]] eq $clock} {
-          set credit [format %.3f [sta::time_sta_ui [expr {[$path_end target_clk_arrival]
-            - [$path_end target_clk_time] + [$path_end crpr]}]]]
+                          -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+        if {![$path_end is_output_delay] || [get_name [$path_end target_clk]] ne $clock} {
+          continue
         }
+        set path_credit [expr {[$path_end target_clk_arrival] - [$path_end target_clk_time] + [$path_end crpr]}]
+        set slack [$path_end slack]
+        set path_bare [expr {$side eq "max" ? $slack - $path_credit : $slack + $path_credit}]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+        if {$bare eq "" || $path_bare < $bare} {
+          set bare $path_bare
+        }
+      }
+      if {$worst ne ""} {
+        set credit [format %.3f [sta::time_sta_ui [expr {$side eq "max" ? $worst - $bare : $bare - $worst}]]]
       }
       puts $references "output $number $port $credit"
     }
