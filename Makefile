@@ -432,7 +432,7 @@ check_spares = $(PYTHON) scripts/check_spares.py $(1) --level $(2) --report $(3)
 SPARE_TILE_LIMITS = --max-distance $(SPARE_DISTANCE_TILE)
 SPARE_TOP_LIMITS = --max-distance $(SPARE_DISTANCE_TOP) $(SPARE_POINTS_TOP:%=--point %)
 
-.PHONY: spares-tile spares-top spares-placed-tile spares-placed-top spares-fault
+.PHONY: spares-tile spares-top spares-placed-tile spares-placed-top spares-fault picture-spares
 
 spares-tile: $(TILE)/final.def
 	$(call check_spares,$(TILE)/final.def,tile,$(TILE)/spares.txt,$(SPARE_USED_TILE)) $(SPARE_TILE_LIMITS)
@@ -449,6 +449,13 @@ spares-placed-tile: $(TILE)/repaired.odb
 spares-placed-top: $(TOP_BUILD)/placed.odb
 	$(call check_spares,$(TOP_BUILD)/placed.def,top,$(TOP_BUILD)/spares_placed.txt,) $(SPARE_TOP_LIMITS) \
 	  --skip-off-rows
+
+# Pictures of the clusters over the registers, each with the diamond that
+# it reaches.
+picture-spares: $(TILE)/final.def $(TOP_BUILD)/final.def
+	$(PYTHON) scripts/spare_picture.py $(TOP_BUILD)/final.def --lef $(SRAM_LEF) --lef $(TILE)/cre_tile.lef \
+	  --reach $(SPARE_DISTANCE_TOP) --output $(TOP_BUILD)/spares.svg
+	$(PYTHON) scripts/spare_picture.py $(TILE)/final.def --reach $(SPARE_DISTANCE_TILE) --output $(TILE)/spares.svg
 
 # The check must fail on a cluster with one input floating and one output
 # driving a net.
