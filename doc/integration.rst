@@ -187,29 +187,28 @@ package are outside these figures.
      - run
    * - func, full load
      - ``cre_tile``
-     - 4.46 mW
-     - 0.30%
+     - 4.50 mW
+     - 0.33%
      - 0.5%
-     - tile-signoff-7
+     - tile-signoff-8
    * - func, full load
      - ``cre_top``
-     - 91.2 mW, each tile at 4.46 mW and each SRAM at 2.44 mW
-     - 0.69% VDD (4.86 mV), 0.65% VSS (4.54 mV)
+     - 91.4 mW, each tile at 4.50 mW and each SRAM at 2.44 mW
+     - 0.81% VDD (5.70 mV), 0.72% VSS (5.05 mV)
      - 1.9%
-     - sign-off's power and ir checks, layout of release 1.1 with the new
-       limits
+     - top-signoff-4
    * - shift
      - ``cre_tile``
-     - 2.051 mW
-     - 0.049% on each rail
+     - 2.050 mW
+     - 0.048% VDD, 0.045% VSS
      - 0.5%
-     - release run, ``make ir-shift-tile``
+     - ``make ir-shift-tile``
    * - shift
      - ``cre_top``
-     - 21.63 mW, each tile at 2.051 mW and each SRAM at 0.13 mW
-     - 0.150% VDD (1.05 mV), 0.116% VSS (0.81 mV)
+     - 21.63 mW, each tile at 2.050 mW and each SRAM at 0.13 mW
+     - 0.171% VDD (1.19 mV), 0.143% VSS (1.00 mV)
      - 1.9%
-     - ``make ir-shift-top``, layout of release 1.1 with the new limits
+     - ``make ir-shift-top``
 
 Full load is all tiles on random 32x32 TUs. Each SRAM counts once, with what
 its Liberty gives under the workload's activity. The SRAM clocks run on
@@ -218,13 +217,12 @@ an idle block draws most of the SRAMs' 39 mW as well. In shift, test mode
 stops the SRAM clocks, which ``make ir-shift-top`` checks in the run's
 activity, and each SRAM draws its leakage and a little pin power. The SRAM
 has a typical Liberty only, so every top figure is an estimate. All figures
-in the table are measured by the sign-off command. The top's come from the
-layout of release 1.1 with the new limits, and the next release run
-replaces them.
+in the table are measured by the sign-off command in the release run of
+release 1.2.
 
 In the 1.2 ns after a shift edge the drop is computed, since it needs tiles
-at different powers. It is at most 1.090% on VDD and 0.863% on VSS at the
-top (group 0), and 0.370% on VDD in a tile (measured), a margin check and not
+at different powers. It is at most 1.448% on VDD and 1.159% on VSS at the
+top (group 0), and 0.324% on VDD in a tile (measured), a margin check and not
 a limit. The run records "Top power" and "Shift-mode IR drop" give the
 reports. Capture and BIST were not measured on their own, and dynamic drop on
 a single edge was not checked.

@@ -546,8 +546,10 @@ centres from the registers' places: each centre goes to the middle of the
 registers nearest to it, measured in Manhattan distance, and then to the
 nearest bin of 20 x 20 rows with room for twice a cluster outside the
 write-bus regions. It adds clusters until every register and channel foot is
-within 31 um, which leaves 4 um for legalization. The count is at least the
-one that gives the spare area below. ``scripts/check_spares.py`` holds the
+within 31 um, which leaves 4 um for legalization. A register whose nearest
+bin with room lies further than that gets a cluster at that bin and is left
+to the final check. The count is at least the one that gives the spare area
+below. ``scripts/check_spares.py`` holds the
 final layout to 35 um.
 
 A tile holds 10 clusters (18.1 um2), at least 0.5% of its cell area, and the
@@ -563,7 +565,11 @@ another net, on a spare output that drives a net, and on a register or
 channel foot beyond D. ``make spares-fault`` shows it failing on a bad
 layout. The cell-mix check reports the spares on their own and gives the
 hold-cell and SLVT shares with and without them, and it judges the shares
-without them, so spares never dilute the hold-cell share.
+without them, so spares never dilute the hold-cell share. Sign-off's
+structure, equivalence, RTL and crossing checks pass with the spares and
+list none of them, so the sign-off configurations carry no entry for them.
+The chain description lists each spare flop with the reason that it is on
+no chain.
 
 Power
 -----

@@ -443,6 +443,96 @@ and repair buffers.
      - 0 tile, 0 top
      - 3,517 tile, 2,605 top
      - ``release-1.1.rst``
+   * - top-eco-incr-1
+     - aff72a6 and the new ECO stage
+     - ECO only, on a copy of the routed top of release 1.1: one repair round, 404 cells added, none moved, 883 nets rerouted; sign-off's slack, electrical, routing and frozen checks pass
+     - +1.2 (flow), +19.6 (sign-off, func SS)
+     - 0
+     - +3.9 (flow), +1.1 (sign-off, capture FF)
+     - 0
+     - 0
+     - not read
+     - ``top-eco-incremental.rst``
+   * - tile-spares-1
+     - 8ef47f7
+     - final with 10 spare clusters; sign-off SIGNOFF PASS
+     - +27.2
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 3,518
+     - ``top-spares.rst``
+   * - top-spares-1
+     - 8ef47f7 and the new ECO stage
+     - final with 32 spare clusters; hold cells 9.0% of the top's own cell area, a miss
+     - +0.7 (flow), +24.7 (sign-off)
+     - 0
+     - +2.6 (flow), +7.0 (sign-off)
+     - 0
+     - not read
+     - 2,570
+     - ``top-spares.rst``
+   * - top-spares-2
+     - uncommitted
+     - final; the clock mux pins lifted to the scan clock's root, ECO rounds spent, hold cells 14.9%
+     - -15.7 (flow)
+     - not read
+     - -32.2 (flow)
+     - 0
+     - not read
+     - 2,786
+     - ``top-spares.rst``
+   * - top-spares-3
+     - uncommitted
+     - final; the clock mux pins lifted three nets, hold cells 8.1%
+     - +11.7 (flow)
+     - 0
+     - +9.2 (flow)
+     - 0
+     - not read
+     - 2,606
+     - ``top-spares.rst``
+   * - top-spares-4
+     - cc661f6, ecf4dee
+     - final; ECO aims hold 5 ps high, hold cells 7.7%
+     - +7.1 (flow), +24.7 (sign-off)
+     - 0
+     - +5.1 (flow), +5.8 (sign-off)
+     - 0
+     - not read
+     - 2,595
+     - ``top-spares.rst``
+   * - top-spares-5
+     - 50ad4b8
+     - final; the tree hook's hold buffers taken out, hold cells 7.4%
+     - +6.5 (flow), +26.1 (sign-off)
+     - 0
+     - +5.2 (flow), +4.7 (sign-off, func FF)
+     - 0
+     - not read
+     - 2,585
+     - ``top-spares.rst``
+   * - metal-eco-trial-1
+     - 9cefbba
+     - metal-only ECO on a scratch copy of the top of release 1.2: a spare buffer pair into one net; sign-off's frozen, equiv and routing checks pass, frozen fails with one spare moved a site
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 2,585
+     - ``metal-eco-trial.rst``
+   * - release-1.2 (tile-signoff-8, top-signoff-4)
+     - efe20ec
+     - make signoff from a clean checkout: both levels to GDS with spare cells and incremental ECO rounds, sign-off of both, project checks, hand-off views; tile SIGNOFF PASS, top SIGNOFF OPEN on the macro check's tool row alone, every project check passing
+     - +27.2 tile, +26.1 top
+     - 0
+     - +11.1 tile, +4.7 top
+     - 0
+     - 0 tile, 0 top
+     - 3,518 tile, 2,585 top
+     - ``release-1.2.rst``
 
 Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
 top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their

@@ -16,6 +16,77 @@ test mode. The drop in the 1.2 ns after each stagger group's edge is
 computed, because it needs tiles at different powers, which no sign-off run
 can take.
 
+Release 1.2
+-----------
+
+The release run of release 1.2 (``runs/release-1.2.rst``: ``make signoff``
+from a clean checkout of commit efe20ec) ran these targets on the released
+layouts, the tile of tile-signoff-8 and the top of top-signoff-4. Its
+figures are the shift-mode IR report of the hand-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and window
+     - power
+     - VDD drop
+     - VSS drop
+     - share
+     - how
+   * - tile, mean over 590 shift cycles
+     - 2.050 mW
+     - 0.048% (0.337 mV)
+     - 0.045% (0.318 mV)
+     - 0.5%
+     - measured
+   * - tile, 1.2 ns after its edge
+     - 13.94 mW
+     - 0.324% (2.27 mV)
+     - 0.318% (2.23 mV)
+     - 0.5%
+     - measured
+   * - top, mean over 590 shift cycles
+     - 21.63 mW (tiles 16.40, SRAMs 2.08, own cells 3.15)
+     - 0.171% (1.19 mV)
+     - 0.143% (1.00 mV)
+     - 1.9%
+     - measured
+   * - top, 1.2 ns after group 0's edge (worst of the four groups)
+     - 52.70 mW (tiles 27.95, SRAMs 2.16, own cells 22.59)
+     - 1.448% (10.14 mV)
+     - 1.159% (8.11 mV)
+     - 1.9%
+     - computed
+   * - top, groups 1, 2 and 3
+     - 30.13, 32.51, 30.14 mW
+     - 0.848%, 0.663%, 0.806%
+     - 0.815%, 0.716%, 0.809%
+     - 1.9%
+     - computed
+   * - top, the same window with all four groups on one edge
+     - 138.90 mW
+     - 1.555% (10.89 mV)
+     - 1.264% (8.85 mV)
+     - 1.9%
+     - computed
+
+From the output of ``make ir-shift-top``::
+
+  ir-shift-top             21.626 mW over 5900 ns
+                         VDD 0.17071 % (at most 1.9), 1.19 mV at clkbuf_2_0_0__09660_ (74.628, 217.89)
+                         VSS 0.14257 % (at most 1.9), 0.998 mV at load_slew8674 (268.515, 132.3)
+  ir-shift-top           16 of 16 SRAM clocks stopped; SRAMs 2.077 mW: leakage 2.062, pin power 0.0142 (at most 0.0010 a SRAM)
+
+Both levels together drop 0.219% on VDD and 0.188% on VSS over the mean,
+against 2.4%. The computed drop after group 0's edge is 0.36 points more than
+on release 1.1's layout, and it peaks at ``_16168_`` (74.5, 216.3) um, in
+the spine under tile 0 beside the write-bus registers of the north row,
+where the top's functional drop also peaks in this release (0.81%). The top's
+own cells draw 22.59 mW in that window against 19.28 mW on release 1.1's
+layout. We did not trace the spot further. The figure is under the top's
+1.9% share, and the project's solver read the mean 0.176% where sign-off
+read 0.171%.
+
 Layout of release 1.1, with the new limits
 ------------------------------------------
 
@@ -23,7 +94,7 @@ The specification's limits no longer add 3 mW to each SRAM, so we ran the
 targets again on the layouts of the release 1.1 run (the tile of
 tile-signoff-7 and the top of top-signoff-3), from a copy of that run's build
 files, with ``make ir-shift-top THREADS=3``, which also runs the tile's
-targets. These figures are interim, and the next release run replaces them.
+targets. These figures came before the release run of release 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -16,8 +16,9 @@ A round now changes only what it repairs:
 - Setup is repaired first, and only if it misses. The repair keeps every
   buffer and the logic, and may resize standing cells.
 - The standing cells of their old size are then locked. The hold repair
-  (10 ps margin, misses only), the buffers at the SRAM inputs and bare ports,
-  and the slew repair add cells in free sites.
+  (misses only, aimed 10 ps high in the run below and 5 ps high since
+  release 1.2), the buffers at the SRAM inputs and bare ports, and the slew
+  repair add cells in free sites.
 - Detailed placement moves only the new and resized cells, at most
   ``ECO_MAX_MOVE`` (10 um). A standing cell that moves further stops the
   stage.
@@ -111,6 +112,30 @@ changed. Placement held on our run, but is not in the keep list, because a
 round that repairs setup may move a resized cell within the bound. The fill
 cells, which each round and the fill stage place anew, carry no signal pin,
 so no kept item sees them and the section needs no exception.
+
+Release 1.2
+-----------
+
+In the release run of release 1.2 (``runs/release-1.2.rst``) the stage ran
+on the top with spare cells, with the hold aim at 5 ps. A 10 ps aim had
+raised every end under 10 ps to 10 ps in each round and took the top's hold
+cells to 8.1% (record "Spare cells and the incremental ECO"). Two rounds
+repaired, and the second repaired setup, which the first round's hold
+buffers had taken to -10.0 ps. The third judged the layout clean::
+
+  round 1 before: setup 22.8 ps, hold -12.4 ps, 0 slew and 0 capacitance misses, slew room 9.5%
+  round 1 added: 155 cells
+  round 1 moved: 0 standing cells, at most 0.00 um (bound 10 um), new cells at most 0.00 um from their first place
+  round 1 rerouted: 306 nets stripped and routed again, 368 nets with changed wires
+  round 2 before: setup -10.0 ps, hold 5.2 ps, 0 slew and 0 capacitance misses, slew room 9.5%
+  round 2 resized: 2 cells
+  round 2 rerouted: 4 nets stripped and routed again, 2 nets with changed wires
+  round 3 before: setup 6.5 ps, hold 5.2 ps, 0 slew and 0 capacitance misses, slew room 9.5%
+  round 3 clean: nothing to repair
+
+The resized cells did not move. Sign-off's frozen check passed on the
+release, with 155 cells added, 2 resized, none removed or moved, and 406
+nets rerouted against the routed layout before round 1.
 
 What failed or stayed unchecked
 -------------------------------

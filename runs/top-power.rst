@@ -19,8 +19,9 @@ tile-signoff-7, from a copy of the release run's build files::
   signoff run signoff/cre_top.toml --only power,ir -j 3 --out SCRATCH
 
 The workload is that of top-signoff-3 (both inputs on random dense 32x32
-TUs, 2,829 ns). These figures are interim, and the next release run replaces
-them. From its output and the items of its report::
+TUs, 2,829 ns). These figures came before the release run of release 1.2
+(section "Release 1.2" below). From its output and the items of its
+report::
 
   PASS  power        8 of 8 items passed, 253 s
           note: each cre_tile counts with the 4.463 mW of its own run
@@ -67,6 +68,25 @@ the top's own cells sorted by their instance names.
    * - whole top
      - 91.20
      - the top's own cells 16.45
+
+
+Release 1.2
+~~~~~~~~~~~
+
+The release run of release 1.2 (top-signoff-4, ``runs/release-1.2.rst``)
+measured the top with its spare cells and the tile of tile-signoff-8::
+
+  PASS  power        8 of 8 items passed, 287 s
+  drop/VDD  0.81357 % (at most 1.9), 5.7 mV at _16162_ (73.872, 217.35)
+  drop/VSS  0.72143 % (at most 1.9), 5.05 mV at rebuffer3681 (268.758, 132.3)
+  figures: power_mw=91.434
+
+The tiles and SRAMs draw 75.03 mW (eight tiles at 4.497 mW and the 16 SRAMs
+at about 2.44 mW each), and the top's own cells 16.40 mW. The worst VDD
+point lies in the same spot as on release 1.1's layout, in the spine under
+tile 0's south edge (68.9, 217.4 um there), and drops 0.12 points more.
+Both levels together drop 1.14% on VDD at the workload's power against
+2.4%, and 1.43% at 1.25 times full load against 3%.
 
 The SRAM's Liberty is a typical view only, with one energy a clock edge and a
 flat leakage, so the SRAMs' 39 mW, and with them the top's power and drop,

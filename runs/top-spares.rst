@@ -100,6 +100,14 @@ own margin, and relies on the next round for what extraction still finds:
 three rounds, clean with setup +7.1 ps and hold +5.1 ps on the flow's
 extraction.
 
+The record "Margins at the top" found that the router's setup repair in the
+clock tree hook pads hold as it goes, although the hook leaves hold to
+global routing. In top-spares-4 it put 143 hold buffers on 53 ends, against
+clock wires estimated on M5 alone. Run top-spares-5 takes them out again
+right after that repair (commit 50ad4b8), and global routing and the ECO
+pad what the routed clocks still need: two rounds repaired, the third was
+clean with setup +6.5 ps and hold +5.2 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -108,9 +116,11 @@ extraction.
      - top-spares-1
      - top-spares-3
      - top-spares-4
+     - top-spares-5
    * - top registers in test mode
      - 374 ps
      - 469 ps
+     - 356 ps
      - 356 ps
      - 356 ps
    * - ECO rounds that repaired
@@ -118,19 +128,23 @@ extraction.
      - 3
      - 1
      - 2
+     - 2
    * - hold cells, own cell area
      - 7.5%
      - 9.0%
      - 8.1%
      - 7.7%
+     - 7.4%
    * - of which on tile inputs
      - 34.1 um2
      - 64.3 um2
      - 59.4 um2
      - 52.4 um2
+     - not read
    * - SLVT cells
      - 1.1%
      - 7.0%
+     - 5.3%
      - 5.3%
      - 5.3%
    * - sign-off setup, hold
@@ -138,18 +152,40 @@ extraction.
      - +24.7, +7.0 ps
      - not run
      - +24.7, +5.8 ps
+     - +26.1, +4.7 ps
+   * - flat setup (func SS), hold (FF)
+     - +2.2, +10.9 ps
+     - not run
+     - not run
+     - +21.0, +6.9 ps
+     - +20.7, +6.1 ps
 
-Flat timing of top-spares-4 with the tile of tile-spares-1 (``make
-flat-timing``) gives func setup +21.0 ps at SS, against +2.2 ps in release
-1.1, and hold +6.9 ps at FF, against +10.9 ps. The tile clock-pin check
-passes.
+The 64 spare flops of the top hang on leaves of the core clock's tree, as
+``make spares-top`` finds. In the release run (top-signoff-4, the layout
+of top-spares-5) the top's clock power is 2.27 mW against 2.20 mW in release
+1.1, 3% more, where the spare flops are 2% of the tree's sinks. The skew of
+the top's registers is 78 ps against 102 ps, so the spares did not widen it.
+
+Flat timing (``make flat-timing``) read the top of each run with the tile
+of tile-spares-1, and the tile clock-pin check passed on top-spares-4. In
+top-spares-5 sign-off's worst hold is a scan path of the write bus in func
+at FF, from ``row[1].u_dispatcher.bus_data[509]`` to the scan input of
+``bus_data[273]``, +4.7 ps. The two registers hang on different leaves of the
+tree, 69 ps apart, of which reconvergence gives back 28 ps. The ECO's last
+judgement read +5.2 ps as the worst hold on the flow's extraction, which
+has no via resistance. We did not read this path there.
+
+The pictures ``top-spares.svg`` and ``tile-spares.svg`` in this folder
+(``make picture-spares`` on the layouts of the release run) show the
+clusters over the registers, each with the 35 um that it reaches.
 
 What stays open
 ---------------
 
-- The top's hold cells are 7.7% against 7.5% in release 1.1, on the tile
-  inputs of groups 1 to 3. We did not find why those inputs need 18 um2
-  more than in release 1.1. Their own hold at the tile's pins is 5 to 10 ps
+- The tile inputs of groups 1 to 3 take more hold cells than in release
+  1.1 (52.4 against 34.1 um2 in top-spares-4), and the share is back under
+  release 1.1's only because the tree hook's buffers went. We did not find
+  why those inputs need 18 um2 more. Their own hold at the tile's pins is 5 to 10 ps
   smaller in the new tile's views, and the pins are aimed from the tile's
   insertion delay, which also moved by 6 ps. The top's placement differs
   throughout: timing-driven placement left 5,355 repair buffers, 1,895 of
