@@ -301,7 +301,8 @@ access to an unused address reads 0 and its write does nothing.
    * - 0x00
      - ``ID``
      - read
-     - 31:16 0xC4E0, 15:8 ``LANES``, 7:0 version 1
+     - 31:16 0xC4E0, 15:8 ``LANES``, 7:0 version (2 from release 1.3, 1
+       before)
    * - 0x01
      - ``BIST_CTRL``
      - read, write
@@ -315,7 +316,7 @@ access to an unused address reads 0 and its write does nothing.
        Bits 1, 2 and 31:16 read 0 while ``busy`` reads 1
    * - 0x03
      - ``ERROR``
-     - read
+     - read, write 1 to clear
      - 0 ``range`` on input 0, 1 ``range`` on input 1, 2 ``header`` on input 0,
        3 ``header`` on input 1, 4 ``context``
 
@@ -328,7 +329,69 @@ a run that follows a failing one. ``aborted`` is a
 register-domain flag, set when ``busy`` falls without ``done`` and cleared by
 the next ``start`` write. A ``start`` written while ``busy`` reads 1 is
 ignored. A ``start`` that the core has not yet acknowledged with ``busy``
-stays pending through a core reset and is taken after it. ``ERROR`` is cleared only by a core reset.
+stays pending through a core reset and is taken after it. A core reset
+clears ``ERROR``, and from version 2 a write to ``ERROR`` clears each flag
+whose bit is written 1 (below). In version 1 only a core reset clears it.
+
+Clearing ``ERROR``
+~~~~~~~~~~~~~~~~~~
+
+A write to 0x03 with bit i set clears flag i (i = 0 to 4) in the core, and
+bits written 0 leave their flags as they are. Bits 31:5 are ignored. The
+write is acknowledged like any other, without waiting on the core. The core
+clears the flags 3 or 4 ``core_clk`` cycles after the ``reg_clk`` edge at
+which ``reg_ack`` rises, within 4.7 ns with both clocks at their periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a read of ``ERROR`` after a clear
+     - shows the flag cleared if the port takes the read at the third
+       ``reg_clk`` edge after the one at which the clear's ``reg_ack`` rose,
+       or later. Under the handshake above the next access is taken at the
+       fourth edge at the earliest, so every read that follows the clear's
+       handshake shows it
+   * - an error event of the same flag in the core cycle in which the clear
+       takes effect
+     - the flag stays set: the event wins
+   * - an event in any later cycle
+     - sets the flag again
+   * - a second clear written before the first has reached the core
+     - cannot occur with both clocks at their periods: the next access is
+       taken two ``reg_clk`` cycles after the first at the earliest, and the
+       first clear is done within 4.7 ns. Two clears in back-to-back
+       handshakes act one after the other, each with its own mask
+   * - a write of 0, a read of ``ERROR``, or a write to another address
+     - clears nothing
+   * - a core reset while a clear is crossing
+     - the reset clears every flag. A clear that reaches the core during the
+       reset, or in the 2 cycles after its pipeline ends, is dropped. One that
+       reaches it later (a 1-cycle ``core_rst_n`` pulse, with the clear taken
+       during it) clears the flags it names, after the reset. A clear is
+       never applied twice: a core reset never replays one
+   * - a register reset while a clear is crossing
+     - the clear is done, once. It reached the core before the register
+       reset could be seen there, and the reset raises no new request
+   * - a clear written in the ``reg_clk`` cycle in which ``reg_rst_n`` is
+       first sampled low
+     - the write is not acknowledged (``reg_ack`` stays low through the
+       reset), and the clear may or may not be done, never twice
+   * - BIST running
+     - the clear acts as in function. BIST neither sets nor reads the flags,
+       and the clear does not touch BIST
+   * - an ``ERROR`` access in the first ``reg_clk`` cycle after a register
+       reset ends
+     - is acknowledged once the register domain's reset pipeline has
+       finished, as every access (see Resets). A clear written then acts as
+       above
+   * - an ``ERROR`` access in the first ``reg_clk`` cycle after a core reset
+       ends
+     - is taken at once. A read shows the flags of before the reset for up
+       to 3 ``reg_clk`` cycles after the reset, as every core level, and 0
+       from then on. A clear of a flag that is 0 changes nothing
+
 
 BIST
 ----

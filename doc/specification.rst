@@ -683,3 +683,138 @@ The top's RTL changed after the freeze for three failing top-bench cases
 (review findings C1 to C3): the tile choice, the BIST start gate and the
 status read while BIST is busy. The last of these changes is commit c205ec0.
 The tile's RTL is unchanged.
+
+ECO: ERROR write-1-to-clear
+---------------------------
+
+Release 1.3 lets software clear ``ERROR`` (0x03) bit by bit from the register
+port, and ``ID`` reads version 2. Release 1.2 could clear the flags only with
+a core reset, which drops every TU in flight. The change is made as a
+metal-only ECO on release 1.2's top, on the spare cells of its base layers.
+The RTL, scripts and flow of release 1.2 stay as they are, so ``make`` still
+rebuilds that top. The RTL, bench and model changes are patches in ``eco/``
+that make applies to copies in ``build/``. The tile does not change.
+
+RTL change
+~~~~~~~~~~
+
+A register-port write to 0x03 raises ``clear_request`` in ``reg_port`` for
+one ``reg_clk`` cycle, and ``clear_mask`` holds the write data's bits 4:0 of
+every cycle. Neither has an enable or a reset. The core takes the request
+well inside that cycle, while the requester still holds the data of the
+acknowledged write (see below), and the access that raises the request
+needs ``reg_ready``, which the register reset clears first.
+
+In ``reg_bridge`` a two-flop ``synchronizer`` and one more flop
+(``clear_seen``) find the rising edge of the request on ``core_clk``. In the
+core cycle after the edge, ``error_clear`` carries the mask to the five
+flags if ``reg_ready_core`` is high. A flag then becomes
+
+.. code-block:: text
+
+   flag <= (flag & !error_clear[i]) | event
+
+so an event of the same flag in the same cycle wins. The synchronizer and
+``clear_seen`` have no reset. They follow the request through a core reset,
+so a core reset never replays a clear. The gate on ``reg_ready_core`` keeps
+the core from taking a clear while the register domain is in reset, and it
+holds the clear at 0 while the chain is still unknown after power-up.
+
+Timing of the crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The request is taken at the ``reg_clk`` edge that raises ``reg_ack`` (edge
+k). The synchronizer samples it at the first ``core_clk`` edge after k, the
+edge is seen one cycle later, and the flag is cleared at the next edge:
+within 3 core cycles of edge k, 4 if the first stage resolves late, so
+within 4.7 ns, against the 10 ns for which the request and the mask stand
+still. The flags' own synchronizer in the register domain samples at k+1,
+which already sees the cleared flag, shows it at k+2, and a read taken at k+3
+returns it. The clear adds no cycle to any other path. The request and mask
+paths are bounded to one core period by the existing constraint on every
+crossing between the two domains, which keeps the mask settled at least one
+core cycle before a flag samples it. No constraint changes.
+
+No access waits on the core. A clear is acknowledged like any other write.
+
+Gates and spares
+~~~~~~~~~~~~~~~~
+
+The flags stand in the spine, not at the die's edges: the two of level input
+0 at (129, 202) um, those of level input 1 at (128, 155) and the context flag
+at (250, 196). The register port's cells stand in the row along the north
+edge, at y = 348 between x = 80 and 165. The longest new wires are the mask
+and request, about 150 to 240 um from the north row down to the spine, which
+cross the tile row on the upper metals.
+
+Every spare flop is clocked on a ``core_clk`` leaf. The six register-domain
+flops (request and mask) are moved to the ``reg_clk`` leaf of the
+``reg_port`` flops beside them, a change of six sinks and no tree cell.
+
+.. list-table:: Spare cells of the ECO (cluster, place)
+   :header-rows: 1
+
+   * - cluster
+     - place (um)
+     - cells used
+     - function
+   * - 12
+     - (163, 348)
+     - flop0, nand0, nor0, inv0, buf0; flop1, inv1, buf1
+     - ``clear_request`` (write, address 3, take) and its driver; mask bit 4
+   * - 09
+     - (147, 348)
+     - flop0, flop1, inv0, inv1, buf0, buf1
+     - mask bits 0 and 2 and their drivers
+   * - 04
+     - (82, 348)
+     - flop0, flop1, inv0, inv1, buf0, buf1; nand0, nand1, tiehi
+     - mask bits 1 and 3 and their drivers; ``ID`` version 2
+   * - 06
+     - (131, 208)
+     - flop0, flop1, inv0, inv1, aoi
+     - the synchronizer's two stages; flag 0 (range, input 0)
+   * - 07
+     - (131, 213)
+     - flop0, nand0, nor0, buf0, buf1, aoi
+     - ``clear_seen``, the edge and the ``reg_ready_core`` gate, the gate's
+       drivers south and east; flag 2 (header, input 0)
+   * - 08
+     - (136, 165)
+     - aoi
+     - flag 1 (range, input 1)
+   * - 05
+     - (131, 138)
+     - aoi
+     - flag 3 (header, input 1)
+   * - 17
+     - (250, 208)
+     - aoi
+     - flag 4 (context)
+
+Each flag's next state is an AO32 whose second product is the flag (its QN
+inverted) and the reset. The ECO moves that product's flag input to an
+``AOI21`` of the cluster beside it: ``!((gate & mask[i]) | !flag)``, which is
+the flag with the clear applied. The flops store the true values of the
+RTL's registers, so the ECO netlist's flops match the patched RTL's one for
+one. ``ID`` version 2 ties the version-1 term of ``reg_rdata[0]`` off (its
+address-0 input goes to the cluster's high tie) and adds
+``access & (reg_addr == 0)`` to ``reg_rdata[1]`` with two ``NAND2``.
+
+The script ``scripts/eco_changes.py`` writes the change file from release
+1.2's final netlist and layout: it finds each signal from the registers and
+ports named above, picks the spares, stitches the used flops into the scan
+chains, and reports each choice's distance and the cells beside it.
+
+Each used spare flop is stitched into the top chain link nearest to it, in
+metal: the link's receiving flop takes its scan input from the spare, and the
+spare takes the link's source and the ``scan_en`` net of that source. The
+register-domain flops go into links between ``reg_port`` flops on the same
+leaf. Every top flop is in stagger group 0, so no lockup latch is needed, and
+each chain grows by the flops put into it. The chain description is
+written again from the ECO netlist.
+
+If the metal-only change cannot meet 850 MHz at SS after well-founded
+attempts, the fall-back is the smallest all-layer ECO: new cells in free
+sites, no standing cell moved, with a ``[frozen]`` table that keeps the
+placement but not the base layers.
