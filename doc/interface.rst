@@ -349,10 +349,12 @@ which ``reg_ack`` rises, within 4.7 ns with both clocks at their periods.
      - outcome
    * - a read of ``ERROR`` after a clear
      - shows the flag cleared if the port takes the read at the third
-       ``reg_clk`` edge after the one at which the clear's ``reg_ack`` rose,
-       or later. Under the handshake above the next access is taken at the
-       fourth edge at the earliest, so every read that follows the clear's
-       handshake shows it
+       ``reg_clk`` edge after the one at which the clear's ``reg_ack`` rose
+       (edge k), or later. The next access is taken at edge k+2 at the
+       earliest, by a requester that answers ``reg_ack`` within the cycle,
+       and such a read may still show the flag set. A requester that
+       samples ``reg_ack`` on ``reg_clk`` edges has its next access taken at
+       k+4, and always reads the flag cleared
    * - an error event of the same flag in the core cycle in which the clear
        takes effect
      - the flag stays set: the event wins
@@ -360,9 +362,9 @@ which ``reg_ack`` rises, within 4.7 ns with both clocks at their periods.
      - sets the flag again
    * - a second clear written before the first has reached the core
      - cannot occur with both clocks at their periods: the next access is
-       taken two ``reg_clk`` cycles after the first at the earliest, and the
-       first clear is done within 4.7 ns. Two clears in back-to-back
-       handshakes act one after the other, each with its own mask
+       taken at edge k+2 at the earliest, and the first clear is done within
+       4.7 ns of edge k. Two clears in back-to-back handshakes act one after
+       the other, each with its own mask
    * - a write of 0, a read of ``ERROR``, or a write to another address
      - clears nothing
    * - a core reset while a clear is crossing
@@ -376,8 +378,12 @@ which ``reg_ack`` rises, within 4.7 ns with both clocks at their periods.
        reset could be seen there, and the reset raises no new request
    * - a clear written in the ``reg_clk`` cycle in which ``reg_rst_n`` is
        first sampled low
-     - the write is not acknowledged (``reg_ack`` stays low through the
-       reset), and the clear may or may not be done, never twice
+     - the port takes the write but does not acknowledge it (``reg_ack``
+       stays low through the reset), and this first take may or may not
+       clear the flags. The requester still holds ``reg_req``, so the port
+       takes the write again once the reset pipeline has finished, and that
+       take clears the flags and is acknowledged. A flag set by an event
+       between the two takes is cleared by the second
    * - BIST running
      - the clear acts as in function. BIST neither sets nor reads the flags,
        and the clear does not touch BIST
