@@ -301,7 +301,10 @@ ci-tile: synth-tile floorplan-tile place-tile repair-tile check-tile equiv-tile
 # CI runs in three lanes side by side (make -j 3 ci), each pinned to its own
 # cores so that together they take the machine's 15. The top's mutants have 8,
 # the sign-off runs of both benches have 3, and the layout, its checks and the
-# top's early run have 4. The tile's early run waits for the last two lanes and
+# top's early run have 4. The function lane also applies the release ECO's
+# patches, and fails if one no longer applies, and runs the lock, design and
+# bench items of the ECO'd top's configuration; its mutants are left to make
+# signoff, for the 20-minute aim. The tile's early run waits for the last two lanes and
 # takes their 7 cores. Within a lane the steps run one at a time.
 CI               = $(BUILD)/ci
 CI_MUTANT_JOBS   ?= 8
@@ -320,6 +323,8 @@ ci-function:
 	signoff run signoff/cre_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) \
 	  --out $(CI)/tile-function
 	signoff run signoff/cre_top.toml --only lock,design,bench,coverage -j $(CI_FUNCTION_JOBS) --out $(CI)/top-function
+	$(MAKE) --no-print-directory eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CI_FUNCTION_JOBS) --out $(CI)/top-eco-function
 
 # Elaboration and the proofs take most of this run, on one core each, so more
 # cores would shorten only its simulations.
@@ -397,12 +402,12 @@ check-placed-fault: $(TILE)/repaired.odb $(TOP_BUILD)/placed.odb
 cell-mix-tile: $(TILE)/final.def
 	$(PYTHON) scripts/cell_mix.py $(TILE)/final.def
 
-cell-mix-top: $(TOP_BUILD)/final.def
-	$(PYTHON) scripts/cell_mix.py $(TOP_BUILD)/final.def
+cell-mix-top: $(CHECK_TOP)/final.def
+	$(PYTHON) scripts/cell_mix.py $(CHECK_TOP)/final.def
 
 # The block as a whole: the top's own cells and those of every tile instance.
-cell-mix-block: $(TOP_BUILD)/final.def $(TILE)/final.def
-	$(PYTHON) scripts/cell_mix.py $(TOP_BUILD)/final.def --partition cre_tile=$(TILE)/final.def
+cell-mix-block: $(CHECK_TOP)/final.def $(TILE)/final.def
+	$(PYTHON) scripts/cell_mix.py $(CHECK_TOP)/final.def --partition cre_tile=$(TILE)/final.def
 
 # The check must fail on a layout with half its cells in SLVT and a third of
 # its area in hold buffers, and on the spare cluster case, whose spares would
@@ -437,8 +442,8 @@ SPARE_TOP_LIMITS = --max-distance $(SPARE_DISTANCE_TOP) $(SPARE_POINTS_TOP:%=--p
 spares-tile: $(TILE)/final.def
 	$(call check_spares,$(TILE)/final.def,tile,$(TILE)/spares.txt,$(SPARE_USED_TILE)) $(SPARE_TILE_LIMITS)
 
-spares-top: $(TOP_BUILD)/final.def
-	$(call check_spares,$(TOP_BUILD)/final.def,top,$(TOP_BUILD)/spares.txt,$(SPARE_USED_TOP)) $(SPARE_TOP_LIMITS)
+spares-top: $(CHECK_TOP)/final.def
+	$(call check_spares,$(CHECK_TOP)/final.def,top,$(CHECK_TOP)/spares.txt,$(SPARE_USED_TOP)) $(SPARE_TOP_LIMITS)
 
 spares-placed-tile: $(TILE)/repaired.odb
 	$(call check_spares,$(TILE)/repaired.def,tile,$(TILE)/spares_placed.txt,) $(SPARE_TILE_LIMITS)
@@ -473,6 +478,7 @@ spares-fault:
 # window as numbers, which [vars] cannot give, so each run reads a short
 # configuration that includes the level's own and adds them.
 SHIFT_OUT ?= $(BUILD)/ir-shift
+SHIFT_TOP_CONFIG ?= signoff/cre_top.toml
 SHIFT_CONFIG = $(SHIFT_OUT)-config
 SHIFT_ESTIMATE = $(SHIFT_OUT)-estimate
 SHIFT_POWER = -D power_workload=+test=shift -D power_mode=shift -j $(THREADS)
@@ -520,7 +526,7 @@ ir-shift-tile-edge:
 # Liberty gives under the shift activity.
 ir-shift-top-mean: ir-shift-tile-mean
 	mkdir -p $(SHIFT_CONFIG)
-	$(SHIFT_IR) config signoff/cre_top.toml --tile-power $(SHIFT_OUT)-tile --window $(SHIFT_MEAN_NS) \
+	$(SHIFT_IR) config $(SHIFT_TOP_CONFIG) --tile-power $(SHIFT_OUT)-tile --window $(SHIFT_MEAN_NS) \
 	  --out $(SHIFT_CONFIG)/top.toml
 	signoff run $(SHIFT_CONFIG)/top.toml $(SHIFT_POWER) --only power,ir --out $(SHIFT_OUT)-top
 
@@ -529,7 +535,7 @@ ir-shift-top-edges: $(SHIFT_GROUPS:%=ir-shift-top-group%)
 
 $(SHIFT_GROUPS:%=ir-shift-top-group%): ir-shift-top-group%: ir-shift-tile-edge
 	mkdir -p $(SHIFT_CONFIG)
-	$(SHIFT_IR) config signoff/cre_top.toml --tile-power $(SHIFT_OUT)-tile-edge \
+	$(SHIFT_IR) config $(SHIFT_TOP_CONFIG) --tile-power $(SHIFT_OUT)-tile-edge \
 	  --window $(call shift_window,$*) --out $(SHIFT_CONFIG)/top-group$*.toml
 	signoff run $(SHIFT_CONFIG)/top-group$*.toml $(SHIFT_POWER) --only power --out $(SHIFT_OUT)-top-group$*
 
@@ -558,7 +564,7 @@ SHIFT_LEFS = $(ASAP7_LEFS) $(ASAP7_DIR)/lef/fakeram7_64x256.lef $(TILE)/cre_tile
 shift_loads = $(SHIFT_IR) loads $(1) --mean $(SHIFT_OUT)-top \
   --windows $(SHIFT_GROUPS:%=$(SHIFT_OUT)-top-group%) --tile-mean $(SHIFT_OUT)-tile \
   --tile-edge $(SHIFT_OUT)-tile-edge --out $(2)/loads.tsv
-shift_solve = DROP_LEFS='$(SHIFT_LEFS)' DROP_DEF=$(TOP_BUILD)/final.def DROP_LOADS=$(1)/loads.tsv \
+shift_solve = DROP_LEFS='$(SHIFT_LEFS)' DROP_DEF=$(CHECK_TOP)/final.def DROP_LOADS=$(1)/loads.tsv \
   DROP_SOURCES=$(2) DROP_OUT=$(1) $(PNR) scripts/shift_drop.tcl > $(1)/drop.log 2>&1
 
 ir-shift-estimate: ir-shift-top-mean ir-shift-top-edges

@@ -607,9 +607,14 @@ def main():
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--def", dest="def_file", help="the level's layout, for each flop's place")
     parser.add_argument("--limit", type=int, default=700)
+    parser.add_argument("--used", help="spare flops that a metal-only fix put to use and stitched, one a line")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     MAX_LENGTH = args.limit
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.split()[0] for line in handle if line.strip() and SPARE.match(line)}
 
     partitions = {}
     for path in args.partition:
@@ -702,7 +707,7 @@ def main():
     spare_gates = 0
     for cell, name, connections in modules[args.top].instances:
         base = CELL_SUFFIX.sub("", cell)
-        if SPARE.match(name) and base.startswith(("SDF", "ICG")):
+        if SPARE.match(name) and base.startswith(("SDF", "ICG")) and name not in used:
             spare_gates += base.startswith("ICG")
             continue
         if base.startswith("SDF") and (name, "SE") not in enable:
@@ -771,10 +776,13 @@ def main():
                     left_out.append("%s chain %d" % (name, partition_chain))
             for spare, spare_cell, *place in partitions[cell]["spares"]:
                 spares.append(("%s/%s" % (name, spare), spare_cell, "".join(" " + word for word in place)))
-        elif SEQUENTIAL.match(base) and SPARE.match(name):
+        elif SEQUENTIAL.match(base) and SPARE.match(name) and name not in used:
             spares.append((name, cell, check_spare(level, name, cell, stitched, places, errors)))
         elif SEQUENTIAL.match(base) and (name, None) not in stitched:
             left_out.append(name)
+    in_use = sorted(name for name in used if (name, None) in stitched)
+    if used:
+        print("spare flops put to use and on a chain: %d of %d listed" % (len(in_use), len(used)))
     if left_out:
         errors.append("%d flops or block chains in no chain, first %s" % (
             len(left_out), ", ".join(left_out[:5])))

@@ -106,6 +106,8 @@ def main():
     parser.add_argument("--rules", required=True, help="the kit's extraction rules")
     parser.add_argument("--layout", nargs=2, action="append", default=[], metavar=("LEVEL", "FOLDER"))
     parser.add_argument("--kit-view", action="append", default=[])
+    parser.add_argument("--eco", nargs=3, action="append", default=[], metavar=("LEVEL", "CHANGES", "START"),
+                        help="a level whose layout is a metal-only ECO, by CHANGES, on the database in START")
     parser.add_argument("--output", required=True)
     parser.add_argument("views", nargs="+")
     args = parser.parse_args()
@@ -165,6 +167,12 @@ def main():
     else:
         lines += ["The working tree was clean."]
     lines += ["", "Layouts", "-------", ""]
+    for level, changes, start in args.eco:
+        if not os.path.isfile(changes):
+            print("MISS  the change file %s is missing" % changes, file=sys.stderr)
+            return 1
+        lines += ["The %s layout is the metal-only ECO of ``%s`` (sha256 %s) on the final database in "
+                  "``%s``, which this checkout builds as it is." % (level, changes, digest(changes), start), ""]
     for level, database, written, later, changed, read in layouts:
         text = "The %s views come from ``%s``, written %s." % (level, database, written)
         if not read and not later:

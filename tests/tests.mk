@@ -39,7 +39,7 @@ $(DFT)/cre_top/chains.txt: $(DFT_TOP_NETLIST) $(DFT_TOP_CHAINS) $(DFT)/cre_tile/
 	mkdir -p $(@D)
 	$(CHAIN_DESCRIPTION) --top cre_top --netlist $(DFT_TOP_NETLIST) --chains $(DFT_TOP_CHAINS) \
 	  --def $(DFT_TOP_NETLIST:.v=.def) --partition $(DFT)/cre_tile/chains.txt --cells $(DFT_CELLS) \
-	  --output $@
+	  $(if $(DFT_TOP_USED),--used $(DFT_TOP_USED)) --output $@
 
 chains-tile: $(DFT)/cre_tile/chains.txt
 chains-top: $(DFT)/cre_top/chains.txt
@@ -49,7 +49,9 @@ chains-top: $(DFT)/cre_top/chains.txt
 # synchronizer, as must a limit of one flop and a layout without one of the
 # flops. The lockup case with a spare flop on a scan clock and its other
 # inputs tied must pass with the spare listed, and fail once the spare's
-# clock is tied low and once a flop on a chain is named as a spare.
+# clock is tied low and once a flop on a chain is named as a spare. A
+# spare that a fix put to use must be on a chain: the chained one passes
+# when it is listed as used, and the loose one fails.
 SPARE_FLOP = TIELOx1_ASAP7_75t_R spare_00_tielo (.L(spare_00_low));\n SDFHx1_ASAP7_75t_R spare_00_flop0 \
   (.CLK(scan_clk0), .D(spare_00_low), .SE(spare_00_low), .SI(spare_00_low));
 
@@ -87,6 +89,16 @@ chains-fault:
 	  --chains $(DFT)/fixtures/spare_on_chain.chains --cells $(DFT_CELLS) --output $(DFT)/fixtures/spare_on_chain.txt \
 	  > $(DFT)/fixtures/spare_on_chain.log 2>&1
 	grep -q 'spare flop spare_00_flop1 is on a chain' $(DFT)/fixtures/spare_on_chain.log
+	echo spare_00_flop1 > $(DFT)/fixtures/spare_used.txt
+	$(CHAIN_DESCRIPTION) --top lockup --netlist $(DFT)/fixtures/spare_on_chain.v \
+	  --chains $(DFT)/fixtures/spare_on_chain.chains --cells $(DFT_CELLS) --used $(DFT)/fixtures/spare_used.txt \
+	  --output $(DFT)/fixtures/spare_used.txt.description
+	grep -q '^flops 4 0 ' $(DFT)/fixtures/spare_used.txt.description
+	echo spare_00_flop0 > $(DFT)/fixtures/spare_unstitched.txt
+	! $(CHAIN_DESCRIPTION) --top lockup --netlist $(DFT)/fixtures/spare.v --chains tests/scan/lockup.chains \
+	  --cells $(DFT_CELLS) --used $(DFT)/fixtures/spare_unstitched.txt --output $(DFT)/fixtures/spare_unstitched.description \
+	  > $(DFT)/fixtures/spare_unstitched.log 2>&1
+	grep -q 'in no chain, first spare_00_flop0' $(DFT)/fixtures/spare_unstitched.log
 
 # SCAN FLUSH
 # The flush shifts the chains' flops. The spare flops stay on no chain, and

@@ -17,8 +17,8 @@ FLAT_LIBS_ff = $(ASAP7_FAST_LIBS) $(FLAT_SRAM_LIB)
 # top's wires estimated from its placement.
 FLAT_TOP_STAGE ?= final
 ifeq ($(FLAT_TOP_STAGE),final)
-FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
-FLAT_TOP_SPEF    ?= $(TOP_BUILD)/final.spef
+FLAT_TOP_NETLIST ?= $(CHECK_TOP)/final.v
+FLAT_TOP_SPEF    ?= $(CHECK_TOP)/final.spef
 FLAT_TOP_NOTE     = top routed, extracted parasitics
 else ifeq ($(FLAT_TOP_STAGE),routed)
 FLAT_TOP_NETLIST ?= build/flat-estimate/routed.v
@@ -79,16 +79,16 @@ flat-timing-fault: $(if $(filter-out final,$(FLAT_TOP_STAGE)),flat-estimate)
 # between the levels in the timing budgets. The functional and capture files
 # give the clocks, because the flow file leaves test_mode free, and its input
 # delay then reaches the registers through the select pins of the clock muxes.
-CLOCK_TOP_STAGE ?= $(if $(wildcard $(TOP_BUILD)/final.odb),final,cts)
-CLOCK_SPEF = $(or $(if $(filter final,$(CLOCK_TOP_STAGE)),$(TOP_BUILD)/final.spef), \
+CLOCK_TOP_STAGE ?= $(if $(wildcard $(CHECK_TOP)/final.odb),final,cts)
+CLOCK_SPEF = $(or $(if $(filter final,$(CLOCK_TOP_STAGE)),$(CHECK_TOP)/final.spef), \
   $(if $(filter routed,$(CLOCK_TOP_STAGE)),build/flat-estimate/routed.spef),estimate)
-CLOCK_NOTE = top at $(CLOCK_TOP_STAGE) ($(TOP_BUILD)/$(CLOCK_TOP_STAGE).odb), \
+CLOCK_NOTE = top at $(CLOCK_TOP_STAGE) ($(CHECK_TOP)/$(CLOCK_TOP_STAGE).odb), \
   $(if $(filter estimate,$(CLOCK_SPEF)),wires estimated from placement,parasitics $(CLOCK_SPEF))
 CLOCK_MODES = func capture
 
 # $(call clock_pins,MODE,CORNER)
 clock_pins = CLOCK_LIBS='$(FLAT_LIBS_$(2)) $(FLAT_TILE)/cre_tile_$(2).lib' \
-  CLOCK_DB=$(TOP_BUILD)/$(CLOCK_TOP_STAGE).odb CLOCK_SDC=constraints/cre_top_$(1).sdc \
+  CLOCK_DB=$(CHECK_TOP)/$(CLOCK_TOP_STAGE).odb CLOCK_SDC=constraints/cre_top_$(1).sdc \
   CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(FLAT)/clock_pins_$(1)_$(2).txt \
   PLATFORM_DIR=$(ASAP7_DIR) TOP_FLOW_DIR=flow/top \
   $(PNR) scripts/tile_clock_pins.tcl > $(FLAT)/clock_pins_$(1)_$(2).log 2>&1

@@ -192,7 +192,7 @@ $(HANDOFF_TOP)/cre_top_chains.txt: $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_BU
 	$(PYTHON) scripts/chain_description.py --top cre_top --netlist $(HANDOFF_TOP_BUILD)/final.v \
 	  --chains $(HANDOFF_TOP_BUILD)/scan_chains.txt --def $(HANDOFF_TOP_BUILD)/final.def \
 	  --partition $(HANDOFF_TILE)/cre_tile_chains.txt --cells $(DFT_CELLS) --output $@ \
-	  > $(HANDOFF_WORK)/cre_top_chains.log
+	  $(if $(HANDOFF_TOP_USED),--used $(HANDOFF_TOP_USED)) > $(HANDOFF_WORK)/cre_top_chains.log
 
 # MANIFEST
 HANDOFF_VIEWS = \
@@ -206,5 +206,5 @@ HANDOFF_VIEWS = \
 handoff-views: $(HANDOFF_VIEWS) handoff-sdc-fault scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --rules $(ASAP7_DIR)/rcx_patterns.rules \
 	  --layout cre_tile $(HANDOFF_TILE_BUILD) --layout cre_top $(HANDOFF_TOP_BUILD) \
-	  --kit-view $(HANDOFF_SRAM_LEF) --kit-view $(HANDOFF_SRAM_LIB) \
+	  --kit-view $(HANDOFF_SRAM_LEF) --kit-view $(HANDOFF_SRAM_LIB) $(HANDOFF_ECO) \
 	  --output $(HANDOFF)/MANIFEST.rst $(HANDOFF_VIEWS)

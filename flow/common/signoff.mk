@@ -41,15 +41,23 @@ signoff-checks:
 	  cell-mix-block spares-tile spares-top tile-clock-pins dft-checks ir-shift-tile ir-shift-top
 
 # A failing sign-off run or check does not stop the ones after it. Their exit
-# codes are kept, and the target fails at the end if any was not 0. The top's
-# run and the project's checks read the same final layouts and go side by
-# side.
+# codes are kept, and the target fails at the end if any was not 0. The
+# release is the ECO'd top (release 1.3): the release 1.2 top is built and
+# signed off as it was, the ECO stage runs on its final database, and the
+# ECO'd top's sign-off run goes beside the release 1.2 top's, with the
+# project's checks on the ECO'd layout. The new paths are then read on that
+# run's parasitics, and the hand-off views come from the ECO'd top.
+SIGNOFF_ECO_JOBS ?= 6
+
 signoff:
 	rm -f $(BUILD)/signoff_*.status
 	$(MAKE) --no-print-directory final-tile views-tile abstract-tile
 	$(MAKE) --no-print-directory -k -j 2 signoff-tile-run final-top; echo $$? > $(BUILD)/signoff_tile.status
 	$(MAKE) --no-print-directory final-top
-	$(MAKE) --no-print-directory -k -j 2 signoff-top-run signoff-checks; echo $$? > $(BUILD)/signoff_top_checks.status
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory eco-top eco-synth; echo $$? > $(BUILD)/signoff_eco_stage.status
+	$(MAKE) --no-print-directory -k -j 3 signoff-top-run signoff-top-eco-run signoff-checks-eco \
+	  SIGNOFF_JOBS=$(SIGNOFF_ECO_JOBS); echo $$? > $(BUILD)/signoff_top_checks.status
+	$(MAKE) --no-print-directory -k eco-paths eco-paths-fault; echo $$? > $(BUILD)/signoff_eco_paths.status
+	$(MAKE) --no-print-directory handoff-eco; echo $$? > $(BUILD)/signoff_handoff.status
 	cat $(BUILD)/signoff_*.status
 	! grep -qv '^0$$' $(BUILD)/signoff_*.status

@@ -3,6 +3,10 @@ TOP_WORK    := build/top_flow
 TOP_RESULTS := $(TOP_WORK)/orfs/results/asap7/cre_top/base
 TOP_REPORTS := $(TOP_WORK)/orfs/reports/asap7/cre_top/base
 
+# The top whose final layout the project's checks read: the flow's own, or
+# the release ECO's (signoff-checks-eco).
+CHECK_TOP ?= $(TOP_BUILD)
+
 # TOP SOURCES
 # The tile is a black box at the top: its RTL gives the ports only.
 TOP_DESIGN = designs/cre_top.json
@@ -283,8 +287,8 @@ timing-repaired-top: $(TOP_BUILD)/repaired.odb
 check-top: $(TOP_BUILD)/placed.odb
 	$(PYTHON) flow/top/check_floorplan.py $(TOP_BUILD)/placed.def --geometry flow/common/geometry.tcl
 
-check-final-top: $(TOP_BUILD)/final.def
-	$(PYTHON) flow/top/check_floorplan.py $(TOP_BUILD)/final.def --geometry flow/common/geometry.tcl
+check-final-top: $(CHECK_TOP)/final.def
+	$(PYTHON) flow/top/check_floorplan.py $(CHECK_TOP)/final.def --geometry flow/common/geometry.tcl
 
 # The check must fail on a layout with one SRAM moved 20 um east, out of its
 # notch and onto its tile's L.
