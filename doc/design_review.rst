@@ -9,7 +9,10 @@ reviewed the same way (F1 to F4), and so was the top's floorplan after its
 first routing (T1 to T8). Work on the function after the RTL freeze added C1
 to C4, each from a top-bench case that failed, and the closure of the top's
 layout added K1 to K13, each from a failing check or run. The review of
-release 1.1 added L1 to L4.
+release 1.1 added L1 to L4. Release 1.3's ECO, which makes ``ERROR``
+write-1-to-clear, added E1 to E3 from a review of its plan, M1 to M3 from the
+failing runs of its metal-only change, B1 from its bench, and P1 to P5, the
+findings of release 1.2 that it carried.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Runs are named as ``level:run`` (for example ``top:contexts`` is the top
@@ -500,3 +503,111 @@ testbench's ``+test=contexts`` run).
        high instead of 10 ps. The release figures are in the README.
      - sign-off's ``slack`` check, ``make cell-mix-top flat-timing``
        (release 1.2)
+   * - E1
+     - The mask and request wires run 150 to 260 um from the register port's
+       row to the spine, over the tile row, where no cell stands to repeat
+       them. From the platform's wire figures one ``BUFx2`` would leave a
+       far-end slew of 323 to 540 ps at SS against 0.32 ns.
+     - high
+     - Judged on sign-off's extraction: the wires over the tiles, up to
+       227 um, met the limit unrepeated (worst 255 ps). A run along the
+       north row's lower layers did not (``reg_wdata[1]``, 235 um, 366 ps),
+       so each register-port input to a new flop is taken through spine
+       spares in stretches of at most 215 um (M2).
+     - sign-off's ``electrical`` check (ECO'd top), ``make eco-paths``
+       (every new net's slew)
+   * - E2
+     - A clear written at the edge where ``reg_rst_n`` is first sampled low
+       raises the request, is not acknowledged, and is taken again after
+       the reset. The interface note said it was never done twice.
+     - low
+     - The note now says that the first take may clear and the second
+       does. The flags end as after one clear at the acknowledged take.
+     - ``top:resets`` (a clear taken at the edge that first samples the
+       register reset)
+   * - E3
+     - The interface note gave two different earliest next accesses after a
+       clear.
+     - low
+     - One statement: edge k+2 for a requester that answers ``reg_ack``
+       within the cycle, k+4 for one that samples it on ``reg_clk`` edges,
+       and a read taken at k+3 or later shows the clear.
+     - ``top:registers`` (a read taken exactly at k+3, and back-to-back
+       clears taken at k+2)
+   * - M1
+     - Register-port inputs wired straight to the new flops (the mask data
+       and ``reg_write`` into the request) missed hold by up to 81 ps at FF
+       in shift and capture and 38 ps in function at SS: the ``reg_clk``
+       tree comes through its mux about 100 ps after the mean register
+       arrival that the input budgets count from, and the flow gave the old
+       paths delay cells that no spare provides.
+     - high
+     - Each such input is taken down into the spine and back through spare
+       buffers, at least 270 um of wire. The change stays metal-only.
+     - sign-off's ``slack`` check (ECO'd top, every mode at SS, TT and FF),
+       record "ERROR clear as a metal-only ECO"
+   * - M2
+     - A detour stage driving 140 um from an ``XOR2`` with one input tied
+       left a slew of 447 ps at a mask flop, and ``reg_wdata[1]``'s 235 um
+       run from the die's corner left 366 ps.
+     - medium
+     - An ``XOR2`` stage drives at most 80 um, a buffer at most 215 um.
+     - sign-off's ``electrical`` check, ``make eco-paths``
+   * - M3
+     - The version gate took the address decode from before its delay
+       cells, and ``reg_rdata[1]`` missed hold by 36 ps at FF in shift and
+       capture.
+     - medium
+     - Where several nets carry a function, the change file takes the one
+       behind the most delay cells.
+     - sign-off's ``slack`` check
+   * - B1
+     - The first access that the port takes after a register reset reads
+       every ``ERROR`` flag as 0 while the flags are set: the flags'
+       register-side synchronizer is reset with the domain and has not
+       refilled when ``reg_ready`` rises. Release 1.2 behaves the same.
+     - low
+     - None in this release, which changes only the clear. The interface
+       note states the outcome. Holding ``reg_ready`` two cycles longer
+       would remove it, in a release that may change the base layers.
+     - ``top:resets`` (a read in the first cycle after a register reset)
+   * - P1
+     - Release 1.2's top VDD drop rose from 0.69% to 0.81%, and the group 0
+       shift window from 1.09% to 1.45%, at one spine spot under tile 0.
+     - low
+     - Traced to the row 0 write-bus drivers packed and upsized on the 5.4 um
+       rail segment between two M5 straps at the spine's edge (record "Top
+       VDD drop at the spine under tile 0"). The fix for a later release is
+       a second M5 strap a rail in the spine's edge bands, about 0.69% and
+       1.07% in a trial solve. This release changes no base layer.
+     - sign-off's ``ir`` check, ``make ir-shift-top``
+   * - P2
+     - A spare flop put to use was not scanned.
+     - medium
+     - Every used spare flop is stitched into the nearest chain link in
+       metal, and the chain description lists it on its chain.
+     - ``make chains-top`` on the ECO'd top with its used spares,
+       ``make chains-fault`` (a used spare left off a chain fails), the
+       flush and capture runs
+   * - P3
+     - The metal-only stage's fall-back for a detailed routing that stops on
+       untouched nets (DRT-1231) has never run.
+     - low
+     - Left open: no layout of this block has made the router stop so, and
+       the stage is a build script, which the project does not test apart.
+     - not covered
+   * - P4
+     - The script that chose the trial's net was not kept.
+     - low
+     - The release's change file is written by ``scripts/eco_changes.py``
+       from the release top's final netlist and layout, and make fails if it
+       differs from the committed copy.
+     - ``make eco-changes``
+   * - P5
+     - The top's hold (+4.7 ps) was judged in the ECO rounds on the flow's
+       extraction, without via resistance, so a change could thin it.
+     - medium
+     - The ECO's new nets are judged on sign-off's parasitics, net by net.
+     - ``make eco-paths`` (hold of every new net at least 19 ps), sign-off's
+       ``slack`` check (top hold +4.7 ps, as in release 1.2)
+

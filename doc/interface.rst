@@ -391,7 +391,11 @@ which ``reg_ack`` rises, within 4.7 ns with both clocks at their periods.
        reset ends
      - is acknowledged once the register domain's reset pipeline has
        finished, as every access (see Resets). A clear written then acts as
-       above
+       above. A read taken in that first cycle returns every flag as 0: the
+       flags' register-side synchronizer is reset with the domain and shows
+       them again from the next cycle on. The core levels of
+       ``BIST_STATUS`` pass through synchronizers that are reset the same
+       way
    * - an ``ERROR`` access in the first ``reg_clk`` cycle after a core reset
        ends
      - is taken at once. A read shows the flags of before the reset for up

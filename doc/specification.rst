@@ -758,53 +758,68 @@ flops (request and mask) are moved to the ``reg_clk`` leaf of the
      - place (um)
      - cells used
      - function
-   * - 12
-     - (163, 348)
-     - flop0, nand0, nor0, inv0, buf0; flop1, inv1, buf1
-     - ``clear_request`` (write, address 3, take) and its driver; mask bit 4
-   * - 09
-     - (147, 348)
-     - flop0, flop1, inv0, inv1, buf0, buf1
-     - mask bits 0 and 2 and their drivers
-   * - 04
-     - (82, 348)
-     - flop0, flop1, inv0, inv1, buf0, buf1; nand0, nand1, tiehi
-     - mask bits 1 and 3 and their drivers; ``ID`` version 2
    * - 06
      - (131, 208)
-     - flop0, flop1, inv0, inv1, aoi
-     - the synchronizer's two stages; flag 0 (range, input 0)
+     - flop0, flop1, inv0, inv1, aoi, buf0, buf1
+     - the synchronizer's two stages; flag 0 (range, input 0); detours
+       of ``reg_wdata[0]`` and ``reg_write``
    * - 07
      - (131, 213)
      - flop0, nand0, nor0, buf0, buf1, aoi
      - ``clear_seen``, the edge and the ``reg_ready_core`` gate, the gate's
        drivers south and east; flag 2 (header, input 0)
-   * - 08
-     - (136, 165)
+   * - 08, 05
+     - (136, 165), (131, 138)
      - aoi
-     - flag 1 (range, input 1)
-   * - 05
-     - (131, 138)
-     - aoi
-     - flag 3 (header, input 1)
+     - flags 1 and 3 (range and header, input 1)
    * - 17
      - (250, 208)
      - aoi
      - flag 4 (context)
+   * - 09
+     - (147, 348)
+     - flop0, nand0, nor0, inv0, buf0; flop1, inv1, buf1; xor
+     - ``clear_request`` (write, address 3, take) and its driver; mask bit
+       3; a detour stage
+   * - 12
+     - (163, 348)
+     - flop0, flop1, inv0, inv1, buf0, buf1
+     - mask bits 1 and 4 and their drivers
+   * - 04
+     - (82, 348)
+     - flop0, flop1, inv0, inv1, buf0, buf1; nand0, nand1, nor0, nor1,
+       aoi; xor
+     - mask bits 0 and 2 and their drivers; ``ID`` version 2; a detour stage
+   * - 03, 14, 30
+     - (73, 213), (187, 213), (341, 213)
+     - buf0, buf1 (03), buf0 (14, 30)
+     - detours of ``reg_wdata[1]`` to ``reg_wdata[3]``
 
 Each flag's next state is an AO32 whose second product is the flag (its QN
 inverted) and the reset. The ECO moves that product's flag input to an
 ``AOI21`` of the cluster beside it: ``!((gate & mask[i]) | !flag)``, which is
 the flag with the clear applied. The flops store the true values of the
 RTL's registers, so the ECO netlist's flops match the patched RTL's one for
-one. ``ID`` version 2 ties the version-1 term of ``reg_rdata[0]`` off (its
-address-0 input goes to the cluster's high tie) and adds
-``access & (reg_addr == 0)`` to ``reg_rdata[1]`` with two ``NAND2``.
+one. ``ID`` version 2 turns the version-1 bit off and the version-2 bit on in
+reads of address 0: ``reg_rdata[0]`` takes ``D & !(access & address 0)``
+through two ``NAND2`` and a ``NOR2`` as inverter, and ``reg_rdata[1]`` takes
+``D | (access & address 0)`` through the ``AOI21`` and the other ``NOR2``.
+
+The register port's inputs reach the old registers through the delay cells
+of the flow's hold repair, and the new flops need the same. In the test
+modes the ``reg_clk`` tree comes through its clock mux about 100 ps later
+than the mean register arrival that the input budgets count from, so an input
+wired straight to a new flop missed hold by up to 81 ps at FF. A metal-only
+change has no delay cell, so each of these inputs is taken down into the
+spine and back through spare buffers, for at least 270 um of wire with no
+stretch over 215 um, which also keeps the slew of the long runs within the
+limit. The address terms are taken from behind their delay cells.
 
 The script ``scripts/eco_changes.py`` writes the change file from release
-1.2's final netlist and layout: it finds each signal from the registers and
-ports named above, picks the spares, stitches the used flops into the scan
-chains, and reports each choice's distance and the cells beside it.
+1.2's final netlist and layout: it finds each signal by its function over the
+registers and ports named above, picks the spares by distance, takes the
+inputs through the detours, stitches the used flops into the scan chains, and
+reports each choice's distance and the cells beside it.
 
 Each used spare flop is stitched into the top chain link nearest to it, in
 metal: the link's receiving flop takes its scan input from the spare, and the

@@ -57,7 +57,7 @@ metal-eco-trial-fault:
 # RELEASE 1.3: ERROR CLEAR
 # ERROR becomes write-1-to-clear and ID reads version 2, as a metal-only ECO
 # on the release 1.2 top that this checkout builds. The RTL and bench changes
-# are patches, applied to a copy of rtl/, tb/ and model/ in the build folder,
+# are patches, applied to a copy of rtl/, tb/, model/ and designs/ in the build folder,
 # and the patched RTL is synthesized for the equivalence proofs. The change
 # file comes from the release top's final netlist and layout, and must equal
 # the copy in eco/, which the integration notes and records quote.
@@ -79,11 +79,11 @@ TOP_ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(TOP_ORFS))
 eco-sources:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
+	cp -r rtl tb model designs $(ECO_SRC)/
 	set -e; for patch in $(ECO_PATCHES); do \
 	  patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || \
 	    { echo "$$patch does not apply"; exit 1; }; done
-	$(PYTHON) scripts/eco_design.py $(TOP_DESIGN) --copy $(ECO_SRC) --output $(ECO_DESIGN)
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/$(TOP_DESIGN) --copy $(ECO_SRC) --output $(ECO_DESIGN)
 
 # Synthesis of the patched RTL
 $(ECO)/synth.key: eco-sources FORCE
@@ -170,7 +170,7 @@ ECO_PATH_LIBS_SS = $(ASAP7_SLOW_LIBS) $(SRAM_LIB) $(TILE)/cre_tile_ss.lib
 ECO_PATH_LIBS_FF = $(ASAP7_FAST_LIBS) $(SRAM_LIB) $(TILE)/cre_tile_ff.lib
 ECO_PATH_MODES = func shift capture bist
 
-.PHONY: eco-paths eco-paths-fault
+.PHONY: eco-paths eco-paths-fault picture-eco
 eco-paths:
 	mkdir -p $(ECO)/paths
 	set -e; for corner in SS FF; do for mode in $(ECO_PATH_MODES); do \
@@ -188,3 +188,9 @@ eco-paths-fault:
 	! $(PYTHON) scripts/eco_paths.py tests/cases/eco_paths_miss --out $(ECO)/paths-fault/summary.txt \
 	  > $(ECO)/paths-fault/summary.log
 	grep -q 'misses: eco_clear_mask_0_data_0$$' $(ECO)/paths-fault/summary.txt
+
+# Where the change runs: its spares, the cells it touches and each new
+# connection over the tiles and SRAMs.
+picture-eco: $(ECO_TOP)/final.def
+	$(PYTHON) scripts/eco_picture.py $(ECO_TOP)/final.def --changes $(ECO_CHANGES) --lef $(SRAM_LEF) \
+	  --lef $(TILE)/cre_tile.lef --output $(ECO_TOP)/eco.svg
