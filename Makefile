@@ -341,7 +341,7 @@ ci-early: ci-early-tile ci-early-top
 
 ci-dft: repair-tile
 	$(MAKE) --no-print-directory chains-tile chains-fault scan-flush-tile scan-flush-tile-fault \
-	  xprop-tile xprop-top xprop-tile-fault xprop-top-fault
+	  xprop-tile xprop-top xprop-tile-fault xprop-top-fault eco-paths-fault
 
 # The tile is the main partition, so it is taken through placement, and then
 # on to its timing views and abstract for the top's placement. The top is

@@ -12,7 +12,7 @@ index a3450a3..f95d1ca 100644
      "plusargs": [
        "+test=workload",
 diff --git a/tb/top_tb.sv b/tb/top_tb.sv
-index c36bfbf..01268a7 100644
+index c36bfbf..3879623 100644
 --- a/tb/top_tb.sv
 +++ b/tb/top_tb.sv
 @@ -14,6 +14,8 @@ module top_tb;
@@ -244,7 +244,7 @@ index c36bfbf..01268a7 100644
    endtask
  
    task automatic poll_status(input int bit_index, input bit value, input int limit, output logic [31:0] word);
-@@ -1149,32 +1283,188 @@ module top_tb;
+@@ -1149,32 +1283,190 @@ module top_tb;
        send(pick(0, 1), random_tu(random_size(), random_fill()));
      wait_drained(4000);
      check_error_register("after traffic following the reset");
@@ -422,13 +422,15 @@ index c36bfbf..01268a7 100644
 +    access_pair('{1'b1, 1'b1}, '{ADDR_ERROR, ADDR_ERROR}, '{32'h0000_0010, 32'h0000_0002}, 2, pair);
 +    expect_error(5'h00, "two more clears back to back");
 +
-+    // A read taken at the third edge after the clear's reg_ack shows the flag cleared
++    // A read taken at the third edge after the clear's reg_ack shows the flag cleared. One taken at the second
++    // edge may still show it set.
 +    raise_flags(5'h1F);
 +    access_pair('{1'b1, 1'b0}, '{ADDR_ERROR, ADDR_ERROR}, '{32'h0000_0001, 32'hFFFF_FFFF}, 3, pair);
 +    if (pair[1] != 32'h1E)
 +      fail($sformatf("ERROR read at the third edge after a clear of flag 0 gives %h, expected 1e", pair[1]));
 +    access_pair('{1'b1, 1'b0}, '{ADDR_ERROR, ADDR_ERROR}, '{32'h0000_0010, 32'hFFFF_FFFF}, 2, pair);
-+    $display("ERROR read at the second edge after a clear of flag 4: %h", pair[1]);
++    if (pair[1] != 32'h1E && pair[1] != 32'h0E)
++      fail($sformatf("ERROR read at the second edge after a clear of flag 4 gives %h, expected 1e or 0e", pair[1]));
 +    expect_error(5'h0E, "after the quick reads");
 +
      for (int n = 0; n < 6; n++) begin
@@ -439,7 +441,7 @@ index c36bfbf..01268a7 100644
          fail($sformatf("ID reads %h during traffic", word));
      end
      wait_drained(4000);
-@@ -1216,6 +1506,7 @@ module top_tb;
+@@ -1216,6 +1508,7 @@ module top_tb;
    // The level inputs are not ready from the cycle after the core takes the start to the cycle after busy falls,
    // which on an idle block is exactly BIST_HOLD cycles. Every status read while busy shows neither done nor a
    // failing SRAM, and a read taken BIST_DONE_READ register cycles after the start write's acknowledge shows done.
@@ -447,7 +449,7 @@ index c36bfbf..01268a7 100644
    task automatic measure_bist_run();
      logic [31:0] word;
      longint acknowledged;
-@@ -1246,6 +1537,8 @@ module top_tb;
+@@ -1246,6 +1539,8 @@ module top_tb;
          seen_busy = 1'b0;
          while (reg_cycle < acknowledged + BIST_DONE_READ - 10) begin
            reg_read(ADDR_BIST_STATUS, word);
@@ -456,7 +458,7 @@ index c36bfbf..01268a7 100644
            if (word[0]) begin
              seen_busy = 1'b1;
              if (word[31:16] != 0 || word[2] || word[1])
-@@ -1275,21 +1568,29 @@ module top_tb;
+@@ -1275,21 +1570,29 @@ module top_tb;
    task automatic test_bist();
      logic [31:0] word;
  
@@ -487,7 +489,7 @@ index c36bfbf..01268a7 100644
  
      // A core reset during BIST reads as aborted
      keep_traffic(10);
-@@ -1347,7 +1648,7 @@ module top_tb;
+@@ -1347,7 +1650,7 @@ module top_tb;
    task automatic test_resets();
      logic [31:0] word;
      logic [31:0] id;
@@ -496,12 +498,73 @@ index c36bfbf..01268a7 100644
      load_both();
  
      // Core reset in mid-traffic, then every port in the first cycle after it
-@@ -1531,6 +1832,111 @@ module top_tb;
+@@ -1531,6 +1834,179 @@ module top_tb;
        keep_traffic(4);
        wait_drained(6000);
      end
 +
 +    clears_across_resets();
++  endtask
++
++  // The write's first take meets the first reg_clk edge that samples reg_rst_n low, and reg_req is held until the
++  // port takes it again after the reset. The first take may or may not clear. The event on flag comes 8 core
++  // cycles after the first edge, later than that take could reach the flags, so only the second take clears it.
++  task automatic clear_at_register_reset(input logic [4:0] mask, input int flag, input int length);
++    longint first_take;
++    longint released;
++    longint acknowledged;
++    bit event_taken;
++    raise_flags(5'h1F);
++    do
++      @(negedge reg_clk);
++    while (reg_pending || reg_req || reg_ack);
++
++    reg_req = 1'b1;
++    reg_write = 1'b1;
++    reg_addr = REG_ADDR_W'(ADDR_ERROR);
++    reg_wdata = {27'($urandom), mask};
++    reg_rst_n = 1'b0;
++    @(negedge reg_clk);
++    first_take = reg_cycle;
++    released = 0;
++    acknowledged = 0;
++    event_taken = 1'b0;
++
++    fork
++      begin
++        repeat (length - 1) @(negedge reg_clk);
++        reg_rst_n = 1'b1;
++        released = reg_cycle;
++      end
++      begin
++        repeat (8) @(negedge core_clk);
++        send(flag % 2, (flag < 2) ? range_tu() : header_tu());
++        while (send_queue[flag % 2].size() != 0 || sending[flag % 2])
++          @(negedge core_clk);
++        event_taken = 1'b1;
++        if (acknowledged != 0)
++          fail($sformatf("the event on flag %0d came after the clear was acknowledged", flag));
++      end
++      begin
++        while (!reg_ack && reg_cycle < first_take + REG_TIMEOUT)
++          @(negedge reg_clk);
++        acknowledged = reg_cycle;
++        if (!reg_ack)
++          fail("a clear held through a register reset was never acknowledged");
++        else if (released == 0 || acknowledged <= released)
++          fail($sformatf("reg_ack rose during the register reset, %0d edges after its first", acknowledged - first_take));
++        else
++          $display("clear taken at the first edge of a %0d-cycle register reset: acknowledged %0d edges after the release",
++                   length, acknowledged - released);
++      end
++    join
++
++    reg_req = 1'b0;
++    while (reg_ack)
++      @(negedge reg_clk);
++    if (!event_taken)
++      fail($sformatf("the event on flag %0d was never taken", flag));
++    expect_error(5'h1F & ~mask, $sformatf("a clear of %h taken at the first edge of a register reset", mask));
 +  endtask
 +
 +  task automatic clears_across_resets();
@@ -541,16 +604,19 @@ index c36bfbf..01268a7 100644
 +    expect_error(5'h1F, "a register reset alone");
 +
 +    // ERROR read and cleared from inside a register reset, so each access is taken as soon as the reset pipeline
-+    // has finished. The read is printed, not judged: the register domain's copy of the flags is still refilling
-+    // then, and the interface note states no value for it.
++    // has finished. The register domain's copy of the flags is still refilling then, so that read shows every
++    // flag as 0 while all five are set.
 +    fork
 +      reg_reset(3);
 +      begin
 +        wait (!reg_rst_n);
 +        reg_access(1'b0, ADDR_ERROR, '1, word);
-+        $display("ERROR read in the first access after a register reset: %h", word);
++        if (word !== 32'h0) begin
++          fail($sformatf("ERROR read in the first access after a register reset gives %h, expected 0", word));
++        end
 +      end
 +    join
++    expect_error(5'h1F, "ERROR after the first access after a register reset");
 +    fork
 +      reg_reset(3);
 +      begin
@@ -559,6 +625,10 @@ index c36bfbf..01268a7 100644
 +      end
 +    join
 +    expect_error(5'h0B, "a clear in the first access after a register reset");
++
++    // A clear taken at the first edge of a register reset
++    clear_at_register_reset(5'h0B, 0, 3);
++    clear_at_register_reset(5'h16, 2, 4);
 +
 +    // A core reset at several places around a clear's arrival, with traffic running. Every flag reads 0 after it,
 +    // and a flag raised after it stays.

@@ -533,6 +533,36 @@ and repair buffers.
      - 0 tile, 0 top
      - 3,518 tile, 2,585 top
      - ``release-1.2.rst``
+   * - eco-clear-1
+     - a550f65 (patch)
+     - metal-only ECO of the ERROR clear on release 1.2's top, register-port inputs wired straight to the new flops; sign-off's slack and electrical checks only
+     - +25.1 (sign-off)
+     - 0
+     - -81.2 (shift FF), -37.9 (func SS)
+     - 0
+     - 0 (router)
+     - 2,585
+     - ``eco-error-clear.rst``
+   * - eco-clear-2
+     - a550f65 (patch)
+     - the same with the inputs taken through spine spares; the address decode before its delay cells, an XOR2 stage over 140 um
+     - +24.7 (sign-off)
+     - 0
+     - -36.5 (shift FF)
+     - 0
+     - 0 (router)
+     - 2,585
+     - ``eco-error-clear.rst``
+   * - eco-clear-3
+     - a550f65 (patch)
+     - delayed address terms, strong stages on long stretches; slack and electrical pass in every mode, then every other item of the ECO'd top's configuration in runs of their own
+     - +24.7 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0 (router)
+     - 2,585
+     - ``eco-error-clear.rst``
 
 Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
 top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their
