@@ -165,6 +165,29 @@ reason = "state is loaded only with the six named codes, from reset on, so no in
 workload = "$power_workload"
 mode = "$power_mode"
 
+# TARGETS OF THE ECO
+# A metal-only change adds, removes, moves and resizes no cell. The stage
+# routes 117 nets again (its report, make eco-top), and no more may change.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 117
+
 # FROZEN
 # Release 1.2's final layout is the start. The ECO changes wires and vias up
 # to M7, where signal routing ends, and no cell, fill, block pin or outline.
