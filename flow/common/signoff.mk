@@ -42,12 +42,21 @@ signoff-checks:
 
 # A failing sign-off run or check does not stop the ones after it. Their exit
 # codes are kept, and the target fails at the end if any was not 0. The
-# release is the ECO'd top (release 1.3): the release 1.2 top is built and
-# signed off as it was, the ECO stage runs on its final database, and the
-# ECO'd top's sign-off run goes beside the release 1.2 top's, with the
-# project's checks on the ECO'd layout. The new paths are then read on that
-# run's parasitics, and the hand-off views come from the ECO'd top.
-SIGNOFF_ECO_JOBS ?= 6
+# release is the ECO'd top (release 1.3): the release 1.2 top is built as it
+# was, the ECO stage runs on its final database, and the ECO'd top's sign-off
+# run goes beside the project's checks on the ECO'd layout, as the top's run
+# went beside them in release 1.2. The new paths are then read on that run's
+# parasitics, and the hand-off views come from the ECO'd top, beside the
+# sign-off run of release 1.2's top. The two top sign-off runs do not go side
+# by side: on 47 GB, with the checks beside them, the second was killed out
+# of memory (record "Release 1.3", the first attempt).
+
+# After the ECO'd top's run: its new paths, then the hand-off views. The
+# status of each goes into a file of its own.
+.PHONY: signoff-eco-tail
+signoff-eco-tail:
+	$(MAKE) --no-print-directory -k eco-paths eco-paths-fault; echo $$? > $(BUILD)/signoff_eco_paths.status
+	$(MAKE) --no-print-directory handoff-eco; echo $$? > $(BUILD)/signoff_handoff.status
 
 signoff:
 	rm -f $(BUILD)/signoff_*.status
@@ -55,9 +64,9 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 2 signoff-tile-run final-top; echo $$? > $(BUILD)/signoff_tile.status
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-top eco-synth; echo $$? > $(BUILD)/signoff_eco_stage.status
-	$(MAKE) --no-print-directory -k -j 3 signoff-top-run signoff-top-eco-run signoff-checks-eco \
-	  SIGNOFF_JOBS=$(SIGNOFF_ECO_JOBS); echo $$? > $(BUILD)/signoff_top_checks.status
-	$(MAKE) --no-print-directory -k eco-paths eco-paths-fault; echo $$? > $(BUILD)/signoff_eco_paths.status
-	$(MAKE) --no-print-directory handoff-eco; echo $$? > $(BUILD)/signoff_handoff.status
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-eco-run signoff-checks-eco; \
+	  echo $$? > $(BUILD)/signoff_top_eco_checks.status
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-run signoff-eco-tail; \
+	  echo $$? > $(BUILD)/signoff_top_tail.status
 	cat $(BUILD)/signoff_*.status
 	! grep -qv '^0$$' $(BUILD)/signoff_*.status
