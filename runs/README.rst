@@ -563,6 +563,16 @@ and repair buffers.
      - 0 (router)
      - 2,585
      - ``eco-error-clear.rst``
+   * - release-1.3 (tile-signoff-9, top-eco-signoff-1, top-signoff-5)
+     - 513bae6 (with the ECO's patches)
+     - make signoff from a clean checkout: both levels to GDS, sign-off of the tile, the ERROR clear's metal-only ECO on release 1.2's top, sign-off of the ECO'd top and of release 1.2's top, project checks on the ECO'd top, new-path report, hand-off views from the ECO'd top; tile SIGNOFF PASS, ECO'd top SIGNOFF OPEN on the macro check's tool row alone, every project check passing
+     - +27.2 tile, +24.7 ECO'd top
+     - 0
+     - +11.1 tile, +4.7 ECO'd top
+     - 0
+     - 0 tile, 0 ECO'd top
+     - 3,518 tile, 2,585 top
+     - ``release-1.3.rst``
 
 Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
 top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their

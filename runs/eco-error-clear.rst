@@ -6,7 +6,9 @@ Release 1.3 makes ``ERROR`` write-1-to-clear and has ``ID`` read version 2
 section "Clearing ERROR"). The change was made on the spare cells of release
 1.2's top, in the metal and via layers alone. This record gives the change,
 the three runs that it took to close it, and the figures of the last one.
-The release run's own figures are in the record "Release 1.3".
+The release run's own figures are in the record "Release 1.3": its ECO
+stage wrote the same change file, and its ECO'd top (top-eco-signoff-1)
+gave the figures of eco-clear-3 below.
 
 The change
 ----------

@@ -8,6 +8,12 @@ that kills it. None exists: each mutation changes a register that no legal
 input sequence lets reach a port. No bench case was added, and the design and
 the draw are unchanged.
 
+On the ECO'd top of release 1.3 (top-eco-signoff-1) the same two top
+mutations survive as 17 and 109: the patched RTL has more mutation sites
+ahead of ``rate_output.sv``. The draw put two mutants into the clear's new
+logic (4, in a level input's flag update, and 15, in the register bridge's
+clear gate), and the bench caught both.
+
 .. list-table::
    :header-rows: 1
 

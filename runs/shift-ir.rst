@@ -87,6 +87,26 @@ layout. We did not trace the spot further. The figure is under the top's
 1.9% share, and the project's solver read the mean 0.176% where sign-off
 read 0.171%.
 
+Release 1.3
+-----------
+
+The release run of release 1.3 (record "Release 1.3") ran the same targets
+on the ECO'd top, with the tile of tile-signoff-9. The tile's figures are
+those above. At the top, sign-off read the mean drop as in release 1.2, and
+the computed windows moved by at most 0.05 points::
+
+  ir-shift-top             21.631 mW over 5900 ns
+                         VDD 0.17071 % (at most 1.9), 1.19 mV at _16191_ (74.304, 217.89)
+                         VSS 0.14257 % (at most 1.9), 0.998 mV at load_slew8674 (268.515, 132.3)
+  ir-shift-top           16 of 16 SRAM clocks stopped; SRAMs 2.077 mW: leakage 2.062, pin power 0.0143 (at most 0.0010 a SRAM)
+  ok    group0     VDD   52.75 mW  1.451% (10.16 mV, at most 1.9%) at _16168_ (74.5200, 216.2700)
+  ok    group0     VSS   52.75 mW  1.202% (8.42 mV, at most 1.9%) at _16146_ (127.7910, 216.5400)
+  ok    inphase    VDD  138.97 mW  1.511% (10.58 mV, at most 1.9%) at _16168_ (74.5200, 216.2700)
+
+Groups 1 to 3 read as in release 1.2 (0.848%, 0.663% and 0.806% on VDD).
+The spot of group 0's window is the one that review P1 traced (record "Top
+VDD drop at the spine under tile 0").
+
 Layout of release 1.1, with the new limits
 ------------------------------------------
 

@@ -33,3 +33,21 @@ cre_top,setup_slack_ns,0.026139
 cre_top,synth_cells,10617
 cre_top,timed_endpoints,49594
 cre_top,wire_length_um,819983
+cre_top_eco,bench_coefficients_per_cycle,32.67
+cre_top_eco,bench_lanes,4
+cre_top_eco,bench_latency_4x4_cycles,18
+cre_top_eco,bench_small_coefficients_per_cycle,16
+cre_top_eco,cell_area_um2,2585.27
+cre_top_eco,coefficients_per_cycle_at_four_lanes,32.67
+cre_top_eco,core_area_um2,138345
+cre_top_eco,die_area_um2,140000
+cre_top_eco,excepted_endpoints,1358
+cre_top_eco,exceptions,26
+cre_top_eco,hold_slack_ns,0.004676
+cre_top_eco,max_delays_ns,1.176
+cre_top_eco,period_ns,1.176
+cre_top_eco,power_mw,91.4296
+cre_top_eco,setup_slack_ns,0.02466
+cre_top_eco,synth_cells,10731
+cre_top_eco,timed_endpoints,49675
+cre_top_eco,wire_length_um,823979
