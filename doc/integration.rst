@@ -9,14 +9,17 @@ on a 50 um pitch. The ports and registers are given in "Dividend-CRE
 interface" and the port budgets in "Dividend-CRE timing budgets". These notes
 give what the chip must provide around the block and what it receives with it.
 
-Figures from the layout name the run that gave them. Runs tile-signoff-7 and
-top-signoff-3 are the sign-off runs of the release run of release 1.1
-(``make signoff`` from a clean checkout of commit aff72a6). Run
-top-signoff-1 is the top's earlier run on the layout of commit 537fd9c, which
-still had a 95.904 um tile pitch. Floorplan and pin figures are taken from
-the layout scripts of the checkout. The tile is signed off. The top passes
-every check of its sign-off run but the macro check, which reads the L-shaped
-tile as its bounding box, a limit of the command that the README lists.
+Figures from the layout name the run that gave them. Runs tile-signoff-9
+and top-eco-signoff-1 are the sign-off runs of the release run of release
+1.3 (``make signoff`` from a clean checkout of commit 513bae6): the tile, and
+the top after the metal-only ECO that makes ``ERROR`` write-1-to-clear
+(section "ERROR clear (release 1.3)"). Earlier figures name runs of release
+1.1 (tile-signoff-7, top-signoff-3) and of the layout of commit 537fd9c
+(top-signoff-1), whose top had a 95.904 um tile pitch. Floorplan and pin
+figures are taken from the layout scripts of the checkout. The tile is
+signed off. The top passes every check of its sign-off run but the macro
+check, which reads the L-shaped tile as its bounding box, a limit of the
+command that the README lists.
 
 Floorplan and pins
 ------------------
@@ -471,6 +474,19 @@ For the chip the ECO changes three things:
   over 700).
 - Six spare flops moved from ``core_clk`` leaves to ``reg_clk`` leaves. No
   clock tree cell changed.
+
+In the release run of release 1.3 (commit 513bae6, record "Release 1.3"),
+the ECO'd top's sign-off run top-eco-signoff-1 passed every check but the
+macro check's overlap item, a limit of the command that the README lists:
+setup at SS +24.7 ps (release 1.2's top in the same run, top-signoff-5:
++26.1 ps), hold at FF +4.7 ps in every mode (the same), no cell added,
+removed, moved or resized, 117 nets routed again on M1 to M7, DRC and LVS
+clean, and the static drop 0.81% on VDD and 0.72% on VSS as before. Every
+new net keeps at least 574 ps of setup and 19 ps of hold on sign-off's
+parasitics, and the worst slew, 316.2 ps at SS on the ``reg_wdata[1]``
+detour, is 3.8 ps inside the 320 ps limit. The port budgets of "Dividend-CRE
+timing budgets" are unchanged, and the stand-alone SDC files of the hand-off
+come from the ECO'd layout.
 
 SRAM views
 ----------
