@@ -301,11 +301,8 @@ ci-tile: synth-tile floorplan-tile place-tile repair-tile check-tile equiv-tile
 # CI runs in three lanes side by side (make -j 3 ci), each pinned to its own
 # cores so that together they take the machine's 15. The top's mutants have 8,
 # the sign-off runs of both benches have 3, and the layout, its checks and the
-# top's early run have 4. The function lane also applies the release ECO's
-# patches, and fails if one no longer applies, and runs the lock, design and
-# bench items of the ECO'd top's configuration; its mutants are left to make
-# signoff, for the 20-minute aim. The tile's early run waits for the last two lanes and
-# takes their 7 cores. Within a lane the steps run one at a time.
+# top's early run have 4. The tile's early run waits for the last two lanes
+# and takes their 7 cores. Within a lane the steps run one at a time.
 CI               = $(BUILD)/ci
 CI_MUTANT_JOBS   ?= 8
 CI_FUNCTION_JOBS ?= 3
@@ -323,8 +320,6 @@ ci-function:
 	signoff run signoff/cre_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) \
 	  --out $(CI)/tile-function
 	signoff run signoff/cre_top.toml --only lock,design,bench,coverage -j $(CI_FUNCTION_JOBS) --out $(CI)/top-function
-	$(MAKE) --no-print-directory eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CI_FUNCTION_JOBS) --out $(CI)/top-eco-function
 
 # Elaboration and the proofs take most of this run, on one core each, so more
 # cores would shorten only its simulations.

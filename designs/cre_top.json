@@ -42,7 +42,7 @@
     "files": ["rtl/macro/fakeram7_64x256.sv", "tb/cre_ref_pkg.sv", "tb/cre_bench_pkg.sv", "tb/top_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 7,
+    "seconds": 9,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -684,8 +684,24 @@ The top's RTL changed after the freeze for three failing top-bench cases
 status read while BIST is busy. The last of these changes is commit c205ec0.
 The tile's RTL is unchanged.
 
+Registers
+---------
+
+The register map is given in the note "Dividend-CRE interface", section
+"Register port". ``ERROR`` (0x03) holds five sticky flags of malformed input and
+is write-1-to-clear: a write sets no flag and clears each flag whose data bit
+is 1, and an error event of a flag in the cycle of its clear wins. A core
+reset clears every flag. ``ID`` reads version 2. The clear crosses from the
+register domain as described under "ECO: ERROR write-1-to-clear" below, which
+release 1.3 made as a metal-only change and release 1.4 holds in the RTL.
+
 ECO: ERROR write-1-to-clear
 ---------------------------
+
+This section keeps the plan and record of release 1.3's change as history.
+From release 1.4 the same logic is part of the RTL (``reg_port``,
+``reg_bridge``, ``level_input`` and ``context_loader``) and is synthesized
+and laid out with the rest, so the spare cells named below are spares again.
 
 Release 1.3 lets software clear ``ERROR`` (0x03) bit by bit from the register
 port, and ``ID`` reads version 2. Release 1.2 could clear the flags only with

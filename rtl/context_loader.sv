@@ -20,6 +20,7 @@ module context_loader
   input  logic                  taken_bank,
 
   output logic [1:0]            bank_hold_next,
+  input  logic                  error_clear,
   output logic                  context_error,
 
   // BROADCAST
@@ -96,11 +97,12 @@ module context_loader
     end
   end
 
+  // A flag that is set and cleared in the same cycle stays set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       context_error <= 1'b0;
-    end else if (take && ctx_info[4:1] != expected) begin
-      context_error <= 1'b1;
+    end else begin
+      context_error <= (context_error & !error_clear) | (take && ctx_info[4:1] != expected);
     end
   end
 

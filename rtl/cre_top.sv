@@ -128,6 +128,7 @@ module cre_top
   tu_header_t           beat_header [2];
   logic [1:0]           range_error;
   logic [1:0]           header_error;
+  logic [4:0]           error_clear;
 
   // WRITE BUSES AND SLICES
   logic [3:0]           bus_beat_tile [2];
@@ -191,6 +192,7 @@ module cre_top
       .beat_addr        (beat_addr[r]),
       .beat_data        (beat_data[r]),
       .beat_header      (beat_header[r]),
+      .error_clear      ({error_clear[2 + r], error_clear[r]}),
       .range_error      (range_error[r]),
       .header_error     (header_error[r])
     );
@@ -254,6 +256,7 @@ module cre_top
     .taken_valid     (taken_valid),
     .taken_bank      (taken_bank),
     .bank_hold_next  (bank_hold_next),
+    .error_clear     (error_clear[4]),
     .context_error   (context_error),
     .bc_valid        (bc_valid),
     .bc_bank         (bc_bank),
@@ -465,6 +468,8 @@ module cre_top
   logic        core_ready_sync;
   logic [4:0]  error_sync;
   logic [15:0] mask_held;
+  logic        clear_request;
+  logic [4:0]  clear_mask;
 
   reg_bridge u_reg_bridge (
     .core_clk           (clk),
@@ -474,6 +479,9 @@ module cre_top
     .reg_ready_core     (reg_ready_core),
     .start_request      (start_request),
     .start_request_core (start_request_core),
+    .clear_request      (clear_request),
+    .clear_mask         (clear_mask),
+    .error_clear        (error_clear),
     .busy               (bist_grant),
     .done               (bist_done),
     .core_ready         (core_ready),
@@ -503,7 +511,9 @@ module cre_top
     .core_ready    (core_ready_sync),
     .errors        (error_sync),
     .fail_mask     (mask_held),
-    .start_request (start_request)
+    .start_request (start_request),
+    .clear_request (clear_request),
+    .clear_mask    (clear_mask)
   );
 
 endmodule

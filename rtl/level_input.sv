@@ -30,6 +30,7 @@ module level_input
   output tu_header_t          beat_header,
 
   // STICKY ERRORS
+  input  logic [1:0]          error_clear,       // header, range
   output logic                range_error,
   output logic                header_error
 );
@@ -114,13 +115,14 @@ module level_input
   end
 
   // ERRORS
+  // A flag that is set and cleared in the same cycle stays set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       range_error <= 1'b0;
       header_error <= 1'b0;
-    end else if (taken) begin
-      range_error <= range_error | out_of_range;
-      header_error <= header_error | header_differs;
+    end else begin
+      range_error <= (range_error & !error_clear[0]) | (taken & out_of_range);
+      header_error <= (header_error & !error_clear[1]) | (taken & header_differs);
     end
   end
 

@@ -9,6 +9,9 @@ module reg_bridge (
   input  logic        reg_ready_core,
   input  logic        start_request,
   output logic        start_request_core,
+  input  logic        clear_request,
+  input  logic [4:0]  clear_mask,
+  output logic [4:0]  error_clear,
 
   // CORE TO REGISTER
   input  logic        busy,
@@ -37,6 +40,28 @@ module reg_bridge (
   );
 
   assign start_request_core = start_request_sync & reg_ready_core;
+
+  // ERROR CLEAR
+  // The request is high for a whole register cycle, several core cycles, and
+  // its rising edge clears the masked flags for one core cycle. The chain has
+  // no reset: it follows the request through a core reset, so no clear is
+  // taken again after one. While the register domain is in reset no clear is
+  // taken.
+  logic clear_sync;
+  logic clear_seen;
+
+  synchronizer u_clear_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (clear_request),
+    .sync_out (clear_sync)
+  );
+
+  always_ff @(posedge core_clk) begin
+    clear_seen <= clear_sync;
+  end
+
+  assign error_clear = (clear_sync & !clear_seen & reg_ready_core) ? clear_mask : 5'd0;
 
   // STATUS LEVELS
   synchronizer #(.WIDTH(3)) u_status_sync (

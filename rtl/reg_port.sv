@@ -11,7 +11,7 @@ module reg_port
   input  logic                  reg_write,
   input  logic [REG_ADDR_W-1:0] reg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]           reg_wdata,   // only bit 0 is writable
+  input  logic [31:0]           reg_wdata,   // bits 4:0 are written
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                  reg_ack,
   output logic [31:0]           reg_rdata,
@@ -23,7 +23,9 @@ module reg_port
   input  logic                  core_ready,
   input  logic [4:0]            errors,
   input  logic [15:0]           fail_mask,
-  output logic                  start_request
+  output logic                  start_request,
+  output logic                  clear_request,
+  output logic [4:0]            clear_mask
 );
 
   localparam logic [REG_ADDR_W-1:0] ADDR_ID = 8'h00;
@@ -31,7 +33,7 @@ module reg_port
   localparam logic [REG_ADDR_W-1:0] ADDR_BIST_STATUS = 8'h02;
   localparam logic [REG_ADDR_W-1:0] ADDR_ERROR = 8'h03;
   localparam logic [15:0] ID_CODE = 16'hC4E0;
-  localparam logic [7:0] VERSION = 8'd1;
+  localparam logic [7:0] VERSION = 8'd2;
 
   // HANDSHAKE
   logic ack;
@@ -84,6 +86,16 @@ module reg_port
     end else if (start_write) begin
       aborted <= 1'b0;
     end
+  end
+
+  // ERROR CLEAR
+  // The request is one cycle wide, and the mask is the write data of every
+  // cycle. The core takes both within that cycle, while the requester still
+  // holds the data of the acknowledged write, so neither needs an enable or
+  // a reset.
+  always_ff @(posedge clk) begin
+    clear_request <= access & reg_write & (reg_addr == ADDR_ERROR);
+    clear_mask <= reg_wdata[4:0];
   end
 
   // READ DATA

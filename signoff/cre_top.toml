@@ -70,6 +70,18 @@ to = ["u_reg_bridge.u_error_sync.first_stage*"]
 reason = "sticky input error flags of the core, read by the register port"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.clear_request*"]
+to = ["u_reg_bridge.u_clear_sync.first_stage*"]
+reason = "ERROR clear request, a register-domain pulse one reg_clk cycle wide, whose rising edge the core takes once"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.clear_mask*"]
+to = ["row*u_level_input.range_error*", "row*u_level_input.header_error*", "u_context_loader.context_error*"]
+reason = "ERROR clear mask, the write data of the acknowledged write, which stands still from a reg_clk cycle before the request to the next cycle and is used only in the core cycle after the synchronized request's edge"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail_mask*"]
 to = ["u_reg_bridge.mask_held*"]
@@ -86,8 +98,8 @@ reason = "the top's chains end on registers of both domains, and the scan output
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "only bit 0 of BIST_CTRL is writable, so the other write-data bits reach no register"
+names = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "only bits 4:0 are written (BIST_CTRL bit 0 and the ERROR flags), so the other write-data bits reach no register"
 
 # PORT BUDGETS
 # The specification's budgets in the test modes, and the ports that it leaves open,

@@ -41,32 +41,23 @@ signoff-checks:
 	  cell-mix-block spares-tile spares-top tile-clock-pins dft-checks ir-shift-tile ir-shift-top
 
 # A failing sign-off run or check does not stop the ones after it. Their exit
-# codes are kept, and the target fails at the end if any was not 0. The
-# release is the ECO'd top (release 1.3): the release 1.2 top is built as it
-# was, the ECO stage runs on its final database, and the ECO'd top's sign-off
-# run goes beside the project's checks on the ECO'd layout, as the top's run
-# went beside them in release 1.2. The new paths are then read on that run's
-# parasitics, and the hand-off views come from the ECO'd top, beside the
-# sign-off run of release 1.2's top. The two top sign-off runs do not go side
-# by side: on 47 GB, with the checks beside them, the second was killed out
-# of memory (record "Release 1.3", the first attempt).
-
-# After the ECO'd top's run: its new paths, then the hand-off views. The
-# status of each goes into a file of its own.
-.PHONY: signoff-eco-tail
-signoff-eco-tail:
-	$(MAKE) --no-print-directory -k eco-paths eco-paths-fault; echo $$? > $(BUILD)/signoff_eco_paths.status
-	$(MAKE) --no-print-directory handoff-eco; echo $$? > $(BUILD)/signoff_handoff.status
+# codes are kept, and the target fails at the end if any was not 0. The top's
+# sign-off run goes beside the project's checks. The metal-only trial, with
+# a layout run of the top, comes after it, because two top runs side by side
+# ran out of memory on 47 GB (record "Release 1.3"). The hand-off views come
+# last.
+.PHONY: signoff-after
+signoff-after:
+	{ $(MAKE) --no-print-directory -k metal-eco-trial metal-eco-trial-fault && \
+	  $(MAKE) --no-print-directory -k eco-paths eco-paths-fault; }; echo $$? > $(BUILD)/signoff_eco_trial.status
+	$(MAKE) --no-print-directory handoff; echo $$? > $(BUILD)/signoff_handoff.status
 
 signoff:
 	rm -f $(BUILD)/signoff_*.status
 	$(MAKE) --no-print-directory final-tile views-tile abstract-tile
 	$(MAKE) --no-print-directory -k -j 2 signoff-tile-run final-top; echo $$? > $(BUILD)/signoff_tile.status
 	$(MAKE) --no-print-directory final-top
-	$(MAKE) --no-print-directory eco-top eco-synth; echo $$? > $(BUILD)/signoff_eco_stage.status
-	$(MAKE) --no-print-directory -k -j 2 signoff-top-eco-run signoff-checks-eco; \
-	  echo $$? > $(BUILD)/signoff_top_eco_checks.status
-	$(MAKE) --no-print-directory -k -j 2 signoff-top-run signoff-eco-tail; \
-	  echo $$? > $(BUILD)/signoff_top_tail.status
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-run signoff-checks; echo $$? > $(BUILD)/signoff_top.status
+	$(MAKE) --no-print-directory signoff-after
 	cat $(BUILD)/signoff_*.status
 	! grep -qv '^0$$' $(BUILD)/signoff_*.status
