@@ -583,12 +583,194 @@ layer or more, with source points across each bump's footprint.
 Static IR drop is held to 3% a rail at 1.25 times full-load power, which is
 3 / 1.25 = 2.4% at the workload's own power. The levels' drops add, so the
 2.4% is shared as 1.9% for the top's grid and 0.5% inside a tile. Full load is
-all tiles on random 32x32 TUs. Each tile counts at its own full-load power,
-and each SRAM at what its Liberty gives under the workload's activity, about
-2.4 mW. The SRAM's Liberty is a typical view only, so the top's power and
-drop are estimates. The shift workload (all chains shifting random fill under
+all tiles on random 32x32 TUs, with each SRAM at 3 mW. Each tile counts at
+its own full-load power. The drop check can only add a fixed figure to what
+the SRAM's Liberty gives under the workload, so from release 1.4 the
+functional sign-off run adds 3 mW to each SRAM (``power.macro_mw``), which
+errs on the safe side by the Liberty's own figure. The block's power is the
+check's figure less the 48 mW added. Releases 1.2 and 1.3 counted each SRAM
+at its Liberty's 2.44 mW alone, under the 3 mW of full load, so their drop
+figures are low by that difference. Once the SRAM clocks stop between
+accesses the Liberty figure falls far below 3 mW, and the added figure
+carries the requirement. The SRAM's Liberty is a typical view only, so the
+top's power and drop are estimates. The shift workload (all chains shifting random fill under
 the stagger) is held to the same shares. Test mode stops the SRAM clocks, so
 in shift an SRAM draws little more than its 0.13 mW of leakage.
+
+Clock gating
+------------
+
+From release 1.4 the block stops the clocks of what has no work. An idle
+block (contexts loaded, no TU in flight) then clocks only its port
+registers, the context loader, the register port and the roots of its
+trees. Every gate is an ``ICGx1`` behind the ``clock_gate`` wrapper, and
+none changes what is seen at a port in any cycle. The gates and their
+enables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - what it clocks
+     - enable (``ENA``)
+     - ``SE``
+   * - ``sram_bank`` (16)
+     - the SRAM's clock pin
+     - ``!test_mode & (bus_select | read_enable)``
+     - 0
+   * - ``level_input`` (2)
+     - the beat copy (data, address, first, last, keep, nonzero)
+     - ``lvl_valid & lvl_ready``
+     - ``test_mode``
+   * - ``dispatcher`` (4, one a bus copy)
+     - the copy's write, buffer, address, data, flags and header
+     - ``beat_valid | bist_grant``
+     - ``test_mode``
+   * - ``cre_tile`` (one a tile)
+     - the sequencer behind the post queue, group analysis, lanes, side
+       cost and rate accumulator
+     - ``!reset_n | held != 0 | linger``
+     - ``test_mode``
+
+An ``ICGx1`` latches ``ENA | SE`` while its clock is low and passes the next
+rising edge only if the latch holds 1. An enable that is valid before the
+rising edge at which registers load therefore gates exactly that edge.
+
+SRAMs
+~~~~~
+
+An SRAM's Liberty charges every clock edge, whether ``ce_in`` is high or
+not, and ``ce_in`` is high in about 21% of the workload's cycles. The gate
+passes an edge only in a cycle with an access, which is a fill write or a
+BIST access (``bus_select``, the write bus's SRAM select) or a tile read
+(``read_enable``, the tile's ``rd_en_a`` or ``rd_en_b``). That is exactly the
+term that drives ``ce_in``, so the SRAM sees each edge at which ``ce_in`` is
+high and no other. An SRAM does nothing at an edge with ``ce_in`` low, and
+its read data holds, so stopping those edges changes no read word. In test
+mode the gate stays shut as before, so that in shift and capture no unknown
+leaves an SRAM. ``SE`` stays at 0 for the same reason.
+
+Both enable terms come from registers: ``bus_select`` from the row's
+write-bus register (or the BIST march on the same bus) and ``read_enable``
+from the tile's read-issue register. They are the paths that reach ``ce_in``
+today, ended at the gate's ``ENA`` instead of the SRAM pin.
+
+Level inputs and write buses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The beat copy of each level input and the two copies of each row's write bus
+loaded in every cycle, because a valid flag of their own qualifies them and
+an enable would have put ``lvl_valid`` in front of 270 register enables.
+Idle data on the level ports then switched the copies, the write buses and
+their repeaters along the spine. Each copy now stands behind one gate.
+
+* The beat copy loads only at an edge that takes a beat
+  (``lvl_valid & lvl_ready``). ``beat_valid`` keeps its own reset and still
+  loads in every cycle. The header register keeps its load enable on the
+  first beat.
+* A write-bus copy loads only when a beat is in the input register
+  (``beat_valid``) or the BIST grant is held. The tile selects
+  (``bus_beat_tile``, ``bus_sram_tile``) keep their reset and load in every
+  cycle.
+
+A consumer of the beat copy or a bus copy reads it only under its valid
+flag or a tile select, which load in the same edge as the data, so the held
+values are never used. The ``lvl_valid`` path now ends at one gate pin
+instead of a repeater tree, and the gate stands beside the port.
+
+Tiles
+~~~~~
+
+A tile's logic runs on ``clk``, the output of its ``clock_mux``. Registers
+that sample a tile input port stay on ``clk``: the post queue and its
+pointers, the context store with its beat register and bank gates, the read
+port with its read register gate and BIST compare, the reset register and
+the gate's own enable registers. Everything else (the sequencer behind the
+queue, group analysis, lanes, side cost and the rate accumulator with the
+result register) runs on ``gated_clk``, behind the tile gate.
+
+``held`` counts the TUs that the tile holds, from the cycle its post enters
+the queue to the cycle in which its ``res_taken`` pulse is sampled. It rises
+with ``tu_valid``, falls with ``res_taken``, and is reset from the reset pin
+with the post queue. A ``res_taken`` with no TU held, which the top never
+sends, would wrap it and hold the gate open, which costs only power. Every TU, an empty one too,
+returns exactly one result, so ``held`` is 0 exactly when the tile has no
+work. It is at most 7 (two posts, four result slots and the result
+register), and four bits hold it. ``linger`` is ``held != 0`` one cycle
+late, so the gate stays open for one edge after the last ``res_taken`` is
+sampled, the edge at which ``res_valid`` falls.
+
+The enable opens in time for each event:
+
+* A post sampled at edge k sets ``held`` at k. Before this release the
+  sequencer first acted on it at edge k + 1 (from the queue's valid flag),
+  and the gate now passes k + 1. At edge k itself the sequencer had no
+  work, so stopping it there changes nothing.
+* A context beat is written by the bank gates on ``clk``, which the tile
+  gate does not cover, so a load needs no open tile gate.
+* A ``res_taken`` pulse is sampled while ``held`` is nonzero, since the
+  result is still held, and ``linger`` passes the edge that clears
+  ``res_valid``.
+* A core reset reaches ``reset_n`` one edge after the pin. The enable is
+  high while ``reset_n`` is low, so the gate passes every edge at which the
+  registers behind it sample ``reset_n`` low, the same edges at which they
+  were reset before.
+* BIST uses only the read port's registers on ``clk``, so the tile gate
+  stays shut through a BIST run on an idle block.
+
+When the gate closes, every valid flag behind it is 0, and the registers
+behind it would keep their values at an edge anyway, except data registers
+that no valid flag selects.
+
+Test
+~~~~
+
+In shift and capture (``test_mode`` high) every new gate is transparent
+through ``SE``, so each register behind it shifts and captures on its scan
+clock. The SRAM gates stay shut. The gates' enable registers are on the
+chains like any other register. The enables are known one cycle after each
+reset: ``held`` and ``linger`` are reset from the pin, ``reset_n`` is the
+pin one cycle late, and the level-input and bus enables come from reset
+registers and ports.
+
+Gate timing
+~~~~~~~~~~~
+
+Each gate's enable path is a setup and hold path to the gate's ``ENA``,
+checked at SS with 5% OCV against the gate's own clock pin, which arrives
+ahead of the registers behind it by the gate and its subtree. Sign-off's
+clock-gating checks cover it in every mode. The SRAM clock arrival plan (the
+SRAM clock pins about 5 ps ahead of the registers' mean) and the tile
+clock-pin check (each tile's registers within 30 ps of the top's) stay as
+they are. The tile gate stands at the tile's clock root, so its subtree is
+part of the tile's insertion delay in the tile's timing views.
+
+Power targets
+~~~~~~~~~~~~~
+
+These are own goals, and the specification's limits do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - target
+   * - full-load power (the top's power check under ``test=workload``, each
+       SRAM at its Liberty power, each tile at its own run's figure)
+     - 91.43 mW
+     - at most 70 mW
+   * - idle power (core clock at 850 MHz, contexts loaded, no TU in flight;
+       the top's own cells, the 16 SRAMs and the eight tiles each at its own
+       idle figure, over a window of a bench run)
+     - measured by ``make idle-power`` on release 1.3's layouts
+     - at most one third of release 1.3's
+   * - static drop at full load
+     - 0.81% VDD with the SRAMs at 2.44 mW
+     - within the shares with each SRAM at 3 mW or more
+
+The full-load figure is the power check's figure less the 48 mW that the
+functional run adds for the SRAMs (see Power).
 
 Budgets
 -------
