@@ -473,7 +473,9 @@ spares-fault:
 # window as numbers, which [vars] cannot give, so each run reads a short
 # configuration that includes the level's own and adds them.
 SHIFT_OUT ?= $(BUILD)/ir-shift
-SHIFT_TOP_CONFIG ?= signoff/cre_top.toml
+# The shift runs start from the top's configuration without the SRAM power
+# that the functional run adds, since test mode stops the SRAM clocks.
+SHIFT_TOP_CONFIG ?= signoff/cre_top_common.toml
 SHIFT_CONFIG = $(SHIFT_OUT)-config
 SHIFT_ESTIMATE = $(SHIFT_OUT)-estimate
 SHIFT_POWER = -D power_workload=+test=shift -D power_mode=shift -j $(THREADS)
@@ -521,7 +523,7 @@ ir-shift-tile-edge:
 # Liberty gives under the shift activity.
 ir-shift-top-mean: ir-shift-tile-mean
 	mkdir -p $(SHIFT_CONFIG)
-	$(SHIFT_IR) config $(SHIFT_TOP_CONFIG) --tile-power $(SHIFT_OUT)-tile --window $(SHIFT_MEAN_NS) \
+	$(SHIFT_IR) config $(SHIFT_TOP_CONFIG) --name cre_top --tile-power $(SHIFT_OUT)-tile --window $(SHIFT_MEAN_NS) \
 	  --out $(SHIFT_CONFIG)/top.toml
 	signoff run $(SHIFT_CONFIG)/top.toml $(SHIFT_POWER) --only power,ir --out $(SHIFT_OUT)-top
 
@@ -530,7 +532,7 @@ ir-shift-top-edges: $(SHIFT_GROUPS:%=ir-shift-top-group%)
 
 $(SHIFT_GROUPS:%=ir-shift-top-group%): ir-shift-top-group%: ir-shift-tile-edge
 	mkdir -p $(SHIFT_CONFIG)
-	$(SHIFT_IR) config $(SHIFT_TOP_CONFIG) --tile-power $(SHIFT_OUT)-tile-edge \
+	$(SHIFT_IR) config $(SHIFT_TOP_CONFIG) --name cre_top --tile-power $(SHIFT_OUT)-tile-edge \
 	  --window $(call shift_window,$*) --out $(SHIFT_CONFIG)/top-group$*.toml
 	signoff run $(SHIFT_CONFIG)/top-group$*.toml $(SHIFT_POWER) --only power --out $(SHIFT_OUT)-top-group$*
 

@@ -39,7 +39,7 @@ def figure(folder, name):
 def write_config(args):
     lines = ["# Written by scripts/shift_ir.py for one shift-mode power run.",
              'include = "%s"' % args.base,
-             'name = "%s"' % os.path.splitext(os.path.basename(args.base))[0],
+             'name = "%s"' % (args.name or os.path.splitext(os.path.basename(args.base))[0]),
              "",
              "[power]"]
     if args.tile_power:
@@ -233,6 +233,7 @@ def main():
     config = commands.add_parser("config", help="a configuration for one shift power run")
     config.add_argument("base")
     config.add_argument("--out", required=True)
+    config.add_argument("--name", help="the run's name, by default the base file's")
     config.add_argument("--tile-power", metavar="RUN", help="count each tile at this tile run's power")
     config.add_argument("--window", nargs=2, metavar=("FROM_NS", "TO_NS"))
     config.set_defaults(handler=write_config)
