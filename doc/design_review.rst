@@ -12,7 +12,9 @@ layout added K1 to K13, each from a failing check or run. The review of
 release 1.1 added L1 to L4. Release 1.3's ECO, which makes ``ERROR``
 write-1-to-clear, added E1 to E3 from a review of its plan, M1 to M3 from the
 failing runs of its metal-only change, B1 from its bench, and P1 to P5, the
-findings of release 1.2 that it carried.
+findings of release 1.2 that it carried. Release 1.4's clock-gating plan was
+reviewed from the requirements and the specification alone before its RTL
+(G1 to G7).
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Runs are named as ``level:run`` (for example ``top:contexts`` is the top
@@ -610,4 +612,71 @@ testbench's ``+test=contexts`` run).
      - The ECO's new nets are judged on sign-off's parasitics, net by net.
      - ``make eco-paths`` (hold of every new net at least 19 ps), sign-off's
        ``slack`` check (top hold +4.7 ps, as in release 1.2)
-
+   * - G1
+     - The SRAM gate's clock tap is any net of the register tree behind the
+       core clock mux. If it lands behind a write-bus copy gate, the SRAM
+       edge two cycles after a burst's last beat is blocked, so the last
+       group of every burst is never written, and a tile read after the
+       input goes idle takes stale data.
+     - high
+     - The plan states that the tap comes from a net reached through buffers
+       only. The layout script already walks the tree through buffers only,
+       so no net behind a clock gate was ever a candidate.
+     - ``flow/top/cts_post.tcl`` (the walk), every top bench run on the
+       final netlist (gate-level simulation in sign-off), ``make
+       gating-activity``
+   * - G2
+     - With ``SE`` on ``test_mode`` the new gates are open in capture, so a
+       stuck-at fault on a gate's enable logic (the ``held != 0`` term, the
+       bus copies' ``beat_valid | bist_grant``) is never observed by scan.
+       A tile with its enable stuck at 0 stops for good in function.
+     - medium
+     - None in the design: the release asks for every new gate to be
+       transparent in shift and capture, which the plan keeps. The gap is
+       stated in the plan. A stuck-closed gate stops a tile or bus, which
+       the benches see in every run, and a stuck-open gate costs only power.
+     - every top and tile bench run, ``make gating-activity``; not covered
+       by scan patterns
+   * - G3
+     - An ``ICGx1`` driving an SRAM clock pin (33 to 42 fF with its wire)
+       has a 478 to 600 ps transition at SS, over the 320 ps limit.
+     - medium
+     - The layout flow resizes each SRAM gate to ``ICGx4`` before it hangs
+       the SRAM on it, as in release 1.3. The plan now says so.
+     - sign-off's ``electrical`` check (slew) on the final top
+   * - G4
+     - The power target counts the SRAMs at their Liberty power, which the
+       SRAM gates alone cut from 39 to about 10 mW, so the target can be met
+       with no saving in the logic, and the requirements' full load (SRAMs
+       at 3 mW) stays near 100 mW.
+     - medium
+     - The target is kept as the release defines it, named for what it
+       counts. The release record also gives the power without the SRAMs,
+       which the level, bus and tile gates change, and the idle target
+       measures those gates.
+     - the release record's table of power by part
+   * - G5
+     - The spare flops' clock joins the net that clocks most flops, which in
+       a tile is now the gated clock. A later fix in the post queue with a
+       spare flop would miss the edge that samples a post to an idle tile.
+     - low
+     - Spare flops join the ungated net that clocks most flops
+       (``flow/common/spares.tcl`` leaves out nets driven by a clock gate).
+     - the spare placement's log line naming the net, ``make spares-tile``
+   * - G6
+     - ``held`` was counted from ``tu_valid`` and ``res_taken`` at the pins
+       through an adder, against the rule that every tile input reaches a
+       register with no logic in front of it.
+     - low
+     - ``post_seen`` and ``taken_seen`` take the pins, ``held`` counts from
+       them, and ``post_seen`` opens the gate for the edge after a post.
+     - tile bench, every run (posts to an idle tile, 4x4 latency),
+       ``make gating-activity``
+   * - G7
+     - The plan said an idle block clocks only its port registers, the
+       context loader and the register port, and left out the buffer
+       slices, ``rate_output``, ``mbist``, ``reset_ctrl`` and the tiles'
+       ungated registers.
+     - low
+     - The plan lists every register that stays clocked on an idle block.
+     - ``make idle-power``

@@ -373,8 +373,9 @@ Scan and staggered shift
   global placement, by the project's own scripts.
 - In test mode each tile's read register holds its scanned value and the SRAM
   clocks are gated off, so no unknown reaches a chain.
-- Clock gates are ``ICGx1`` with SE on ``scan_en``. ``scan_en`` gets a buffer
-  tree and no flop.
+- Clock gates are ``ICGx1`` with SE on ``scan_en``, except the power gates of
+  release 1.4, whose SE is ``test_mode`` (section "Clock gating"). ``scan_en``
+  gets a buffer tree and no flop.
 
 Floorplan
 ---------
@@ -498,7 +499,7 @@ cluster.
    * - ``icg`` (top only)
      - ``ICGx1``
      - 1
-     - a new gated clock, with SE on ``scan_en`` as every gate of the design
+     - a new gated clock, with SE on ``scan_en`` as the older gates of the design
    * - ``tiehi``, ``tielo``
      - ``TIEHIx1``, ``TIELOx1``
      - 1 each
@@ -512,8 +513,9 @@ around it.
 Every spare input sits on one of the cluster's tie nets (``spare_CC_high``
 for the NAND2 and AOI21 inputs, ``spare_CC_low`` for all others), and every
 output is open. Logic spares, tie cells and tie nets are kept from repair.
-The one exception is the flop's clock pin. It joins the net that clocks most
-of the level's flops before the clock tree is built, so the tree builder
+The one exception is the flop's clock pin. It joins the ungated net that
+clocks most of the level's flops before the clock tree is built (a net
+behind a clock gate would lose the edges that the gate stops, review G5), so the tree builder
 hangs each spare flop on a nearby leaf, balanced with the rest. A fix that
 uses a spare flop therefore needs no new clock branch, which in metal alone
 would be the hardest part of it. The cost is one clock pin per spare flop,
@@ -600,12 +602,11 @@ in shift an SRAM draws little more than its 0.13 mW of leakage.
 Clock gating
 ------------
 
-From release 1.4 the block stops the clocks of what has no work. An idle
-block (contexts loaded, no TU in flight) then clocks only its port
-registers, the context loader, the register port and the roots of its
-trees. Every gate is an ``ICGx1`` behind the ``clock_gate`` wrapper, and
-none changes what is seen at a port in any cycle. The gates and their
-enables:
+From release 1.4 the block stops the clocks of what has no work. Every gate
+is an ``ICGx1`` behind the ``clock_gate`` wrapper, and none changes what is
+seen at a port in any cycle. The layout flow sizes each SRAM gate up to
+``ICGx4``, because it drives its SRAM's clock pin directly (review G3). The
+gates and their enables:
 
 .. list-table::
    :header-rows: 1
@@ -629,12 +630,21 @@ enables:
    * - ``cre_tile`` (one a tile)
      - the sequencer behind the post queue, group analysis, lanes, side
        cost and rate accumulator
-     - ``!reset_n | held != 0 | linger``
+     - ``!reset_n | post_seen | held != 0 | linger``
      - ``test_mode``
 
 An ``ICGx1`` latches ``ENA | SE`` while its clock is low and passes the next
 rising edge only if the latch holds 1. An enable that is valid before the
 rising edge at which registers load therefore gates exactly that edge.
+
+An idle block (contexts loaded, no TU in flight) still clocks these
+registers in every cycle: the level inputs' control and header registers
+and ``beat_valid``, the write buses' tile selects, the buffer slices, the
+context loader, ``rate_output``, ``mbist``, ``reset_ctrl``, the register
+port and bridge with their synchronizers, and in each tile the post queue,
+the context beat register, the read port's BIST registers, the reset
+register and the tile gate's own registers. The clock trees up to each gate
+run as well (review G7).
 
 SRAMs
 ~~~~~
@@ -645,7 +655,10 @@ passes an edge only in a cycle with an access, which is a fill write or a
 BIST access (``bus_select``, the write bus's SRAM select) or a tile read
 (``read_enable``, the tile's ``rd_en_a`` or ``rd_en_b``). That is exactly the
 term that drives ``ce_in``, so the SRAM sees each edge at which ``ce_in`` is
-high and no other. An SRAM does nothing at an edge with ``ce_in`` low, and
+high and no other. The layout flow takes each SRAM gate's clock from a net
+of the register tree behind the core domain's clock mux, found by a walk
+through buffers only, so no net behind another clock gate can feed an SRAM
+gate (review G1). An SRAM does nothing at an edge with ``ce_in`` low, and
 its read data holds, so stopping those edges changes no read word. In test
 mode the gate stays shut as before, so that in shift and capture no unknown
 leaves an SRAM. ``SE`` stays at 0 for the same reason.
@@ -689,10 +702,12 @@ the gate's own enable registers. Everything else (the sequencer behind the
 queue, group analysis, lanes, side cost and the rate accumulator with the
 result register) runs on ``gated_clk``, behind the tile gate.
 
-``held`` counts the TUs that the tile holds, from the cycle its post enters
-the queue to the cycle in which its ``res_taken`` pulse is sampled. It rises
-with ``tu_valid``, falls with ``res_taken``, and is reset from the reset pin
-with the post queue. A ``res_taken`` with no TU held, which the top never
+``held`` counts the TUs that the tile holds, from the cycle after its post
+enters the queue to the cycle after its ``res_taken`` pulse is sampled. It
+counts from ``post_seen`` and ``taken_seen``, which take ``tu_valid`` and
+``res_taken`` from the pins, so that every tile input still reaches a
+register with no logic in front of it (review G6). All four registers are
+reset from the reset pin with the post queue. A ``res_taken`` with no TU held, which the top never
 sends, would wrap it and hold the gate open, which costs only power. Every TU, an empty one too,
 returns exactly one result, so ``held`` is 0 exactly when the tile has no
 work. It is at most 7 (two posts, four result slots and the result
@@ -702,15 +717,16 @@ sampled, the edge at which ``res_valid`` falls.
 
 The enable opens in time for each event:
 
-* A post sampled at edge k sets ``held`` at k. Before this release the
-  sequencer first acted on it at edge k + 1 (from the queue's valid flag),
-  and the gate now passes k + 1. At edge k itself the sequencer had no
-  work, so stopping it there changes nothing.
+* A post sampled at edge k sets ``post_seen`` at k and ``held`` at k + 1.
+  Before this release the sequencer first acted on it at edge k + 1 (from
+  the queue's valid flag), and ``post_seen`` opens the gate for k + 1. At
+  edge k itself the sequencer had no work, so stopping it there changes
+  nothing.
 * A context beat is written by the bank gates on ``clk``, which the tile
   gate does not cover, so a load needs no open tile gate.
 * A ``res_taken`` pulse is sampled while ``held`` is nonzero, since the
-  result is still held, and ``linger`` passes the edge that clears
-  ``res_valid``.
+  result is still held. ``held`` falls one edge later, so the gate passes
+  the edge that clears ``res_valid``, and ``linger`` one more.
 * A core reset reaches ``reset_n`` one edge after the pin. The enable is
   high while ``reset_n`` is low, so the gate passes every edge at which the
   registers behind it sample ``reset_n`` low, the same edges at which they
@@ -727,7 +743,13 @@ Test
 
 In shift and capture (``test_mode`` high) every new gate is transparent
 through ``SE``, so each register behind it shifts and captures on its scan
-clock. The SRAM gates stay shut. The gates' enable registers are on the
+clock. The SRAM gates stay shut. Because the gates are open in capture too,
+a stuck-at fault on a new gate's enable logic is not observed by scan
+patterns (review G2). Such a fault stops a tile or a bus in function, which
+the benches and the activity check see, or leaves a gate open, which costs
+only power. The timer passes no edge through a gate whose ``SE`` is
+constant, so the test-mode constraints leave the new gates' ``SE`` pins
+unknown (``set_logic_dc``), as they did the read gate's enable. The gates' enable registers are on the
 chains like any other register. The enables are known one cycle after each
 reset: ``held`` and ``linger`` are reset from the pin, ``reset_n`` is the
 pin one cycle late, and the level-input and bus enables come from reset
@@ -738,8 +760,8 @@ Gate timing
 
 Each gate's enable path is a setup and hold path to the gate's ``ENA``,
 checked at SS with 5% OCV against the gate's own clock pin, which arrives
-ahead of the registers behind it by the gate and its subtree. Sign-off's
-clock-gating checks cover it in every mode. The SRAM clock arrival plan (the
+ahead of the registers behind it by the gate and its subtree, and for hold
+at SS and FF. Sign-off's clock-gating checks cover it in every mode. The SRAM clock arrival plan (the
 SRAM clock pins about 5 ps ahead of the registers' mean) and the tile
 clock-pin check (each tile's registers within 30 ps of the top's) stay as
 they are. The tile gate stands at the tile's clock root, so its subtree is
@@ -756,8 +778,9 @@ These are own goals, and the specification's limits do not change.
    * - figure
      - release 1.3
      - target
-   * - full-load power (the top's power check under ``test=workload``, each
-       SRAM at its Liberty power, each tile at its own run's figure)
+   * - power at full load with each SRAM at its Liberty power (the top's
+       power check under ``test=workload``, each tile at its own run's
+       figure)
      - 91.43 mW
      - at most 70 mW
    * - idle power (core clock at 850 MHz, contexts loaded, no TU in flight;
@@ -769,8 +792,12 @@ These are own goals, and the specification's limits do not change.
      - 0.81% VDD with the SRAMs at 2.44 mW
      - within the shares with each SRAM at 3 mW or more
 
-The full-load figure is the power check's figure less the 48 mW that the
-functional run adds for the SRAMs (see Power).
+This figure is the power check's figure less the 48 mW that the functional
+run adds for the SRAMs (see Power). Most of its fall comes from the SRAM
+gates, which the Liberty figure follows, so the release record also gives
+the power without the SRAMs, which the level, bus and tile gates change
+(review G4). The requirements' full load, with each SRAM at 3 mW, is the
+check's own figure.
 
 Budgets
 -------
