@@ -630,7 +630,7 @@ gates and their enables:
    * - ``cre_tile`` (one a tile)
      - the sequencer behind the post queue, group analysis, lanes, side
        cost and rate accumulator
-     - ``!reset_n | post_seen | held != 0 | linger``
+     - ``!reset_n | post_seen | held != 0``
      - ``test_mode``
 
 An ``ICGx1`` latches ``ENA | SE`` while its clock is low and passes the next
@@ -706,14 +706,19 @@ result register) runs on ``gated_clk``, behind the tile gate.
 enters the queue to the cycle after its ``res_taken`` pulse is sampled. It
 counts from ``post_seen`` and ``taken_seen``, which take ``tu_valid`` and
 ``res_taken`` from the pins, so that every tile input still reaches a
-register with no logic in front of it (review G6). All four registers are
-reset from the reset pin with the post queue. A ``res_taken`` with no TU held, which the top never
-sends, would wrap it and hold the gate open, which costs only power. Every TU, an empty one too,
+register with no logic in front of it (review G6). All three registers are
+reset from the reset pin with the post queue. Every TU, an empty one too,
 returns exactly one result, so ``held`` is 0 exactly when the tile has no
 work. It is at most 7 (two posts, four result slots and the result
-register), and four bits hold it. ``linger`` is ``held != 0`` one cycle
-late, so the gate stays open for one edge after the last ``res_taken`` is
-sampled, the edge at which ``res_valid`` falls.
+register), and four bits hold it.
+
+The tile's reset pin rises one edge before the top's arbiter leaves reset.
+A grant that the arbiter made at its last edge before a core reset
+therefore reaches the tile as ``res_taken`` in the tile's first cycle after
+the reset, for a result that the reset has cleared. ``taken_seen`` drops a
+``res_taken`` sampled while ``reset_n`` is low. Counted, it would wrap
+``held`` to 15, and the next post would bring it to 0 and shut the gate on
+a TU (the top bench's ``resets`` run showed this hang).
 
 The enable opens in time for each event:
 
@@ -726,7 +731,7 @@ The enable opens in time for each event:
   gate does not cover, so a load needs no open tile gate.
 * A ``res_taken`` pulse is sampled while ``held`` is nonzero, since the
   result is still held. ``held`` falls one edge later, so the gate passes
-  the edge that clears ``res_valid``, and ``linger`` one more.
+  the edge that clears ``res_valid``.
 * A core reset reaches ``reset_n`` one edge after the pin. The enable is
   high while ``reset_n`` is low, so the gate passes every edge at which the
   registers behind it sample ``reset_n`` low, the same edges at which they
@@ -749,11 +754,13 @@ patterns (review G2). Such a fault stops a tile or a bus in function, which
 the benches and the activity check see, or leaves a gate open, which costs
 only power. The timer passes no edge through a gate whose ``SE`` is
 constant, so the test-mode constraints leave the new gates' ``SE`` pins
-unknown (``set_logic_dc``), as they did the read gate's enable. The gates' enable registers are on the
-chains like any other register. The enables are known one cycle after each
-reset: ``held`` and ``linger`` are reset from the pin, ``reset_n`` is the
-pin one cycle late, and the level-input and bus enables come from reset
-registers and ports.
+unknown (``set_logic_dc``), as they did the read gate's enable. The gates'
+enable registers are on the chains like any other register. Every enable is
+known before a core reset ends: in a tile from the second edge after the
+reset is first sampled (``held`` and the two pin registers are reset from
+the pin, and ``reset_n`` follows it one edge later), and at the top from the
+fourth, once the reset pipeline has reached the level inputs, the buffer
+slices and the tiles' read issue.
 
 Gate timing
 ~~~~~~~~~~~

@@ -37,7 +37,11 @@ module cre_tile
 );
 
   logic                                 clk;
+  logic                                 gated_clk;
   logic                                 reset_n;
+  logic                                 post_seen;
+  logic                                 taken_seen;
+  logic [3:0]                           held;       // TUs from post to result taken
   logic [1:0][CTX_COUNT-1:0][CTX_W-1:0] contexts;
 
   logic                                 read_valid;
@@ -89,6 +93,35 @@ module cre_tile
     reset_n <= rst_n;
   end
 
+  // TILE GATE
+  // The registers that sample the tile's input pins stay on clk. The rest
+  // runs from the edge after a post is sampled while the tile holds a TU,
+  // up to the edge after the last result is taken, which clears res_valid,
+  // and while reset_n is low. The count is reset from the pin with the post
+  // queue.
+  // The tile's reset pin rises one edge before the arbiter leaves reset, so
+  // a grant made at the arbiter's last edge before a reset reaches the tile
+  // in its first cycle after it. That res_taken is dropped, or the count
+  // would wrap and later shut the gate on a TU.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      post_seen <= 1'b0;
+      taken_seen <= 1'b0;
+      held <= '0;
+    end else begin
+      post_seen <= tu_valid;
+      taken_seen <= res_taken && reset_n;
+      held <= held + 4'(post_seen) - 4'(taken_seen);
+    end
+  end
+
+  clock_gate u_tile_gate (
+    .clk       (clk),
+    .enable    (!reset_n || post_seen || held != '0),
+    .scan_en   (test_mode),
+    .gated_clk (gated_clk)
+  );
+
   // CONTEXTS
   context_store u_context_store (
     .clk          (clk),
@@ -103,7 +136,8 @@ module cre_tile
 
   // SEQUENCE AND READ
   scan_sequencer u_scan_sequencer (
-    .clk           (clk),
+    .clk           (gated_clk),
+    .queue_clk     (clk),
     .reset_n       (reset_n),
     .port_reset_n  (rst_n),
     .tu_valid      (tu_valid),
@@ -149,7 +183,7 @@ module cre_tile
 
   // GROUP ANALYSIS
   group_context u_group_context (
-    .clk           (clk),
+    .clk           (gated_clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
     .read_valid    (register_valid),
@@ -170,7 +204,7 @@ module cre_tile
 
   // LANES
   level_lanes u_level_lanes (
-    .clk              (clk),
+    .clk              (gated_clk),
     .reset_n          (reset_n),
     .group_valid      (group_valid),
     .group_load       (group_load),
@@ -190,7 +224,7 @@ module cre_tile
   );
 
   side_cost u_side_cost (
-    .clk      (clk),
+    .clk      (gated_clk),
     .reset_n  (reset_n),
     .sample   (group_first_beat),
     .side     (group_side),
@@ -200,7 +234,7 @@ module cre_tile
 
   // RATE
   rate_accumulator u_rate_accumulator (
-    .clk           (clk),
+    .clk           (gated_clk),
     .reset_n       (reset_n),
     .beat_valid    (beat_valid),
     .beat_tu_start (beat_tu_start),

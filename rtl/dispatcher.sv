@@ -4,6 +4,7 @@ module dispatcher
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
 
   // LEVEL INPUT
   input  logic                first_taken,   // a first beat is taken at the port now
@@ -180,12 +181,25 @@ module dispatcher
     end
   end
 
-  // The rest of the bus is copied every cycle, because the tile selects
-  // above qualify it. The two copies are equal registers, kept apart so that
-  // each stands between its own pair of notches and no bus bit runs back
-  // along the row from the middle.
+  // The rest of the bus loads only with a beat or under the grant, because
+  // the tile selects above qualify it. The two copies are equal registers,
+  // kept apart so that each stands between its own pair of notches and no
+  // bus bit runs back along the row from the middle. Each has its own gate.
+  logic bus_load;
+
+  assign bus_load = beat_valid | bist_grant;
+
   for (genvar copy = 0; copy < 2; copy++) begin : bus_copy
-    always_ff @(posedge clk) begin
+    logic bus_clk;
+
+    clock_gate u_bus_gate (
+      .clk       (clk),
+      .enable    (bus_load),
+      .scan_en   (test_mode),
+      .gated_clk (bus_clk)
+    );
+
+    always_ff @(posedge bus_clk) begin
       if (bist_grant) begin
         bus_write[copy] <= bist_write;
         bus_buf[copy] <= bist_buf;
@@ -199,7 +213,7 @@ module dispatcher
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bus_clk) begin
       bus_first[copy] <= beat_first;
       bus_last[copy] <= beat_last;
       bus_keep[copy] <= beat_keep;

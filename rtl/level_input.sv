@@ -4,6 +4,7 @@ module level_input
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                core_ready_next,
 
   // LEVEL PORT
@@ -97,9 +98,19 @@ module level_input
     end
   end
 
-  // The beat is copied every cycle, because beat_valid alone qualifies it
-  // and an enable would put lvl_valid in front of 270 flops.
-  always_ff @(posedge clk) begin
+  // The beat is copied only when taken, through one gate, because beat_valid
+  // alone qualifies it and a register enable would put lvl_valid in front
+  // of 270 flops.
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (taken),
+    .scan_en   (test_mode),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_first <= !in_tu;
     beat_last <= info.last;
     beat_keep <= !out_of_range;

@@ -2,7 +2,8 @@
 module scan_sequencer
   import cre_pkg::*;
 (
-  input  logic                  clk,
+  input  logic                  clk,             // behind the tile gate
+  input  logic                  queue_clk,       // free, for the post queue
   input  logic                  reset_n,
   input  logic                  port_reset_n,    // reset pin, ahead of reset_n by a cycle
   input  logic                  tu_valid,
@@ -69,7 +70,8 @@ module scan_sequencer
   // POST QUEUE
   // The free entry at the write pointer follows the pins in every cycle,
   // so that tu_valid only steers the pointers and never the entry loads.
-  always_ff @(posedge clk) begin
+  // The queue samples the pins, so its clock is never gated.
+  always_ff @(posedge queue_clk) begin
     for (int entry = 0; entry < 2; entry++) begin
       if (write_pointer == 1'(entry) && !post_valid[entry]) begin
         posts[entry] <= '{buffer: tu_buf, header: tu_header, mask: tu_mask};
@@ -82,7 +84,7 @@ module scan_sequencer
   // entry can start before the rest of the tile is out of reset, and the
   // sequencer's state from before the reset must not pop the queue in that
   // cycle, or a one-cycle reset leaves the pointers out of step.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!port_reset_n) begin
       post_valid <= '0;
       write_pointer <= 1'b0;

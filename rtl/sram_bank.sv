@@ -1,4 +1,4 @@
-// Buffer SRAM with its owner select and a clock that stops in test mode.
+// Buffer SRAM with its owner select and a clock that runs only for an access.
 module sram_bank
   import cre_pkg::*;
 (
@@ -17,14 +17,18 @@ module sram_bank
   output logic [GROUP_W-1:0] read_data
 );
 
-  // CLOCK
-  // The gate ignores scan_en, so that the SRAM never clocks in shift or
-  // capture and no unknown read data reaches a chain.
+  logic access;
   logic sram_clk;
 
+  assign access = bus_select | read_enable;
+
+  // CLOCK
+  // The SRAM's view charges every edge, so only an edge with an access
+  // passes. The gate ignores scan_en, so that the SRAM never clocks in shift
+  // or capture and no unknown read data reaches a chain.
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (!test_mode),
+    .enable    (access & !test_mode),
     .scan_en   (1'b0),
     .gated_clk (sram_clk)
   );
@@ -36,7 +40,7 @@ module sram_bank
     .we_in   (bus_select & bus_write),
     .wd_in   (bus_data),
     .clk     (sram_clk),
-    .ce_in   (bus_select | read_enable)
+    .ce_in   (access)
   );
 
 endmodule

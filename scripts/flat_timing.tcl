@@ -59,6 +59,14 @@ if {$::env(FLAT_MODE) eq "shift"} {
   set_false_path -hold -from [get_clocks scan_clk0] -through $::late_inputs
 }
 
+# In both test modes test_mode holds SE of each tile's gate high, and the
+# tile's own files leave it unknown, as here.
+if {$::env(FLAT_MODE) in {shift capture}} {
+  foreach tile $tiles {
+    set_logic_dc [get_pins [get_full_name $tile]/u_tile_gate.u_icg/SE]
+  }
+}
+
 # The SDC's output loads came after the top's parasitics, which the timer
 # then holds wrongly until the file is read again.
 read_spef $::env(FLAT_TOP_SPEF)

@@ -306,14 +306,24 @@ foreach center $centers {
 set centers $placed
 
 # CLOCK
-# A spare flop's clock pin joins the net that clocks most of the level's
-# flops, so the tree builder hangs it on a nearby leaf and a fix needs no new
-# clock branch.
+# A spare flop's clock pin joins the ungated net that clocks most of the
+# level's flops, so the tree builder hangs it on a nearby leaf and a fix needs
+# no new clock branch. A net behind a clock gate is left out, because a fix
+# there would lose the edges that its gate stops.
+proc driven_by_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 array set clock_loads {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL"} {
+    if {$net ne "NULL" && ![driven_by_gate $net]} {
       incr clock_loads([$net getName])
     }
   }
