@@ -296,6 +296,7 @@ check-tile-fault: $(TILE)/repaired.odb
 ci-tile: synth-tile floorplan-tile place-tile repair-tile check-tile equiv-tile
 
 -include tests/tests.mk
+include tests/gating/gating.mk
 
 # CONTINUOUS INTEGRATION
 # CI runs in three lanes side by side (make -j 3 ci), each pinned to its own

@@ -219,7 +219,7 @@ xprop-tile-netlist-fault:
 	$(XPROP_SETUP) --netlist $(DFT)/xprop_tile_netlist_fault/cre_tile.v --bench tests/xprop/xprop_tile_tb.sv \
 	  --out $(DFT)/xprop_tile_netlist_fault
 	! $(call simulate,$(DFT)/xprop_tile_netlist_fault/files.f,xprop_tile_tb,1) > $(DFT)/xprop_tile_netlist_fault/sim.log 2>&1
-	grep -q '^0 passed, 6 failed$$' $(DFT)/xprop_tile_netlist_fault/sim.log
+	grep -q '^0 passed, 7 failed$$' $(DFT)/xprop_tile_netlist_fault/sim.log
 
 # BIST ON THE NETLISTS
 # The top's netlist, with the tiles' netlists and the SRAM model, runs BIST

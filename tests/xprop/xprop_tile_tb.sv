@@ -92,6 +92,48 @@ module xprop_tile_tb;
     end
   end
 
+  // CLOCK GATES
+  // Every ICG of the tile, found by its cell in the RTL and the netlist alike,
+  // reports its ENA at the same falling edges as the outputs. The tile gate's
+  // enable is known once reset_n is low, and the others once the registers
+  // that drive them have taken the reset at the second edge.
+  localparam int GATES = 29;              // tile, read register, group register, 26 context beats
+  localparam string PROBE = ".u_enable_probe";
+
+  int      gates = 0;
+  int      spares = 0;                    // spare cells of the layout, with ENA tied
+  int      gate_samples = 0;
+  realtime first_unknown_enable [string];
+
+  function automatic string gate_of(string probe);
+    return probe.substr(0, probe.len() - PROBE.len() - 1);
+  endfunction
+
+  function automatic void count_gate(string probe);
+    string gate;
+    gate = gate_of(probe);
+    for (int i = gate.len() - 1; i >= 0; i--) begin
+      if (gate[i] == ".") begin
+        gate = gate.substr(i + 1, gate.len() - 1);
+        break;
+      end
+    end
+    if (gate.len() > 6 && gate.substr(0, 5) == "spare_") begin
+      spares++;
+    end else begin
+      gates++;
+    end
+  endfunction
+
+  function automatic void sample_enable(string probe, logic enable);
+    string gate;
+    gate = gate_of(probe);
+    gate_samples++;
+    if ($isunknown(enable) && !first_unknown_enable.exists(gate)) begin
+      first_unknown_enable[gate] = $realtime;
+    end
+  endfunction
+
   function automatic void sample(int signal, logic value);
     checked[signal]++;
     if ($isunknown(value)) begin
@@ -117,11 +159,49 @@ module xprop_tile_tb;
                  NAMES[signal], unknown[signal], checked[signal], first_unknown[signal]);
       end
     end
-    $display("xprop: reset %0d cycles, %0d cycles after", reset_cycles, run_cycles);
+    if (gates == GATES && gate_samples > 0 && first_unknown_enable.size() == 0) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("xprop: %0d clock gates of %0d, %0d with an unknown ENA after reset",
+               gates, GATES, first_unknown_enable.size());
+      foreach (first_unknown_enable[gate]) begin
+        $display("xprop: ENA of %s unknown, first at %0.3f ns", gate, first_unknown_enable[gate]);
+      end
+    end
+
+    $display("xprop: reset %0d cycles, %0d cycles after, %0d clock gates and %0d spares",
+             reset_cycles, run_cycles, gates, spares);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
-      $error("xprop: %0d of %0d control outputs unknown after reset", failed, SIGNALS);
+      $error("xprop: %0d of %0d checks failed after reset", failed, SIGNALS + 1);
     end
   endtask
 
 endmodule
+
+// The kit's clock gates, whose ENA pins keep their names in the netlist.
+module xprop_tile_gate_probe (
+  input wire ENA
+);
+
+  initial xprop_tile_tb.count_gate($sformatf("%m"));
+
+  always @(negedge xprop_tile_tb.clk) begin
+    if (xprop_tile_tb.edges >= 2) begin
+      xprop_tile_tb.sample_enable($sformatf("%m"), ENA);
+    end
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R xprop_tile_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx2_ASAP7_75t_R xprop_tile_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx2p67DC_ASAP7_75t_R xprop_tile_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx3_ASAP7_75t_R xprop_tile_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx4_ASAP7_75t_R xprop_tile_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx4DC_ASAP7_75t_R xprop_tile_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx5_ASAP7_75t_R xprop_tile_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx5p33DC_ASAP7_75t_R xprop_tile_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx6p67DC_ASAP7_75t_R xprop_tile_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx8DC_ASAP7_75t_R xprop_tile_gate_probe u_enable_probe (.ENA(ENA));

@@ -216,6 +216,54 @@ module xprop_top_tb;
     end
   end
 
+  // CLOCK GATES
+  // Every ICG of the design, found by its cell in the RTL and the netlists
+  // alike, reports its ENA at each falling core edge from the fourth rising
+  // edge on, counted from the first that samples the core reset low. The
+  // reset takes two edges to reach tile_rst_n, the tile registers it once
+  // more, and the registers behind the tile gate take it at the next edge,
+  // the same edge at which the top's own logic takes it.
+  localparam int GATES = 254;             // 16 SRAMs, 2 beat copies, 4 bus copies, 8 tiles of 29
+  localparam int GATE_EDGES = 4;
+  localparam string PROBE = ".u_enable_probe";
+
+  int      gate_edges = 0;
+  int      gates = 0;
+  int      spares = 0;                    // spare cells of the layout, with ENA tied
+  int      gate_samples = 0;
+  realtime first_unknown_enable [string];
+
+  always @(posedge core_clk) if (gate_edges > 0 || core_rst_n === 1'b0) gate_edges <= gate_edges + 1;
+
+  function automatic string gate_of(string probe);
+    return probe.substr(0, probe.len() - PROBE.len() - 1);
+  endfunction
+
+  function automatic void count_gate(string probe);
+    string gate;
+    gate = gate_of(probe);
+    for (int i = gate.len() - 1; i >= 0; i--) begin
+      if (gate[i] == ".") begin
+        gate = gate.substr(i + 1, gate.len() - 1);
+        break;
+      end
+    end
+    if (gate.len() > 6 && gate.substr(0, 5) == "spare_") begin
+      spares++;
+    end else begin
+      gates++;
+    end
+  endfunction
+
+  function automatic void sample_enable(string probe, logic enable);
+    string gate;
+    gate = gate_of(probe);
+    gate_samples++;
+    if ($isunknown(enable) && !first_unknown_enable.exists(gate)) begin
+      first_unknown_enable[gate] = $realtime;
+    end
+  endfunction
+
   function automatic void sample(int signal, logic value);
     checked[signal]++;
     if ($isunknown(value)) begin
@@ -258,12 +306,49 @@ module xprop_top_tb;
                ctx_beat, CTX_BEATS, results, RESULTS, unknown_results);
     end
 
-    $display("xprop: core reset %0d cycles, register reset %0d cycles, %0d core cycles after, %0d status reads",
-             core_reset_cycles, reg_reset_cycles, run_cycles, reads);
+    if (gates == GATES && gate_samples > 0 && first_unknown_enable.size() == 0) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("xprop: %0d clock gates of %0d, %0d with an unknown ENA after reset",
+               gates, GATES, first_unknown_enable.size());
+      foreach (first_unknown_enable[gate]) begin
+        $display("xprop: ENA of %s unknown, first at %0.3f ns", gate, first_unknown_enable[gate]);
+      end
+    end
+
+    $display("xprop: core reset %0d cycles, register reset %0d cycles, %0d core cycles after, %0d status reads, %0d clock gates and %0d spares",
+             core_reset_cycles, reg_reset_cycles, run_cycles, reads, gates, spares);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
-      $error("xprop: %0d of %0d checks failed after reset", failed, SIGNALS + 2);
+      $error("xprop: %0d of %0d checks failed after reset", failed, SIGNALS + 3);
     end
   endtask
 
 endmodule
+
+// The kit's clock gates, whose ENA pins keep their names in the netlists.
+module xprop_top_gate_probe (
+  input wire ENA
+);
+
+  initial xprop_top_tb.count_gate($sformatf("%m"));
+
+  always @(negedge xprop_top_tb.core_clk) begin
+    if (xprop_top_tb.gate_edges >= xprop_top_tb.GATE_EDGES) begin
+      xprop_top_tb.sample_enable($sformatf("%m"), ENA);
+    end
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R xprop_top_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx2_ASAP7_75t_R xprop_top_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx2p67DC_ASAP7_75t_R xprop_top_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx3_ASAP7_75t_R xprop_top_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx4_ASAP7_75t_R xprop_top_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx4DC_ASAP7_75t_R xprop_top_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx5_ASAP7_75t_R xprop_top_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx5p33DC_ASAP7_75t_R xprop_top_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx6p67DC_ASAP7_75t_R xprop_top_gate_probe u_enable_probe (.ENA(ENA));
+bind ICGx8DC_ASAP7_75t_R xprop_top_gate_probe u_enable_probe (.ENA(ENA));
