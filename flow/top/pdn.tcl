@@ -22,7 +22,11 @@ set bump_strap_first 2.5
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# Each rail has two M5 straps every 5.4 um, 2.7 um apart, with via stacks to
+# the rails at both. With one, the rail segment between two stacks under the
+# write-bus drivers at the spine's edges carried most of the top's worst drop.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # No M7 strap may straddle the west or east edge of a tile or an SRAM: there
 # a core M6 strap ends just short of the block, and the via at its end and the
