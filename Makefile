@@ -5,6 +5,7 @@ include flow/common/asap7.mk
 -include flow/common/signoff.mk
 -include flow/common/handoff.mk
 -include flow/common/eco.mk
+-include flow/common/idle.mk
 
 BUILD     = build
 TILE      = $(BUILD)/cre_tile
@@ -337,7 +338,8 @@ ci-early: ci-early-tile ci-early-top
 
 ci-dft: repair-tile
 	$(MAKE) --no-print-directory chains-tile chains-fault scan-flush-tile scan-flush-tile-fault \
-	  xprop-tile xprop-top xprop-tile-fault xprop-top-fault eco-paths-fault
+	  xprop-tile xprop-top xprop-tile-fault xprop-top-fault xprop-gate-fault eco-paths-fault \
+	  gating-activity gating-activity-fault gating-count-fault
 
 # The tile is the main partition, so it is taken through placement, and then
 # on to its timing views and abstract for the top's placement. The top is

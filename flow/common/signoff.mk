@@ -42,12 +42,16 @@ signoff-checks:
 
 # A failing sign-off run or check does not stop the ones after it. Their exit
 # codes are kept, and the target fails at the end if any was not 0. The top's
-# sign-off run goes beside the project's checks. The metal-only trial, with
-# a layout run of the top, comes after it, because two top runs side by side
+# sign-off run goes beside the project's checks. The SRAM clock count reads
+# that run's activity, so it comes after it. The idle power, with power runs
+# of both levels, and the metal-only trial, with a layout run of the top,
+# come after it, because two top runs side by side
 # ran out of memory on 47 GB (record "Release 1.3"). The hand-off views come
 # last.
 .PHONY: signoff-after
 signoff-after:
+	$(MAKE) --no-print-directory -k gating-count; echo $$? > $(BUILD)/signoff_gating.status
+	$(MAKE) --no-print-directory -k idle-power idle-power-fault; echo $$? > $(BUILD)/signoff_idle.status
 	{ $(MAKE) --no-print-directory -k metal-eco-trial metal-eco-trial-fault && \
 	  $(MAKE) --no-print-directory -k eco-paths eco-paths-fault; }; echo $$? > $(BUILD)/signoff_eco_trial.status
 	$(MAKE) --no-print-directory handoff; echo $$? > $(BUILD)/signoff_handoff.status
