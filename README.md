@@ -225,10 +225,10 @@ Everything is rebuilt from the committed files into `build/`:
 | command | result |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it with `-j 3`): model tests; both testbenches with coverage and mutants; the tile through routing, timing views and abstract; the top through placement; the floorplan, placed-design, cell-mix and spare checks with their failure cases; equivalence proofs of both placed netlists; early constraint runs of both placed levels; chain, flush and four-state checks. It runs in three lanes side by side on 15 cores |
-| `make signoff` | both levels from the committed files to GDS (the top with its ECO rounds), the sign-off command on the tile, the ERROR clear's metal-only ECO on the final top, the sign-off command on release 1.2's top and on the ECO'd top, the project's own checks on the ECO'd layout, the ECO's new paths, and the hand-off views from the ECO'd top |
-| `make handoff-eco` | the hand-off views of the tile and the ECO'd top into `build/handoff/` (`make handoff`: of release 1.2's top) |
-| `make eco-sources eco-synth eco-changes eco-top` | the patched sources, their synthesis, the change file (checked against `eco/error_clear.txt`) and the ECO'd top in `build/cre_top_eco/` |
-| `make signoff-checks-eco eco-paths picture-eco` | the project's checks on the ECO'd top, every new net's slack and slew on its sign-off run's parasitics, and a drawing of the change |
+| `make signoff` | both levels from the committed files to GDS (the top with its ECO rounds), the sign-off command on the tile and on the top, the project's own checks on both layouts, the SRAM clock count on the top's power activity, the idle power of both levels, the metal-only trial with its failure cases and path report, and the hand-off views |
+| `make handoff` | the hand-off views of the tile and the top into `build/handoff/` |
+| `make idle-power` | the power of an idle tile and an idle block in a window of a bench run, by the sign-off command's power check |
+| `make gating-activity gating-activity-fault gating-count` | the clock-gating checks on every bench run, their failure cases, and the SRAM clock count in the sign-off run's activity |
 | `make final-tile views-tile abstract-tile` | tile to GDS, Liberty per corner and LEF |
 | `make final-top` | top synthesis, floorplan, placement with spares, clock tree, routing, ECO rounds and GDS |
 | `make spares-tile spares-top` | every spare cell with its place and ties, and the distance from every register to its nearest cluster |
@@ -251,11 +251,11 @@ Python 3 with pytest runs the model tests.
 | `rtl/` | SystemVerilog RTL, one module per file, and the SRAM behavioural model in `rtl/macro/` |
 | `model/` | Python reference model, cost table generator, test vector generator |
 | `tb/` | tile and top testbenches and their scoreboard model |
-| `tests/` | model tests, directed vectors (`tests/cases/`), scan, reset and BIST benches |
+| `tests/` | model tests, directed vectors (`tests/cases/`), scan, reset, BIST, clock-gating and idle-window benches |
 | `constraints/` | SDC by level and mode |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the specification's limits |
 | `flow/` | floorplan, power grid, scan, spare cell, placement, clock tree, routing, ECO and hand-off scripts |
-| `eco/` | change files for metal-only fixes, and the release ECO's patches of the RTL and bench |
+| `eco/` | change files for metal-only fixes (the trial) |
 | `scripts/` | floorplan, scan, spare, cell-mix, flat timing, clock, shift-power and hand-off checks and helpers |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `runs/` | run table, run records and layout pictures |
