@@ -10,9 +10,6 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports core_clk]
 # scan_en low for the capture pulse, so that every scan flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
-# test_mode holds SE of the tile gate high, so every scan edge passes it. The timer passes no
-# edge through a gate whose SE is constant, so SE is left unknown.
-set_logic_dc [get_pins u_tile_gate.u_icg/SE]
 
 # VARIATION
 set_timing_derate -early 0.95

@@ -11,9 +11,6 @@ set_case_analysis 0 [get_ports core_clk]
 # test_mode holds ENA of the read register's clock gate low, and the shift clock passes through SE.
 # The timer ignores SE once ENA is constant and would stop that clock, so ENA is left unknown.
 set_logic_dc [get_pins u_tile_read_port.u_read_gate.u_icg/ENA]
-# test_mode holds SE of the tile gate high, so every scan edge passes it. The timer passes no
-# edge through a gate whose SE is constant, so SE is left unknown.
-set_logic_dc [get_pins u_tile_gate.u_icg/SE]
 
 # VARIATION
 set_timing_derate -early 0.95

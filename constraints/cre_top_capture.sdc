@@ -26,9 +26,6 @@ set_case_analysis 0 [get_ports scan_en]
 # With scan_en low no flop takes its scan input, so scan_in is held too. Its shift window is
 # timed in shift mode.
 set_case_analysis 0 [get_ports scan_in*]
-# test_mode holds SE of the level-input and write-bus gates high, so every scan edge passes
-# them. The timer passes no edge through a gate whose SE is constant, so SE is left unknown.
-set_logic_dc [get_pins {*u_beat_gate.u_icg/SE *u_bus_gate.u_icg/SE}]
 
 # VARIATION
 set_timing_derate -early 0.95

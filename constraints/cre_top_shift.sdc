@@ -28,9 +28,6 @@ set_clock_latency -source 7500 [get_clocks scan_clk3]
 set_case_analysis 1 [get_ports test_mode]
 # The chip holds core_clk and reg_clk low while the tester drives the scan clocks.
 set_case_analysis 0 [get_ports {core_clk reg_clk}]
-# test_mode holds SE of the level-input and write-bus gates high, so every scan edge passes
-# them. The timer passes no edge through a gate whose SE is constant, so SE is left unknown.
-set_logic_dc [get_pins {*u_beat_gate.u_icg/SE *u_bus_gate.u_icg/SE}]
 
 # VARIATION
 set_timing_derate -early 0.95

@@ -580,7 +580,13 @@ Bumps on a 50 um pitch cover the die, VDD and VSS alternating in a
 checkerboard. Each bump feeds M9 (vertical) and M8 (horizontal) straps, M7
 straps reach the tiles' M6 pins and the top's own M5/M6 grid, and the SRAM M4
 pins join through M5. Each rail's M8 and M9 straps cover about 16% of the
-layer or more, with source points across each bump's footprint.
+layer or more, with source points across each bump's footprint. From
+release 1.4 each rail of the top's own grid has two M5 straps every 5.4 um,
+2.7 um apart, each with via stacks down to the M1 and M2 rails. With one
+strap a rail, the rail segment between two stacks under the write-bus
+drivers at the spine's edges carried most of the worst drop (run record
+"Top VDD drop at the spine under tile 0"), and the second strap halves that
+segment.
 
 Static IR drop is held to 3% a rail at 1.25 times full-load power, which is
 3 / 1.25 = 2.4% at the workload's own power. The levels' drops add, so the
@@ -752,9 +758,11 @@ clock. The SRAM gates stay shut. Because the gates are open in capture too,
 a stuck-at fault on a new gate's enable logic is not observed by scan
 patterns (review G2). Such a fault stops a tile or a bus in function, which
 the benches and the activity check see, or leaves a gate open, which costs
-only power. The timer passes no edge through a gate whose ``SE`` is
-constant, so the test-mode constraints leave the new gates' ``SE`` pins
-unknown (``set_logic_dc``), as they did the read gate's enable. The gates'
+only power. The open timer passes no edge through a gate whose ``SE`` is
+held at 1, so the project's flat timing leaves the new gates' ``SE`` pins
+unknown in the test modes (``set_logic_dc``). Sign-off times the registers
+behind such a gate itself, and the mode constraints carry no such line: with
+one, the ``SE`` pin became an unconstrained endpoint. The gates'
 enable registers are on the chains like any other register. Every enable is
 known before a core reset ends: in a tile from the second edge after the
 reset is first sampled (``held`` and the two pin registers are reset from
