@@ -801,8 +801,9 @@ These are own goals, and the specification's limits do not change.
    * - idle power (core clock at 850 MHz, contexts loaded, no TU in flight;
        the top's own cells, the 16 SRAMs and the eight tiles each at its own
        idle figure, over a window of a bench run)
-     - measured by ``make idle-power`` on release 1.3's layouts
-     - at most one third of release 1.3's
+     - 61.91 mW, by ``make idle-power`` on release 1.3's layouts (record
+       "Idle power of release 1.3"), an estimate
+     - at most one third of release 1.3's, 20.6 mW
    * - static drop at full load
      - 0.81% VDD with the SRAMs at 2.44 mW
      - within the shares with each SRAM at 3 mW or more
