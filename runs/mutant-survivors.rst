@@ -14,6 +14,22 @@ ahead of ``rate_output.sv``. The draw put two mutants into the clear's new
 logic (4, in a level input's flag update, and 15, in the register bridge's
 clear gate), and the bench caught both.
 
+Release 1.4's clock gating left the top's two survivors where they were (17
+and 110 in the trial run of its sign-off, the same mutations as 15 and 109)
+and added one in the tile, 9, which holds the tile gate open. A gate held
+open changes no output of the tile, since every register behind it keeps its
+value when it has no work and only power differs. Sign-off replaces such a
+mutant when its proof shows that, but the proof did not decide within its
+time on the tile, so the mutant stays a survivor. ``make
+gating-activity-fault`` runs exactly this change (the tile gate's enable at
+1) and the gating check fails on it, with the tile's gated clock rising at
+edges where the tile is idle by its own pins. A bench of sign-off's own
+cannot see it: we tried the tile bench with the gating monitor bound in as a
+further bench of the tile's configuration, but in sign-off's mutant build
+the monitor saw no edge of the gated clock, whose net the flattened design
+does not keep, so the mutant still survived and the bench was taken out
+again.
+
 .. list-table::
    :header-rows: 1
 
@@ -33,6 +49,12 @@ clear gate), and the bench caught both.
        they reach the stage register two cycles after the load, and on a TU's
        first token (the only token whose counts ``side_cost`` reads) they come
        from the load in the start cycle in both designs.
+   * - tile 9 (release 1.4)
+     - ``cre_tile.sv:120``, ``!reset_n || post_seen`` stuck at 1 in the tile
+       gate's enable
+     - The tile gate passes every edge. Every register behind it holds its
+       value at an edge where the tile has no work (each valid flag is 0 and
+       the data registers are read only under one), so no output changes.
    * - tile 22
      - ``rate_accumulator.sv:78``, ``sum_tu_end`` stuck at 1 in the slot write
      - Every summed beat then writes the slot at ``finish_pointer``. That slot
