@@ -259,19 +259,11 @@ def trace_chains(design, findings):
                       "" if not spares_on else ", %s on one" % spares_on[0]))
 
 
-def trace_scan_enable(design, findings):
-    masters = {component["name"]: component["master"] for component in design["components"]}
-    outputs = {}
-    for net, connections in design["nets"].items():
-        for owner, pin in connections:
-            if pin == "Y" and masters.get(owner, "").startswith(REPEATERS):
-                outputs[owner] = net
-    enable_pins = {owner for connections in design["nets"].values()
-                   for owner, pin in connections if pin == "SE" and not SPARE.match(owner)}
+def trace_from_port(design, port, outputs, masters):
     reached = set()
-    depth = 0
-    level = [net for net, connections in design["nets"].items() if ("PIN", "scan_en") in connections]
     others = []
+    depth = 0
+    level = [net for net, connections in design["nets"].items() if ("PIN", port) in connections]
     while level:
         depth += 1
         next_level = []
@@ -286,12 +278,31 @@ def trace_scan_enable(design, findings):
                 elif pin == "SE":
                     reached.add(owner)
                 elif pin != "Y":
-                    others.append(owner)
+                    others.append((owner, pin))
         level = [net for net in next_level if net]
-    findings.check(reached == enable_pins and not others,
-                   "scan_en reaches all %d SE pins through repeaters alone (%d of them, %d levels%s)"
-                   % (len(enable_pins), len(reached), depth,
-                      "" if not others else ", also %d other pins" % len(others)))
+    return reached, others, depth
+
+
+def trace_scan_enable(design, findings):
+    masters = {component["name"]: component["master"] for component in design["components"]}
+    outputs = {}
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            if pin == "Y" and masters.get(owner, "").startswith(REPEATERS):
+                outputs[owner] = net
+    enable_pins = {owner for connections in design["nets"].values()
+                   for owner, pin in connections if pin == "SE" and not SPARE.match(owner)}
+    reached, others, depth = trace_from_port(design, "scan_en", outputs, masters)
+    # The power gates take SE from test_mode, which must reach only their SE
+    # pins, besides the clock mux's select.
+    gated, test_loads, _ = trace_from_port(design, "test_mode", outputs, masters)
+    not_gates = sorted(owner for owner in gated if not masters.get(owner, "").startswith("ICG"))
+    findings.check(reached | gated == enable_pins and not (reached & gated) and not others and not not_gates,
+                   "scan_en reaches all %d SE pins but those of %d clock gates on test_mode, through "
+                   "repeaters alone (%d of them, %d levels%s%s)"
+                   % (len(enable_pins), len(gated), len(reached), depth,
+                      "" if not others else ", also %d other pins" % len(others),
+                      "" if not not_gates else ", test_mode on the SE pin of %s" % not_gates[0]))
 
 
 def check_tile(args, findings):
