@@ -634,8 +634,8 @@ gates and their enables:
      - ``beat_valid | bist_grant``
      - ``test_mode``
    * - ``cre_tile`` (one a tile)
-     - the sequencer behind the post queue, group analysis, lanes, side
-       cost and rate accumulator
+     - the sequencer behind the post queue, lanes, side cost and rate
+       accumulator
      - ``!reset_n | post_seen | held != 0``
      - ``test_mode``
 
@@ -648,8 +648,9 @@ registers in every cycle: the level inputs' control and header registers
 and ``beat_valid``, the write buses' tile selects, the buffer slices, the
 context loader, ``rate_output``, ``mbist``, ``reset_ctrl``, the register
 port and bridge with their synchronizers, and in each tile the post queue,
-the context beat register, the read port's BIST registers, the reset
-register and the tile gate's own registers. The clock trees up to each gate
+the context beat register, the read port's BIST registers, the group
+analysis's two control registers, the reset register and the tile gate's own
+registers. The clock trees up to each gate
 run as well (review G7).
 
 SRAMs
@@ -704,9 +705,12 @@ A tile's logic runs on ``clk``, the output of its ``clock_mux``. Registers
 that sample a tile input port stay on ``clk``: the post queue and its
 pointers, the context store with its beat register and bank gates, the read
 port with its read register gate and BIST compare, the reset register and
-the gate's own enable registers. Everything else (the sequencer behind the
-queue, group analysis, lanes, side cost and the rate accumulator with the
-result register) runs on ``gated_clk``, behind the tile gate.
+the gate's own enable registers. The group analysis stays on ``clk`` as
+well, because its registers are behind a gate of their own that loads only a
+taken group, and a second gate in series made them about 30 ps later than
+the contexts that feed them, which hold repair then padded. Everything else
+(the sequencer behind the queue, lanes, side cost and the rate accumulator
+with the result register) runs on ``gated_clk``, behind the tile gate.
 
 ``held`` counts the TUs that the tile holds, from the cycle after its post
 enters the queue to the cycle after its ``res_taken`` pulse is sampled. It

@@ -94,7 +94,10 @@ module cre_tile
   end
 
   // TILE GATE
-  // The registers that sample the tile's input pins stay on clk. The rest
+  // The registers that sample the tile's input pins stay on clk, and so does
+  // the group analysis, whose registers are behind a gate of their own that
+  // loads only a taken group. A second gate in series made them 30 ps later
+  // than the contexts that feed them, which hold repair then padded. The rest
   // runs from the edge after a post is sampled while the tile holds a TU,
   // up to the edge after the last result is taken, which clears res_valid,
   // and while reset_n is low. The count is reset from the pin with the post
@@ -183,7 +186,7 @@ module cre_tile
 
   // GROUP ANALYSIS
   group_context u_group_context (
-    .clk           (gated_clk),
+    .clk           (clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
     .read_valid    (register_valid),
