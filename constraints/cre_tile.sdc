@@ -21,13 +21,20 @@ set scan [at_mean_arrival scan_clk]
 
 # SCAN CONTROL AND CHAINS
 # test_mode and scan_en stay free in this file, so that hold is repaired on gated registers in every mode.
-set scan_inputs [get_ports {test_mode scan_en scan_in*}]
+set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$scan -max 9300 $scan_inputs
 set_input_delay {*}$scan -min 500 $scan_inputs
 set_output_delay {*}$scan -max 8300 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
-# test_mode is static and changes only while the clocks are stopped.
-set_false_path -from [get_ports test_mode]
+
+# TEST MODE
+# test_mode is static and changes only while the clocks are stopped. It is timed against the scan
+# clock with a short budget, as at the top, so that the tile gate's SE, which it alone drives, has a
+# bound. Against the functional clock the gating checks would fail by several periods, although the
+# signal never changes while it runs.
+set_input_delay {*}$scan -max 2000 [get_ports test_mode]
+set_input_delay {*}$scan -min 0 [get_ports test_mode]
+set_false_path -from [get_ports test_mode] -to [get_clocks core_clk]
 
 # SPINE INPUTS
 set spine_inputs [get_ports {rst_n tu_* ctx_* res_taken bist_en bist_sel bist_cmp bist_pattern bist_clear}]
