@@ -14,7 +14,8 @@ write-1-to-clear, added E1 to E3 from a review of its plan, M1 to M3 from the
 failing runs of its metal-only change, B1 from its bench, and P1 to P5, the
 findings of release 1.2 that it carried. Release 1.4's clock-gating plan was
 reviewed from the requirements and the specification alone before its RTL
-(G1 to G7).
+(G1 to G7), and its RTL's first bench runs and gating checks added G8 and
+G9.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Runs are named as ``level:run`` (for example ``top:contexts`` is the top
@@ -680,3 +681,24 @@ testbench's ``+test=contexts`` run).
      - low
      - The plan lists every register that stays clocked on an idle block.
      - ``make idle-power``
+   * - G8
+     - A grant that the arbiter makes at its last edge before a core reset
+       reaches the tile as ``res_taken`` in the tile's first cycle after the
+       reset, because the tile's reset pin rises one edge earlier. Counted,
+       it wrapped ``held`` to 15, and the next post brought it to 0 and shut
+       the gate on a TU: the top bench's ``resets`` run hung a tile.
+     - high
+     - ``taken_seen`` drops a ``res_taken`` sampled while ``reset_n`` is
+       low. The plan's claim that a wrap costs only power was wrong and is
+       gone.
+     - ``top:resets``, ``make gating-activity`` (every run, with the stale
+       grant left out of the monitor's own count)
+   * - G9
+     - With ``held`` counted from registered pins, ``linger`` kept the gate
+       open for a third edge after the last ``res_taken``, which nothing
+       needs, and the plan described it two ways.
+     - low
+     - ``linger`` is gone: ``held`` falls one edge after the pin, so the
+       gate already passes the edge that clears ``res_valid``.
+     - ``make gating-activity`` (no rise from the second edge after a tile's
+       count at its pins returns to 0)

@@ -404,7 +404,7 @@ and ``build/cre_top/spares.txt`` of ``make spares-tile spares-top`` list each
 spare with its place and the tie cell on each input. The spare flops sit on
 leaves of their level's clock tree and on no scan chain. A flop that a fix
 takes into use is therefore clocked already, and the fix stitches it into a
-chain in metal, as release 1.3's ECO does (below).
+chain in metal, as release 1.3's ECO did.
 
 A metal-only fix is written as a change file in ``eco/``, one edit a line,
 applied in order. Text after ``#`` is a comment.
@@ -441,52 +441,21 @@ The top's own ECO rounds after routing change only what they repair (record
 "Incremental ECO rounds"). The tile has no repair after detailed routing, so
 no ECO round runs there.
 
-ERROR clear (release 1.3)
--------------------------
+The ERROR register
+------------------
 
-Release 1.3 is release 1.2's top with one metal-only ECO: ``ERROR`` (0x03)
-is write-1-to-clear and ``ID`` reads version 2. Software clears a flag by
-writing 1 to its bit. Bits written 0 keep their flags, and a read taken at
-the third ``reg_clk`` edge after the clear's acknowledge or later shows the
-clear. The outcomes where a clear meets an event, another clear, a reset or
-BIST are in "Dividend-CRE interface", section "Clearing ERROR". Nothing else
-changes at the ports, in the other registers, in the rates, the throughput or
-the latency, and the tile is release 1.2's.
+``ERROR`` (0x03) holds the five sticky flags of malformed input. Software
+clears a flag by writing 1 to its bit, and bits written 0 keep their flags.
+A read taken at the third ``reg_clk`` edge after the clear's acknowledge or
+later shows the clear, and a core reset clears every flag. The outcomes where
+a clear meets an event, another clear, a reset or BIST are in "Dividend-CRE
+interface", section "Clearing ERROR". ``ID`` reads version 2.
 
-``make eco-top`` builds the ECO'd top in ``build/cre_top_eco`` from release
-1.2's final top, which this checkout still builds unchanged. The change file
-``eco/error_clear.txt`` is written by ``scripts/eco_changes.py`` from that
-top's final netlist and layout, and make stops if the file that it writes
-differs from the committed one. The RTL and bench changes are the patches
-``eco/error_clear_*.patch``, which make applies to copies of the sources in
-``build/eco/src``; the ECO'd top's sign-off configuration,
-``signoff/cre_top_eco.toml``, reads those copies and their synthesis.
-
-For the chip the ECO changes three things:
-
-- The hand-off views of the top come from the ECO'd layout. Its cells, fill,
-  pins and outline are release 1.2's, so the LEF is the same, and the
-  Liberty and SDC figures move by what the rerouted nets change.
-- Nine spare flops are on the top's chains now: three on ``core_clk`` leaves
-  in the spine and six on ``reg_clk`` leaves in the register port's row. The
-  chain description lists them on their chains: top chain 5 grows from 376
-  to 378 flops and chain 7 from 375 to 382, whose parity changes (no chain
-  over 700).
-- Six spare flops moved from ``core_clk`` leaves to ``reg_clk`` leaves. No
-  clock tree cell changed.
-
-In the release run of release 1.3 (commit 513bae6, record "Release 1.3"),
-the ECO'd top's sign-off run top-eco-signoff-1 passed every check but the
-macro check's overlap item, a limit of the command that the README lists:
-setup at SS +24.7 ps (release 1.2's top in the same run, top-signoff-5:
-+26.1 ps), hold at FF +4.7 ps in every mode (the same), no cell added,
-removed, moved or resized, 117 nets routed again on M1 to M7, DRC and LVS
-clean, and the static drop 0.81% on VDD and 0.72% on VSS as before. Every
-new net keeps at least 574 ps of setup and 19 ps of hold on sign-off's
-parasitics, and the worst slew, 316.2 ps at SS on the ``reg_wdata[1]``
-detour, is 3.8 ps inside the 320 ps limit. The port budgets of "Dividend-CRE
-timing budgets" are unchanged, and the stand-alone SDC files of the hand-off
-come from the ECO'd layout.
+Release 1.3 added the clear as a metal-only ECO on release 1.2's top. From
+release 1.4 it is part of the RTL and is laid out with the rest, so the
+top's hand-off views come from its own flow, the spare cells are all spares
+again, and the chain description lists no used spare. The register behaves
+exactly as in release 1.3.
 
 SRAM views
 ----------
