@@ -34,11 +34,13 @@ signoff-top:
 # capture, four-state reset and BIST simulations on the final netlists, and
 # the shift-mode power and drop.
 # The clock-pin check reads the flat runs' clock reports when make starts, so
-# flat timing runs in a make of its own first. The checks run one at a time.
+# flat timing runs in a make of its own first, and a miss there stops none of
+# the others. The checks run one at a time.
 signoff-checks:
-	$(MAKE) -j1 --no-print-directory flat-timing
+	$(MAKE) -j1 --no-print-directory flat-timing; flat=$$?; \
 	$(MAKE) -j1 --no-print-directory -k check-final-tile check-final-top cell-mix-tile cell-mix-top \
-	  cell-mix-block spares-tile spares-top tile-clock-pins dft-checks ir-shift-tile ir-shift-top
+	  cell-mix-block spares-tile spares-top tile-clock-pins dft-checks ir-shift-tile ir-shift-top; \
+	test $$flat = 0 -a $$? = 0
 
 # A failing sign-off run or check does not stop the ones after it. Their exit
 # codes are kept, and the target fails at the end if any was not 0. The top's

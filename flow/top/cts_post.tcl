@@ -272,6 +272,13 @@ puts [format "core_clk: top registers at %.1f ps (late, fast corner)" $core_mean
 # and the tiles' read registers are clocked later there: with a lead of
 # 20 ps, the read data reached the tiles only 9 ps after their hold at SS.
 set sram_lead 5.0
+# An SRAM clock that comes early at FF comes earlier still at SS, where its
+# wires slow down less than the registers' buffers, and its read data then
+# reaches the tile's read registers before their hold. With the SRAMs up to
+# 25 ps early at FF, tile 5's B SRAM missed that hold by 15 ps in flat timing
+# at SS (record "Release 1.4", first start), so delay buffers now bring every
+# SRAM clock within 10 ps of the target.
+set sram_floor 10.0
 set sram_target [expr {$core_mean - $sram_lead}]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
@@ -407,7 +414,7 @@ foreach entry $sram_gates {
       break
     }
   }
-  set added [delay_clock_load $clock_pin $sram_clock core_clk [expr {$sram_target - 25.0}] $name]
+  set added [delay_clock_load $clock_pin $sram_clock core_clk [expr {$sram_target - $sram_floor}] $name]
   lappend left_leaves $leaf_net
   puts [format "%s: %d buffers removed, %d taps tried, %d tap buffers, %d delay buffers, SRAM clock at %.1f ps" \
     [get_full_name $gate] $removed $tries [llength $chain] $added [late_arrival $sram_clock core_clk]]
