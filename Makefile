@@ -466,14 +466,15 @@ picture-spares: $(TILE)/final.def $(TOP_BUILD)/final.def
 	  --reach $(SPARE_DISTANCE_TOP) --output $(TOP_BUILD)/spares.svg
 	$(PYTHON) scripts/spare_picture.py $(TILE)/final.def --reach $(SPARE_DISTANCE_TILE) --output $(TILE)/spares.svg
 
-# The check must fail on a cluster with one input floating and one output
-# driving a net.
+# The check must fail on a cluster with one input floating, one output
+# driving a net and its flops clocked from a tie net.
 spares-fault:
 	mkdir -p $(CI)
 	! $(PYTHON) scripts/check_spares.py tests/cases/spares_open.def --level tile --report $(CI)/spares_fault.txt \
 	  > $(CI)/spares_fault.log 2>&1
 	grep -q '^MISS  spare_00_inv0 input A is on no net' $(CI)/spares_fault.log
 	grep -q '^MISS  spare_00_nand1 output Y drives fix_0' $(CI)/spares_fault.log
+	grep -q '^MISS  spare_00_flop0 clock pin is on spare_00_low, which clocks no register' $(CI)/spares_fault.log
 
 # SHIFT POWER AND DROP
 # Power and static drop of each final layout with every chain shifting random

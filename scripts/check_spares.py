@@ -281,10 +281,14 @@ def check(args, findings, report):
             net = pin_nets.get((name, pin))
             if direction == "INPUT" and spare["role"].startswith("flop") and pin == "CLK":
                 # A spare flop's clock pin hangs on a leaf of the tree, among
-                # the clock pins of the level's own registers.
-                leaf = net and any(other_pin == "CLK" and owner not in spares and owner in components
-                                   and REGISTER.match(components[owner]["master"])
-                                   for owner, other_pin in nets.get(net, []))
+                # the clock pins of the level's own registers, or on a leaf of
+                # its own that the tree builder made for a cluster where the
+                # registers nearby sit behind clock gates.
+                leaf = net and (any(other_pin == "CLK" and owner not in spares and owner in components
+                                    and REGISTER.match(components[owner]["master"])
+                                    for owner, other_pin in nets.get(net, []))
+                                or any(owner.startswith("clkbuf_leaf_") and other_pin == "Y"
+                                       for owner, other_pin in nets.get(net, [])))
                 spare["inputs"].append((pin, net or "-", "clock leaf" if leaf else "-"))
                 if name in used:
                     continue
