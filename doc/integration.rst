@@ -9,17 +9,21 @@ on a 50 um pitch. The ports and registers are given in "Dividend-CRE
 interface" and the port budgets in "Dividend-CRE timing budgets". These notes
 give what the chip must provide around the block and what it receives with it.
 
-Figures from the layout name the run that gave them. Runs tile-signoff-9
-and top-eco-signoff-1 are the sign-off runs of the release run of release
-1.3 (``make signoff`` from a clean checkout of commit 513bae6): the tile, and
-the top after the metal-only ECO that makes ``ERROR`` write-1-to-clear
-(section "ERROR clear (release 1.3)"). Earlier figures name runs of release
-1.1 (tile-signoff-7, top-signoff-3) and of the layout of commit 537fd9c
-(top-signoff-1), whose top had a 95.904 um tile pitch. Floorplan and pin
-figures are taken from the layout scripts of the checkout. The tile is
-signed off. The top passes every check of its sign-off run but the macro
-check, which reads the L-shaped tile as its bounding box, a limit of the
-command that the README lists.
+Figures from the layout name the run that gave them. Runs tile-signoff-11
+and top-signoff-7 are the sign-off runs of the release run of release 1.4
+(``make signoff`` from a clean checkout of commit af7c585). Earlier figures
+name runs of release 1.1 (tile-signoff-7, top-signoff-3) and of the layout
+of commit 537fd9c (top-signoff-1), whose top had a 95.904 um tile pitch.
+Floorplan and pin figures are taken from the layout scripts of the checkout.
+The tile is signed off. The top passes every check of its sign-off run but
+the macro check, which reads the L-shaped tile as its bounding box, a limit
+of the command that the README lists.
+
+Release 1.4 changes nothing at the ports: the pins, their sides and layers,
+the port budgets, the register map and every outcome in "Dividend-CRE
+interface" are those of release 1.3. What changes for the chip is the power
+(section "Power") and the clock gates inside the block, which are open in
+shift and capture.
 
 Floorplan and pins
 ------------------
@@ -169,8 +173,8 @@ so two straps of each rail pass under every bump on each layer, and the bump
 feeds those of its own rail. The straps cover 16% of each layer per rail.
 
 Below them the grid has M7 straps 0.544 um wide every 10.8 um, running north
-to south over the tiles, M5 and M6 straps on a 5.4 um pitch outside the
-tiles, and M1 and M2 rails. The tiles join M7 at their own M6 straps. The
+to south over the tiles, M6 straps on a 5.4 um pitch and two M5 straps per
+rail every 5.4 um outside the tiles, and M1 and M2 rails. The tiles join M7 at their own M6 straps. The
 SRAMs join through a grid of their own on M5 and M6 from their M4 pins.
 
 Static drop is held to 3% a rail at 1.25 times full-load power, which is 2.4%
@@ -178,6 +182,32 @@ at the workload's own power. The two levels' drops add, so the top's grid
 gets 1.9% and a tile 0.5%. The shift workload is held to the same shares.
 Drop is measured from the bump points with 16 um pads, so the bumps and the
 package are outside these figures.
+
+For the chip's power budget, at 850 MHz and the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - block power
+     - of which the 16 SRAMs
+     - run
+   * - full load, each SRAM at its Liberty power
+     - 64.59 mW (top's own cells 17.33, SRAMs 10.23, tiles 8 x 4.628)
+     - 10.23 mW, an estimate
+     - top-signoff-7
+   * - full load as the requirements define it, each SRAM at 3 mW more
+     - 112.59 mW
+     - 58.23 mW
+     - top-signoff-7
+   * - idle: contexts loaded, no TU in flight, clock running
+     - 10.25 mW (top's own cells 3.03, SRAMs 2.06, tiles 8 x 0.645)
+     - 2.06 mW, an estimate
+     - ``make idle-power``, release run
+
+Release 1.3 drew 91.43 mW at full load and 61.91 mW idle, measured the same
+way. The SRAM has a typical Liberty only, so every figure with the SRAMs in
+it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -190,43 +220,43 @@ package are outside these figures.
      - run
    * - func, full load
      - ``cre_tile``
-     - 4.50 mW
-     - 0.33%
+     - 4.628 mW
+     - 0.343%
      - 0.5%
-     - tile-signoff-8
+     - tile-signoff-11
    * - func, full load
      - ``cre_top``
-     - 91.4 mW, each tile at 4.50 mW and each SRAM at 2.44 mW
-     - 0.81% VDD (5.70 mV), 0.72% VSS (5.05 mV)
+     - 112.59 mW, each tile at 4.628 mW and each SRAM at its Liberty power
+       plus 3 mW
+     - 0.667% VDD (4.67 mV), 0.61% VSS (4.29 mV)
      - 1.9%
-     - top-signoff-4
+     - top-signoff-7
    * - shift
      - ``cre_tile``
-     - 2.050 mW
-     - 0.048% VDD, 0.045% VSS
+     - 2.073 mW
+     - 0.046% VDD, 0.045% VSS
      - 0.5%
-     - ``make ir-shift-tile``
+     - ``make ir-shift-tile``, release run
    * - shift
      - ``cre_top``
-     - 21.63 mW, each tile at 2.050 mW and each SRAM at 0.13 mW
-     - 0.171% VDD (1.19 mV), 0.143% VSS (1.00 mV)
+     - 22.45 mW, each tile at 2.073 mW and each SRAM at 0.13 mW
+     - 0.151% VDD (1.05 mV), 0.110% VSS (0.77 mV)
      - 1.9%
-     - ``make ir-shift-top``
+     - ``make ir-shift-top``, release run
 
-Full load is all tiles on random 32x32 TUs. Each SRAM counts once, with what
-its Liberty gives under the workload's activity. The SRAM clocks run on
-every cycle in function, and the Liberty charges each clock edge alike, so
-an idle block draws most of the SRAMs' 39 mW as well. In shift, test mode
-stops the SRAM clocks, which ``make ir-shift-top`` checks in the run's
-activity, and each SRAM draws its leakage and a little pin power. The SRAM
-has a typical Liberty only, so every top figure is an estimate. All figures
-in the table are measured by the sign-off command in the release run of
-release 1.2.
+Full load is all tiles on random 32x32 TUs with each SRAM at 3 mW. The drop
+check can only add a fixed figure to what the SRAM's Liberty gives under the
+workload, so the functional run adds 3 mW to each SRAM, which errs on the
+safe side by the Liberty's own figure. Releases 1.2 and 1.3 counted each
+SRAM at its Liberty's 2.44 mW alone. In function the SRAM clocks run only
+for an access, in shift test mode stops them, which ``make ir-shift-top``
+checks in the run's activity, and each SRAM draws its leakage and a little
+pin power.
 
 In the 1.2 ns after a shift edge the drop is computed, since it needs tiles
-at different powers. It is at most 1.448% on VDD and 1.159% on VSS at the
-top (group 0), and 0.324% on VDD in a tile (measured), a margin check and not
-a limit. The run records "Top power" and "Shift-mode IR drop" give the
+at different powers. It is at most 0.888% on VDD and 0.773% on VSS at the
+top (group 0, release run), and 0.276% on VDD in a tile (measured), a margin
+check and not a limit. The run records "Top power" and "Shift-mode IR drop" give the
 reports. Capture and BIST were not measured on their own, and dynamic drop on
 a single edge was not checked.
 

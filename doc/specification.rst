@@ -819,6 +819,12 @@ the power without the SRAMs, which the level, bus and tile gates change
 (review G4). The requirements' full load, with each SRAM at 3 mW, is the
 check's own figure.
 
+The release run of release 1.4 (record "Release 1.4", runs tile-signoff-11
+and top-signoff-7) gave 64.59 mW at full load with each SRAM at its Liberty
+power, 10.25 mW idle by ``make idle-power``, and a static drop of 0.667%
+on VDD and 0.61% on VSS with each SRAM at 3 mW over its Liberty power. The
+SRAM figures rest on a typical-only view, so all three are estimates.
+
 Budgets
 -------
 

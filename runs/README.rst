@@ -573,6 +573,106 @@ and repair buffers.
      - 0 tile, 0 ECO'd top
      - 3,518 tile, 2,585 top
      - ``release-1.3.rst``
+   * - tile-gating-1
+     - uncommitted (before review G6)
+     - GDS and views; the first tile with its logic behind the tile gate
+     - +18.6
+     - 0
+     - +11.5
+     - 0
+     - 0 (router)
+     - 3,617 (flow)
+     - ``gating-closure.rst``
+   * - tile-gating-2, tile-signoff-10
+     - f2ba5ee
+     - sign-off FAIL on ``constrained`` (the tile gate's SE left unknown in the test modes) and ``record``; every other item passed
+     - +28.6 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 3,569 (sign-off)
+     - ``gating-closure.rst``
+   * - tile-gating-3
+     - uncommitted (8c031c4's constraints)
+     - GDS; utilization of the L's rows 58.7%, over the 58% limit
+     - +28.6
+     - 0
+     - +10.0
+     - 0
+     - 0 (router)
+     - 3,630 (flow)
+     - ``gating-closure.rst``
+   * - tile-gating-4
+     - uncommitted, hold margin 7 ps
+     - GDS; utilization 59.0%, not kept
+     - +21.6
+     - 0
+     - +10.3
+     - 0
+     - 0 (router)
+     - 3,648 (flow)
+     - ``gating-closure.rst``
+   * - tile-gating-5
+     - 0e116d8
+     - GDS; group analysis on the ungated clock, utilization 58.1%
+     - +19.4
+     - 0
+     - +10.5
+     - 0
+     - 0 (router)
+     - 3,592 (flow)
+     - ``gating-closure.rst``
+   * - top-gating-1
+     - uncommitted (on tile-gating-1)
+     - GDS with ECO rounds; read data of tile 5's B SRAM 24.4 ps short of hold at SS
+     - +17.4
+     - 0
+     - -24.4
+     - 0
+     - 0 (router)
+     - not read
+     - ``gating-closure.rst``
+   * - top-gating-2, top-signoff-6
+     - f2ba5ee
+     - sign-off on tile-gating-2's views: every item passed but the macro tool row, ``levels`` (tile-signoff-10) and ``record``
+     - +36.9 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - 2,657 (sign-off)
+     - ``gating-closure.rst``
+   * - release-1.4 start 1
+     - 5348d14
+     - make signoff, stopped by hand after the tile's SIGNOFF PASS: flat timing 15.3 ps short of hold at SS on tile 5's B SRAM read data, and the flat miss stopped the other project checks
+     - +5.2 flat (SS)
+     - 0
+     - -15.3 flat (SS)
+     - 0
+     - 0
+     - not read
+     - ``release-1.4.rst``
+   * - top-gating-3
+     - f07c09c
+     - GDS; every SRAM clock within 10 ps of its target at FF; flat timing passes in every mode; sign-off slack and electrical pass
+     - +36.2 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - ``release-1.4.rst``
+   * - release-1.4 (tile-signoff-11, top-signoff-7)
+     - af7c585
+     - make signoff from a clean checkout: both levels to GDS, sign-off of the tile and the top beside the project's checks, SRAM clock count, idle power, metal-only trial, hand-off views; tile SIGNOFF PASS, top SIGNOFF OPEN on the macro check's tool row alone; project checks missed on the tile's utilization (58.1%), the top's hold cells (10.3%) and the top's spare check (corrected after the run)
+     - +29.9 tile, +36.2 top
+     - 0
+     - +10.7 tile, +4.0 top
+     - 0
+     - 0 tile, 0 top
+     - 3,555 tile, 2,797 top
+     - ``release-1.4.rst``
 
 Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
 top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their

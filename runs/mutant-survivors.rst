@@ -30,6 +30,14 @@ the monitor saw no edge of the gated clock, whose net the flattened design
 does not keep, so the mutant still survived and the bench was taken out
 again.
 
+In the release run (tile-signoff-11) control mutant 108 of the tile,
+``level_lanes.sv:156``, bit 4 of ``base`` inverted on the path that holds it
+while ``group_valid`` is low, survived as well. In an earlier run of the same
+draw on the same RTL (a run of the tile's function items before the release)
+the proof had shown it to change no output, and sign-off had replaced it;
+in the release run the proof did not decide within its time. It was not
+analysed further in this release, and no bench case was added for it.
+
 .. list-table::
    :header-rows: 1
 

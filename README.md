@@ -10,104 +10,118 @@ two levels: eight logic-only tiles (`cre_tile`, four lanes each) and a top
 result arbiter, memory BIST and a register port. Scan is full, with eight
 chains a tile and eight at the top, shifted in four stagger groups 2.5 ns
 apart. Both levels hold spare cells for fixes in the metal layers alone.
-Release 1.3 used them: `ERROR` is write-1-to-clear and `ID` reads version 2,
-made as a metal-only ECO on release 1.2's top.
+Release 1.4 stops the clocks of what has no work: each SRAM clocks only for
+an access, the level-input and write-bus copies load only a valid beat, and
+each tile's logic runs only while the tile holds a TU. `ERROR` is
+write-1-to-clear and `ID` reads version 2.
 
 ![Final top on its 400 x 350 um die: eight L-shaped tiles with their SRAM pairs in the notches, the spine between the rows and M7 over the tiles](runs/top-final.png)
 
 **Sign-off status.** The tile (`cre_tile`) is signed off (SIGNOFF PASS). The
-release top is the ECO'd top of release 1.3 (`cre_top_eco`). It passes every
-check of its sign-off run, DRC and LVS included, except the macro check,
-which reads the L-shaped tile as its bounding box and counts each SRAM in
-its notch as an overlap. That item is a limit of the sign-off command, so
-the top's verdict is SIGNOFF OPEN with this one 'tool:' row in
-`signoff/pending`, and the top is not signed off. Release 1.2's top, which
-the ECO starts from, gives the same verdict. Every project check passes on
-the ECO'd layout.
+top passes every check of its sign-off run, DRC and LVS included, except the
+macro check, which reads the L-shaped tile as its bounding box and counts
+each SRAM in its notch as an overlap. That item is a limit of the sign-off
+command, so the top's verdict is SIGNOFF OPEN with this one 'tool:' row in
+`signoff/pending`, and the top is not signed off. Two of the project's own
+checks miss in release 1.4 and are listed in `signoff/pending`: the tile's
+cells fill 58.1% of the L's rows against 58%, and the top's hold cells are
+10.3% of its own cell area against under 8% (3.4% of the block's).
 
 ## Targets and results
 
-Every figure below comes from the release run of release 1.3
-(`runs/release-1.3.rst`): `make signoff` from a clean checkout of commit
-513bae6 with an empty build folder. It built both levels to GDS, ran the
-sign-off command on the tile (tile-signoff-9), built the ECO'd top from
-release 1.2's top, ran the sign-off command on the ECO'd top
-(top-eco-signoff-1) beside the project's own checks on the ECO'd layout,
-and then on release 1.2's top (top-signoff-5) beside the report of every
-new net of the ECO and the hand-off views from the ECO'd top. The top column is the
-ECO'd top's. The block figures count the top's own cells and the cells of
-all eight tiles.
+Every figure below comes from the release run of release 1.4
+(`runs/release-1.4.rst`): `make signoff` from a clean checkout of commit
+af7c585 with an empty build folder. It built both levels to GDS, ran the
+sign-off command on the tile (tile-signoff-11) and on the top
+(top-signoff-7) beside the project's own checks, and then the SRAM clock
+count, the idle power, the metal-only trial and the hand-off views. The
+block figures count the top's own cells and the cells of all eight tiles.
+Power and drop figures of the top and the block rest on the SRAM's
+typical-only view and are estimates.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV, 35 ps | 1176 ps, slack >= 0 | +27.2 ps | +24.7 ps | tile-signoff-9, top-eco-signoff-1 |
-| scan clock, setup, 300 ps | 10 ns | +55.8 ps shift, +162.6 ps capture | +142.2 ps shift, met in capture | tile-signoff-9, top-eco-signoff-1 |
-| hold at SS, TT and FF, every mode, 8 ps | slack >= 0 | +11.1 ps (FF) | +4.7 ps (FF, every mode) | tile-signoff-9, top-eco-signoff-1 |
-| flat timing across both levels, every mode, SS and FF | slack >= 0 | | passes; func at SS: setup +19.1 ps; hold at FF +6.1 ps | `make flat-timing`, release run |
-| tile registers against the top's, each clock pin | within 30 ps | | within it at SS and FF (largest +20.8 ps) | `make tile-clock-pins`, release run |
-| level, context and rate port delays | 530, 640, 590 ps | | in the SDC; sign-off's sdc check passes | top-eco-signoff-1 |
-| register port delay | 4 ns both ways | | in the SDC; sdc check passes | top-eco-signoff-1 |
-| 4x4 latency | at most 20 cycles | | 18 cycles | top-eco-signoff-1 (bench) |
-| dense 32x32 TU, scaled to four lanes | at most 280 cycles | 255.9 cycles | | tile-signoff-9 (goals) |
-| sustained 4x4 TUs | one result every 8 cycles a tile | one every 4 cycles | | tile-signoff-9 (goals) |
-| coefficients a cycle, scaled to four lanes | at least 29 | | 32.67 | top-eco-signoff-1 (goals) |
+| core clock, setup at SS with 5% OCV, 35 ps | 1176 ps, slack >= 0 | +29.9 ps | +36.2 ps | tile-signoff-11, top-signoff-7 |
+| scan clock, setup, 300 ps | 10 ns | +63.8 ps shift, +177.9 ps capture | +94.3 ps shift, met in capture | tile-signoff-11, top-signoff-7 |
+| hold at SS, TT and FF, every mode, 8 ps | slack >= 0 | +10.7 ps (FF) | +4.0 ps (FF, every mode) | tile-signoff-11, top-signoff-7 |
+| flat timing across both levels, every mode, SS and FF | slack >= 0 | | passes; func at SS: setup +19.4 ps, hold +12.4 ps; hold at FF +5.3 ps (shift +4.8 ps) | `make flat-timing`, release run |
+| tile registers against the top's, each clock pin | within 30 ps | | within it at SS and FF (largest +19.9 ps) | `make tile-clock-pins`, release run |
+| level, context and rate port delays | 530, 640, 590 ps | | in the SDC; sign-off's sdc check passes | top-signoff-7 |
+| register port delay | 4 ns both ways | | in the SDC; sdc check passes | top-signoff-7 |
+| 4x4 latency | at most 20 cycles | | 18 cycles | top-signoff-7 (bench) |
+| dense 32x32 TU, scaled to four lanes | at most 280 cycles | 255.9 cycles | | tile-signoff-11 (goals) |
+| sustained 4x4 TUs | one result every 8 cycles a tile | one every 4 cycles | | tile-signoff-11 (goals) |
+| coefficients a cycle, scaled to four lanes | at least 29 | | 32.67 | top-signoff-7 (goals) |
 | die area | tile 10,822 um2, top 140,000 um2 | 10,821.1 um2 | 140,000 um2 | goals of both runs |
-| metal-only ECO | no cell added, removed, moved or resized | | none; 117 nets routed again, M1 to M7 and V1 to V6 changed | top-eco-signoff-1 (frozen, goals) |
-| tile utilization (cells, spares and taps over the L's rows) | 58% | 57.5% | | `make check-final-tile` |
+| power at full load, each SRAM at its Liberty power (own goal) | at most 70 mW (release 1.3: 91.43 mW) | 4.628 mW | 64.59 mW for the block | top-signoff-7 (goals) |
+| idle power, block (own goal) | at most 20.6 mW, a third of release 1.3's 61.91 mW | 0.645 mW | 10.25 mW for the block | `make idle-power`, release run |
+| tile utilization (cells, spares and taps over the L's rows) | 58% | **58.1%, missed** | | `make check-final-tile` |
 | top channels | at most 12 um | | 9.774 um between tiles, 11.786 um in the notches | `make check-final-top` |
-| spare cells | tile at least 0.5% of its cell area, top about 2%; a cluster within 35 um of every register | 18.1 um2 (0.51%), farthest register 28.9 um | 66.3 um2 (2.6%), 47 of 512 cells used, farthest register 32.4 um | `make spares-tile spares-top` |
-| SLVT | at most 35% of cells | 2.6% | top's own cells 5.3%, block 2.9% | `make cell-mix-tile cell-mix-top cell-mix-block` |
-| hold buffers | under 8% of cell area, spares left out | 2.5% | 7.4% of the top's own cell area; block 2.9% | `make cell-mix-tile cell-mix-top cell-mix-block` |
-| static IR drop at 1.25 x full load | 3% per rail, shared 0.5% tile and 1.9% top | 0.33% at 4.50 mW | VDD 0.81%, VSS 0.72% at 91.4 mW (SRAMs at their typical view, an estimate) | tile-signoff-9, top-eco-signoff-1 |
-| shift IR drop | same shares | 0.048% mean, 0.324% after its edge | 0.171% VDD, 0.143% VSS mean (measured); 1.451% after group 0's edge (computed) | `make ir-shift-tile ir-shift-top` on the ECO'd top, release run; `runs/shift-ir.rst` |
-| DRC | no class of error beyond a stock block's | 0 | 0 markers of the judged rules on 280 of 1,400 windows | tile-signoff-9, top-eco-signoff-1 |
-| cells | tile 52,000, top 32,000 (ceilings) | 20,909 after synthesis | 10,731 of its own after synthesis of the patched RTL | size checks of both runs |
-| flops and chains | 5,600 a level, 700 a chain | 3,988 in 8 chains of at most 499, and 20 spare flops | 9 spare flops put to use and stitched, own chains of at most 382, and 55 spare flops left; all 72 chains flushed and captured on the final netlists | `make dft-checks`, release run |
-| coverage, lines and branches | 90% | 99.67%, 99.13% | 99.81%, 99.53% (one unreachable state code left out) | tile-signoff-9, top-eco-signoff-1 |
-| mutants caught, all and control | 85%, 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | tile-signoff-9, top-eco-signoff-1 |
+| spare cells | tile at least 0.5% of its cell area, top about 2%; a cluster within 35 um of every register | 18.1 um2 (0.51%), farthest register 28.9 um | 60.0 um2 (2.15%), farthest register 34.8 um | `make spares-tile spares-top` (top: the corrected check, run again on the release layout) |
+| SLVT | at most 35% of cells | 3.0% | top's own cells 18.5%, block 4.6% | `make cell-mix-tile cell-mix-top cell-mix-block` |
+| hold buffers | under 8% of cell area, spares left out | 2.7% | **10.3% of the top's own cell area, missed**; block 3.4% | `make cell-mix-tile cell-mix-top cell-mix-block` |
+| static IR drop at 1.25 x full load | 3% per rail, shared 0.5% tile and 1.9% top | 0.343% at 4.63 mW | VDD 0.667%, VSS 0.61% with each SRAM at 3 mW over its Liberty power | tile-signoff-11, top-signoff-7 |
+| shift IR drop | same shares | 0.046% mean, 0.276% after its edge | 0.151% VDD, 0.110% VSS mean (measured); 0.888% after group 0's edge (computed) | `make ir-shift-tile ir-shift-top`, release run |
+| DRC | no class of error beyond a stock block's | 0 | 0 markers of the judged rules | tile-signoff-11, top-signoff-7 |
+| cells | tile 52,000, top 32,000 (ceilings) | 21,057 after synthesis | 10,758 of its own after synthesis | size checks of both runs |
+| flops and chains | 5,600 a level, 700 a chain | 3,994 in 8 chains of at most 500, and 20 spare flops | own chains of at most 377, and 58 spare flops; all 72 chains flushed and captured on the final netlists | `make dft-checks`, release run |
+| coverage, lines and branches | 90% | 99.67%, 99.14% | 99.81%, 99.53% (one unreachable state code left out) | tile-signoff-11, top-signoff-7 |
+| mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | tile-signoff-11, top-signoff-7 |
 | lanes | 3 or 4 | 4 | | trial synthesis |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 513bae6. Its release run is recorded in
-`runs/release-1.3.rst` with the time that each part took, and its figures
-are in `runs/signoff.csv`. Releases are named by their commits, and the
-repository holds no tags. Release 1.2 is commit efe20ec
-(`runs/release-1.2.rst`), release 1.1 commit aff72a6 and release 1.0 commit
-4503d57.
+Release 1.4 is commit af7c585. Its release run is recorded in
+`runs/release-1.4.rst` with the time that each part took and a table
+against release 1.3, and its figures are in `runs/signoff.csv`. Nothing at
+the ports changes, nor the register map, the function, the clocks and modes,
+or any limit of the specification.
 
-Release 1.3 changes the register map and nothing else at the ports:
+- Clock gating (specification, section "Clock gating"; reviewed before the
+  RTL, review G1 to G7, and G8 and G9 from its first runs). The SRAM gates
+  pass only the edges with an access. The level-input beat copy and each
+  write-bus copy load through a gate of their own. Each tile keeps the
+  registers that sample its pins on the free clock and runs the rest behind
+  a gate that opens from the edge after a post until the edge after its
+  result is taken. In shift and capture every new gate is open.
+- The power at full load, each SRAM at its Liberty power, fell from 91.43
+  to 64.59 mW, nearly all of it in the SRAMs. An idle block draws 10.25
+  mW against 61.91 mW in release 1.3, measured the same way on both
+  releases' layouts (`runs/idle-power-1.3.rst`).
+- Full load now counts each SRAM at 3 mW, as the requirements define it:
+  the functional sign-off run adds 3 mW to each SRAM's Liberty figure
+  (`power.macro_mw`), and the goal on the block's power subtracts the 48 mW
+  again. Releases 1.2 and 1.3 counted each SRAM at its Liberty's 2.44 mW,
+  so their drop figures are low by that difference. The shift runs add
+  nothing.
+- The drop under tile 0 (review P1) is cured by a second M5 strap per rail
+  in the top's core grid: in group 0's shift window from 1.451% to 0.888%,
+  and in function from 0.814% to 0.613% with the larger SRAM figure.
+- `ERROR` write-1-to-clear, release 1.3's metal-only ECO, is part of the
+  RTL. The crossing entries name the clear's registers, and the spare cells
+  are all spares again.
 
-| register | release 1.2 | release 1.3 |
-|---|---|---|
-| `ID` (0x00) | bits 7:0 read 1 | bits 7:0 read 2 |
-| `ERROR` (0x03) | read only; cleared by a core reset | read, and write 1 to clear each flag (bits 4:0); a core reset still clears every flag |
+### Rebuilding a release
 
-Software clears a flag by writing 1 to its bit of `ERROR`. A read taken at
-the third `reg_clk` edge after the write's acknowledge, or later, shows it
-cleared. An error event of the same flag in the cycle of the clear wins, and
-neither reset replays a clear (interface note, section "Clearing ERROR").
+Releases are named by their commits, and the repository holds no tags. Each
+is rebuilt by `make signoff` in a clean checkout of its commit, with the
+specification's locked limits beside the checkout as the lock check asks:
 
-The change is a metal-only ECO on the spare cells of release 1.2's top
-(specification, section "ECO: ERROR write-1-to-clear"; record "ERROR clear
-as a metal-only ECO"). Release 1.2's RTL, scripts and flow are unchanged,
-and the release run built a top whose `final.def` equals that of a build
-of release 1.2's commit byte for byte (the checksums are in
-`runs/release-1.3.rst`). The RTL and bench changes are patches in `eco/`, which make
-applies to copies of the sources; the change file `eco/error_clear.txt` is
-written by `scripts/eco_changes.py` from the release top's final netlist and
-layout. It uses 47 spare cells, puts nine spare flops on the scan chains and
-moves six of them to the register clock, and routes 117 nets again on M1 to
-M7. The tile is release 1.2's.
+| release | commit | what `make signoff` builds there | record |
+|---|---|---|---|
+| 1.4 | af7c585 | both levels with clock gating, both sign-off runs, the project's checks, the idle power, the metal-only trial and the hand-off views | `runs/release-1.4.rst` |
+| 1.3 | 513bae6 | release 1.2's levels, then the ERROR clear as a metal-only ECO on its top, the ECO'd top's sign-off and checks, and the hand-off views from it | `runs/release-1.3.rst` |
+| 1.2 | efe20ec | both levels and their sign-off runs | `runs/release-1.2.rst` |
+| 1.1 | aff72a6 | both levels and their sign-off runs | `runs/release-1.1.rst` |
+| 1.0 | 4503d57 | both levels and their sign-off runs | `runs/release-1.0.rst` |
 
-`make handoff-eco` builds what chip integration receives into
-`build/handoff/`: GDS (the ECO'd top with the tiles merged), LEF abstracts,
-Liberty at SS, TT and FF, final netlists, SPEF, the stand-alone SDC of every
-mode and corner, the chain descriptions, and a manifest that names each
-view, the commit, the ECO's change file and the make target that made it,
-and which figures are estimates because the SRAM has a typical view only.
-The shift-mode IR report is `runs/shift-ir.rst`, made by `make ir-shift-tile
-ir-shift-top`.
+`make handoff` builds what chip integration receives into `build/handoff/`:
+GDS (the top with the tiles merged), LEF abstracts, Liberty at SS, TT and
+FF, final netlists, SPEF, the stand-alone SDC of every mode and corner, the
+chain descriptions, and a manifest that names each view, the commit and the
+make target that made it, and which figures are estimates because the SRAM
+has a typical view only. The shift-mode IR report is `runs/shift-ir.rst`,
+made by `make ir-shift-tile ir-shift-top`.
 
 ## Status in detail
 
@@ -115,92 +129,91 @@ Closed:
 
 - Specification, interface, rate definition, timing budgets, integration
   notes and the review table (R1 to R14, S1 to S6, F1 to F4, T1 to T8, C1
-  to C4, K1 to K13, L1 to L4, and for release 1.3 E1 to E3, M1 to M3, B1
-  and P1 to P5).
+  to C4, K1 to K13, L1 to L4, E1 to E3, M1 to M3, B1, P1 to P5, and for
+  release 1.4 G1 to G9).
 - Function: the tile choice by groups left, the BIST start gated on the
   register domain's reset, the status read while BIST is busy and the BIST
-  run length are specified and tested (review C1 to C4); the RTL changed
-  after the freeze for the first three, each for a failing bench case
-  (specification, section "RTL freeze"; last RTL commit c205ec0). The ERROR
-  clear of release 1.3 is a patch on that RTL (`eco/error_clear_rtl.patch`),
-  reviewed before it was made (review E1 to E3) and tested by the top bench
-  (`eco/error_clear_tb.patch`): each flag alone, writes that clear nothing,
-  the clear against an event of the same flag swept over the core edges,
-  back-to-back clears with the bus changing at once, both resets in the
-  middle of a clear and in its first cycle, an access right after each
-  reset, a read at the stated latency, `ID`, and BIST and traffic through
-  clears.
+  run length are specified and tested (review C1 to C4). `ERROR`
+  write-1-to-clear is in the RTL and tested by the locked top bench: each
+  flag alone, writes that clear nothing, the clear against an event of the
+  same flag, both resets in the middle of a clear and in its first cycle,
+  and BIST and traffic through clears.
+- Clock gating: the plan was reviewed before the RTL (G1 to G7), and its
+  first bench runs found two more faults, fixed (G8, a stale grant after a
+  core reset that hung a tile; G9). Both locked benches pass on the RTL and
+  on the netlists. `make gating-activity` checks on every run of both
+  benches that each SRAM clock rises exactly at the edges with `ce_in` high
+  and that no tile's gated clock rises while the tile is idle by its own
+  pins; `make gating-count` checks the SRAM clocks in the sign-off run's
+  netlist activity; the four-state runs check that every gate enable is
+  known after each reset. Each is seen to fail on a bad input.
 - The tile: SIGNOFF PASS in every mode at SS, TT and FF.
-- The ECO'd top: every check of its sign-off run passes but the macro
-  check's overlap item (slack, electrical, frozen, goals, DRC, LVS,
-  equivalence with the patched RTL's synthesis, RTL, crossings with the
-  clear's two entries, gate-level simulation, mutants, power and IR among
-  them), and so do flat timing across both levels, the tile clock-pin
-  check, the spare, hold-cell and SLVT checks, the chain, flush, capture and
-  four-state reset checks with the stitched spares, and every other project
-  check. Every new net keeps at least 19 ps of hold and 574 ps of setup on
-  sign-off's parasitics (`make eco-paths`).
-- Release 1.2's findings carried into release 1.3 (review P1 to P5): the
-  top's VDD drop under tile 0 is traced to packed write-bus drivers between
-  two M5 straps (`runs/top-drop-trace.rst`), used spare flops are scanned,
-  the change file comes from a committed script, and the new nets' hold is
-  judged on sign-off's extraction.
-- Hand-off views from the ECO'd top, stand-alone SDC with their comparison,
-  chain descriptions and the shift-mode IR report, all built by make.
+- The top: every check of its sign-off run passes but the macro check's
+  overlap item, and so do flat timing across both levels, the tile
+  clock-pin check, the chain, flush, capture, four-state and BIST checks on
+  the final netlists, the shift-mode drop, the SRAM clock count and the idle
+  power.
+- The drop under tile 0 (review P1): the second M5 strap per rail took
+  group 0's window from 1.451% to 0.888% at that spot.
+- The metal-only stage and its trial stay in the flow for the next ECO: the
+  trial's change runs on a scratch copy of the final top with its own
+  sign-off items (frozen, equivalence, routing, parasitics), its two failure
+  cases and the new-path report, in `make signoff`. CI runs the path
+  report's failure case; the trial itself needs a routed top.
+- Hand-off views, stand-alone SDC with their comparison, chain descriptions
+  and the shift-mode IR report, all built by make.
 
 Open:
 
 - Sign-off's macro check reads the L-shaped tile as its bounding box and
-  counts the 16 SRAMs in the notches as overlaps (`cre_top:macros` and
-  `cre_top_eco:macros`, the rows in `signoff/pending`, 'tool:' rows with
-  their evidence in `runs/top-macros.rst`; tried again in this release).
-  `make check-final-top` stands in for it: it holds every SRAM against the
-  L, and passes on both tops. The top is therefore SIGNOFF OPEN, not PASS.
-- The top's margins (review L4, record "Margins at the top"): hold +4.7 ps,
-  set at FF by a scan path of the write bus, as in release 1.2; setup
-  +24.7 ps against +26.1 ps in release 1.2, the level input's path, which
-  lost 1.4 ps when six spare flops left the `core_clk` leaves and moved the
-  mean register arrival that the port budgets count from. Flat setup at SS
-  is +19.1 ps (release 1.2: +20.7 ps), flat hold at FF +6.1 ps. The slew of
-  the ECO's `reg_wdata[1]` detour is 316.2 ps against 320 ps at SS.
-- The top's VDD drop peaks under tile 0 at the spot that review P1 traced;
-  its fix, a second M5 strap a rail in the spine's edge bands, needs new base
-  layers and waits for a later release.
-- The top's spares are 2.6% of its own cell area where about 2% was asked:
-  the 35 um rule added clusters along the register port's thin row of cells
-  on the north edge.
-- The tile's setup slack fell from +39.9 to +27.2 ps with the spares in its
-  placement in release 1.2. It is not one of the margins that the review
-  named.
+  counts the 16 SRAMs in the notches as overlaps (`cre_top:macros`, the row
+  in `signoff/pending`, a 'tool:' row with its evidence in
+  `runs/top-macros.rst`; tried again in this release). `make
+  check-final-top` stands in for it: it holds every SRAM against the L, and
+  passes. The top is therefore SIGNOFF OPEN, not PASS.
+- The top's hold cells are 10.3% of its own cell area (release 1.3: 7.4%),
+  a miss listed in `signoff/pending`. Most of the growth pads the level
+  inputs' data, whose beat copy now stands behind its gate and is clocked
+  after the mean from which the port's hold budget counts. Two layout
+  changes did not cure it (record "Release 1.4"); an ungated first stage at
+  the port would add a cycle of latency.
+- The tile's cells, spares and taps fill 58.1% of the L's rows against 58%,
+  a miss listed in `signoff/pending` (record "Closing the clock-gated
+  layouts").
+- The top's margins: hold +4.0 ps at FF (release 1.3: +4.7 ps), flat hold
+  at FF +4.8 ps in shift. The top's SLVT share rose to 18.5% of its own
+  cells with its repairs (limit 35%).
+- The release run's spare check of the top failed on seven spare flops that
+  hang on leaves of their own, and was corrected after the run (commit
+  3753513); run again on the release layout it passes, with the farthest
+  register 34.8 um from a cluster against 35 um.
+- At full load the logic without the SRAMs draws 54.35 mW against 52.38 mW
+  in release 1.3: the tiles are busy nearly all the time, and their gates
+  and the tile's extra clock buffers cost more than the bus gates save.
+- Scan patterns cannot observe a stuck-at fault on a new gate's enable
+  logic, because the new gates are open in capture (review G2).
+- Surviving mutants: tile 9 (the tile gate held open, which changes no
+  output; `make gating-activity-fault` catches that change), 22 and 108 (a
+  control mutant that the proof showed to change no output in an earlier
+  run of the same draw, and left undecided in the release run), and top 17
+  and 110, the same mutations as before (`runs/mutant-survivors.rst`).
+- The metal-only stage's fallback for a detailed routing that stops on
+  untouched nets (DRT-1231) is untested (review P3). The trial's change
+  file names a net by its synthesized name, so it must be pointed at a new
+  net whenever the top's RTL changes.
+- Found by the ECO's bench and kept by the locked bench (review B1): the
+  first access after a register reset reads every `ERROR` flag as 0.
 - In shift, the drop in the 1.2 ns after each group's edge is computed from
   the per-instance power, not measured by the sign-off command, which can't
-  take tiles at different powers (`runs/shift-ir.rst`). The SRAM clocks
-  run on every cycle in function, so an idle block still draws most of the
-  SRAMs' power (`runs/top-power.rst`).
-- The metal-only stage's fallback for a detailed routing that stops on
-  untouched nets (DRT-1231) is untested (review P3). Whether a clear taken
-  in the very cycle in which the register reset is first sampled acts at
-  that first take is not observable from the bench; the interface note
-  allows either.
-- Found by the ECO's bench and left (review B1): the first access after a
-  register reset reads every `ERROR` flag as 0, as in release 1.2.
-- Surviving mutants: tile 22 and 97, and top 15 and 109 (17 and 109 on the
-  ECO'd top, the same two mutations). Each changes a
-  register that no legal input sequence lets reach a port, so no bench case
-  can kill it (`runs/mutant-survivors.rst`). Mutant 15 stays hidden only
-  because the tiles leave reset two cycles before the top's arbiter, which
-  no bench case checks directly. CI runs the ECO'd top's lock, design and
-  bench items but not its mutants, for the 20-minute aim.
+  take tiles at different powers (`runs/shift-ir.rst`). Idle power was
+  measured in one window of one bench run, with tile 0's figure for each
+  tile.
 - Weaknesses found and left: the tile order by groups left lags the port by
-  about four cycles and the tile's reads by two; the reset-order gate's
-  stuck-at mutant is caught only by one bench case with about 11 ns of
-  margin; each stand-alone output delay reproduces its port's worst path, and
-  another path to the same port can differ by its share of the clock tree;
-  the hand-off SPEF files of all three corners are the flow's one extraction,
-  without via resistance; the hand-off manifest names `make final-top` as
-  the maker of the ECO'd top's GDS, netlist and SPEF, which `make eco-top`
-  made, though its text names the ECO and the database; the top's DRC ran on the sign-off command's draw
-  of 280 of 1,400 windows.
+  about four cycles and the tile's reads by two; each stand-alone output
+  delay reproduces its port's worst path, and another path to the same port
+  can differ by its share of the clock tree; the hand-off SPEF files of all
+  three corners are the flow's one extraction, without via resistance; the
+  top's DRC ran on the sign-off command's draw of 280 of 1,400 windows.
 
 ## Documents
 
