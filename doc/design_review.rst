@@ -15,7 +15,9 @@ failing runs of its metal-only change, B1 from its bench, and P1 to P5, the
 findings of release 1.2 that it carried. Release 1.4's clock-gating plan was
 reviewed from the requirements and the specification alone before its RTL
 (G1 to G7), and its RTL's first bench runs and gating checks added G8 and
-G9.
+G9. The rows of release 1.3's ECO (E1 to E3, M1 to M3, P2 to P5) name that
+ECO's stage, change-file script and checks, which are in release 1.3's
+commit (513bae6) and left the head when the clear moved into the RTL.
 Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Runs are named as ``level:run`` (for example ``top:contexts`` is the top
