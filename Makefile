@@ -281,7 +281,7 @@ check-final-tile: $(TILE)/final.def
 
 # The check must fail on a layout whose read pin is one track off its SRAM pin,
 # on one in which a flop on a chain carries a spare's name, and on one in
-# which test_mode reaches the SE pin of a cell that is not a clock gate.
+# which the tile gate takes SE from test_mode.
 check-tile-fault: $(TILE)/repaired.odb
 	cp $(TILE)/repaired.def $(TILE_WORK)/moved_pin.def
 	$(PYTHON) scripts/move_pin.py $(TILE_WORK)/moved_pin.def 'rd_data_a[7]' 0 0.048
@@ -292,11 +292,12 @@ check-tile-fault: $(TILE)/repaired.odb
 	! $(PYTHON) scripts/check_floorplan.py tile --def $(TILE_WORK)/spare_on_chain.def \
 	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk > $(TILE_WORK)/spare_on_chain.log
 	grep -q '^MISS  every scan flop is on a chain .*spare_99_flop0 on one' $(TILE_WORK)/spare_on_chain.log
-	sed 's/^\( *- u_tile_gate\.u_icg \)ICG[^ ]*/\1SDFHx1_ASAP7_75t_R/' $(TILE)/repaired.def > $(TILE_WORK)/gate_as_flop.def
-	! cmp -s $(TILE)/repaired.def $(TILE_WORK)/gate_as_flop.def
-	! $(PYTHON) scripts/check_floorplan.py tile --def $(TILE_WORK)/gate_as_flop.def \
-	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk > $(TILE_WORK)/gate_as_flop.log
-	grep -q '^MISS  scan_en reaches .*test_mode on the SE pin of u_tile_gate.u_icg' $(TILE_WORK)/gate_as_flop.log
+	sed -e 's/ ( u_tile_gate\.u_icg SE )//' -e 's/^\( *- test_mode ( PIN test_mode )\)/\1 ( u_tile_gate.u_icg SE )/' \
+	  $(TILE)/repaired.def > $(TILE_WORK)/gate_on_test_mode.def
+	! cmp -s $(TILE)/repaired.def $(TILE_WORK)/gate_on_test_mode.def
+	! $(PYTHON) scripts/check_floorplan.py tile --def $(TILE_WORK)/gate_on_test_mode.def \
+	  --geometry flow/common/geometry.tcl --config flow/tile/config.mk > $(TILE_WORK)/gate_on_test_mode.log
+	grep -q '^MISS  scan_en reaches .*test_mode on the SE pin of u_tile_gate.u_icg' $(TILE_WORK)/gate_on_test_mode.log
 
 # The checks read the legalized placement, because global placement may still
 # leave a few cells over the notch walls.

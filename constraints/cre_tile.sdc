@@ -29,9 +29,9 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
 # TEST MODE
 # test_mode is static and changes only while the clocks are stopped. It is timed against the scan
-# clock with a short budget, as at the top, so that the tile gate's SE, which it alone drives, has a
-# bound. Against the functional clock the gating checks would fail by several periods, although the
-# signal never changes while it runs.
+# clock with a short budget, as at the top, so that the clock mux select and the read gate's enable
+# have a bound. Against the functional clock the gating checks would fail by several periods,
+# although the signal never changes while it runs.
 set_input_delay {*}$scan -max 2000 [get_ports test_mode]
 set_input_delay {*}$scan -min 0 [get_ports test_mode]
 set_false_path -from [get_ports test_mode] -to [get_clocks core_clk]

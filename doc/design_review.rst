@@ -598,9 +598,14 @@ testbench's ``+test=contexts`` run).
      - The metal-only stage's fall-back for a detailed routing that stops on
        untouched nets (DRT-1231) has never run.
      - low
-     - Left open: no layout of this block has made the router stop so, and
-       the stage is a build script, which the project does not test apart.
-     - not covered
+     - The fall-back is taken out. It had never run, and it ripped up and
+       routed again nets that the change did not name. The stage now stops
+       when the detailed routing stops, and names the untouched nets that
+       the router's messages give, so that the change can be widened to
+       them or routed by hand.
+     - not covered: no layout of this block has made the router stop so,
+       and the stop was not provoked. The trial on release 1.4's top routes
+       its four nets without it (``make metal-eco-trial-stage``).
    * - P4
      - The script that chose the trial's net was not kept.
      - low
@@ -634,12 +639,15 @@ testbench's ``+test=contexts`` run).
        bus copies' ``beat_valid | bist_grant``) is never observed by scan.
        A tile with its enable stuck at 0 stops for good in function.
      - medium
-     - None in the design: the release asks for every new gate to be
-       transparent in shift and capture, which the plan keeps. The gap is
-       stated in the plan. A stuck-closed gate stops a tile or bus, which
-       the benches see in every run, and a stuck-open gate costs only power.
-     - every top and tile bench run, ``make gating-activity``; not covered
-       by scan patterns
+     - Release 1.4 left the gap and stated it. From release 1.5 every new
+       gate takes ``SE`` from ``scan_en``, the tile gate from the tile's own
+       pin (its stagger group's), so it is transparent in shift and follows
+       its enable in capture, as the older gates do.
+     - ``make scan-capture-gates-tile`` and ``scan-capture-gates-top`` (a
+       stuck-at-0 and a stuck-at-1 planted on each new gate's ``ENA`` must
+       each change a captured value at a chain output), the floorplan check
+       (no ``SE`` pin on ``test_mode``), every bench run, ``make
+       gating-activity``
    * - G3
      - An ``ICGx1`` driving an SRAM clock pin (33 to 42 fF with its wire)
        has a 478 to 600 ps transition at SS, over the 320 ps limit.

@@ -373,8 +373,9 @@ Scan and staggered shift
   global placement, by the project's own scripts.
 - In test mode each tile's read register holds its scanned value and the SRAM
   clocks are gated off, so no unknown reaches a chain.
-- Clock gates are ``ICGx1`` with SE on ``scan_en``, except the power gates of
-  release 1.4, whose SE is ``test_mode`` (section "Clock gating"). ``scan_en``
+- Clock gates are ``ICGx1`` with SE on ``scan_en``, so that in shift every
+  register behind a gate shifts and in capture each gate follows its own
+  enable. The SRAM gates hold SE at 0 (section "Clock gating"). ``scan_en``
   gets a buffer tree and no flop.
 
 Floorplan
@@ -628,16 +629,16 @@ gates and their enables:
    * - ``level_input`` (2)
      - the beat copy (data, address, first, last, keep, nonzero)
      - ``lvl_valid & lvl_ready``
-     - ``test_mode``
+     - ``scan_en``
    * - ``dispatcher`` (4, one a bus copy)
      - the copy's write, buffer, address, data, flags and header
      - ``beat_valid | bist_grant``
-     - ``test_mode``
+     - ``scan_en``
    * - ``cre_tile`` (one a tile)
      - the sequencer behind the post queue, lanes, side cost and rate
        accumulator
      - ``!reset_n | post_seen | held != 0``
-     - ``test_mode``
+     - ``scan_en``
 
 An ``ICGx1`` latches ``ENA | SE`` while its clock is low and passes the next
 rising edge only if the latch holds 1. An enable that is valid before the
@@ -756,18 +757,18 @@ that no valid flag selects.
 Test
 ~~~~
 
-In shift and capture (``test_mode`` high) every new gate is transparent
-through ``SE``, so each register behind it shifts and captures on its scan
-clock. The SRAM gates stay shut. Because the gates are open in capture too,
-a stuck-at fault on a new gate's enable logic is not observed by scan
-patterns (review G2). Such a fault stops a tile or a bus in function, which
-the benches and the activity check see, or leaves a gate open, which costs
-only power. The open timer passes no edge through a gate whose ``SE`` is
-held at 1, so the project's flat timing leaves the new gates' ``SE`` pins
-unknown in the test modes (``set_logic_dc``). Sign-off times the registers
-behind such a gate itself, and the mode constraints carry no such line: with
-one, the ``SE`` pin became an unconstrained endpoint. The gates'
-enable registers are on the chains like any other register. Every enable is
+Every gate but the SRAM gates takes ``SE`` from ``scan_en``, as the older
+gates do. In shift (``scan_en`` high) each gate is transparent, so every
+register behind it shifts on its scan clock. In capture (``scan_en`` low)
+each gate follows its functional enable, so a capture edge reaches the
+registers behind it only when the scanned state or the ports open it, and a
+stuck-at fault on the enable changes a captured value. The project's capture
+check plants a stuck-at-0 and a stuck-at-1 on each new gate's ``ENA`` in
+turn and needs each to show at a chain output (review G2). In release 1.4
+these gates took ``SE`` from ``test_mode`` and stood open in capture, so no
+pattern observed their enables. The SRAM gates stay shut in shift and
+capture. The gates' enable registers are on the chains like any other
+register. Every enable is
 known before a core reset ends: in a tile from the second edge after the
 reset is first sampled (``held`` and the two pin registers are reset from
 the pin, and ``reset_n`` follows it one edge later), and at the top from the

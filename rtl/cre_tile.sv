@@ -121,7 +121,7 @@ module cre_tile
   clock_gate u_tile_gate (
     .clk       (clk),
     .enable    (!reset_n || post_seen || held != '0),
-    .scan_en   (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
 

@@ -173,7 +173,7 @@ module cre_top
 
     level_input u_level_input (
       .clk              (clk),
-      .test_mode        (test_mode),
+      .scan_en          (scan_en),
       .rst_n            (rst_n),
       .core_ready_next  (core_ready_next),
       .lvl_valid        (lvl_valid[r]),
@@ -200,7 +200,7 @@ module cre_top
 
     dispatcher u_dispatcher (
       .clk              (clk),
-      .test_mode        (test_mode),
+      .scan_en          (scan_en),
       .rst_n            (rst_n),
       .first_taken      (first_taken[r]),
       .beat_valid       (beat_valid[r]),

@@ -4,7 +4,7 @@ module dispatcher
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                test_mode,
+  input  logic                scan_en,
 
   // LEVEL INPUT
   input  logic                first_taken,   // a first beat is taken at the port now
@@ -195,7 +195,7 @@ module dispatcher
     clock_gate u_bus_gate (
       .clk       (clk),
       .enable    (bus_load),
-      .scan_en   (test_mode),
+      .scan_en   (scan_en),
       .gated_clk (bus_clk)
     );
 

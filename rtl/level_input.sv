@@ -4,7 +4,7 @@ module level_input
 (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                test_mode,
+  input  logic                scan_en,
   input  logic                core_ready_next,
 
   // LEVEL PORT
@@ -106,7 +106,7 @@ module level_input
   clock_gate u_beat_gate (
     .clk       (clk),
     .enable    (taken),
-    .scan_en   (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
 

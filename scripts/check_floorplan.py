@@ -293,16 +293,15 @@ def trace_scan_enable(design, findings):
     enable_pins = {owner for connections in design["nets"].values()
                    for owner, pin in connections if pin == "SE" and not SPARE.match(owner)}
     reached, others, depth = trace_from_port(design, "scan_en", outputs, masters)
-    # The power gates take SE from test_mode, which must reach only their SE
-    # pins, besides the clock mux's select.
-    gated, test_loads, _ = trace_from_port(design, "test_mode", outputs, masters)
-    not_gates = sorted(owner for owner in gated if not masters.get(owner, "").startswith("ICG"))
-    findings.check(reached | gated == enable_pins and not (reached & gated) and not others and not not_gates,
-                   "scan_en reaches all %d SE pins but those of %d clock gates on test_mode, through "
-                   "repeaters alone (%d of them, %d levels%s%s)"
-                   % (len(enable_pins), len(gated), len(reached), depth,
+    # test_mode selects clocks and holds the read ports, and no SE pin may
+    # take it: a gate on test_mode stands open in capture, so scan never sees
+    # its enable.
+    on_test_mode, _, _ = trace_from_port(design, "test_mode", outputs, masters)
+    findings.check(reached == enable_pins and not others and not on_test_mode,
+                   "scan_en reaches all %d SE pins through repeaters alone (%d of them, %d levels%s%s)"
+                   % (len(enable_pins), len(reached), depth,
                       "" if not others else ", also %d other pins" % len(others),
-                      "" if not not_gates else ", test_mode on the SE pin of %s" % not_gates[0]))
+                      "" if not on_test_mode else ", test_mode on the SE pin of %s" % sorted(on_test_mode)[0]))
 
 
 def check_tile(args, findings):

@@ -59,18 +59,6 @@ if {$::env(FLAT_MODE) eq "shift"} {
   set_false_path -hold -from [get_clocks scan_clk0] -through $::late_inputs
 }
 
-# In both test modes test_mode holds SE of the tiles' gates and of the top's
-# level-input and write-bus gates high, so every scan edge passes them. This
-# timer passes no edge through a gate whose SE is constant, and would leave
-# the registers behind them unclocked, so SE is left unknown here. Sign-off
-# times such gates itself, and its mode files need no such line.
-if {$::env(FLAT_MODE) in {shift capture}} {
-  foreach tile $tiles {
-    set_logic_dc [get_pins [get_full_name $tile]/u_tile_gate.u_icg/SE]
-  }
-  set_logic_dc [get_pins {*u_beat_gate.u_icg/SE *u_bus_gate.u_icg/SE}]
-}
-
 # The SDC's output loads came after the top's parasitics, which the timer
 # then holds wrongly until the file is read again.
 read_spef $::env(FLAT_TOP_SPEF)
