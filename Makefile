@@ -33,7 +33,8 @@ TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
   WORK_HOME=$(abspath $(TILE_WORK))/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  TILE_NETLIST=$(abspath $(TILE))/synth.v TILE_SDC=$(abspath $(TILE_SDC))
+  TILE_NETLIST=$(abspath $(TILE))/synth.v TILE_SDC=$(abspath $(TILE_SDC)) \
+  HOLD_REPAIR_ARGS='$(PNR_HOLD_ARGS)'
 export_db = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
 # SPARE CELLS
@@ -175,7 +176,7 @@ cts-tile: $(TILE)/cts.odb
 
 # ROUTING
 $(TILE)/route.key: $(TILE)/cts.odb FORCE
-	@$(STAMP) $@ $(TILE)/cts.odb $(TILE_FLOW_FILES) flow/tile/report.tcl
+	@$(STAMP) $@ $(TILE)/cts.odb $(TILE_FLOW_FILES) flow/tile/grt_post.tcl flow/tile/report.tcl
 
 $(TILE)/routed.odb: $(TILE)/route.key
 	$(TILE_LOCK) $(MAKE) --no-print-directory do-route-tile

@@ -52,5 +52,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_repair.tcl
 
 # ROUTING
-export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/report.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TILE_FLOW_DIR)/grt_post.tcl
 export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/report.tcl
