@@ -5,10 +5,11 @@ design = "designs/cre_top.json"
 # a copy that has one spare cell moved.
 [vars]
 eco_layout = "build/metal_eco/final.def"
+top_views = "build/cre_top"
 tile_views = "build/cre_tile"
 
 [files]
-synth = "build/cre_top/synth.v"
+synth = "$top_views/synth.v"
 def = "$eco_layout"
 
 # FROZEN
@@ -16,7 +17,7 @@ def = "$eco_layout"
 # M7, where signal routing ends, and nothing of the cells, the fill, the block
 # pins or the outline. The power grid's layers above M7 stay as they are.
 [frozen]
-start = "build/cre_top/final.def"
+start = "$top_views/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
@@ -44,8 +45,8 @@ model = ["rtl/macro/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "cre_tile"
-lef = "build/cre_tile/cre_tile.lef"
-gds = "build/cre_tile/final.gds"
+lef = "$tile_views/cre_tile.lef"
+gds = "$tile_views/final.gds"
 lib = { slow = "$tile_views/cre_tile_ss.lib", typical = "$tile_views/cre_tile_tt.lib", fast = "$tile_views/cre_tile_ff.lib" }
 
 # SCAN

@@ -1,5 +1,6 @@
 METAL_ECO := build/metal_eco
-METAL_ECO_CHANGES = eco/spare_buffer_trial.txt
+METAL_ECO_TRIAL   = eco/spare_buffer_trial.txt
+METAL_ECO_CHANGES = $(METAL_ECO)/spare_buffer_trial.txt
 METAL_ECO_CONFIG  = signoff/cre_top_metal_trial.toml
 METAL_ECO_CHECKS  = frozen,equiv,routing,parasitics
 
@@ -22,16 +23,37 @@ metal_eco = ECO_DB=$(2) ECO_CHANGES=$(3) ECO_OUT=$(4) ECO_ROUTE_ITERATIONS=64 PL
 # The change runs on a copy of the released top in a scratch folder, and the
 # release stays as it is. No layout stage is a prerequisite, so a missing
 # release fails the run and never starts a build.
+# The trial's net is chosen on each run from the released top, so that it
+# follows the RTL. It is the output net of a register that the RTL names,
+# cut in front of one combinational load within METAL_ECO_REACH_UM of a free
+# buffer pair, with the load pin keeping the margins below in function mode
+# at SS and FF on the flow's extraction.
+METAL_ECO_REGISTERS = *
+METAL_ECO_REACH_UM  = 20
+METAL_ECO_SETUP_PS  = 300
+METAL_ECO_HOLD_PS   = 30
+metal_eco_trial_net = TRIAL_LIBS_SS='$(ECO_PATH_LIBS_SS)' TRIAL_LIBS_FF='$(ECO_PATH_LIBS_FF)' \
+  TRIAL_DB=$(METAL_ECO)/start.odb TRIAL_SPEF=$(TOP_BUILD)/final.spef TRIAL_SDC=constraints/cre_top_func.sdc \
+  TRIAL_REGISTERS='$(METAL_ECO_REGISTERS)' TRIAL_REACH_UM=$(METAL_ECO_REACH_UM) \
+  TRIAL_SETUP_PS=$(METAL_ECO_SETUP_PS) TRIAL_HOLD_PS=$(METAL_ECO_HOLD_PS) \
+  TRIAL_TEMPLATE=$(METAL_ECO_TRIAL) TRIAL_CHANGES=$(METAL_ECO_CHANGES) \
+  $(PNR) scripts/eco_trial_net.tcl > $(METAL_ECO)/trial_net.log 2>&1
+
 metal-eco-trial-stage:
 	rm -rf $(METAL_ECO)
 	mkdir -p $(METAL_ECO)
 	cp $(TOP_BUILD)/final.odb $(METAL_ECO)/start.odb
+	$(metal_eco_trial_net) || { tail -n 20 $(METAL_ECO)/trial_net.log; exit 1; }
+	grep '^trial net: take\|^trial net: setup' $(METAL_ECO)/trial_net.log
 	$(call metal_eco,flow/top/config.mk,$(METAL_ECO)/start.odb,$(METAL_ECO_CHANGES),$(METAL_ECO)) || \
 	  { tail -n 20 $(METAL_ECO)/metal_eco.log; exit 1; }
 	cat $(METAL_ECO)/metal_eco.rpt
 
+# METAL_ECO_VARS can point sign-off at another build's release, for example
+# -D top_views=DIR -D tile_views=DIR.
+METAL_ECO_VARS ?=
 metal-eco-trial: metal-eco-trial-stage
-	signoff run $(METAL_ECO_CONFIG) --only $(METAL_ECO_CHECKS) -j $(THREADS) --out $(METAL_ECO)/signoff
+	signoff run $(METAL_ECO_CONFIG) $(METAL_ECO_VARS) --only $(METAL_ECO_CHECKS) -j $(THREADS) --out $(METAL_ECO)/signoff
 
 # The stage must refuse a spare output put on a net that has a driver, and
 # the frozen check must fail on the stage's layout with one spare cell moved
@@ -50,7 +72,7 @@ metal-eco-trial-fault:
 	grep -q 'net $(METAL_ECO_NET) has 2 drivers' $(METAL_ECO_FAULT)/stage/metal_eco.log
 	cp $(METAL_ECO)/final.def $(METAL_ECO_FAULT)/final.def
 	$(PYTHON) scripts/move_instance.py $(METAL_ECO_FAULT)/final.def spare_$(METAL_ECO_CLUSTER)_buf1 0.054 0
-	! signoff run $(METAL_ECO_CONFIG) -D eco_layout=$(METAL_ECO_FAULT)/final.def --only frozen \
+	! signoff run $(METAL_ECO_CONFIG) $(METAL_ECO_VARS) -D eco_layout=$(METAL_ECO_FAULT)/final.def --only frozen \
 	  --out $(METAL_ECO_FAULT)/signoff > $(METAL_ECO_FAULT)/signoff.log 2>&1
 	grep -q 'fail base_layers: .*spare_$(METAL_ECO_CLUSTER)_buf1 (BUFx2_ASAP7_75t_R new at' $(METAL_ECO_FAULT)/signoff.log
 

@@ -311,33 +311,28 @@ global_route -end_incremental
 # against the standing ones.
 set route [list detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 if {[catch {tee -variable route_log $route}]} {
-  # The router can stop on untouched nets beside the change (DRT-1231). The
-  # nets that its message names lose their wires too and are routed again
-  # with the rest. The message is read from the log, because the error
-  # itself carries only its number.
-  set again {}
+  # The router can stop with DRT-1231 on standing nets beside the change.
+  # Those nets are not ripped up here, because the change would then reach
+  # beyond its own nets, so the stage stops and names them. The names are
+  # read from the log, since the error carries only its number.
+  set standing {}
   foreach line [split $route_log \n] {
     if {![string match *DRT-1231* $line]} {
       continue
     }
     foreach word [regexp -all -inline {[^\s,;:'"()]+} [string map {\\ {}} $line]] {
       set net [$block findNet $word]
-      if {$net ne "NULL" && $net ni $again && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend again $net
+      if {$net ne "NULL" && $net ni $routed && [$net getSigType] ni {POWER GROUND}
+          && [$net getName] ni $standing} {
+        lappend standing [$net getName]
       }
     }
   }
-  if {[llength $again] == 0} {
-    fail "detailed routing stopped, and no net to route again is named (see the log)"
+  if {[llength $standing]} {
+    fail "detailed routing stopped (DRT-1231) on [llength $standing] nets that the change did not touch:\
+      [join $standing {, }]. The stage routes only the changed nets, so widen the change to these nets or route it by hand"
   }
-  global_route -start_incremental
-  foreach net $again {
-    puts "note: [$net getName] is routed again after DRT-1231"
-    odb::dbWire_destroy [$net getWire]
-    lappend routed $net
-  }
-  global_route -end_incremental
-  {*}$route
+  fail "detailed routing stopped, and its messages name no net outside the change (see the log)"
 }
 foreach net $routed {
   if {[$net getWire] eq "NULL"} {
