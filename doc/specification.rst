@@ -283,6 +283,17 @@ In a tile, ``core_clk`` and ``scan_clk`` meet in a ``clock_mux`` at the clock
 root, selected by ``test_mode``. The top's core and register domains each have
 one ``clock_mux`` and take ``scan_clk0`` in test.
 
+The ``clock_mux`` wrapper builds the select from two cells of the kit, an
+inverter on ``test_mode`` and an ``AO22``, so that each clock enters the gate
+on one pin. ``test_mode`` changes only while the clocks are stopped, so the
+select needs no consensus term. Up to release 1.4 synthesis mapped the select
+to an ``OA222`` with a consensus term, which took each clock on two pins of
+different delay, and the timer took the early arrival through one pin and the
+late arrival through the other. A port's budget counts from one register's
+early arrival with no reconvergence credit, so every input port of both
+levels paid that difference in hold cells: 20 ps at FF in function and 41 ps
+in test at the top (run record "Release 1.5").
+
 The SRAM clocks are placed on the register tree by the layout flow, not by the
 tree builder. Each SRAM's clock gate stands in the spine at the foot of its
 SRAM's notch channel and drives the SRAM's clock pin, 50 to 100 um away,

@@ -157,8 +157,10 @@ scan-capture-tile-fault: $(DFT)/cre_tile/chains.txt
 	grep -q '^scan capture: chain .* unloaded [1-9][0-9]* unknown' $(DFT)/cre_tile/capture_fault/sim.log
 
 # FOUR-STATE RESET
-# The RTL instantiates the kit's clock gate, whose model comes from the kit.
-XPROP_CELLS = $(DFT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The RTL instantiates the kit's clock gate and the clock select's cells,
+# whose models come from the kit.
+XPROP_CELLS = $(addprefix $(DFT_CELLS)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 XPROP_TILE_SOURCES = $(shell $(PYTHON) scripts/design_files.py designs/cre_tile.json)
 XPROP_TOP_SOURCES  = $(shell $(PYTHON) scripts/design_files.py designs/cre_top.json) $(DFT_SRAM_MODEL)
 

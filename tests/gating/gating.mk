@@ -1,6 +1,7 @@
 GATING       = build/gating
-GATING_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-GATING_RUNS  = $(PYTHON) tests/gating/bench_runs.py --options tools/xprop_cells.f --cells $(GATING_CELLS)
+GATING_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+GATING_RUNS  = $(PYTHON) tests/gating/bench_runs.py --options tools/xprop_cells.f $(addprefix --cells ,$(GATING_CELLS))
 TOP_MONITORS = --monitor tests/gating/sram_clock_monitor.sv --monitor tests/gating/tile_idle_monitor.sv
 
 # $(call gating_top,OUT,EXTRA) and $(call gating_tile,OUT,EXTRA)
