@@ -21,7 +21,8 @@ dft_run = $(call simulate,$(1),$(2),1) $(4) > $(3) 2>&1 && grep -q ' 0 failed$$'
   || { tail -n 20 $(3); exit 1; }
 
 .PHONY: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top scan-flush-tile-fault \
-  scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault xprop-tile \
+  scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault \
+  scan-capture-gates-tile scan-capture-gates-top scan-capture-gates-tile-fault xprop-tile \
   xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist xprop-top-netlist \
   xprop-tile-netlist-fault dft-checks
 
@@ -156,6 +157,54 @@ scan-capture-tile-fault: $(DFT)/cre_tile/chains.txt
 	  > $(DFT)/cre_tile/capture_fault/sim.log 2>&1
 	grep -q '^scan capture: chain .* unloaded [1-9][0-9]* unknown' $(DFT)/cre_tile/capture_fault/sim.log
 
+# CLOCK GATE CAPTURE
+# For every gate in a plan, ENA is tied low in one netlist copy and high in
+# another. The plan's registers are loaded so that the good netlist has every
+# gate open for the stuck-at-0 copies and shut for the stuck-at-1 copies, and
+# the bench checks each ENA before the capture edge. Every copy must unload
+# some bit that differs from the good netlist's unload of the same load.
+GATE_TABLE = $(PYTHON) tests/scan/gate_table.py
+GATE_TILE_SETUP = --description $(DFT)/cre_tile/chains.txt --harness tests/scan/cre_tile_harness.sv \
+  --netlist $(DFT_TILE_NETLIST)
+GATE_TOP_SETUP = --description $(DFT)/cre_top/chains.txt --harness tests/scan/cre_top_harness.sv \
+  --netlist $(DFT_TOP_NETLIST) --netlist $(DFT_TILE_NETLIST) --model $(DFT_SRAM_MODEL)
+
+# $(call gate_runs,FOLDER,SETUP,PLAN,EXTRA)
+gate_runs = rm -rf $(1) && gates=$$(grep -c '^gate ' $(3)) && runs='open shut' && \
+  for gate in $$(seq 0 $$((gates - 1))); do runs="$$runs gate$${gate}_stuck0 gate$${gate}_stuck1"; done && \
+  for run in $$runs; do \
+    case $$run in open | *_stuck0) pattern=open ;; *) pattern=shut ;; esac; \
+    case $$run in gate*) gate=$${run\#gate}; stuck="--stuck $${gate%%_*}" ;; *) stuck= ;; esac; \
+    $(FLUSH_SETUP) $(2) --gates $(3) --pattern $$pattern $$stuck --out $(1)/$$run > /dev/null || exit 1; \
+    $(call dft_run,$(1)/$$run/files.f,scan_flush_tb,$(1)/$$run/sim.log,+capture +unload=$(1)/$$run/unload.txt $(4)); \
+  done
+
+scan-capture-gates-tile: $(DFT)/cre_tile/chains.txt
+	$(call gate_runs,$(DFT)/cre_tile/gates,$(GATE_TILE_SETUP),tests/scan/gates_tile.txt)
+	$(GATE_TABLE) --plan tests/scan/gates_tile.txt --runs $(DFT)/cre_tile/gates
+
+scan-capture-gates-top: $(DFT)/cre_top/chains.txt
+	$(call gate_runs,$(DFT)/cre_top/gates,$(GATE_TOP_SETUP),tests/scan/gates_top.txt,+level_valid)
+	$(GATE_TABLE) --plan tests/scan/gates_top.txt --runs $(DFT)/cre_top/gates
+
+# A plan that loads the tile gate shut but expects it open must fail the
+# bench, and a stuck-at run that unloads what the good netlist unloads must
+# fail the table.
+GATE_FAULT = $(DFT)/cre_tile/gates_fault
+
+scan-capture-gates-tile-fault: $(DFT)/cre_tile/chains.txt
+	rm -rf $(GATE_FAULT) && mkdir -p $(GATE_FAULT)/runs/open $(GATE_FAULT)/runs/gate0_stuck0
+	sed -e '/^open /d' -e 's/^shut /open /' tests/scan/gates_tile.txt > $(GATE_FAULT)/plan.txt
+	$(FLUSH_SETUP) $(GATE_TILE_SETUP) --gates $(GATE_FAULT)/plan.txt --pattern open --out $(GATE_FAULT)/wrong
+	! $(call simulate,$(GATE_FAULT)/wrong/files.f,scan_flush_tb,1) +capture > $(GATE_FAULT)/wrong/sim.log 2>&1
+	grep -q '^gate plan: ENA of u_tile_gate.u_icg is 0 before capture, planned 1$$' $(GATE_FAULT)/wrong/sim.log
+	$(FLUSH_SETUP) $(GATE_TILE_SETUP) --gates tests/scan/gates_tile.txt --pattern open --out $(GATE_FAULT)/open
+	$(call dft_run,$(GATE_FAULT)/open/files.f,scan_flush_tb,$(GATE_FAULT)/open/sim.log,+capture \
+	  +unload=$(GATE_FAULT)/runs/open/unload.txt)
+	cp $(GATE_FAULT)/runs/open/unload.txt $(GATE_FAULT)/runs/gate0_stuck0/
+	! $(GATE_TABLE) --plan tests/scan/gates_tile.txt --runs $(GATE_FAULT)/runs > $(GATE_FAULT)/table.log 2>&1
+	grep -q 'u_tile_gate.u_icg with ENA stuck at 0 unloads the same bits as the good netlist' $(GATE_FAULT)/table.log
+
 # FOUR-STATE RESET
 # The RTL instantiates the kit's clock gate and the clock select's cells,
 # whose models come from the kit.
@@ -249,7 +298,8 @@ bist-netlist-fault:
 	grep -q '^[0-9]* passed, 1 failed$$' $(BIST_NETLIST)/fault/sim.log
 
 dft-checks: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top scan-flush-tile-fault \
-  scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault xprop-tile \
+  scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault \
+  scan-capture-gates-tile scan-capture-gates-top scan-capture-gates-tile-fault xprop-tile \
   xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist xprop-top-netlist \
   xprop-tile-netlist-fault bist-netlist bist-netlist-fault reset-order reset-order-netlist \
   reset-order-netlist-fault

@@ -6,16 +6,22 @@ module scan_harness (
   output logic [71:0] scan_out
 );
 
+  // The level ports present a beat only for the clock gate checks, so that
+  // the beat gates' enables can be loaded either way.
+  logic level_valid;
+
+  initial level_valid = $test$plusargs("level_valid");
+
   cre_top u_top (
     .core_clk   (1'b0),
     .core_rst_n (1'b1),
     .reg_clk    (1'b0),
     .reg_rst_n  (1'b1),
-    .lvl0_valid (1'b0),
+    .lvl0_valid (level_valid),
     .lvl0_ready (),
     .lvl0_data  ('0),
     .lvl0_info  ('0),
-    .lvl1_valid (1'b0),
+    .lvl1_valid (level_valid),
     .lvl1_ready (),
     .lvl1_data  ('0),
     .lvl1_info  ('0),

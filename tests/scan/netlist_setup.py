@@ -5,11 +5,13 @@ import re
 import sys
 
 CELL_FLAVOR = re.compile(r"_ASAP7_75t_(L|SL)\b")
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 
 def read_description(path):
     chains = []
     rules = {}
+    flops = {}
     with open(path) as handle:
         for line in handle:
             words = line.split("#")[0].split()
@@ -24,7 +26,9 @@ def read_description(path):
                     "length": int(words[6]),
                     "parity": int(words[7]),
                 })
-    return rules, chains
+            elif words[0] == "flop":
+                flops[words[3]] = {"chain": int(words[1]), "position": int(words[2]), "cell": words[4]}
+    return rules, chains, flops
 
 
 def cell_models(folder):
@@ -34,10 +38,10 @@ def cell_models(folder):
 
 
 def write_parameters(args):
-    rules, chains = read_description(args.description)
+    rules, chains, flops = read_description(args.description)
     if not chains:
         print("netlist setup: %s describes no chain" % args.description, file=sys.stderr)
-        return False
+        return None
     for index in args.flip_parity:
         for chain in chains:
             if chain["index"] == index:
@@ -67,7 +71,130 @@ def write_parameters(args):
     with open(os.path.join(args.out, "flush_params.svh"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("netlist setup: %d chains of up to %d flops on %d scan ports" % (len(chains), longest, ports))
-    return True
+    return chains, flops
+
+
+# GATE PLAN
+# A plan names clock gates and, for each, the registers that open or shut it
+# in capture. The bench loads those registers through the chains and checks
+# every gate's ENA before the capture edge.
+class PlanError(Exception):
+    pass
+
+
+def read_plan(path):
+    scope = None
+    gates = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if words[0] == "scope" and len(words) == 2:
+                scope = words[1]
+            elif words[0] == "gate" and len(words) == 2:
+                gates.append({"instance": words[1], "open": [], "shut": []})
+            elif words[0] in ("open", "shut") and len(words) == 3 and words[2] in ("0", "1") and gates:
+                gates[-1][words[0]].append((words[1], int(words[2])))
+            else:
+                raise PlanError("%s:%d: cannot read '%s'" % (path, number, line.strip()))
+    if scope is None or not gates:
+        raise PlanError("%s names no scope or no gate" % path)
+    return scope, gates
+
+
+def reference(scope, name):
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name):
+        return "%s.%s" % (scope, name)
+    return "%s.\\%s " % (scope, name)
+
+
+# An instance is declared by its plain or escaped name, then its connections.
+def declared(text, name):
+    pattern = r"(?:\\|(?<=\s))%s\s*\(" % re.escape(name)
+    return [match.start() for match in re.finditer(pattern, text)]
+
+
+def case_function(kind, name, values):
+    lines = ["function automatic %s %s(int index);" % (kind, name), "  case (index)"]
+    lines += ["    %d: return %s;" % (index, value) for index, value in enumerate(values)]
+    default = '""' if kind == "string" else ("-1" if kind == "int" else "1'bx")
+    lines += ["    default: return %s;" % default, "  endcase", "endfunction"]
+    return lines
+
+
+def tie_enable(text, instance, value):
+    places = declared(text, instance)
+    if len(places) != 1:
+        raise PlanError("gate %s is declared %d times in the netlist" % (instance, len(places)))
+    end = text.index(";", places[0])
+    statement = text[places[0]:end]
+    tied, count = re.subn(r"\.ENA\s*\([^()]*\)", ".ENA(1'b%d)" % value, statement)
+    if count != 1:
+        raise PlanError("gate %s has %d ENA connections" % (instance, count))
+    return text[:places[0]] + tied + text[end:]
+
+
+def write_gate_plan(args, chains, flops, text):
+    sets = []
+    gates = []
+    fault = -1
+    if args.gates:
+        scope, plan = read_plan(args.gates)
+        registers = {}
+        for gate in plan:
+            for register, value in gate[args.pattern]:
+                if registers.setdefault(register, value) != value:
+                    raise PlanError("register %s is set to both values for the %s pattern" % (register, args.pattern))
+
+        # REGISTERS TO SCAN FLOPS
+        by_register = {}
+        for flop in flops:
+            by_register.setdefault(REGISTER_SUFFIX.sub("", flop), []).append(flop)
+        ports = {chain["index"]: chain["port"] for chain in chains}
+        for register, value in sorted(registers.items()):
+            matches = by_register.get(register, [])
+            if len(matches) != 1:
+                raise PlanError("register %s matches %d scan flops" % (register, len(matches)))
+            flop = flops[matches[0]]
+            if not flop["cell"].startswith("SDF"):
+                raise PlanError("flop %s is a %s, not a scan flop with QN only" % (matches[0], flop["cell"]))
+            if len(declared(text, matches[0])) != 1:
+                raise PlanError("flop %s is not declared once in the netlist" % matches[0])
+            sets.append({"name": matches[0], "port": ports[flop["chain"]], "position": flop["position"],
+                         "value": value, "qn": reference(scope, matches[0]) + ".QN"})
+
+        # GATES
+        planned = 1 if args.pattern == "open" else 0
+        for gate in plan:
+            if len(declared(text, gate["instance"])) != 1:
+                raise PlanError("gate %s is not declared once in the netlist" % gate["instance"])
+            gates.append({"name": gate["instance"], "plan": planned,
+                          "enable": reference(scope, gate["instance"]) + ".ENA"})
+        if args.stuck is not None:
+            if not 0 <= args.stuck < len(gates):
+                raise PlanError("the plan has no gate %d" % args.stuck)
+            fault = args.stuck
+            gates[fault]["plan"] = 1 - planned
+            text = tie_enable(text, gates[fault]["name"], gates[fault]["plan"])
+            print("netlist setup: ENA of %s tied to 1'b%d" % (gates[fault]["name"], gates[fault]["plan"]))
+        print("netlist setup: %s pattern sets %d flops for %d gates" % (args.pattern, len(sets), len(gates)))
+
+    lines = ["// Generated by tests/scan/netlist_setup.py%s. Do not edit." % (" from %s" % args.gates if args.gates else ""),
+             "localparam int SETS = %d;" % len(sets),
+             "localparam int GATES = %d;" % len(gates),
+             "localparam int FAULT_GATE = %d;" % fault]
+    lines += case_function("string", "set_name", ['"%s"' % item["name"] for item in sets])
+    lines += case_function("int", "set_port", [str(item["port"]) for item in sets])
+    lines += case_function("int", "set_position", [str(item["position"]) for item in sets])
+    lines += case_function("logic", "set_value", ["1'b%d" % item["value"] for item in sets])
+    lines += case_function("logic", "set_qn", [item["qn"] for item in sets])
+    lines += case_function("string", "gate_name", ['"%s"' % item["name"] for item in gates])
+    lines += case_function("logic", "gate_plan", ["1'b%d" % item["plan"] for item in gates])
+    lines += case_function("logic", "gate_enable", [item["enable"] for item in gates])
+    with open(os.path.join(args.out, "gate_plan.svh"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return text
 
 
 def main():
@@ -82,23 +209,41 @@ def main():
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--flip-parity", type=int, action="append", default=[],
                         help="complement the expected parity of this chain, to see the bench fail")
+    parser.add_argument("--gates", help="gate plan, whose gates are in the first netlist")
+    parser.add_argument("--pattern", choices=("open", "shut"), help="load the plan's gates open or shut")
+    parser.add_argument("--stuck", type=int,
+                        help="tie ENA of this gate of the plan against the pattern, to plant a stuck-at fault")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if (args.gates is None) != (args.pattern is None) or (args.stuck is not None and not args.gates):
+        parser.error("--gates and --pattern go together, and --stuck needs both")
+    if args.gates and not args.description:
+        parser.error("--gates needs --description")
 
     os.makedirs(args.out, exist_ok=True)
+    chains = flops = None
     if args.description:
-        if not write_parameters(args):
+        parameters = write_parameters(args)
+        if not parameters:
             return 1
+        chains, flops = parameters
 
     # NETLISTS
     # The kit ships behavioural models for its RVT cells only, so the copies
     # name the RVT twin of every LVT and SLVT cell. The function is the same.
     netlists = []
     for number, path in enumerate(args.netlist):
+        with open(path) as source:
+            text = CELL_FLAVOR.sub("_ASAP7_75t_R", source.read())
+        if number == 0 and args.description:
+            try:
+                text = write_gate_plan(args, chains, flops, text)
+            except PlanError as error:
+                print("netlist setup: %s" % error, file=sys.stderr)
+                return 1
         copy = os.path.join(args.out, "netlist%d.v" % number)
-        with open(path) as source, open(copy, "w") as target:
-            for line in source:
-                target.write(CELL_FLAVOR.sub("_ASAP7_75t_R", line))
+        with open(copy, "w") as target:
+            target.write(text)
         netlists.append(copy)
 
     # FILE LIST

@@ -3,11 +3,13 @@
 module scan_flush_tb;
 
   `include "flush_params.svh"
+  `include "gate_plan.svh"
 
   localparam int PULSES = MAX_LENGTH + PATTERN;
   localparam int PAUSE_AFTER = MAX_LENGTH / 2;
   localparam int PAUSE_PERIODS = 2;
-  localparam int PERIODS = PULSES + PAUSE_PERIODS + 2 + MAX_LENGTH + 2;
+  localparam int PLAN_PERIODS = SETS > 0 ? 1 : 0;
+  localparam int PERIODS = PULSES + PAUSE_PERIODS + PLAN_PERIODS + 2 + MAX_LENGTH + 2;
 
   typedef enum {IDLE, SHIFT, CAPTURE, UNLOAD} step_t;
 
@@ -35,6 +37,8 @@ module scan_flush_tb;
   logic [PORTS-1:0] data_next [PERIODS];
   realtime          data_at [PERIODS];
   bit               scheduled = 1'b0;
+  int               pulse_period [PULSES + 1];
+  int               plan_period = -1;
 
   task automatic set_enable(int period, logic value, realtime at);
     enable_next[period] = value;
@@ -63,11 +67,16 @@ module scan_flush_tb;
     while (pulses < PULSES) begin
       step[k] = SHIFT;
       pulses++;
+      pulse_period[pulses] = k;
       if (pulses == PAUSE_AFTER) begin
         set_enable(k, 1'b0, WINDOW_LATE_NS);
         set_enable(k + 1, 1'b0, WINDOW_LATE_NS);
         set_enable(k + 2, 1'b1, WINDOW_EARLY_NS);
         k += PAUSE_PERIODS;
+      end
+      if (pulses == MAX_LENGTH && PLAN_PERIODS > 0) begin
+        k++;
+        plan_period = k;
       end
       k++;
     end
@@ -124,6 +133,7 @@ module scan_flush_tb;
   int               unloaded [CHAINS];
   int               unknown [CHAINS];
   int               unloads;
+  logic             unload_bits [CHAINS][MAX_LENGTH];
 
   initial begin
     test_mode = 1'b1;
@@ -146,6 +156,9 @@ module scan_flush_tb;
           if (step[k] == SHIFT) begin
             shifted.push_back(scan_in);
           end
+          if (k == plan_period) begin
+            plan_load();
+          end
         end
         begin
           #(enable_at[k]);
@@ -162,6 +175,9 @@ module scan_flush_tb;
             CAPTURE, UNLOAD: strobe_unload();
             default: ;
           endcase
+          if (k + 1 < PERIODS && step[k + 1] == CAPTURE) begin
+            check_plan();
+          end
         end
         #(PERIOD_NS);
       join
@@ -170,6 +186,50 @@ module scan_flush_tb;
     report();
     $finish;
   end
+
+  // GATE PLAN
+  // Every chain has shifted at least its length in the idle period after
+  // MAX_LENGTH pulses. A planned flop then shows, on QN, the bit it took
+  // through whatever inversions lie before it, so its last bit is set to
+  // leave QN at the complement of the planned value.
+  int plan_misses = 0;
+
+  task automatic plan_load();
+    for (int index = 0; index < SETS; index++) begin
+      int   position;
+      int   port;
+      logic inversion;
+
+      position = set_position(index);
+      port = set_port(index);
+      inversion = set_qn(index) ^ shifted[MAX_LENGTH - position][port];
+      if ($isunknown(inversion)) begin
+        $display("gate plan: %s (scan_in[%0d], position %0d) shows QN %b after %0d pulses",
+                 set_name(index), port, position, set_qn(index), MAX_LENGTH);
+        plan_misses++;
+      end
+      data_next[pulse_period[PULSES - position + 1] - 1][port] = !set_value(index) ^ inversion;
+    end
+  endtask
+
+  // Just before the capture edge, every planned flop holds its value and
+  // every gate's ENA is as planned. A planted fault shows its own value.
+  task automatic check_plan();
+    for (int index = 0; index < SETS; index++) begin
+      if (set_qn(index) !== !set_value(index)) begin
+        $display("gate plan: %s holds %b before capture, planned %b",
+                 set_name(index), !set_qn(index), set_value(index));
+        plan_misses++;
+      end
+    end
+    for (int index = 0; index < GATES; index++) begin
+      if (gate_enable(index) !== gate_plan(index)) begin
+        $display("gate plan: ENA of %s is %b before capture, planned %b%s", gate_name(index),
+                 gate_enable(index), gate_plan(index), index == FAULT_GATE ? " (planted fault)" : "");
+        plan_misses++;
+      end
+    end
+  endtask
 
   // After n pulses a chain of length L shows the bit taken at pulse n-L+1,
   // complemented when its parity is odd.
@@ -200,6 +260,7 @@ module scan_flush_tb;
   task automatic strobe_unload();
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (unloads < LENGTH[chain]) begin
+        unload_bits[chain][unloaded[chain]] = scan_out[PORT[chain]];
         unloaded[chain]++;
         if ($isunknown(scan_out[PORT[chain]])) begin
           unknown[chain]++;
@@ -242,6 +303,43 @@ module scan_flush_tb;
     if (failed > 0) begin
       $error("scan flush: %0d of %0d chains failed", failed, CHAINS);
     end
+    if (SETS + GATES > 0) begin
+      $display("gate plan: %0d flops and %0d gates, %0d missed", SETS, GATES, plan_misses);
+      if (plan_misses > 0 || !with_capture) begin
+        $error("gate plan: not met");
+      end
+    end
+    write_unload();
+  endtask
+
+  // With +unload=FILE the shifted words and then the bits unloaded after
+  // capture are written, one line a chain in unload order, so that two
+  // netlists can be compared on the same load.
+  task automatic write_unload();
+    string path;
+    int    file;
+
+    if (!with_capture || !$value$plusargs("unload=%s", path)) begin
+      return;
+    end
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      $error("scan capture: cannot write %s", path);
+      return;
+    end
+    $fwrite(file, "load ");
+    foreach (shifted[pulse]) begin
+      $fwrite(file, "%h", shifted[pulse]);
+    end
+    $fwrite(file, "\n");
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $fwrite(file, "chain %0d scan_out[%0d] ", chain, PORT[chain]);
+      for (int bit_index = 0; bit_index < unloaded[chain]; bit_index++) begin
+        $fwrite(file, "%b", unload_bits[chain][bit_index]);
+      end
+      $fwrite(file, "\n");
+    end
+    $fclose(file);
   endtask
 
 endmodule
