@@ -638,7 +638,8 @@ gates and their enables:
      - ``!test_mode & (bus_select | read_enable)``
      - 0
    * - ``level_input`` (2)
-     - the beat copy (data, address, first, last, keep, nonzero)
+     - the beat copy (data, address, first, last, keep), whose data give
+       the group's nonzero flag
      - ``lvl_valid & lvl_ready``
      - ``scan_en``
    * - ``dispatcher`` (4, one a bus copy)

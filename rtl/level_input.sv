@@ -114,10 +114,14 @@ module level_input
     beat_first <= !in_tu;
     beat_last <= info.last;
     beat_keep <= !out_of_range;
-    beat_nonzero <= |lvl_data;
     beat_addr <= {info.group_y, info.group_x};
     beat_data <= lvl_data;
   end
+
+  // The group's nonzero flag is taken from the input register, not from the
+  // port. From the port, the 256-input OR shared each data bit's hold cells
+  // with the beat copy and missed the port's setup budget at SS.
+  assign beat_nonzero = |beat_data;
 
   always_ff @(posedge clk) begin
     if (first_taken) begin
