@@ -35,6 +35,9 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 set_input_delay {*}$scan -max 2000 [get_ports test_mode]
 set_input_delay {*}$scan -min 0 [get_ports test_mode]
 set_false_path -from [get_ports test_mode] -to [get_clocks core_clk]
+# It changes only while every clock is stopped, so it has no hold check, which at the clock select's
+# gating check would ask it to hold through the scan clock's high phase.
+set_false_path -hold -from [get_ports test_mode]
 
 # SPINE INPUTS
 set spine_inputs [get_ports {rst_n tu_* ctx_* res_taken bist_en bist_sel bist_cmp bist_pattern bist_clear}]
