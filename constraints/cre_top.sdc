@@ -46,10 +46,11 @@ set scan [at_mean_arrival scan_clk0]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$scan -max 9000 $scan_inputs
 set_input_delay {*}$scan -min 8000 $scan_inputs
-# The clocks stand in phase here, but scan_in and scan_en are sampled with the clocks in phase only
-# by group 0. Groups 1 to 3 take them in shift, 2.5 to 7.5 ns later, and in capture scan_en and
-# scan_in are held. Their setup into those groups is timed by the shift mode's constraints.
-set_false_path -setup -from $scan_inputs -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
+# The clocks stand in phase here, but scan_in is sampled with the clocks in phase only by group 0.
+# Groups 1 to 3 take it in shift, 2.5 to 7.5 ns later, and in capture it is held. Its setup into
+# those groups is timed by the shift mode's constraints. scan_en stays timed into every group here,
+# because its fall at the end of a shift is followed by the capture edge, in phase on all four clocks.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks {scan_clk1 scan_clk2 scan_clk3}]
 set_output_delay {*}$scan -max 500 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 

@@ -530,7 +530,7 @@ def shift_rules(level_name):
         "capture-to-shift" % CHANGE_NS,
         "rule scan_out_strobe_ns %.1f  # the next group-0 edge" % PERIOD_NS,
         "rule tester_setup_ns %.1f" % STROBE_SETUP_NS,
-        "rule capture_clocks in_phase",
+        "rule capture_clocks in_phase  # at the next group-0 edge after scan_en falls, on all four clocks",
         "rule test_mode static  # changes only while every clock is stopped",
         "rule max_chain_length %d" % MAX_LENGTH,
     ]
