@@ -19,7 +19,9 @@ set dbu [$block getDbUnitsPerMicron]
 # without wires (hold at the tile inputs read 94 ps short).
 # Sign-off's extraction counts via resistance, which this one does not, and
 # read 0.3246 ns where this read just under 0.32 ns, so a slew counts as a
-# miss here within 5% of its limit.
+# miss here within 5% of its limit. For the same reason setup counts as a
+# miss under ECO_SETUP_PS (a level port path read +1.3 ps here and -3.9 ps
+# at sign-off) and hold under ECO_HOLD_PS.
 proc judge {label} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(ECO_RULES)
@@ -35,7 +37,8 @@ proc judge {label} {
   set slew_room [sta::max_slew_check_slack_limit]
   puts [format "%s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, slew room %.1f%%" \
     $label $setup $hold $slews $loads [expr {100.0 * $slew_room}]]
-  return [expr {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && $slew_room >= 0.05}]
+  return [expr {$setup >= $::env(ECO_SETUP_PS) && $hold >= $::env(ECO_HOLD_PS) && $slews == 0 && $loads == 0
+    && $slew_room >= 0.05}]
 }
 
 # Pins of each signal net
@@ -93,19 +96,21 @@ source $::env(TOP_FLOW_DIR)/sram_wires.tcl
 source $::env(TOP_FLOW_DIR)/port_buffers.tcl
 
 # REPAIR
-# Setup is repaired first and only if it misses, because a general setup pass
+# Setup is repaired first and only if it misses the aim, because a general setup pass
 # resized 8,896 cells for area and undid hold repairs. It keeps every buffer
 # and the logic, and may resize standing cells. The standing cells of their
 # old size are then locked, so that the other repairs only add cells.
 # Unlocked, the hold repair pushed 22 neighbours aside by up to 0.38 um. Hold
-# is aimed 5 ps high, the flow's own margin. The repair estimates the wires
-# of the nets that it changes from the placement, which read kinder than
-# extracted ones at FF, and the next round pads what extraction still finds.
-# An aim of 10 ps raised every end under it to 10 ps and took the top's hold
-# cells to 8.1% of its cell area.
+# is aimed ECO_HOLD_PS high. The repair estimates the wires of the nets that
+# it changes from the placement, which read kinder than extracted ones at FF,
+# and the next round pads what extraction still finds. An aim of 5 ps, the
+# flow's own margin, left a level port's hold at +2.3 ps at sign-off. An aim
+# of 10 ps took the top's hold cells to 8.1% of its cell area in release 1.2,
+# before the clock select was rebuilt.
 global_route -start_incremental
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_remap -skip_cell_moves -skip_placing_again
+if {[sta::worst_slack -max] < $::env(ECO_SETUP_PS)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_PS) -skip_buffer_removal -skip_remap -skip_cell_moves \
+    -skip_placing_again
 }
 
 set held {}
@@ -119,7 +124,7 @@ foreach inst [$block getInsts] {
 }
 
 unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_timing -hold -hold_margin 5 -max_buffer_percent 60 -skip_cell_moves -skip_placing_again \
+repair_timing -hold -hold_margin $::env(ECO_HOLD_PS) -max_buffer_percent 60 -skip_cell_moves -skip_placing_again \
   {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_sram_inputs
