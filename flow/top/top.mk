@@ -61,7 +61,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 top_export = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
 .PHONY: synth-top floorplan-top place-top repair-top check-top check-top-fault check-final-top picture-top timing-top picture-final-top \
-  timing-repaired-top cts-top timing-cts-top route-top eco-top final-top equiv-synth-top equiv-top ci-top
+  timing-repaired-top cts-top timing-cts-top route-top eco-top vt-top final-top equiv-synth-top equiv-top ci-top
 
 $(TOP_BUILD) $(TOP_WORK)/views:
 	mkdir -p $@
@@ -227,14 +227,40 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.key
 
 eco-top: $(TOP_BUILD)/eco.odb
 
+# THRESHOLD RECOVERY
+# SLVT cells go back to RVT or LVT where the extracted timing allows, on the
+# routed database (same footprints, so no wire changes). Paths through a
+# swapped cell keep VT_SETUP_PS of setup, its hold stays at VT_HOLD_PS or
+# where it was, and the nets that it drives stay under VT_SLEW_PS, the kit's
+# 320 ps limit less 12%. With 20 ps of setup kept, the context broadcast's
+# repeater chain read +6.9 ps at sign-off, whose extraction counts via
+# resistance on its long wires.
+VT_SETUP_PS ?= 40
+VT_HOLD_PS  ?= 5
+VT_SLEW_PS  ?= 280
+
+$(TOP_BUILD)/vt.key: $(TOP_BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco.odb $(TOP_FLOW_FILES) flow/top/vt_recover.tcl $(TOP_SDC)
+
+$(TOP_BUILD)/vt.odb: $(TOP_BUILD)/vt.key
+	VT_SLOW_LIBS='$(ASAP7_SLOW_LIBS) $(SRAM_LIB) $(TILE_LIB)' VT_FAST_LIBS='$(ASAP7_FAST_LIBS) $(SRAM_LIB) $(TILE_LIB_FAST)' \
+	  VT_DB=$(TOP_BUILD)/eco.odb VT_OUT=$(TOP_WORK)/vt.odb VT_SDC=$(TOP_SDC) VT_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  VT_SETUP_PS=$(VT_SETUP_PS) VT_HOLD_PS=$(VT_HOLD_PS) VT_SLEW_PS=$(VT_SLEW_PS) PLATFORM_DIR=$(ASAP7_DIR) TOP_FLOW_DIR=flow/top \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(PNR) flow/top/vt_recover.tcl > $(TOP_BUILD)/vt.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/vt.log; exit 1; }
+	grep -E '^(before|after|threshold recovery):' $(TOP_BUILD)/vt.log
+	mv $(TOP_WORK)/vt.odb $@
+
+vt-top: $(TOP_BUILD)/vt.odb
+
 # FINAL DATABASE AND GDS
 # The tile's GDS is merged in. The SRAM has no GDS and stays a black box.
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/eco.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/eco.odb $(TOP_FLOW_FILES) flow/tile/report.tcl $(TILE_GDS)
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/vt.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/vt.odb $(TOP_FLOW_FILES) flow/tile/report.tcl $(TILE_GDS)
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.key
 	mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/reports
-	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/vt.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_BUILD)/routed.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) REPORT_STAGE=final do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_ORFS) do-gds
