@@ -436,8 +436,10 @@ estimate_parasitics -placement
 # tile pin that is still early is then delayed on its own with small
 # buffers. Late pins are left as they are. The routed wires bring the tile
 # pins 15 to 20 ps later at SS than these estimates (run record "Tile clock
-# pins"), so every pin is aimed route_allowance early.
-set scan_group_lead 20.0
+# pins"), so every pin is aimed route_allowance early. The scan trees' pins
+# moved 7 to 30 ps later once routed, and with a lead of 20 ps a group-3
+# tile ended 31.1 ps ahead of the top's registers at SS, so the lead is 10 ps.
+set scan_group_lead 10.0
 set route_allowance 15.0
 proc view_insertion {pin} {
   set handle [open $::env(TILE_LIB)]
