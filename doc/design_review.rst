@@ -15,7 +15,10 @@ failing runs of its metal-only change, B1 from its bench, and P1 to P5, the
 findings of release 1.2 that it carried. Release 1.4's clock-gating plan was
 reviewed from the requirements and the specification alone before its RTL
 (G1 to G7), and its RTL's first bench runs and gating checks added G8 and
-G9. The rows of release 1.3's ECO (E1 to E3, M1 to M3, P2 to P5) name that
+G9. Release 1.5's changes (the new gates' test enable, the clock select
+from kit cells, the tile's hold repair and the threshold recovery at the
+top) were reviewed the same way (H1 to H4), and its first sign-off of the
+top's timing added H5. The rows of release 1.3's ECO (E1 to E3, M1 to M3, P2 to P5) name that
 ECO's stage, change-file script and checks, which are in release 1.3's
 commit (513bae6) and left the head when the clear moved into the RTL.
 Each row gives the failing case, its severity, the fix now in the
@@ -712,3 +715,65 @@ testbench's ``+test=contexts`` run).
        gate already passes the edge that clears ``res_valid``.
      - ``make gating-activity`` (no rise from the second edge after a tile's
        count at its pins returns to 0)
+   * - H1
+     - The ``AO22`` of the new clock select takes ``test_mode`` beside
+       ``scan_clk``, so the timer infers a clock gating check there. The
+       tile's flow constraints gave ``test_mode`` a minimum input delay of 0
+       and no hold exception, so the check asked it to hold through the
+       scan clock's high phase: every hold report of the tile's flow was led
+       by ``u_clock_mux.u_select/B2`` at about -4,850 ps, which hid the
+       tile's worst register hold.
+     - medium
+     - The tile's flow constraints cut hold from ``test_mode``, as the
+       top's do, because it changes only while every clock is stopped.
+       Sign-off's modes hold it by case analysis.
+     - the tile's flow reports (the worst hold is a register's), sign-off's
+       ``slack`` check of the tile
+   * - H2
+     - With hold repaired at global routing only at ends under the 10 ps
+       margin, and left there, the extracted wires of the final report read
+       the tile's worst ends at 8.3 ps at FF (sign-off 8.4 ps). Flat timing
+       reads a tile's hold 4 to 6 ps worse, so the margin kept for it was
+       spent.
+     - medium
+     - The repair aims 2 ps over the margin, at ends that miss it only.
+     - sign-off's ``slack`` check of the tile (hold at FF at least 10 ps),
+       ``make flat-timing``
+   * - H3
+     - The threshold recovery at the top accepted a swap as long as no slew
+       count rose. A weaker driver on a net that the ECO rounds left with 6%
+       of slew room reads under the limit in the flow and over it at
+       sign-off, whose extraction counts via resistance.
+     - medium
+     - A swap stands only if every net that the cell drives stays under
+       280 ps (the kit's 320 ps limit less 12%), and the stage stops if the
+       slew room ends under 5%, as in the ECO rounds.
+     - the stage's ``after`` line (slew room), sign-off's ``electrical``
+       check of the top
+   * - H4
+     - At the change from shift to capture ``scan_en`` falls 8.0 to 9.0 ns
+       after the last group-0 shift edge, and the capture edge follows in
+       phase on all four clocks at the next group-0 edge. Groups 1 to 3
+       therefore have 1.0 to 2.0 ns to see it fall, but the top's flow
+       constraints cut setup from ``scan_en`` into them and the shift mode
+       times it against their staggered edges. A gate whose ``SE`` still
+       sees ``scan_en`` high at the capture edge passes that edge whatever
+       its enable, and so does a scan flop's select.
+     - medium
+     - The top's flow constraints cut setup into groups 1 to 3 from
+       ``scan_in`` only, so ``scan_en`` is timed into every group against
+       the in-phase edge and repaired in the flow. The tile times its own
+       ``scan_en`` against its scan clock with the 9.3 ns budget.
+     - the top's flow timing of ``scan_en`` into groups 1 to 3,
+       ``make scan-capture-gates-top``
+   * - H5
+     - The group's nonzero flag was registered in the beat copy from the
+       level port through a 256-input OR. Hold cells padded each data bit
+       ahead of the fork into the OR, so the OR's path carried them too,
+       and sign-off found ``lvl0_data[64]`` to ``beat_nonzero`` 3.9 ps short
+       of setup at SS.
+     - medium
+     - The flag is the OR of the copied data, taken from the input register
+       by the write-bus copies at the next edge as before, so the latency
+       is unchanged and the port's path ends at the copy.
+     - every top bench run, sign-off's ``slack`` check of the top
