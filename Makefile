@@ -404,7 +404,7 @@ check-placed-fault: $(TILE)/repaired.odb $(TOP_BUILD)/placed.odb
 # CELL MIX
 # SLVT share of the cells and hold-buffer share of the cell area, against
 # the specification's 35% and 8%.
-.PHONY: cell-mix-tile cell-mix-top cell-mix-block cell-mix-fault
+.PHONY: cell-mix-tile cell-mix-top cell-mix-block cell-mix-fault hold-trace-top
 
 cell-mix-tile: $(TILE)/final.def
 	$(PYTHON) scripts/cell_mix.py $(TILE)/final.def
@@ -415,6 +415,21 @@ cell-mix-top: $(CHECK_TOP)/final.def
 # The block as a whole: the top's own cells and those of every tile instance.
 cell-mix-block: $(CHECK_TOP)/final.def $(TILE)/final.def
 	$(PYTHON) scripts/cell_mix.py $(CHECK_TOP)/final.def --partition cre_tile=$(TILE)/final.def
+
+# HOLD CELLS BY PORT
+# The top's hold cells, each counted under the input port in its fan-in or
+# else under the module whose pin it pads, with the clock arrivals and enable
+# paths of the level and bus gates, at FF on sign-off's extraction.
+HOLD_TRACE = $(BUILD)/hold_trace
+
+hold-trace-top: $(CHECK_TOP)/final.def
+	mkdir -p $(HOLD_TRACE)
+	TRACE_LIBS='$(ASAP7_FAST_LIBS) $(SRAM_LIB) $(TILE_LIB_FAST)' TRACE_ODB=$(CHECK_TOP)/final.odb \
+	  TRACE_SPEF=$(BUILD)/signoff/cre_top/parasitics/FF.spef TRACE_SDC=constraints/cre_top_func.sdc \
+	  TRACE_OUT=$(HOLD_TRACE)/top TRACE_GATES='*u_beat_gate.u_icg *u_bus_gate.u_icg' \
+	  $(PNR) scripts/hold_trace.tcl > $(HOLD_TRACE)/top.log 2>&1 || { tail -n 20 $(HOLD_TRACE)/top.log; exit 1; }
+	$(PYTHON) scripts/hold_summary.py $(HOLD_TRACE)/top/hold_cells.tsv > $(HOLD_TRACE)/top.txt
+	cat $(HOLD_TRACE)/top.txt $(HOLD_TRACE)/top/mean.txt
 
 # The check must fail on a layout with half its cells in SLVT and a third of
 # its area in hold buffers, and on the spare cluster case, whose spares would

@@ -673,6 +673,16 @@ and repair buffers.
      - 0 tile, 0 top
      - 3,555 tile, 2,797 top
      - ``release-1.4.rst``
+   * - hold-trace-1.4
+     - af7c585
+     - read-only trace of release 1.4's final layouts: hold cells by port and module, clock arrivals around the gates, gate enables, the thinnest hold paths
+     - +153.3 (beat gate enable, sign-off SS)
+     - not read
+     - +4.0 top, +4.8 flat shift (FF)
+     - not routed again
+     - not read
+     - not read
+     - ``hold-trace-1.4.rst``
 
 Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
 top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their
