@@ -38,6 +38,26 @@ the proof had shown it to change no output, and sign-off had replaced it;
 in the release run the proof did not decide within its time. It was not
 analysed further in this release, and no bench case was added for it.
 
+We analysed 108 for release 1.5. ``base`` is loaded at every group load
+before it is used, and while no group is valid it reaches only the
+remaining-coefficient count of the chain, which ``rem_coded`` masks, so on
+every input sequence that the tile's protocol allows it changes no output.
+The check's proof, however, takes the tile's inputs free. Since release 1.4
+the group analysis runs on the free clock while the lanes stand behind the
+tile gate, and ``held`` counts ``res_taken`` without looking at
+``res_valid``. A ``res_taken`` with no result pending, which the arbiter
+never sends, can then shut the gate while a TU is still being read, a group
+loads with no edge at the lanes, and the flipped bit reaches ``group_done``.
+That is why the proof had replaced the mutant when the group analysis was
+still behind the gate (2.3 s) and no longer does. On a quiet machine, in a
+run of the tile's mutant items alone on the RTL with the new gates' test
+enable on ``scan_en``, the check's first analysis found a difference at an
+output of its circuit in frame 8 and its bounded proof gave up at its
+conflict limit, so 108 stayed a survivor. The locked bench cannot catch it,
+because it raises ``res_taken`` only for a valid result, and neither can a
+proof that takes the inputs free. It stays listed. The stray ``res_taken``
+that it needs is listed as a weakness below.
+
 .. list-table::
    :header-rows: 1
 
@@ -101,8 +121,15 @@ proof of the whole level. Scan shift and capture are not covered, since the
 chains exist only in the netlists. The simulations ran in the project's
 simulator, while sign-off runs the benches in Verilator.
 
-Weakness
---------
+Weaknesses
+----------
+
+A ``res_taken`` pulse at a tile that holds no valid result counts down
+``held`` all the same, and can shut the tile gate while the tile still reads
+a TU, which would stall that tile. The arbiter never sends one, and the
+tile's interface states that ``res_taken`` comes only for a valid result, so
+this is a weakness against a protocol fault outside the block, not a fault
+of the block.
 
 Mutant 15 stays hidden only because the tiles leave reset exactly two cycles
 before the top's arbiter. A change that let a tile hold ``res_valid`` high
