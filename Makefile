@@ -38,14 +38,11 @@ TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 export_db = EXPORT_DB=$(1) $(2) $(PNR) flow/common/export.tcl > $(1).export.log 2>&1
 
 # SPARE CELLS
-# Clusters go where every register has one within SPARE_REACH_UM, which
-# leaves room for legalization inside the specification's 35 um. The
-# cluster counts give the specification's share of each level's cell area.
-SPARE_REACH_UM      = 31
-TILE_SPARE_CLUSTERS = 10
-TOP_SPARE_CLUSTERS  = 25
-# $(call add_spares,DB,LEVEL,CLUSTERS)
-add_spares = SPARE_DB=$(1) SPARE_LEVEL=$(2) SPARE_CLUSTERS=$(3) SPARE_REACH_UM=$(SPARE_REACH_UM) \
+# The clusters' settings are in flow/common/spares.mk, which the placement
+# keys read.
+include flow/common/spares.mk
+# $(call add_spares,DB,LEVEL,CLUSTERS,REACH)
+add_spares = SPARE_DB=$(1) SPARE_LEVEL=$(2) SPARE_CLUSTERS=$(3) SPARE_REACH_UM=$(4) \
   SPARE_GEOMETRY=flow/common/geometry.tcl $(PNR) flow/common/spares.tcl > $(1).spares.log 2>&1 \
   && grep '^spares:' $(1).spares.log
 
@@ -110,7 +107,7 @@ floorplan-tile: $(TILE)/floorplan.odb
 # one, and the spare clusters go in after it.
 $(TILE)/place.key: $(TILE)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TILE)/floorplan.odb $(TILE_FLOW_FILES) flow/tile/scan_stitch.tcl \
-	  flow/common/spares.tcl flow/common/geometry.tcl
+	  flow/common/spares.tcl flow/common/spares.mk flow/common/geometry.tcl
 
 $(TILE)/placed.odb: $(TILE)/place.key
 	$(TILE_LOCK) $(MAKE) --no-print-directory do-place-tile
@@ -121,7 +118,7 @@ do-place-tile:
 	cp $(TILE)/floorplan.odb $(TILE_RESULTS)/2_floorplan.odb
 	cp $(TILE)/floorplan.sdc $(TILE_RESULTS)/2_floorplan.sdc
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(call add_spares,$(TILE_RESULTS)/3_3_place_gp.odb,tile,$(TILE_SPARE_CLUSTERS))
+	$(call add_spares,$(TILE_RESULTS)/3_3_place_gp.odb,tile,$(TILE_SPARE_CLUSTERS),$(TILE_SPARE_REACH_UM))
 	cp $(TILE_RESULTS)/scan_chains.txt $(TILE)/scan_chains.txt
 	$(call export_db,$(TILE_RESULTS)/3_3_place_gp.odb,EXPORT_DEF=$(TILE)/placed.def EXPORT_VERILOG=$(TILE)/placed.v)
 	cp $(TILE_RESULTS)/3_3_place_gp.odb $(TILE)/placed.odb

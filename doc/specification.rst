@@ -560,7 +560,9 @@ centres from the registers' places: each centre goes to the middle of the
 registers nearest to it, measured in Manhattan distance, and then to the
 nearest bin of 20 x 20 rows with room for twice a cluster outside the
 write-bus regions. It adds clusters until every register and channel foot is
-within 31 um, which leaves 4 um for legalization. A register whose nearest
+within 31 um in a tile and 25 um at the top, which leaves 4 um and 10 um for
+later moves. At the top the clock tree's legalization moved a write-bus
+register 9.8 um (run record "Release 1.5"). A register whose nearest
 bin with room lies further than that gets a cluster at that bin and is left
 to the final check. The count is at least the one that gives the spare area
 below. ``scripts/check_spares.py`` holds the

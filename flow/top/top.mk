@@ -124,14 +124,14 @@ floorplan-top: $(TOP_BUILD)/floorplan.odb
 # GLOBAL PLACEMENT
 $(TOP_BUILD)/place.key: $(TOP_BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/floorplan.odb $(TOP_FLOW_FILES) flow/tile/scan_stitch.tcl \
-	  flow/common/spares.tcl
+	  flow/common/spares.tcl flow/common/spares.mk
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.key
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
 	cp $(TOP_BUILD)/floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(call add_spares,$(TOP_RESULTS)/3_3_place_gp.odb,top,$(TOP_SPARE_CLUSTERS))
+	$(call add_spares,$(TOP_RESULTS)/3_3_place_gp.odb,top,$(TOP_SPARE_CLUSTERS),$(TOP_SPARE_REACH_UM))
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_BUILD)/scan_chains.txt
 	$(call top_export,$(TOP_RESULTS)/3_3_place_gp.odb,EXPORT_DEF=$(TOP_BUILD)/placed.def EXPORT_VERILOG=$(TOP_BUILD)/placed.v)
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $@
