@@ -301,6 +301,9 @@ The tester drives and strobes every chain against the group-0 edge.
    * - ``scan_in``, ``scan_en``
      - change 8.0 to 9.0 ns after a group-0 edge, which is after the group-3
        edge and before the next group-0 edge
+   * - capture pulse
+     - the next group-0 edge after ``scan_en`` falls, on all four scan clocks
+       in phase
    * - ``scan_out``
      - strobed at the next group-0 edge, with 0.5 ns of tester setup
    * - ``test_mode``
@@ -309,7 +312,10 @@ The tester drives and strobes every chain against the group-0 edge.
    * - ``scan_in`` outside test
      - held low in func and bist
 
-Every chain therefore loads the same bit on each shift cycle. ASAP7 scan flops
+Every chain therefore loads the same bit on each shift cycle. Every clock
+gate takes its test enable from ``scan_en``, so in shift it passes every
+edge and in capture it follows its functional enable, and scan observes the
+gates' enables. The SRAM clock gates stay shut in both. ASAP7 scan flops
 have only an inverted output, so a chain may invert from ``scan_in`` to
 ``scan_out``, and the chain description gives each chain's parity.
 Compression belongs to the chip.

@@ -308,8 +308,12 @@ kind of clock at a time, so the functional clocks and the scan clocks form
 logically exclusive groups. The scan clocks stand in phase, as in capture,
 and the functional ports carry their budgets against both the core clock and
 the scan clock, so that hold is also repaired for capture. ``test_mode`` is
-static and changes only while the clocks are stopped, so paths from it are
-not timed. Timing views of the tile must be written from the flow file
+static and changes only while the clocks are stopped, so it has a 2 ns budget
+against the scan clock, which bounds the clock selects and gate enables that
+it drives, and no hold check. At the top ``scan_in`` is cut from setup into
+groups 1 to 3, which take it only in shift, but ``scan_en`` is timed into
+every group against the in-phase edge, because the capture edge follows its
+fall in phase on all four clocks (review H4). Timing views of the tile must be written from the flow file
 without its driving cells, which would otherwise be counted into every arc of
 the view.
 
