@@ -9,9 +9,10 @@ on a 50 um pitch. The ports and registers are given in "Dividend-CRE
 interface" and the port budgets in "Dividend-CRE timing budgets". These notes
 give what the chip must provide around the block and what it receives with it.
 
-Figures from the layout name the run that gave them. Runs tile-signoff-11
-and top-signoff-7 are the sign-off runs of the release run of release 1.4
-(``make signoff`` from a clean checkout of commit af7c585). Earlier figures
+Figures from the layout name the run that gave them. Runs tile-signoff-12
+and top-signoff-8 are the sign-off runs of the release run of release 1.5
+(``make signoff`` from a clean checkout of commit 25036a4), and
+tile-signoff-11 and top-signoff-7 those of release 1.4. Earlier figures
 name runs of release 1.1 (tile-signoff-7, top-signoff-3) and of the layout
 of commit 537fd9c (top-signoff-1), whose top had a 95.904 um tile pitch.
 Floorplan and pin figures are taken from the layout scripts of the checkout.
@@ -19,11 +20,12 @@ The tile is signed off. The top passes every check of its sign-off run but
 the macro check, which reads the L-shaped tile as its bounding box, a limit
 of the command that the README lists.
 
-Release 1.4 changes nothing at the ports: the pins, their sides and layers,
-the port budgets, the register map and every outcome in "Dividend-CRE
-interface" are those of release 1.3. What changes for the chip is the power
-(section "Power") and the clock gates inside the block, which are open in
-shift and capture.
+Releases 1.4 and 1.5 change nothing at the ports: the pins, their sides
+and layers, the port budgets, the register map and every outcome in
+"Dividend-CRE interface" are those of release 1.3. What changed for the chip
+is the power (section "Power") and the clock gates inside the block, which
+pass every edge in shift and follow their enables in capture from release
+1.5 on (section "Test").
 
 Floorplan and pins
 ------------------
@@ -193,20 +195,20 @@ For the chip's power budget, at 850 MHz and the typical corner:
      - of which the 16 SRAMs
      - run
    * - full load, each SRAM at its Liberty power
-     - 64.59 mW (top's own cells 17.33, SRAMs 10.23, tiles 8 x 4.628)
-     - 10.23 mW, an estimate
-     - top-signoff-7
+     - 63.56 mW (top's own cells 16.09, SRAMs 10.21, tiles 8 x 4.658)
+     - 10.21 mW, an estimate
+     - top-signoff-8
    * - full load as the requirements define it, each SRAM at 3 mW more
-     - 112.59 mW
-     - 58.23 mW
-     - top-signoff-7
+     - 111.56 mW
+     - 58.21 mW
+     - top-signoff-8
    * - idle: contexts loaded, no TU in flight, clock running
-     - 10.25 mW (top's own cells 3.03, SRAMs 2.06, tiles 8 x 0.645)
+     - 10.36 mW (top's own cells 2.78, SRAMs 2.06, tiles 8 x 0.690)
      - 2.06 mW, an estimate
-     - ``make idle-power``, release run
+     - ``make idle-power``, release run of release 1.5
 
-Release 1.3 drew 91.43 mW at full load and 61.91 mW idle, measured the same
-way. The SRAM has a typical Liberty only, so every figure with the SRAMs in
+Release 1.4 drew 64.59 mW at full load and 10.25 mW idle, and release 1.3
+91.43 mW and 61.91 mW, measured the same way. The SRAM has a typical Liberty only, so every figure with the SRAMs in
 it is an estimate.
 
 .. list-table::
@@ -220,29 +222,29 @@ it is an estimate.
      - run
    * - func, full load
      - ``cre_tile``
-     - 4.628 mW
-     - 0.343%
+     - 4.658 mW
+     - 0.317%
      - 0.5%
-     - tile-signoff-11
+     - tile-signoff-12
    * - func, full load
      - ``cre_top``
-     - 112.59 mW, each tile at 4.628 mW and each SRAM at its Liberty power
+     - 111.56 mW, each tile at 4.658 mW and each SRAM at its Liberty power
        plus 3 mW
-     - 0.667% VDD (4.67 mV), 0.61% VSS (4.29 mV)
+     - 0.611% VDD
      - 1.9%
-     - top-signoff-7
+     - top-signoff-8
    * - shift
      - ``cre_tile``
-     - 2.073 mW
-     - 0.046% VDD, 0.045% VSS
+     - 2.062 mW
+     - 0.056% VDD, 0.066% VSS
      - 0.5%
-     - ``make ir-shift-tile``, release run
+     - ``make ir-shift-tile``, release run of release 1.5
    * - shift
      - ``cre_top``
-     - 22.45 mW, each tile at 2.073 mW and each SRAM at 0.13 mW
-     - 0.151% VDD (1.05 mV), 0.110% VSS (0.77 mV)
+     - 22.08 mW, each tile at 2.062 mW
+     - 0.150% VDD (1.05 mV), 0.111% VSS (0.78 mV)
      - 1.9%
-     - ``make ir-shift-top``, release run
+     - ``make ir-shift-top``, release run of release 1.5
 
 Full load is all tiles on random 32x32 TUs with each SRAM at 3 mW. The drop
 check can only add a fixed figure to what the SRAM's Liberty gives under the
@@ -254,8 +256,9 @@ checks in the run's activity, and each SRAM draws its leakage and a little
 pin power.
 
 In the 1.2 ns after a shift edge the drop is computed, since it needs tiles
-at different powers. It is at most 0.888% on VDD and 0.773% on VSS at the
-top (group 0, release run), and 0.276% on VDD in a tile (measured), a margin
+at different powers. It is at most 0.971% on VDD and 0.865% on VSS at the
+top (group 0, release run of release 1.5), and 0.351% on VSS in a tile
+(measured), a margin
 check and not a limit. The run records "Top power" and "Shift-mode IR drop" give the
 reports. Capture and BIST were not measured on their own, and dynamic drop on
 a single edge was not checked.

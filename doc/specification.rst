@@ -410,7 +410,10 @@ rows) with a 45.036 x 98.01 um notch at its spine-side west corner. Its rows,
 6,180 um2, and the routed tile uses 3,554 um2 of them with its taps, 57.5%.
 Utilization here counts cells and taps, not fill, over the area of the L's
 rows. A first cut at 86.022 um wide routed at 58.1%, just over the limit, so
-the tile gained ten sites.
+the tile gained ten sites. Release 1.4's clock gating took the tile to
+58.1% again, through hold cells that the flow's repair put on ends that met
+their margin, and release 1.5's tile uses 3,570 um2, 57.8% (record "Release
+1.5").
 
 The SRAM pair stands in the notch, stacked (2 x 46.8 = 93.6 um of the 98 um),
 mirrored so that the pin edges face the notch wall, which leaves an
@@ -838,7 +841,9 @@ The release run of release 1.4 (record "Release 1.4", runs tile-signoff-11
 and top-signoff-7) gave 64.59 mW at full load with each SRAM at its Liberty
 power, 10.25 mW idle by ``make idle-power``, and a static drop of 0.667%
 on VDD and 0.61% on VSS with each SRAM at 3 mW over its Liberty power. The
-SRAM figures rest on a typical-only view, so all three are estimates.
+release run of release 1.5 (record "Release 1.5", runs tile-signoff-12 and
+top-signoff-8) gave 63.56 mW, 10.36 mW and 0.611% on VDD. The SRAM figures
+rest on a typical-only view, so all of them are estimates.
 
 Budgets
 -------

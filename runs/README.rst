@@ -683,6 +683,86 @@ and repair buffers.
      - not read
      - not read
      - ``hold-trace-1.4.rst``
+   * - tile-rel15-1
+     - 7feddb1
+     - GDS; the new gates' test enable on scan_en, clock select still the synthesized OA222
+     - +29.5 (flow)
+     - 0
+     - not read
+     - 0
+     - 0 (router)
+     - 3,551 (58.0% of the L's rows, over the limit)
+     - ``release-1.5.rst``
+   * - tile-rel15-2
+     - 88b54d0
+     - GDS; hold repaired on global routes only at ends under the margin
+     - +28.6 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0 (router)
+     - 3,530 (57.7%)
+     - ``release-1.5.rst``
+   * - top-rel15-1
+     - 79197c3 with the tile of tile-rel15-2
+     - GDS; the clock select from kit cells at the top only; one ECO round
+     - +15.4 (flow)
+     - 0
+     - +4.9 (flow)
+     - 0
+     - 0 (router)
+     - 2,612 (hold cells 5.0%, SLVT 12.6%)
+     - ``release-1.5.rst``
+   * - top-rel15-2 (tile-rel15-3)
+     - 79197c3 with the threshold recovery at 20 ps
+     - GDS of both levels with the new clock select; sign-off timing of both levels
+     - -3.9 top (sign-off, ``lvl0_data[64]`` to ``beat_nonzero``), +63.6 tile
+     - -3.9
+     - +3.7 top, +8.4 tile (sign-off)
+     - 0
+     - 0 (router)
+     - 2,546 top (hold cells 6.0%), 3,564 tile (57.7%)
+     - ``release-1.5.rst``
+   * - top-rel15-3 (tile-rel15-4)
+     - c2c7694 with the ECO aimed at 15 ps and the recovery at 20 ps
+     - GDS of both levels; sign-off timing of both; flat timing and tile clock pins
+     - +6.9 top, +37.6 tile (sign-off)
+     - 0
+     - +2.3 top, +9.9 tile (sign-off, FF); flat +3.8 (FF)
+     - 0
+     - 0 (router)
+     - hold cells 6.0% top; 3,570 tile (57.8%)
+     - ``release-1.5.rst``
+   * - top-rel15-4
+     - 3fd3905
+     - GDS; sign-off timing, electrical, coverage, equivalence, crossings and constraints of both levels; flat timing and tile clock pins; CI trial of 8717df0 passed in 12.1 min
+     - +12.5 top (sign-off)
+     - 0
+     - +5.3 top (sign-off, SS), flat +6.8 (FF)
+     - 0
+     - 0 (router)
+     - hold cells 5.7% top, SLVT 0.2%
+     - ``release-1.5.rst``
+   * - release-1.5 start 1
+     - e4e71ac
+     - make signoff from a clean checkout, stopped by hand: the top's spare check found a write-bus register 39.5 um from its nearest cluster (limit 35), moved 9.8 um by the clock tree's legalization
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - ``release-1.5.rst``
+   * - release-1.5 (tile-signoff-12, top-signoff-8)
+     - 25036a4
+     - make signoff from a clean checkout: both levels to GDS, sign-off of the tile and the top beside the project's checks, SRAM clock count, idle power, metal-only trial, hand-off views; tile SIGNOFF PASS, top SIGNOFF OPEN on the macro check's tool row alone; every project check passes, exit 0
+     - +37.6 tile, +29.2 top
+     - 0
+     - +9.9 tile, +5.2 top
+     - 0
+     - 0 tile, 0 top
+     - 3,533 tile, 2,536 top
+     - ``release-1.5.rst``
 
 Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
 top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their

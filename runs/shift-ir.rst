@@ -16,6 +16,66 @@ test mode. The drop in the 1.2 ns after each stagger group's edge is
 computed, because it needs tiles at different powers, which no sign-off run
 can take.
 
+Release 1.5
+-----------
+
+The release run of release 1.5 (record "Release 1.5": ``make signoff`` from
+a clean checkout of commit 25036a4) ran these targets on the released
+layouts, the tile of tile-signoff-12 and the top of top-signoff-8. Its
+figures are the shift-mode IR report of the hand-off from this release on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and window
+     - power
+     - VDD drop
+     - VSS drop
+     - share
+     - how
+   * - tile, mean over the shift test
+     - 2.062 mW
+     - 0.056% (0.389 mV)
+     - 0.066% (0.459 mV)
+     - 0.5%
+     - measured
+   * - tile, 1.2 ns after its edge
+     - 14.04 mW
+     - 0.283% (1.98 mV)
+     - 0.351% (2.46 mV)
+     - 0.5%
+     - measured
+   * - top, mean over the shift test
+     - 22.08 mW
+     - 0.150% (1.05 mV)
+     - 0.111% (0.78 mV)
+     - 1.9%
+     - measured
+   * - top, group 0's window
+     - 53.80 mW
+     - 0.971% (6.80 mV)
+     - 0.865% (6.06 mV)
+     - 1.9%
+     - computed
+   * - top, groups 1 to 3's windows
+     - 30.30, 32.83, 30.34 mW
+     - 0.849%, 0.668%, 0.807%
+     - 0.819%, 0.717%, 0.813%
+     - 1.9%
+     - computed
+   * - top, all groups in phase
+     - 140.73 mW
+     - 1.015% (7.10 mV)
+     - 0.958% (6.71 mV)
+     - 1.9%
+     - computed
+
+Every SRAM clock stood still (16 of 16, 2.077 mW of SRAM power, nearly all
+leakage). Group 0's window and the in-phase case peak at ``rebuffer6705``
+(75.41, 217.35) um, in the spine's edge rows under tile 0, where release
+1.4's second M5 strap had taken them to 0.888% and 0.975%. Both rose by
+about 0.04 to 0.08 points in this release, which we did not trace further.
+
 Release 1.2
 -----------
 

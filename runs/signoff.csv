@@ -2,38 +2,38 @@ name,figure,value
 cre_tile,bench_lanes,4
 cre_tile,bench_tile_4x4_interval,4
 cre_tile,bench_tu32_cycles,255.9
-cre_tile,cell_area_um2,3555.49
+cre_tile,cell_area_um2,3533.36
 cre_tile,core_area_um2,10593.8
 cre_tile,die_area_um2,10821.1
 cre_tile,excepted_endpoints,0
 cre_tile,exceptions,10
-cre_tile,hold_slack_ns,0.010701
+cre_tile,hold_slack_ns,0.009929
 cre_tile,period_ns,1.176
-cre_tile,power_mw,4.62778
-cre_tile,setup_slack_ns,0.029859
-cre_tile,synth_cells,21057
-cre_tile,timed_endpoints,27103
+cre_tile,power_mw,4.6578
+cre_tile,setup_slack_ns,0.037638
+cre_tile,synth_cells,20945
+cre_tile,timed_endpoints,27101
 cre_tile,tu32_cycles_at_four_lanes,255.9
-cre_tile,wire_length_um,130196
+cre_tile,wire_length_um,131085
 cre_top,bench_coefficients_per_cycle,32.67
 cre_top,bench_lanes,4
 cre_top,bench_latency_4x4_cycles,18
 cre_top,bench_small_coefficients_per_cycle,16
-cre_top,cell_area_um2,2797.42
+cre_top,cell_area_um2,2535.9
 cre_top,coefficients_per_cycle_at_four_lanes,32.67
 cre_top,core_area_um2,138345
 cre_top,die_area_um2,140000
-cre_top,excepted_endpoints,1390
+cre_top,excepted_endpoints,1398
 cre_top,exceptions,26
-cre_top,full_load_power_mw,64.5856
-cre_top,hold_slack_ns,0.004026
+cre_top,full_load_power_mw,63.564
+cre_top,hold_slack_ns,0.005246
 cre_top,max_delays_ns,1.176
 cre_top,period_ns,1.176
-cre_top,power_mw,112.586
-cre_top,setup_slack_ns,0.036186
-cre_top,synth_cells,10758
-cre_top,timed_endpoints,49727
-cre_top,wire_length_um,838540
+cre_top,power_mw,111.564
+cre_top,setup_slack_ns,0.029174
+cre_top,synth_cells,10833
+cre_top,timed_endpoints,49715
+cre_top,wire_length_um,820230
 cre_top_eco,bench_coefficients_per_cycle,32.67
 cre_top_eco,bench_lanes,4
 cre_top_eco,bench_latency_4x4_cycles,18

@@ -12,8 +12,10 @@ chains a tile and eight at the top, shifted in four stagger groups 2.5 ns
 apart. Both levels hold spare cells for fixes in the metal layers alone.
 Release 1.4 stops the clocks of what has no work: each SRAM clocks only for
 an access, the level-input and write-bus copies load only a valid beat, and
-each tile's logic runs only while the tile holds a TU. `ERROR` is
-write-1-to-clear and `ID` reads version 2.
+each tile's logic runs only while the tile holds a TU. Release 1.5 lets scan
+observe those gates' enables, builds each clock select from kit cells so
+that each clock enters one pin, and returns the top's repaired SLVT cells to
+RVT. `ERROR` is write-1-to-clear and `ID` reads version 2.
 
 ![Final top on its 400 x 350 um die: eight L-shaped tiles with their SRAM pairs in the notches, the spine between the rows and M7 over the tiles](runs/top-final.png)
 
@@ -22,18 +24,17 @@ top passes every check of its sign-off run, DRC and LVS included, except the
 macro check, which reads the L-shaped tile as its bounding box and counts
 each SRAM in its notch as an overlap. That item is a limit of the sign-off
 command, so the top's verdict is SIGNOFF OPEN with this one 'tool:' row in
-`signoff/pending`, and the top is not signed off. Two of the project's own
-checks miss in release 1.4 and are listed in `signoff/pending`: the tile's
-cells fill 58.1% of the L's rows against 58%, and the top's hold cells are
-10.3% of its own cell area against under 8% (3.4% of the block's).
+`signoff/pending`, and the top is not signed off. Every one of the
+project's own checks passes in release 1.5's release run, which ended with
+exit 0.
 
 ## Targets and results
 
-Every figure below comes from the release run of release 1.4
-(`runs/release-1.4.rst`): `make signoff` from a clean checkout of commit
-af7c585 with an empty build folder. It built both levels to GDS, ran the
-sign-off command on the tile (tile-signoff-11) and on the top
-(top-signoff-7) beside the project's own checks, and then the SRAM clock
+Every figure below comes from the release run of release 1.5
+(`runs/release-1.5.rst`): `make signoff` from a clean checkout of commit
+25036a4 with an empty build folder. It built both levels to GDS, ran the
+sign-off command on the tile (tile-signoff-12) and on the top
+(top-signoff-8) beside the project's own checks, and then the SRAM clock
 count, the idle power, the metal-only trial and the hand-off views. The
 block figures count the top's own cells and the cells of all eight tiles.
 Power and drop figures of the top and the block rest on the SRAM's
@@ -41,33 +42,68 @@ typical-only view and are estimates.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV, 35 ps | 1176 ps, slack >= 0 | +29.9 ps | +36.2 ps | tile-signoff-11, top-signoff-7 |
-| scan clock, setup, 300 ps | 10 ns | +63.8 ps shift, +177.9 ps capture | +94.3 ps shift, met in capture | tile-signoff-11, top-signoff-7 |
-| hold at SS, TT and FF, every mode, 8 ps | slack >= 0 | +10.7 ps (FF) | +4.0 ps (FF, every mode) | tile-signoff-11, top-signoff-7 |
-| flat timing across both levels, every mode, SS and FF | slack >= 0 | | passes; func at SS: setup +19.4 ps, hold +12.4 ps; hold at FF +5.3 ps (shift +4.8 ps) | `make flat-timing`, release run |
-| tile registers against the top's, each clock pin | within 30 ps | | within it at SS and FF (largest +19.9 ps) | `make tile-clock-pins`, release run |
-| level, context and rate port delays | 530, 640, 590 ps | | in the SDC; sign-off's sdc check passes | top-signoff-7 |
-| register port delay | 4 ns both ways | | in the SDC; sdc check passes | top-signoff-7 |
-| 4x4 latency | at most 20 cycles | | 18 cycles | top-signoff-7 (bench) |
-| dense 32x32 TU, scaled to four lanes | at most 280 cycles | 255.9 cycles | | tile-signoff-11 (goals) |
-| sustained 4x4 TUs | one result every 8 cycles a tile | one every 4 cycles | | tile-signoff-11 (goals) |
-| coefficients a cycle, scaled to four lanes | at least 29 | | 32.67 | top-signoff-7 (goals) |
+| core clock, setup at SS with 5% OCV, 35 ps | 1176 ps, slack >= 0 | +37.6 ps | +29.2 ps | tile-signoff-12, top-signoff-8 |
+| scan clock, setup, 300 ps | 10 ns | +55.4 ps shift, +175.0 ps capture | +40.5 ps shift, met in capture | tile-signoff-12, top-signoff-8 |
+| hold at SS, TT and FF, every mode, 8 ps | slack >= 0 | +9.9 ps (FF) | +5.2 ps (FF, capture; +6.8 ps in func) | tile-signoff-12, top-signoff-8 |
+| flat timing across both levels, every mode, SS and FF | slack >= 0 | | passes; func at SS: setup +15.4 ps, hold +20.1 ps; hold at FF +8.6 ps (shift +6.4 ps) | `make flat-timing`, release run |
+| tile registers against the top's, each clock pin | within 30 ps | | within it at SS and FF (largest +22.7 ps) | `make tile-clock-pins`, release run |
+| level, context and rate port delays | 530, 640, 590 ps | | in the SDC; sign-off's sdc check passes | top-signoff-8 |
+| register port delay | 4 ns both ways | | in the SDC; sdc check passes | top-signoff-8 |
+| 4x4 latency | at most 20 cycles | | 18 cycles | top-signoff-8 (bench) |
+| dense 32x32 TU, scaled to four lanes | at most 280 cycles | 255.9 cycles | | tile-signoff-12 (goals) |
+| sustained 4x4 TUs | one result every 8 cycles a tile | one every 4 cycles | | tile-signoff-12 (goals) |
+| coefficients a cycle, scaled to four lanes | at least 29 | | 32.67 | top-signoff-8 (goals) |
 | die area | tile 10,822 um2, top 140,000 um2 | 10,821.1 um2 | 140,000 um2 | goals of both runs |
-| power at full load, each SRAM at its Liberty power (own goal) | at most 70 mW (release 1.3: 91.43 mW) | 4.628 mW | 64.59 mW for the block | top-signoff-7 (goals) |
-| idle power, block (own goal) | at most 20.6 mW, a third of release 1.3's 61.91 mW | 0.645 mW | 10.25 mW for the block | `make idle-power`, release run |
-| tile utilization (cells, spares and taps over the L's rows) | 58% | **58.1%, missed** | | `make check-final-tile` |
+| power at full load, each SRAM at its Liberty power (own goal) | at most 70 mW | 4.658 mW | 63.56 mW for the block | top-signoff-8 (goals) |
+| idle power, block (own goal) | at most 20.6 mW | 0.690 mW | 10.36 mW for the block | `make idle-power`, release run |
+| tile utilization (cells, spares and taps over the L's rows) | 58% | 57.8% | | `make check-final-tile` |
 | top channels | at most 12 um | | 9.774 um between tiles, 11.786 um in the notches | `make check-final-top` |
-| spare cells | tile at least 0.5% of its cell area, top about 2%; a cluster within 35 um of every register | 18.1 um2 (0.51%), farthest register 28.9 um | 60.0 um2 (2.15%), farthest register 34.8 um | `make spares-tile spares-top` (top: the corrected check, run again on the release layout) |
-| SLVT | at most 35% of cells | 3.0% | top's own cells 18.5%, block 4.6% | `make cell-mix-tile cell-mix-top cell-mix-block` |
-| hold buffers | under 8% of cell area, spares left out | 2.7% | **10.3% of the top's own cell area, missed**; block 3.4% | `make cell-mix-tile cell-mix-top cell-mix-block` |
-| static IR drop at 1.25 x full load | 3% per rail, shared 0.5% tile and 1.9% top | 0.343% at 4.63 mW | VDD 0.667%, VSS 0.61% with each SRAM at 3 mW over its Liberty power | tile-signoff-11, top-signoff-7 |
-| shift IR drop | same shares | 0.046% mean, 0.276% after its edge | 0.151% VDD, 0.110% VSS mean (measured); 0.888% after group 0's edge (computed) | `make ir-shift-tile ir-shift-top`, release run |
-| DRC | no class of error beyond a stock block's | 0 | 0 markers of the judged rules | tile-signoff-11, top-signoff-7 |
-| cells | tile 52,000, top 32,000 (ceilings) | 21,057 after synthesis | 10,758 of its own after synthesis | size checks of both runs |
-| flops and chains | 5,600 a level, 700 a chain | 3,994 in 8 chains of at most 500, and 20 spare flops | own chains of at most 377, and 58 spare flops; all 72 chains flushed and captured on the final netlists | `make dft-checks`, release run |
-| coverage, lines and branches | 90% | 99.67%, 99.14% | 99.81%, 99.53% (one unreachable state code left out) | tile-signoff-11, top-signoff-7 |
-| mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | tile-signoff-11, top-signoff-7 |
+| spare cells | tile at least 0.5% of its cell area, top about 2%; a cluster within 35 um of every register | 18.1 um2 (0.51%), farthest register 26.7 um | 87.0 um2 (3.43%, 42 clusters), farthest register 31.3 um | `make spares-tile spares-top` |
+| SLVT | at most 35% of cells | 2.2% | top's own cells 0.3%, block 2.0% | `make cell-mix-tile cell-mix-top cell-mix-block` |
+| hold buffers | under 8% of cell area, spares left out | 2.3% | 5.3% of the top's own cell area; block 2.5% | `make cell-mix-tile cell-mix-top cell-mix-block` |
+| static IR drop at 1.25 x full load | 3% per rail, shared 0.5% tile and 1.9% top | 0.317% at 4.66 mW | 0.611% with each SRAM at 3 mW over its Liberty power | tile-signoff-12, top-signoff-8 |
+| shift IR drop | same shares | 0.056% mean, 0.351% after its edge | 0.150% VDD, 0.111% VSS mean (measured); 0.971% after group 0's edge (computed) | `make ir-shift-tile ir-shift-top`, release run |
+| DRC | no class of error beyond a stock block's | 0 | 0 markers of the judged rules | tile-signoff-12, top-signoff-8 |
+| cells | tile 52,000, top 32,000 (ceilings) | 20,945 after synthesis | 10,833 of its own after synthesis | size checks of both runs |
+| flops and chains | 5,600 a level, 700 a chain | 3,994 in 8 chains of at most 500, and 20 spare flops | own chains of at most 377, and 84 spare flops; all 72 chains flushed and captured on the final netlists | `make dft-checks`, release run |
+| new clock gates' enables seen by scan | every planted stuck-at fault | tile gate: 2 of 2 | beat and bus gates: 12 of 12 | `make scan-capture-gates-tile scan-capture-gates-top`, release run |
+| coverage, lines and branches | 90% | 99.67%, 99.13% | 99.81%, 99.53% (one unreachable state code left out) | tile-signoff-12, top-signoff-8 |
+| mutants caught, all and control | 85%, 70% | 28 of 30, 18 of 20 | 29 of 30, 19 of 20 | tile-signoff-12, top-signoff-8 |
 | lanes | 3 or 4 | 4 | | trial synthesis |
+
+## Release 1.5
+
+Release 1.5 is commit 25036a4. Its release run is recorded in
+`runs/release-1.5.rst` with the time that each part took and a table
+against release 1.4, and its figures are in `runs/signoff.csv`. Nothing at
+the ports changes, nor the register map, the function, the latency, the
+clocks and modes, or any limit of the specification.
+
+- The top's hold cells fell from 10.3% to 5.3% of its cell area at their
+  cause (record "Hold cells and thin margins of release 1.4"). Synthesis had
+  made each clock select an `OA222` that took each clock on two pins of
+  different delay, and every port's hold budget paid the difference; the
+  `clock_mux` wrapper now builds the select from an inverter and an `AO22`
+  of the kit. The group's nonzero flag comes from the level input's copy
+  register, so the port's path no longer shares its hold cells (review H5).
+- The tile fills 57.8% of the L's rows: its hold repair after global
+  routing pads only ends that miss the margin (review H2).
+- The tile, beat and write-bus gates take their test enable from
+  `scan_en`, so scan observes their enables (review G2); `make
+  scan-capture-gates-tile scan-capture-gates-top` plants a stuck-at-0 and a
+  stuck-at-1 on each gate's enable and sees each at a chain output. The
+  top's flow constraints time `scan_en` into every stagger group at the
+  entry to capture (review H4).
+- A stage on the routed top returns SLVT cells to RVT or LVT where the
+  slack allows: the top's SLVT share is 0.3% (18.5% in release 1.4), and
+  its own leakage fell from 0.102 to 0.008 mW at full load.
+- Margins: the top's ECO rounds aim at 15 ps of setup and 8 ps of hold, and
+  the top's hold is +5.2 ps at worst (release 1.4: +4.0 ps). The top's
+  spare clusters stand within 25 um of every register, so that the clock
+  tree's moves stay inside the 35 um rule.
+- The metal-only trial chooses its net by function on every run, and the
+  metal-only stage stops with the names of the nets if detailed routing
+  stops on nets it did not touch (review P3).
 
 ## Release 1.4
 
@@ -83,7 +119,8 @@ or any limit of the specification.
   write-bus copy load through a gate of their own. Each tile keeps the
   registers that sample its pins on the free clock and runs the rest behind
   a gate that opens from the edge after a post until the edge after its
-  result is taken. In shift and capture every new gate is open.
+  result is taken. In shift and capture every new gate was open (release
+  1.5 has them follow their enables in capture).
 - The power at full load, each SRAM at its Liberty power, fell from 91.43
   to 64.59 mW, nearly all of it in the SRAMs. An idle block draws 10.25
   mW against 61.91 mW in release 1.3, measured the same way on both
@@ -109,6 +146,7 @@ specification's locked limits beside the checkout as the lock check asks:
 
 | release | commit | what `make signoff` builds there | record |
 |---|---|---|---|
+| 1.5 | 25036a4 | both levels, both sign-off runs, the project's checks (the gates' capture check among them), the idle power, the metal-only trial and the hand-off views | `runs/release-1.5.rst` |
 | 1.4 | af7c585 | both levels with clock gating, both sign-off runs, the project's checks, the idle power, the metal-only trial and the hand-off views | `runs/release-1.4.rst` |
 | 1.3 | 513bae6 | release 1.2's levels, then the ERROR clear as a metal-only ECO on its top, the ECO'd top's sign-off and checks, and the hand-off views from it | `runs/release-1.3.rst` |
 | 1.2 | efe20ec | both levels and their sign-off runs | `runs/release-1.2.rst` |
@@ -129,8 +167,8 @@ Closed:
 
 - Specification, interface, rate definition, timing budgets, integration
   notes and the review table (R1 to R14, S1 to S6, F1 to F4, T1 to T8, C1
-  to C4, K1 to K13, L1 to L4, E1 to E3, M1 to M3, B1, P1 to P5, and for
-  release 1.4 G1 to G9).
+  to C4, K1 to K13, L1 to L4, E1 to E3, M1 to M3, B1, P1 to P5, for
+  release 1.4 G1 to G9, and for release 1.5 H1 to H5).
 - Function: the tile choice by groups left, the BIST start gated on the
   register domain's reset, the status read while BIST is busy and the BIST
   run length are specified and tested (review C1 to C4). `ERROR`
@@ -146,15 +184,20 @@ Closed:
   and that no tile's gated clock rises while the tile is idle by its own
   pins; `make gating-count` checks the SRAM clocks in the sign-off run's
   netlist activity; the four-state runs check that every gate enable is
-  known after each reset. Each is seen to fail on a bad input.
+  known after each reset; `make scan-capture-gates-tile
+  scan-capture-gates-top` shows scan observing each new gate's enable. Each
+  is seen to fail on a bad input.
 - The tile: SIGNOFF PASS in every mode at SS, TT and FF.
 - The top: every check of its sign-off run passes but the macro check's
   overlap item, and so do flat timing across both levels, the tile
   clock-pin check, the chain, flush, capture, four-state and BIST checks on
   the final netlists, the shift-mode drop, the SRAM clock count and the idle
   power.
+- Release 1.4's misses are closed at their causes: the top's hold cells
+  (5.3% of its cell area) and the tile's utilization (57.8%).
 - The drop under tile 0 (review P1): the second M5 strap per rail took
-  group 0's window from 1.451% to 0.888% at that spot.
+  group 0's window from 1.451% to 0.888% at that spot in release 1.4
+  (0.971% in release 1.5, under the 1.9% share).
 - The metal-only stage and its trial stay in the flow for the next ECO: the
   trial's change runs on a scratch copy of the final top with its own
   sign-off items (frozen, equivalence, routing, parasitics), its two failure
@@ -171,36 +214,24 @@ Open:
   `runs/top-macros.rst`; tried again in this release). `make
   check-final-top` stands in for it: it holds every SRAM against the L, and
   passes. The top is therefore SIGNOFF OPEN, not PASS.
-- The top's hold cells are 10.3% of its own cell area (release 1.3: 7.4%),
-  a miss listed in `signoff/pending`. Most of the growth pads the level
-  inputs' data, whose beat copy now stands behind its gate and is clocked
-  after the mean from which the port's hold budget counts. Two layout
-  changes did not cure it (record "Release 1.4"); an ungated first stage at
-  the port would add a cycle of latency.
-- The tile's cells, spares and taps fill 58.1% of the L's rows against 58%,
-  a miss listed in `signoff/pending` (record "Closing the clock-gated
-  layouts").
-- The top's margins: hold +4.0 ps at FF (release 1.3: +4.7 ps), flat hold
-  at FF +4.8 ps in shift. The top's SLVT share rose to 18.5% of its own
-  cells with its repairs (limit 35%).
-- The release run's spare check of the top failed on seven spare flops that
-  hang on leaves of their own, and was corrected after the run (commit
-  3753513); run again on the release layout it passes, with the farthest
-  register 34.8 um from a cluster against 35 um.
-- At full load the logic without the SRAMs draws 54.35 mW against 52.38 mW
-  in release 1.3: the tiles are busy nearly all the time, and their gates
-  and the tile's extra clock buffers cost more than the bus gates save.
-- Scan patterns cannot observe a stuck-at fault on a new gate's enable
-  logic, because the new gates are open in capture (review G2).
-- Surviving mutants: tile 9 (the tile gate held open, which changes no
-  output; `make gating-activity-fault` catches that change), 22 and 108 (a
-  control mutant that the proof showed to change no output in an earlier
-  run of the same draw, and left undecided in the release run), and top 17
-  and 110, the same mutations as before (`runs/mutant-survivors.rst`).
-- The metal-only stage's fallback for a detailed routing that stops on
-  untouched nets (DRT-1231) is untested (review P3). The trial's change
-  file names a net by its synthesized name, so it must be pointed at a new
-  net whenever the top's RTL changes.
+- Margins: the top's hold is +5.2 ps at FF in capture and its setup +29.2
+  ps (release 1.4: +36.2 ps), with the worst setup paths on level ports that
+  carry hold cells. Group 0's computed shift window under tile 0 rose from
+  0.888% to 0.971%, at a repeater in the spine's edge rows.
+- The top's spare cells are 3.43% of its cell area, above the specification's
+  "about 2%", because its clusters now stand within 25 um of every register.
+- At full load the logic without the SRAMs draws 53.35 mW (release 1.4:
+  54.35 mW, release 1.3: 52.38 mW), and a tile idles at 0.690 mW against
+  0.645 mW in release 1.4, which was not traced further.
+- Surviving mutants: tile 10 (the tile gate's enable held at 1, which changes
+  no output; `make gating-activity-fault` catches that change), 22, 97 and
+  108, and top 17 and 110, the same mutations as before
+  (`runs/mutant-survivors.rst`). 108 needs a `res_taken` with no result
+  pending, which the protocol forbids; such a pulse would count down the
+  tile gate's hold and could stop a tile that is reading a TU, a weakness
+  against a protocol fault outside the block.
+- The metal-only stage's stop on DRT-1231 was checked with a mocked router
+  failure only (review P3).
 - Found by the ECO's bench and kept by the locked bench (review B1): the
   first access after a register reset reads every `ERROR` flag as 0.
 - In shift, the drop in the 1.2 ns after each group's edge is computed from
@@ -245,9 +276,10 @@ Everything is rebuilt from the committed files into `build/`:
 | `make final-tile views-tile abstract-tile` | tile to GDS, Liberty per corner and LEF |
 | `make final-top` | top synthesis, floorplan, placement with spares, clock tree, routing, ECO rounds and GDS |
 | `make spares-tile spares-top` | every spare cell with its place and ties, and the distance from every register to its nearest cluster |
-| `make metal-eco-trial metal-eco-trial-fault` | the metal-only ECO of `eco/spare_buffer_trial.txt` on a scratch copy of the final top, its sign-off run, and its two failure cases |
+| `make metal-eco-trial metal-eco-trial-fault` | the metal-only ECO of `eco/spare_buffer_trial.txt`, on a net chosen by function, on a scratch copy of the final top, its sign-off run, and its two failure cases |
 | `make flat-timing tile-clock-pins` | flat timing of both levels in every mode at SS and FF, and the clocks at the tile boundary |
-| `make dft-checks` | chain descriptions, chain flush and capture on the final netlists, four-state reset runs in both release orders, BIST on the final netlists |
+| `make dft-checks` | chain descriptions, chain flush and capture on the final netlists, the new clock gates' enables seen in capture, four-state reset runs in both release orders, BIST on the final netlists |
+| `make hold-trace-top` | the top's hold cells by the input port in their fan-in, on the final top with sign-off's extraction at FF |
 | `make ir-shift-tile ir-shift-top` | power and static drop with every chain shifting random fill, and in windows after each stagger group's edge |
 | `python3 model/gen_cases.py`, `python3 model/cost_table.py` | regenerate the test vectors and the cost table package |
 
