@@ -287,9 +287,9 @@ every top and block power and drop figure is an estimate.
      - 0.010
 
 The requirements' full load, with each SRAM at 3 mW, is the power check's
-own figure, 111.56 mW. A tile idles at 0.690 mW against 0.645 mW: its gate
-now follows its enable and the kit-cell select sits at its clock root, and
-we did not trace the 0.045 mW further.
+own figure, 111.56 mW. A tile idles at 0.690 mW against 0.645 mW, most of
+it in its clock power (0.335 against 0.286 mW); we did not trace the
+difference further.
 
 .. list-table:: Static drop
    :header-rows: 1
