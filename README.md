@@ -268,7 +268,7 @@ Everything is rebuilt from the committed files into `build/`:
 
 | command | result |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it with `-j 3`): model tests; both testbenches with coverage and mutants; the tile through routing, timing views and abstract; the top through placement; the floorplan, placed-design, cell-mix and spare checks with their failure cases; equivalence proofs of both placed netlists; early constraint runs of both placed levels; chain, flush and four-state checks. It runs in three lanes side by side on 15 cores |
+| `make ci` | the test command (`.ci/run` calls it with `-j 3`): model tests; both testbenches with coverage and mutants; the tile through routing, timing views and abstract; the top through placement; the floorplan, placed-design, cell-mix and spare checks with their failure cases; equivalence proofs of both placed netlists; early constraint runs of both placed levels; chain, flush, gate-capture and four-state checks. It runs in three lanes side by side on 15 cores |
 | `make signoff` | both levels from the committed files to GDS (the top with its ECO rounds), the sign-off command on the tile and on the top, the project's own checks on both layouts, the SRAM clock count on the top's power activity, the idle power of both levels, the metal-only trial with its failure cases and path report, and the hand-off views |
 | `make handoff` | the hand-off views of the tile and the top into `build/handoff/` |
 | `make idle-power` | the power of an idle tile and an idle block in a window of a bench run, by the sign-off command's power check |
