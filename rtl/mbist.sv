@@ -101,15 +101,15 @@ module mbist
           end else begin
             count <= count + 4'd1;
           end
-
-          // done falls one cycle before busy rises, so the register domain
-          // never reads both high.
-          if (start_request && drained && count == 4'(QUIET - 1)) begin
-            done <= 1'b0;
-          end
         end
 
+        // done falls one cycle after busy rises, so no register read sees
+        // both low at the start of a run. The register port hides done while
+        // busy reads 1.
         CLEAR: begin
+          if (!bist_sel) begin
+            done <= 1'b0;
+          end
           state <= MARCH;
           element <= 3'd0;
           second <= 1'b0;
@@ -166,10 +166,11 @@ module mbist
   assign bist_en = grant;
 
   // FAIL MASK
+  // The register domain samples the mask after it sees done, which can be
+  // after a core reset has cleared done. The mask therefore has no reset and
+  // changes only inside a run, where done is low.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fail_mask <= '0;
-    end else if (state == CLEAR && !bist_sel) begin
+    if (state == CLEAR && !bist_sel) begin
       fail_mask <= '0;
     end else if (state == FLUSH_WAIT && count == 4'(FLUSH)) begin
       for (int t = 0; t < TILES; t++) begin

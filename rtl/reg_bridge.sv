@@ -79,8 +79,11 @@ module reg_bridge (
   );
 
   // FAIL MASK
-  // The core holds the mask still while done is high, so it is sampled once,
-  // in the first register cycle that sees done, and shown a cycle later.
+  // The core changes the mask only while its done is low, and a core reset
+  // leaves the mask as it is. The edge at which the synchronized done first
+  // reads 1 comes at least a register cycle after done rose, and before a
+  // later start can be written, so it samples the mask of the run that
+  // raised done. The mask is shown a cycle later.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       done_held <= 1'b0;

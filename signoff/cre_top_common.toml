@@ -85,7 +85,7 @@ reason = "ERROR clear mask, the write data of the acknowledged write, which stan
 scheme = "qualified"
 from = ["u_mbist.fail_mask*"]
 to = ["u_reg_bridge.mask_held*"]
-reason = "the failing mask is held still while done is high and is loaded once, on the first register cycle that sees the synchronized done"
+reason = "the core changes the failing mask only while its done is low (one cycle after a grant and at the end of each half of a run), and a core reset leaves it as it is. It is loaded once, at the first register edge that sees the synchronized done, which comes at least one reg_clk cycle after done rose and before a later start can be written"
 
 # Nothing samples the scan outputs outside shift.
 [[crossing]]
