@@ -343,7 +343,7 @@ ci-early: ci-early-tile ci-early-top
 
 ci-dft: repair-tile
 	$(MAKE) --no-print-directory chains-tile chains-fault scan-flush-tile scan-flush-tile-fault \
-	  scan-capture-gates-tile scan-capture-gates-tile-fault \
+	  scan-capture-gates-tile scan-capture-gates-tile-fault bist-status bist-status-fault \
 	  xprop-tile xprop-top xprop-tile-fault xprop-top-fault xprop-gate-fault eco-paths-fault \
 	  gating-activity gating-activity-fault gating-count-fault
 

@@ -297,12 +297,43 @@ bist-netlist-fault:
 	grep -q '^bist netlist: status 0800[0-9a-f]*, failing SRAMs: tile 5 buffer B$$' $(BIST_NETLIST)/fault/sim.log
 	grep -q '^[0-9]* passed, 1 failed$$' $(BIST_NETLIST)/fault/sim.log
 
+# BIST STATUS ACROSS RESETS
+# The top's RTL with one cell of tile 0's buffer A stuck, so every run ends
+# with the failing mask 0x0001. A core reset in the 28 cycles after a run has
+# ended, and a register reset swept across the grant of the next start, must
+# leave BIST_STATUS showing done with that mask or the cleared result, never
+# done with another mask and never a lost done. The same bench on a copy of
+# the RTL with the mend reversed must fail on both.
+BIST_STATUS = build/bench-bist-status
+BIST_STATUS_FAULT = '+sram_fault=*tile[0]*sram_a*' +sram_fault_word=5 +sram_fault_bit=7 +failing=0001
+BIST_STATUS_COPY = $(BIST_STATUS)/unmended/rtl
+
+.PHONY: bist-status bist-status-fault
+
+bist-status:
+	$(call xprop_list,$(BIST_STATUS)/rtl/files.f,$(XPROP_TOP_SOURCES),tests/bist/bist_status_tb.sv)
+	$(call dft_run,$(BIST_STATUS)/rtl/files.f,bist_status_tb,$(BIST_STATUS)/rtl/core_reset.log,$(BIST_STATUS_FAULT) +test=core_reset)
+	$(call dft_run,$(BIST_STATUS)/rtl/files.f,bist_status_tb,$(BIST_STATUS)/rtl/reg_reset.log,$(BIST_STATUS_FAULT) +test=reg_reset)
+
+bist-status-fault:
+	rm -rf $(BIST_STATUS)/unmended && mkdir -p $(BIST_STATUS_COPY)
+	cp $(XPROP_TOP_SOURCES) $(BIST_STATUS_COPY)/
+	patch --no-backup-if-mismatch -p2 -d $(BIST_STATUS_COPY) < tests/cases/bist_status_unmended.patch
+	! cmp -s rtl/mbist.sv $(BIST_STATUS_COPY)/mbist.sv
+	$(call xprop_list,$(BIST_STATUS)/unmended/files.f,$(addprefix $(BIST_STATUS_COPY)/,$(notdir $(XPROP_TOP_SOURCES))),tests/bist/bist_status_tb.sv)
+	! $(call simulate,$(BIST_STATUS)/unmended/files.f,bist_status_tb,1) $(BIST_STATUS_FAULT) +test=core_reset \
+	  > $(BIST_STATUS)/unmended/core_reset.log 2>&1
+	grep -q 'reads show done with another result' $(BIST_STATUS)/unmended/core_reset.log
+	! $(call simulate,$(BIST_STATUS)/unmended/files.f,bist_status_tb,1) $(BIST_STATUS_FAULT) +test=reg_reset \
+	  > $(BIST_STATUS)/unmended/reg_reset.log 2>&1
+	grep -q 'status 00000010, no run followed$$' $(BIST_STATUS)/unmended/reg_reset.log
+
 dft-checks: chains-tile chains-top chains-fault scan-flush-tile scan-flush-top scan-flush-tile-fault \
   scan-flush-top-fault scan-capture-tile scan-capture-top scan-capture-tile-fault \
   scan-capture-gates-tile scan-capture-gates-top scan-capture-gates-tile-fault xprop-tile \
   xprop-top xprop-tile-fault xprop-top-fault xprop-tile-netlist xprop-top-netlist \
-  xprop-tile-netlist-fault bist-netlist bist-netlist-fault reset-order reset-order-netlist \
-  reset-order-netlist-fault
+  xprop-tile-netlist-fault bist-netlist bist-netlist-fault bist-status bist-status-fault reset-order \
+  reset-order-netlist reset-order-netlist-fault
 
 # RESET RELEASE ORDER
 # The four-state top bench with both resets low from power-up, released core
