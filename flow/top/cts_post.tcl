@@ -415,12 +415,18 @@ foreach entry $sram_gates {
     }
   }
   set added [delay_clock_load $clock_pin $sram_clock core_clk [expr {$sram_target - $sram_floor}] $name]
-  lappend left_leaves $leaf_net
+  lappend left_leaves [get_full_name $leaf_net]
   puts [format "%s: %d buffers removed, %d taps tried, %d tap buffers, %d delay buffers, SRAM clock at %.1f ps" \
     [get_full_name $gate] $removed $tries [llength $chain] $added [late_arrival $sram_clock core_clk]]
 }
-foreach net $left_leaves {
-  remove_unloaded_buffers $net
+# Two gates can have left the same leaf, and a removal up the tree can take
+# another gate's leaf with it, so each leaf is looked up again by name.
+puts [format "SRAM gates left %d leaf nets, %d of them apart" [llength $left_leaves] [llength [lsort -unique $left_leaves]]]
+foreach name [lsort -unique $left_leaves] {
+  if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+    continue
+  }
+  remove_unloaded_buffers [get_nets [string map {\[ \\[ \] \\]} $name]]
 }
 estimate_parasitics -placement
 
