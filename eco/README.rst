@@ -76,3 +76,35 @@ is written beside it as ``spare_buffer_trial.txt``.
        moved a site must fail the frozen check
    * - ``make eco-paths``
      - setup, hold and slew of every new net in each mode at SS and FF
+
+Earlier changes
+---------------
+
+The folders below keep the files of earlier changes that the head's layouts
+no longer need. Nothing in them is built, run or tested by make or CI. Each
+runs only in a checkout of its commit, where its files stand at the paths
+given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - change
+     - commit
+     - paths at that commit
+   * - ``release-1.3``
+     - ``ERROR`` write-1-to-clear, as a metal-only ECO on release 1.2's top
+       (``make eco-top``, then ``signoff-top-eco-run`` and
+       ``signoff-checks-eco``)
+     - 513bae6 (release 1.3)
+     - ``error_clear.txt``, ``error_clear_rtl.patch`` and
+       ``error_clear_tb.patch`` in ``eco/``, ``eco_changes.py``,
+       ``eco_design.py`` and ``eco_picture.py`` in ``scripts/``,
+       ``cre_top_eco.toml`` in ``signoff/``, and ``eco.mk`` in
+       ``flow/common/``, which holds the ECO's stages beside that release's
+       metal-only trial
+   * - ``release-1.4``
+     - the metal-only trial's change file for release 1.4's top, the buffer
+       pair of spare cluster 27 in series into one net
+     - af7c585 (release 1.4)
+     - ``spare_buffer_trial.txt`` in ``eco/``
