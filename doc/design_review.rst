@@ -18,7 +18,8 @@ reviewed from the requirements and the specification alone before its RTL
 G9. Release 1.5's changes (the new gates' test enable, the clock select
 from kit cells, the tile's hold repair and the threshold recovery at the
 top) were reviewed the same way (H1 to H4), and its first sign-off of the
-top's timing added H5. The rows of release 1.3's ECO (E1 to E3, M1 to M3, P2 to P5) name that
+top's timing added H5. Two faults of the BIST result's path to
+``BIST_STATUS``, each with its failing case, added V1 and V2. The rows of release 1.3's ECO (E1 to E3, M1 to M3, P2 to P5) name that
 ECO's stage, change-file script and checks, which are in release 1.3's
 commit (513bae6) and left the head when the clear moved into the RTL.
 Each row gives the failing case, its severity, the fix now in the
@@ -777,3 +778,30 @@ testbench's ``+test=contexts`` run).
        by the write-bus copies at the next edge as before, so the latency
        is unchanged and the port's path ends at the copy.
      - every top bench run, sign-off's ``slack`` check of the top
+   * - V1
+     - A run ends with one stuck SRAM cell (mask 0x0001), and ``core_rst_n``
+       is low for 1 to 3 cycles starting 2 to 30 core cycles after ``done``
+       rose, while ``BIST_STATUS`` is read at every second ``reg_clk`` edge.
+       The register domain loads its copy of the mask at the first edge
+       that sees the synchronized ``done``, and the core reset had cleared
+       the mask under it. Reads showed 0x00000012 (``done``, ``fail`` 0,
+       mask 0), so software that stops at the first ``done`` takes the
+       failing SRAM to be good.
+     - high
+     - The mask has no reset and changes only while ``done`` is low, one
+       cycle after a grant and at the end of each half of a run. The edge
+       that loads the copy therefore always takes the run's mask. The
+       crossing's reason in the sign-off configuration states this.
+     - ``make bist-status`` (``core_reset``), ``make bist-status-fault``
+   * - V2
+     - After a completed run, a second ``start`` is written, and
+       ``reg_rst_n`` is first sampled low 3.1 to 4.0 core cycles before the
+       grant would come. ``done`` was cleared one cycle before the grant,
+       and the register reset then removed the start, so the drain went
+       back to idle with no run and ``done`` already low. The status read
+       0x00000010 and the last run's result was lost.
+     - medium
+     - ``done`` falls in the cycle after the grant. The register port hides
+       it while ``busy`` reads 1, and the synchronized ``busy`` rises no
+       later than the synchronized ``done`` falls.
+     - ``make bist-status`` (``reg_reset``), ``make bist-status-fault``
