@@ -198,7 +198,8 @@ group (x, y from 0 to 3, x to the right) is
 
 Bits 24:0 form the TU header. The header of a TU is taken from its first beat.
 
-Malformed input has these outcomes. Each sets a sticky flag in ``ERROR``.
+Malformed input has these outcomes. A case with a flag sets that sticky flag
+in ``ERROR`` at the ``core_clk`` edge that takes the beat.
 
 .. list-table::
    :header-rows: 1
@@ -223,12 +224,22 @@ Malformed input has these outcomes. Each sets a sticky flag in ``ERROR``.
      - they belong to the same TU, by the rules above
      - none
 
-A TU is held at its input (``lvlN_ready`` low on its first beat) while its
-context bank is being loaded or has not been loaded since the core reset, and
-while the row has no free buffer. A TU whose groups are all zero is answered
-with rate 0. The 4x4 latency, from the cycle in which a 4x4 TU's only beat is
-taken to the cycle in which its result is valid on ``rate_*``, is at most 20
-cycles when the TU meets no other traffic.
+``lvlN_ready`` follows these rules:
+
+- A first beat is held while its context bank is being loaded or has not
+  been loaded since the core reset, and while the row has no free buffer.
+- While either bank is loading or not loaded, every first beat is taken at
+  the earliest one cycle after it is presented, whichever bank it selects.
+- Outside a core reset, ``lvlN_ready`` is high for every beat of a TU after
+  its first.
+- ``lvlN_ready`` may be low while ``lvlN_valid`` is low. Between TUs, with
+  valid low, it is high only while a first beat of either bank would be
+  taken at once.
+
+A TU whose groups are all zero is answered with rate 0. The 4x4 latency, from
+the cycle in which a 4x4 TU's only beat is taken to the cycle in which its
+result is valid on ``rate_*``, is at most 20 cycles when the TU meets no other
+traffic.
 
 Context load
 ------------
@@ -261,15 +272,19 @@ symbol. The contexts are numbered as follows.
 A load is 13 beats with beat numbers 0 to 12 in order. Its bank is the bank bit
 of its beat 0. When beat 0 is presented, the bank is marked loading and no new
 TU that selects it is accepted at either level input. ``ctx_ready`` stays low
-on beat 0 until every TU accepted earlier on that bank has returned its result.
-From then on the load is never stalled by the block: ``ctx_ready`` is high for
-beats 1 to 12. A TU accepted before the load's beat 0 was presented uses the
-old states, and one accepted after the load uses the new ones. A TU accepted in
-the same cycle as beat 0 is first presented counts as earlier. The bank is
-usable again 4 cycles after beat 12 is taken, once every tile has written
-it. While one bank loads, a beat 0 on the other bank takes one extra cycle. A beat whose number is not the next one expected is written as
-the next expected one and sets the ``context`` error flag. Beat 0 is the
-expected one after beat 12 and after reset.
+on beat 0 until every TU accepted earlier on that bank has left its tile. Up to
+two of their results may still wait at ``rate_*``. Beat 0 is taken at the
+earliest at the second ``core_clk`` edge after the one that first samples it,
+whatever the other bank does. From then on the load is never stalled by the
+block: ``ctx_ready`` is high for beats 1 to 12. A TU accepted before the load's
+beat 0 was presented uses the old states, and one accepted after the load uses
+the new ones. A TU accepted in the same cycle as beat 0 is first presented
+counts as earlier. A TU that selects the bank is taken at the earliest at the
+fifth ``core_clk`` edge after the one that takes beat 12, once every tile has
+written the new states. A beat whose number is not the next one expected is
+written as the next expected one and sets the ``context`` error flag at the
+``core_clk`` edge that takes the beat. Beat 0 is the expected one after beat 12
+and after reset.
 
 Rate output
 -----------
@@ -285,11 +300,14 @@ Register port
 An access is a four-phase handshake on ``reg_clk``. The requester raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the
 block raises ``reg_ack`` (with ``reg_rdata`` for a read), the requester drops
-``reg_req``, and the block drops ``reg_ack``. ``reg_ack`` rises at least one
-cycle after ``reg_req`` is seen, and the write takes effect in the cycle
-``reg_ack`` rises. Every register lives in the register domain or is a
-synchronized copy of a core level, so no access ever waits on the core. An
-access to an unused address reads 0 and its write does nothing.
+``reg_req``, and the block drops ``reg_ack``. ``reg_ack`` rises at the first
+``reg_clk`` edge that samples ``reg_req`` high and falls at the first edge that
+samples it low. A write takes effect at the edge at which ``reg_ack`` rises.
+After a register reset, the first access is acknowledged at the earliest at
+the third ``reg_clk`` edge after the first one that samples ``reg_rst_n`` high.
+Every register lives in the register domain or is a synchronized copy of a
+core level, so no access ever waits on the core. An access to an unused
+address reads 0 and its write does nothing.
 
 .. list-table::
    :header-rows: 1
@@ -306,8 +324,9 @@ access to an unused address reads 0 and its write does nothing.
    * - 0x01
      - ``BIST_CTRL``
      - read, write
-     - 0 ``start``: write 1 to request a BIST run; reads 1 until the core has
-       taken the request
+     - 0 ``start``: write 1 to request a BIST run. Reads 1 until ``busy``
+       reads 1. A ``start`` written while ``start`` reads 1 joins that
+       request
    * - 0x02
      - ``BIST_STATUS``
      - read
@@ -340,7 +359,9 @@ A write to 0x03 with bit i set clears flag i (i = 0 to 4) in the core, and
 bits written 0 leave their flags as they are. Bits 31:5 are ignored. The
 write is acknowledged like any other, without waiting on the core. The core
 clears the flags 3 or 4 ``core_clk`` cycles after the ``reg_clk`` edge at
-which ``reg_ack`` rises, within 4.7 ns with both clocks at their periods.
+which ``reg_ack`` rises, within 4.7 ns with both clocks at their periods. The
+clear needs ``core_clk`` running at its period, because a clear written while
+``core_clk`` is stopped is acknowledged and lost.
 
 .. list-table::
    :header-rows: 1

@@ -121,9 +121,10 @@ prefix counts one group ahead, so they are not serial across lanes.
 Latency and throughput
 ----------------------
 
-A 4x4 TU without contention takes 14 + ceil(16/LANES) cycles from the cycle
-its beat is taken to the cycle its rate is valid, 18 at four lanes, against
-the limit of 20.
+A 4x4 TU without contention takes 14 + ceil((n + 1)/LANES) cycles from the
+cycle its beat is taken to the cycle its rate is valid, with n the scan index
+of its last position, so at most 18 at four lanes, against the limit of 20.
+The steps below are for n = 15.
 
 .. list-table::
    :header-rows: 1
@@ -330,9 +331,9 @@ outcomes in the interface note, section "Resets". No port completes a
 handshake while logic behind it is in reset, including the cycles in which
 the reset pipeline runs. A register access never waits on the core: every
 register is in the register domain or is a synchronized copy of a core level.
-Requests from the register domain to the core are levels held until the core's
-acknowledge is seen, so a BIST start written during a core reset is taken
-after it, and no request can be replayed or acknowledged twice.
+A BIST start is a level held until the core's acknowledge is seen, so a
+start written during a core reset is taken after it, and no start can be
+replayed or acknowledged twice.
 
 The core takes the start request only while a synchronized copy of the
 register domain's reset-done flag is high. The request is a register-domain
