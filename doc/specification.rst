@@ -236,6 +236,15 @@ SRAMs only after a grant in the core domain, given once the inputs have
 drained at TU boundaries, every buffer is released and every tile is idle. The
 grant is a core flop, so a core reset ends BIST.
 
+``done`` and the failing mask stand from the end of a run until the cycle
+after the next grant. A core reset clears ``done`` and leaves the mask, which
+the register port shows only with ``done``. The register domain copies the
+mask once, at the first edge at which its synchronized ``done`` reads 1, and
+the core changes the mask only while ``done`` is low, so the copy is always
+the mask of the run that raised ``done``. Clearing ``done`` after the grant,
+not before it, means that a start which a register reset removes in the
+drain leaves the last result readable.
+
 The BIST run length follows from the march in ``mbist``. March C- makes ten
 operations on each word (w0; r0 w1; r1 w0; r0 w1; r1 w0; r0), one a cycle,
 so one set of eight SRAMs of 64 words takes 640 cycles. Each set adds a
