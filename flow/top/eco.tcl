@@ -10,6 +10,17 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(TOP_FLOW_DIR)/timing.tcl
+
+# REGISTER PORT OUTPUTS IN TEST
+# Flat timing takes the scan clock's port reference at the mean arrival of
+# both levels' registers, and the tiles' registers sit behind their own trees,
+# so that reference falls about 20 ps after the top's own mean at FF. The
+# register domain's tree is the top's earliest in test, and its outputs are
+# the ones near that limit: reg_rdata[18] passed the top's sign-off and read
+# -5.6 ps in flat capture at FF. Their hold against the scan clock is
+# therefore aimed ECO_TEST_OUTPUT_LEAD_PS later than the top's mean.
+set_output_delay {*}[at_mean_arrival scan_clk0] -min -$::env(ECO_TEST_OUTPUT_LEAD_PS) -add_delay \
+  [get_ports {reg_ack reg_rdata*}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

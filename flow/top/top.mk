@@ -198,6 +198,8 @@ ECO_ROUNDS ?= 3
 ECO_MAX_MOVE ?= 10
 ECO_SETUP_PS ?= 15
 ECO_HOLD_PS ?= 8
+# See the register port outputs in flow/top/eco.tcl.
+ECO_TEST_OUTPUT_LEAD_PS ?= 25
 # The flow's fill cells, in the three threshold flavours
 ECO_FILL_CELLS = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 TOP_ECO = $(TOP_WORK)/eco
@@ -215,6 +217,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.key
 	    ECO_FAST_LIBS='$(ASAP7_FAST_LIBS) $(SRAM_LIB) $(TILE_LIB_FAST)' \
 	    ECO_DB=$(TOP_ECO)/routed_$$last.odb ECO_OUT=$(TOP_ECO)/routed_$$round.odb ECO_SDC=$(TOP_SDC) \
 	    ECO_RULES=$(ASAP7_DIR)/rcx_patterns.rules ECO_MAX_MOVE=$(ECO_MAX_MOVE) ECO_SETUP_PS=$(ECO_SETUP_PS) ECO_HOLD_PS=$(ECO_HOLD_PS) \
+	    ECO_TEST_OUTPUT_LEAD_PS=$(ECO_TEST_OUTPUT_LEAD_PS) \
 	    ECO_FILL_CELLS='$(ECO_FILL_CELLS)' PLATFORM_DIR=$(ASAP7_DIR) TOP_FLOW_DIR=flow/top DONT_USE_CELLS='$(FLOW_DONT_USE)' TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' \
 	    HOLD_REPAIR_ARGS='$(PNR_HOLD_ARGS)' $(PNR) flow/top/eco.tcl > $(TOP_ECO)/round_$$round.log 2>&1; \
 	  grep -E '^(before|added|resized|removed|moved|rerouted|after|clean|left):' $(TOP_ECO)/round_$$round.log | sed "s/^/round $$round /"; \
