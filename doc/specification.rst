@@ -944,10 +944,33 @@ last change that a layout run called for, the second write-bus register set
 of each row (review finding T1). A later change to the RTL needs a reason
 from a report, a review or a failing test, and enters the review table.
 
-The top's RTL changed after the freeze for three failing top-bench cases
-(review findings C1 to C3): the tile choice, the BIST start gate and the
-status read while BIST is busy. The last of these changes is commit c205ec0.
-The tile's RTL is unchanged.
+Each later change of the RTL has its row in the review table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - levels
+     - review
+   * - the tile choice, the BIST start gate and the status read while BIST
+       is busy
+     - top
+     - C1 to C3
+   * - ``ERROR`` write-1-to-clear
+     - top
+     - E1 to E3
+   * - clock gating
+     - tile, top
+     - G1 to G9
+   * - the test enable of the newer gates, the clock select from kit cells,
+       the nonzero flag from the copy register
+     - tile, top
+     - G2, H1 to H5
+   * - the BIST result through a core reset and a register reset
+     - top
+     - V1, V2
+
+The last change is commit f47ca48.
 
 Registers
 ---------
