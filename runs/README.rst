@@ -763,6 +763,36 @@ and repair buffers.
      - 0 tile, 0 top
      - 3,533 tile, 2,536 top
      - ``release-1.5.rst``
+   * - top-cts-1.6
+     - f47ca48
+     - make final-top in a work folder: stopped in the clock-tree stage on a deleted net (two SRAM gates left one leaf); mended in 1bb4604, then final with flow setup +25.8 ps and hold +7.9 ps
+     - +25.8 top (flow)
+     - 0
+     - +7.9 top (flow)
+     - not read
+     - not read
+     - not read
+     - ``bist-status.rst``
+   * - release-1.6 start 1
+     - be30813
+     - make signoff from a clean checkout, exit 2: tile SIGNOFF PASS, top SIGNOFF OPEN on the macro check's tool row alone, flat timing missed hold at FF on three register port outputs (shift -4.9 ps, capture -5.6 ps); every other check passed
+     - +37.6 tile, +13.0 top
+     - 0
+     - +9.9 tile, +5.0 top
+     - 0
+     - 0 tile, 0 top
+     - 3,533 tile, 2,610 top
+     - ``release-1.6.rst``
+   * - release-1.6 (tile-signoff-13, top-signoff-9)
+     - 4c280d6
+     - make signoff from a clean checkout: both levels to GDS, sign-off of the tile and the top beside the project's checks, SRAM clock count, idle power, metal-only trial, hand-off views; tile SIGNOFF PASS, top SIGNOFF OPEN on the macro check's tool row alone; every project check passes, exit 0
+     - +37.6 tile, +13.0 top
+     - 0
+     - +9.9 tile, +5.0 top
+     - 0
+     - 0 tile, 0 top
+     - 3,533 tile, 2,613 top
+     - ``release-1.6.rst``
 
 Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
 top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their

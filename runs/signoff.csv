@@ -19,21 +19,21 @@ cre_top,bench_coefficients_per_cycle,32.67
 cre_top,bench_lanes,4
 cre_top,bench_latency_4x4_cycles,18
 cre_top,bench_small_coefficients_per_cycle,16
-cre_top,cell_area_um2,2535.9
+cre_top,cell_area_um2,2612.95
 cre_top,coefficients_per_cycle_at_four_lanes,32.67
 cre_top,core_area_um2,138345
 cre_top,die_area_um2,140000
-cre_top,excepted_endpoints,1398
+cre_top,excepted_endpoints,1430
 cre_top,exceptions,26
-cre_top,full_load_power_mw,63.564
-cre_top,hold_slack_ns,0.005246
+cre_top,full_load_power_mw,63.6349
+cre_top,hold_slack_ns,0.004996
 cre_top,max_delays_ns,1.176
 cre_top,period_ns,1.176
-cre_top,power_mw,111.564
-cre_top,setup_slack_ns,0.029174
-cre_top,synth_cells,10833
+cre_top,power_mw,111.635
+cre_top,setup_slack_ns,0.013009
+cre_top,synth_cells,10746
 cre_top,timed_endpoints,49715
-cre_top,wire_length_um,820230
+cre_top,wire_length_um,828423
 cre_top_eco,bench_coefficients_per_cycle,32.67
 cre_top_eco,bench_lanes,4
 cre_top_eco,bench_latency_4x4_cycles,18

@@ -15,7 +15,9 @@ an access, the level-input and write-bus copies load only a valid beat, and
 each tile's logic runs only while the tile holds a TU. Release 1.5 lets scan
 observe those gates' enables, builds each clock select from kit cells so
 that each clock enters one pin, and returns the top's repaired SLVT cells to
-RVT. `ERROR` is write-1-to-clear and `ID` reads version 2.
+RVT. Release 1.6 keeps the BIST result readable through a core reset that
+follows a run and through a register reset in the drain of the next start.
+`ERROR` is write-1-to-clear and `ID` reads version 2.
 
 ![Final top on its 400 x 350 um die: eight L-shaped tiles with their SRAM pairs in the notches, the spine between the rows and M7 over the tiles](runs/top-final.png)
 
@@ -25,16 +27,16 @@ macro check, which reads the L-shaped tile as its bounding box and counts
 each SRAM in its notch as an overlap. That item is a limit of the sign-off
 command, so the top's verdict is SIGNOFF OPEN with this one 'tool:' row in
 `signoff/pending`, and the top is not signed off. Every one of the
-project's own checks passes in release 1.5's release run, which ended with
+project's own checks passes in release 1.6's release run, which ended with
 exit 0.
 
 ## Targets and results
 
-Every figure below comes from the release run of release 1.5
-(`runs/release-1.5.rst`): `make signoff` from a clean checkout of commit
-25036a4 with an empty build folder. It built both levels to GDS, ran the
-sign-off command on the tile (tile-signoff-12) and on the top
-(top-signoff-8) beside the project's own checks, and then the SRAM clock
+Every figure below comes from the release run of release 1.6
+(`runs/release-1.6.rst`): `make signoff` from a clean checkout of commit
+4c280d6 with an empty build folder. It built both levels to GDS, ran the
+sign-off command on the tile (tile-signoff-13) and on the top
+(top-signoff-9) beside the project's own checks, and then the SRAM clock
 count, the idle power, the metal-only trial and the hand-off views. The
 block figures count the top's own cells and the cells of all eight tiles.
 Power and drop figures of the top and the block rest on the SRAM's
@@ -42,34 +44,56 @@ typical-only view and are estimates.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV, 35 ps | 1176 ps, slack >= 0 | +37.6 ps | +29.2 ps | tile-signoff-12, top-signoff-8 |
-| scan clock, setup, 300 ps | 10 ns | +55.4 ps shift, +175.0 ps capture | +40.5 ps shift, met in capture | tile-signoff-12, top-signoff-8 |
-| hold at SS, TT and FF, every mode, 8 ps | slack >= 0 | +9.9 ps (FF) | +5.2 ps (FF, capture; +6.8 ps in func) | tile-signoff-12, top-signoff-8 |
-| flat timing across both levels, every mode, SS and FF | slack >= 0 | | passes; func at SS: setup +15.4 ps, hold +20.1 ps; hold at FF +8.6 ps (shift +6.4 ps) | `make flat-timing`, release run |
+| core clock, setup at SS with 5% OCV, 35 ps | 1176 ps, slack >= 0 | +37.6 ps | +13.0 ps | tile-signoff-13, top-signoff-9 |
+| scan clock, setup, 300 ps | 10 ns | +55.4 ps shift, +175.0 ps capture | +40.5 ps shift, met in capture | tile-signoff-13, top-signoff-9 |
+| hold at SS, TT and FF, every mode, 8 ps | slack >= 0 | +9.9 ps (FF) | +5.0 ps (FF, capture; +7.4 ps in func) | tile-signoff-13, top-signoff-9 |
+| flat timing across both levels, every mode, SS and FF | slack >= 0 | | passes; func at SS: setup +12.0 ps, hold +22.6 ps; hold at FF +8.0 ps in every mode | `make flat-timing`, release run |
 | tile registers against the top's, each clock pin | within 30 ps | | within it at SS and FF (largest +22.7 ps) | `make tile-clock-pins`, release run |
-| level, context and rate port delays | 530, 640, 590 ps | | in the SDC; sign-off's sdc check passes | top-signoff-8 |
-| register port delay | 4 ns both ways | | in the SDC; sdc check passes | top-signoff-8 |
-| 4x4 latency | at most 20 cycles | | 18 cycles | top-signoff-8 (bench) |
-| dense 32x32 TU, scaled to four lanes | at most 280 cycles | 255.9 cycles | | tile-signoff-12 (goals) |
-| sustained 4x4 TUs | one result every 8 cycles a tile | one every 4 cycles | | tile-signoff-12 (goals) |
-| coefficients a cycle, scaled to four lanes | at least 29 | | 32.67 | top-signoff-8 (goals) |
+| level, context and rate port delays | 530, 640, 590 ps | | in the SDC; sign-off's sdc check passes | top-signoff-9 |
+| register port delay | 4 ns both ways | | in the SDC; sdc check passes | top-signoff-9 |
+| 4x4 latency | at most 20 cycles | | 18 cycles | top-signoff-9 (bench) |
+| dense 32x32 TU, scaled to four lanes | at most 280 cycles | 255.9 cycles | | tile-signoff-13 (goals) |
+| sustained 4x4 TUs | one result every 8 cycles a tile | one every 4 cycles | | tile-signoff-13 (goals) |
+| coefficients a cycle, scaled to four lanes | at least 29 | | 32.67 | top-signoff-9 (goals) |
 | die area | tile 10,822 um2, top 140,000 um2 | 10,821.1 um2 | 140,000 um2 | goals of both runs |
-| power at full load, each SRAM at its Liberty power (own goal) | at most 70 mW | 4.658 mW | 63.56 mW for the block | top-signoff-8 (goals) |
-| idle power, block (own goal) | at most 20.6 mW | 0.690 mW | 10.36 mW for the block | `make idle-power`, release run |
+| power at full load, each SRAM at its Liberty power (own goal) | at most 70 mW | 4.658 mW | 63.63 mW for the block | top-signoff-9 (goals) |
+| idle power, block (own goal) | at most 20.6 mW | 0.690 mW | 10.38 mW for the block | `make idle-power`, release run |
 | tile utilization (cells, spares and taps over the L's rows) | 58% | 57.8% | | `make check-final-tile` |
 | top channels | at most 12 um | | 9.774 um between tiles, 11.786 um in the notches | `make check-final-top` |
-| spare cells | tile at least 0.5% of its cell area, top about 2%; a cluster within 35 um of every register | 18.1 um2 (0.51%), farthest register 26.7 um | 87.0 um2 (3.43%, 42 clusters), farthest register 31.3 um | `make spares-tile spares-top` |
-| SLVT | at most 35% of cells | 2.2% | top's own cells 0.3%, block 2.0% | `make cell-mix-tile cell-mix-top cell-mix-block` |
-| hold buffers | under 8% of cell area, spares left out | 2.3% | 5.3% of the top's own cell area; block 2.5% | `make cell-mix-tile cell-mix-top cell-mix-block` |
-| static IR drop at 1.25 x full load | 3% per rail, shared 0.5% tile and 1.9% top | 0.317% at 4.66 mW | 0.611% with each SRAM at 3 mW over its Liberty power | tile-signoff-12, top-signoff-8 |
-| shift IR drop | same shares | 0.056% mean, 0.351% after its edge | 0.150% VDD, 0.111% VSS mean (measured); 0.971% after group 0's edge (computed) | `make ir-shift-tile ir-shift-top`, release run |
-| DRC | no class of error beyond a stock block's | 0 | 0 markers of the judged rules | tile-signoff-12, top-signoff-8 |
-| cells | tile 52,000, top 32,000 (ceilings) | 20,945 after synthesis | 10,833 of its own after synthesis | size checks of both runs |
+| spare cells | tile at least 0.5% of its cell area, top about 2%; a cluster within 35 um of every register | 18.1 um2 (0.51%), farthest register 26.7 um | 93.2 um2 (3.57%, 45 clusters), farthest register 30.6 um | `make spares-tile spares-top` |
+| SLVT | at most 35% of cells | 2.2% | top's own cells 0.1%, block 2.0% | `make cell-mix-tile cell-mix-top cell-mix-block` |
+| hold buffers | under 8% of cell area, spares left out | 2.3% | 6.3% of the top's own cell area; block 2.6% | `make cell-mix-tile cell-mix-top cell-mix-block` |
+| static IR drop at 1.25 x full load | 3% per rail, shared 0.5% tile and 1.9% top | 0.317% at 4.66 mW | 0.618% with each SRAM at 3 mW over its Liberty power | tile-signoff-13, top-signoff-9 |
+| shift IR drop | same shares | 0.056% mean, 0.351% after its edge | 0.150% VDD, 0.111% VSS mean (measured); 0.876% after group 0's edge (computed) | `make ir-shift-tile ir-shift-top`, release run |
+| DRC | no class of error beyond a stock block's | 0 | 0 markers of the judged rules | tile-signoff-13, top-signoff-9 |
+| cells | tile 52,000, top 32,000 (ceilings) | 20,945 after synthesis | 10,746 of its own after synthesis | size checks of both runs |
 | flops and chains | 5,600 a level, 700 a chain | 3,994 in 8 chains of at most 500, and 20 spare flops | own chains of at most 377, and 84 spare flops; all 72 chains flushed and captured on the final netlists | `make dft-checks`, release run |
 | new clock gates' enables seen by scan | every planted stuck-at fault | tile gate: 2 of 2 | beat and bus gates: 12 of 12 | `make scan-capture-gates-tile scan-capture-gates-top`, release run |
-| coverage, lines and branches | 90% | 99.67%, 99.13% | 99.81%, 99.53% (one unreachable state code left out) | tile-signoff-12, top-signoff-8 |
-| mutants caught, all and control | 85%, 70% | 28 of 30, 18 of 20 | 29 of 30, 19 of 20 | tile-signoff-12, top-signoff-8 |
+| coverage, lines and branches | 90% | 99.67%, 99.13% | 99.81%, 99.53% (one unreachable state code left out) | tile-signoff-13, top-signoff-9 |
+| mutants caught, all and control | 85%, 70% | 28 of 30, 18 of 20 | 29 of 30, 19 of 20 | tile-signoff-13, top-signoff-9 |
 | lanes | 3 or 4 | 4 | | trial synthesis |
+
+## Release 1.6
+
+Release 1.6 is commit 4c280d6. Its release run is recorded in
+`runs/release-1.6.rst`, and its figures are in `runs/signoff.csv`. Nothing
+at the ports changes, nor the register map, the function, the latency, the
+BIST cycle counts, the clocks and modes, the tile or any limit of the
+specification.
+
+- `mbist` keeps the failing mask through a core reset and changes it only
+  while `done` is low, so the register domain's copy is always the run's
+  mask (review V1), and `done` falls in the cycle after a grant, so a
+  register reset in the drain leaves the last result readable (review V2).
+  `make bist-status` covers both, and `make bist-status-fault` shows the
+  bench failing on the RTL before the mend (record "BIST status across
+  resets").
+- The top was laid out again. The clock-tree stage takes each SRAM gate's
+  old leaf once, and the ECO rounds hold the register port's outputs 25 ps
+  past the top's mean in the scan clock, which flat timing asks for.
+- The files of release 1.3's ECO and release 1.4's trial change file are
+  back in `eco/release-1.3` and `eco/release-1.4`, outside make and CI. They
+  run at commits 513bae6 and af7c585 (`eco/README.rst`).
 
 ## Release 1.5
 
@@ -146,6 +170,7 @@ specification's locked limits beside the checkout as the lock check asks:
 
 | release | commit | what `make signoff` builds there | record |
 |---|---|---|---|
+| 1.6 | 4c280d6 | both levels (the top with the BIST status mend), both sign-off runs, the project's checks, the idle power, the metal-only trial and the hand-off views | `runs/release-1.6.rst` |
 | 1.5 | 25036a4 | both levels, both sign-off runs, the project's checks (the gates' capture check among them), the idle power, the metal-only trial and the hand-off views | `runs/release-1.5.rst` |
 | 1.4 | af7c585 | both levels with clock gating, both sign-off runs, the project's checks, the idle power, the metal-only trial and the hand-off views | `runs/release-1.4.rst` |
 | 1.3 | 513bae6 | release 1.2's levels, then the ERROR clear as a metal-only ECO on its top, the ECO'd top's sign-off and checks, and the hand-off views from it | `runs/release-1.3.rst` |
@@ -168,7 +193,12 @@ Closed:
 - Specification, interface, rate definition, timing budgets, integration
   notes and the review table (R1 to R14, S1 to S6, F1 to F4, T1 to T8, C1
   to C4, K1 to K13, L1 to L4, E1 to E3, M1 to M3, B1, P1 to P5, for
-  release 1.4 G1 to G9, and for release 1.5 H1 to H5).
+  release 1.4 G1 to G9, for release 1.5 H1 to H5, and for release 1.6 V1
+  and V2).
+- The BIST result through resets (review V1, V2): a core reset after a
+  failing run and a register reset swept across the grant of the next
+  start, on the RTL (`make bist-status`), with the failure case on the RTL
+  before the mend.
 - Function: the tile choice by groups left, the BIST start gated on the
   register domain's reset, the status read while BIST is busy and the BIST
   run length are specified and tested (review C1 to C4). `ERROR`
@@ -194,10 +224,11 @@ Closed:
   the final netlists, the shift-mode drop, the SRAM clock count and the idle
   power.
 - Release 1.4's misses are closed at their causes: the top's hold cells
-  (5.3% of its cell area) and the tile's utilization (57.8%).
+  (5.3% of its cell area in release 1.5, 6.3% in release 1.6) and the
+  tile's utilization (57.8%).
 - The drop under tile 0 (review P1): the second M5 strap per rail took
   group 0's window from 1.451% to 0.888% at that spot in release 1.4
-  (0.971% in release 1.5, under the 1.9% share).
+  (0.876% in release 1.6, under the 1.9% share).
 - The metal-only stage and its trial stay in the flow for the next ECO: the
   trial's change runs on a scratch copy of the final top with its own
   sign-off items (frozen, equivalence, routing, parasitics), its two failure
@@ -214,22 +245,22 @@ Open:
   `runs/top-macros.rst`; tried again in this release). `make
   check-final-top` stands in for it: it holds every SRAM against the L, and
   passes. The top is therefore SIGNOFF OPEN, not PASS.
-- Margins: the top's hold is +5.2 ps at FF in capture and its setup +29.2
-  ps (release 1.4: +36.2 ps), with the worst setup paths on level ports that
-  carry hold cells. Group 0's computed shift window under tile 0 rose from
-  0.888% to 0.971%, at a repeater in the spine's edge rows.
-- The top's spare cells are 3.43% of its cell area, above the specification's
+- Margins: the top's hold is +5.0 ps at FF in capture and its setup +13.0
+  ps (release 1.5: +29.2 ps), and its hold cells rose from 5.3% to 6.3% of
+  its cell area on the new layout; neither change was traced.
+- The top's spare cells are 3.57% of its cell area, above the specification's
   "about 2%", because its clusters now stand within 25 um of every register.
 - At full load the logic without the SRAMs draws 53.35 mW (release 1.4:
   54.35 mW, release 1.3: 52.38 mW), and a tile idles at 0.690 mW against
   0.645 mW in release 1.4, which was not traced further.
 - Surviving mutants: tile 10 (the tile gate's enable held at 1, which changes
   no output; `make gating-activity-fault` catches that change), 22, 97 and
-  108, and top 17 and 110, the same mutations as before
+  108, and top 17 and 109 (110 in release 1.5), the same mutations as before
   (`runs/mutant-survivors.rst`). 108 needs a `res_taken` with no result
   pending, which the protocol forbids; such a pulse would count down the
   tile gate's hold and could stop a tile that is reading a TU, a weakness
   against a protocol fault outside the block.
+- The BIST status bench runs on the RTL only, not on the netlists.
 - The metal-only stage's stop on DRT-1231 was checked with a mocked router
   failure only (review P3).
 - Found by the ECO's bench and kept by the locked bench (review B1): the
@@ -278,7 +309,7 @@ Everything is rebuilt from the committed files into `build/`:
 | `make spares-tile spares-top` | every spare cell with its place and ties, and the distance from every register to its nearest cluster |
 | `make metal-eco-trial metal-eco-trial-fault` | the metal-only ECO of `eco/spare_buffer_trial.txt`, on a net chosen by function, on a scratch copy of the final top, its sign-off run, and its two failure cases |
 | `make flat-timing tile-clock-pins` | flat timing of both levels in every mode at SS and FF, and the clocks at the tile boundary |
-| `make dft-checks` | chain descriptions, chain flush and capture on the final netlists, the new clock gates' enables seen in capture, four-state reset runs in both release orders, BIST on the final netlists |
+| `make dft-checks` | chain descriptions, chain flush and capture on the final netlists, the new clock gates' enables seen in capture, four-state reset runs in both release orders, BIST on the final netlists, and the BIST status across resets on the RTL with its failure case |
 | `make hold-trace-top` | the top's hold cells by the input port in their fan-in, on the final top with sign-off's extraction at FF |
 | `make ir-shift-tile ir-shift-top` | power and static drop with every chain shifting random fill, and in windows after each stagger group's edge |
 | `python3 model/gen_cases.py`, `python3 model/cost_table.py` | regenerate the test vectors and the cost table package |
@@ -300,7 +331,7 @@ Python 3 with pytest runs the model tests.
 | `constraints/` | SDC by level and mode |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the specification's limits |
 | `flow/` | floorplan, power grid, scan, spare cell, placement, clock tree, routing, ECO and hand-off scripts |
-| `eco/` | change files for metal-only fixes (the trial) |
+| `eco/` | change files for metal-only fixes (the trial), and the files of earlier ECOs that run only at their commits |
 | `scripts/` | floorplan, scan, spare, cell-mix, flat timing, clock, shift-power and hand-off checks and helpers |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `runs/` | run table, run records and layout pictures |
