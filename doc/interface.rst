@@ -488,7 +488,8 @@ Resets
 A reset acts at the first clock edge that samples it low, so one cycle of
 its own clock is enough. Ready, valid and ack are low from the next cycle on,
 and a beat that was transferred at that edge is dropped with everything else
-in flight.
+in flight. An ``ERROR`` flag that such a beat sets can still be read, like a
+flag of before the reset.
 
 At power-up both resets must be low together until ``reg_clk`` has risen
 once. After that no order or overlap of the two resets is required.
