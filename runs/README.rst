@@ -793,6 +793,16 @@ and repair buffers.
      - 0 tile, 0 top
      - 3,533 tile, 2,613 top
      - ``release-1.6.rst``
+   * - top-picture-1.6
+     - 31f2a78
+     - make final-tile views-tile abstract-tile, make final-top and make picture-final-top in an empty build folder at 8 threads, with the flow files of 4c280d6: the ECO rounds and threshold recovery give release 1.6's figures (hold -17.5 ps before round 1, +8.0 ps after round 2, 22 of 21,121 cells SLVT); the README's picture. make picture-final-top alone in an empty build folder stops, because the tile's final database and timing views are not its prerequisites
+     - +25.6 top (flow)
+     - 0
+     - +7.9 top (flow)
+     - not read
+     - 0 top (router)
+     - not read
+     - ``release-1.6.rst``
 
 Runs top-clock-1 to top-clock-4, top-eco-3 and top-eco-4 were trials of the
 top's clock structure and ECO on the RTL of 3a609c2, in a work tree of their

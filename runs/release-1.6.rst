@@ -99,3 +99,13 @@ of 14 faults.
 
 Not traced: the top's setup margin narrowed from +29.2 to +13.0 ps, and its
 hold cells rose from 5.3% to 6.3% of its cell area on the new placement.
+
+The README's picture of the final top was drawn from a rebuild in an empty
+build folder at 31f2a78, whose flow files are those of 4c280d6 (run
+top-picture-1.6). Its ECO rounds read -17.5 ps before round 1 and +8.0 ps
+after round 2, as in the release run, and threshold recovery left 22 of
+21,121 cells SLVT (0.1%, the release run's figure). The rebuild needs ``make final-tile views-tile
+abstract-tile`` and ``make final-top`` ahead of ``make picture-final-top``,
+as ``make signoff`` runs them. ``make picture-final-top`` alone in an empty
+build folder stops, because the tile's final database and timing views are
+not among its prerequisites.

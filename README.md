@@ -19,7 +19,7 @@ RVT. Release 1.6 keeps the BIST result readable through a core reset that
 follows a run and through a register reset in the drain of the next start.
 `ERROR` is write-1-to-clear and `ID` reads version 2.
 
-![Final top on its 400 x 350 um die: eight L-shaped tiles with their SRAM pairs in the notches, the spine between the rows and M7 over the tiles](runs/top-final.png)
+![Release 1.6's final top on its 400 x 350 um die: eight L-shaped tiles with their SRAM pairs in the notches, the spine between the rows and M7 over the tiles](runs/top-final.png)
 
 **Sign-off status.** The tile (`cre_tile`) is signed off (SIGNOFF PASS). The
 top passes every check of its sign-off run, DRC and LVS included, except the
