@@ -49,3 +49,7 @@ since every 'tool:' row is retried once a round. The result is unchanged::
 The reported points are again the tiles' origins, the corners of their
 bounding boxes, now at the 96.336 um pitch. The check's help names no
 outline other than the box, so the row stays open as a tool limit.
+
+It was run again on release 1.6's final top, rebuilt at ead16f7 (run
+top-picture-1.6), with sign-off 1.6d in 121 s. It reports the same 16
+overlaps at the same points, so the row stays open.
